@@ -1,0 +1,210 @@
+=======================================
+Ubeda-CBS design review
+=======================================
+
+1 Plan review
+-------------
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show, each with its failing case. The plan was
+then fixed. Each finding is listed below with its fix and the test or run that
+covers it. Tests are runs of the top-level testbench, named by their ``test``
+argument. The status column is updated from the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Two one-subband jobs, both for subband 0, run back to back. A lane that
+       finishes the first job early judges the second job's columns against
+       the first job's fourth-best bound, and the second job's best hypothesis
+       is dropped without an error.
+     - serious
+     - The sorter's threshold is tagged with a 10-bit subband sequence number
+       that the lanes and the sorter advance at every end flag. A lane ignores
+       a threshold whose number differs from its own.
+     - test=back_to_back
+     - test written, not yet run
+   * - R2
+     - With sorting one subband behind screening, every hypothesis of a new
+       subband survives. A lane with 256 rank-2 entries writes 257 words into
+       a 256-word list, which overflows within a few subbands. A diagonal Gram
+       matrix, on which every hypothesis ties, does the same.
+     - serious
+     - The sorter works on the subband being screened. Each lane also keeps
+       its own fourth-best key as a threshold, the compare is strict on the
+       full key (B, lane, index), and a full list stalls its lane.
+     - test=workload, test=survivors
+     - test written, not yet run
+   * - R3
+     - A report period that sends its SNR packet before its commit makes the
+       commit wait until every earlier job is scored. The lanes idle about 500
+       cycles per job, and the column rate falls to about 89%.
+     - serious
+     - The SNR scale is copied into the job at the commit, monitor packets
+       take effect at once, and only table writes wait for earlier jobs.
+     - test=workload
+     - test written, not yet run
+   * - R4
+     - A commit with a subband count of 0, or a job whose last subband the
+       scorer never reads, leaves its bank in use. The carrier's next Gram
+       packet then holds ``in_ready`` low for good.
+     - serious
+     - A bank is released when its job retires from the scorer, and a commit
+       with a count of 0 is malformed.
+     - test=commits
+     - test written, not yet run
+   * - R5
+     - A Gram packet cut short is dropped, and the following commit searches
+       the stale word of two periods earlier. A second commit without a Gram
+       packet closes a bank that may still be searched.
+     - serious
+     - The ingress counts the Gram packets it accepts in subband order, and a
+       commit whose count is 0 or differs from that count is malformed.
+     - test=commits
+     - test written, not yet run
+   * - R6
+     - The sender is not reset with the block. After a reset that cuts a Gram
+       packet, its second payload beat is decoded as a header and can execute
+       as a commit.
+     - serious
+     - ``in_first`` marks header beats. After a reset the ingress drops beats
+       until one with ``in_first``, and ``in_first`` inside a packet ends
+       that packet as malformed.
+     - test=framing, test=reset
+     - test written, not yet run
+   * - R7
+     - Clearing the monitor enable drops strobe and count together, and the
+       edge detector loads a mixed count that the monitor never produced.
+       After a core reset the synchronizer's reset value differs from a strobe
+       held at 1, and an old count is reported as new.
+     - serious
+     - The enable register gates the strobe in the core clock domain, and the
+       edge detector takes its reference only once both synchronizer stages
+       and the previous-value register hold values sampled with the enable
+       set.
+     - test=monitor
+     - test written, not yet run
+   * - R8
+     - Within the 30 ps arrival spread a count bit can reach its flip-flop just
+       after the strobe. One clock edge then catches the new strobe with the
+       old bit, and the port shows a mixed word.
+     - serious
+     - The port register loads the synchronized count one edge after the
+       strobe is detected. The worst case is five edges, about 3.7 ns against
+       4,445 ps.
+     - test=monitor, with its latency assertion
+     - test written, not yet run
+   * - R9
+     - The sign-off limits were looser than the targets. The size check allows
+       1.5 times a cell limit that is itself twice the estimate, and a
+       column-rate goal of 95% allowed about 25 idle cycles per subband.
+     - serious
+     - The column-rate goal is raised to 99%. The cell ceiling stays, because
+       synthesis settings alone move the count by half, and the planned size
+       of about 47,000 cells is held by the choice of ``LANES`` and the
+       project's own count.
+     - the README's target table, synthesized cells against 47,000
+     - test written, not yet run
+   * - R10
+     - The scorer's own reads were left out of its budget. Four 120-cycle
+       scores plus reads exceed the 484 columns claimed, and with 128 rank-2
+       entries per lane the lanes ran at 53%.
+     - moderate
+     - An exact score takes at most 80 cycles at rank 4, and a subband at most
+       340 cycles with reads. The specification states the throughput
+       condition.
+     - test=tables (short-table rate) and the scorer's cycle count
+     - test written, not yet run
+   * - R11
+     - The end marker of one subband and the next survivor need the list in
+       the same cycle.
+     - moderate
+     - The end flag travels in the last survivor word, and a separate marker
+       is written only when the last hypothesis does not survive.
+     - test=survivors
+     - test written, not yet run
+   * - R12
+     - Four scorer reads against a two-entry prefetch stall a lane in a run of
+       rank-1 entries.
+     - moderate
+     - Four entries are prefetched.
+     - test=survivors
+     - test written, not yet run
+   * - R13
+     - Every fake RAM input needs 55 ps of hold after derating, about 28 ps
+       more than a flip-flop gives at FF. The 1,530 input nets would need
+       3,000 or more hold buffers, which the cell plan did not hold.
+     - moderate
+     - The SRAM clock pins are joined to the tree about 40 ps ahead of their
+       input registers, and 1,000 hold buffers are planned.
+     - the first routed run's hold buffer count and SRAM input hold slack at
+       FF
+     - test written, not yet run
+   * - R14
+     - Bank rows flush with the outline put every M4 pin half a pitch off
+       track.
+     - moderate
+     - Macro origins are placed on M4 tracks, with a y offset of 0.024 um for
+       MX and R180, and H is a multiple of 2.16 um.
+     - the floorplan check in CI, track alignment of every macro pin
+     - test written, not yet run
+   * - R15
+     - A table write cut short was said to be dropped, but the entries it
+       delivered are already written.
+     - moderate
+     - The specification states that delivered entries stay written and that
+       an error word is sent.
+     - test=framing
+     - test written, not yet run
+
+2 Further cases
+---------------
+
+Three further faults were found by reading the plan, not by a run. They are
+listed below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - A malformed commit left the carrier's count of accepted Gram packets as
+       it was. Every Gram packet of the next period was then out of order, so
+       the carrier was locked out.
+     - serious
+     - Every commit, good or malformed, clears the carrier's count, and a Gram
+       packet for subband 0 restarts the fill bank.
+     - test=commits
+     - test written, not yet run
+   * - C2
+     - Nothing defined where a table ends, and a lane with an empty table wrote
+       no end flag, so the sorter waited for good.
+     - serious
+     - The table-write header sets a per-lane active entry count, which is 0
+       after reset. A lane with a count of 0 writes only an end marker, and a
+       commit while every count is 0 is malformed.
+     - test=tables
+     - test written, not yet run
+   * - C3
+     - Prefetched entries survived a table write, so the next job screened
+       stale hypotheses.
+     - serious
+     - A table write invalidates the lane's prefetched entries and any fetch
+       in flight.
+     - test=tables
+     - test written, not yet run

@@ -1,0 +1,817 @@
+=======================================
+Ubeda-CBS codebook search engine
+=======================================
+
+Specification and datasheet
+===========================
+
+1 Design
+--------
+
+Ubeda-CBS is the CSI codebook search engine of the handset modem. For every
+subband of up to four component carriers it selects the rank and precoder that
+maximize capacity. Channel Gram matrices and configuration packets arrive on
+one 128-bit valid/ready stream at the west edge. Four screening lanes bound
+every allowed hypothesis with the Hadamard upper bound, a sorter keeps the best
+four bounds of each subband, and one exact scorer computes log-determinant
+capacity for those four, best bound first, until the next bound falls below
+the best exact score. A report unit sends one 64-bit result word per subband
+to the uplink control encoder at the east edge. A timing-margin monitor, placed
+where the chip's sensor grid requires, is read by the chip's voltage controller
+through a 16-bit port at the south edge.
+
+The block is implemented flat in ASAP7 at 1.125 GHz (889 ps) at the slow
+corner (SS, 0.63 V, 100 C). It contains about 47,000 standard cells, 16 SRAM
+macros and the monitor. It is signed off flat as one level, so its sign-off
+timing is the flat timing of the whole block, with the SRAMs and the monitor
+timed by their Liberty views.
+
+Figures in this document are requirements, derived values or planning
+estimates. Planning estimates are marked "(estimate)" and are replaced by the
+run named beside them. Every figure that rests on the fake RAM abstracts is an
+estimate, because their timing views are typical only.
+
+The names in the table below are fixed, because the sign-off limits use them.
+
+================================  ==========================================
+Item                              Name
+================================  ==========================================
+Top module                        ``cbs_top``
+Sign-off level                    ``cbs``
+Clock port and SDC clock          ``clk``
+Reset input                       ``rst_n``, active low
+Modes                             ``func`` (889 ps), ``shift`` (5.0 ns)
+Monitor cell and instance         ``margin_monitor``, ``u_margin_monitor``
+Lane count parameter              ``LANES``, 3 to 5, default 4
+================================  ==========================================
+
+The ports, packet formats and report words are specified in the interface
+specification (doc/interface.rst). Integration notes are in doc/integration.rst.
+
+2 Algorithm and arithmetic
+--------------------------
+
+2.1 Hypotheses
+~~~~~~~~~~~~~~
+
+A hypothesis is a rank r from 1 to 4 and r codebook columns. It is held as one
+entry of a lane's hypothesis table (interface specification, Section 4.5). Each
+column has a beam index b (0 to 7) and a co-phasing index c (0 to 3). For four
+antenna ports the column has unit-modulus entries whose phases, in units of
+pi/4, are ``P = [0, b, 2c mod 8, (2c + b) mod 8]``. Every product of two
+entries is therefore a rotation by a multiple of pi/4, which needs no
+multiplier except at odd multiples.
+
+With G the subband's Gram matrix and s_r the carrier's SNR scale times the
+rank's power normalization 1/(4r), the block evaluates the values below.
+
+===============  ===================================================  =================
+Value            Definition                                           Computed by
+===============  ===================================================  =================
+Column term      ``q = w^H G w`` for one column w                     lanes, scorer
+Bound            ``B = sum over the r columns of log2(1 + s_r q)``    lanes
+Exact score      ``C = log2 det(I + s_r W^H G W)``                    scorer
+===============  ===================================================  =================
+
+For exact values Hadamard's inequality gives C <= B. The fixed-point
+arithmetic below keeps C <= B bit for bit (Section 2.9). Pruning is exact only
+when that holds, because a candidate is skipped on the strength of its bound.
+
+2.2 Number formats
+~~~~~~~~~~~~~~~~~~
+
+Every quantity has the width and format given in the table below. The reference
+model and the RTL must match bit for bit.
+
+==============================  =====  =========================================
+Quantity                        Bits   Format
+==============================  =====  =========================================
+Gram fields d_k, re_p, im_p     16     signed two's complement
+SNR field ``snr``               16     unsigned
+Scale s_r                       14     unsigned
+Column term q_u                 20     unsigned, negative values clamped to 0
+m = 1 + s_r q                   29     unsigned, 16 fraction bits
+Log values, B and C             16     unsigned, 10 fraction bits (2^-10)
+Key {B, lane, index}            27     16 + 3 + 8 bits
+LDL^H off-diagonal U            2x20   signed, each part saturated
+==============================  =====  =========================================
+
+The Gram word layout, which defines d_k, re_p and im_p, is given in the
+interface specification, Section 4.4. ``>>`` is a logical shift of an unsigned
+value, ``>>>`` an arithmetic shift (floor), and every sum is exact.
+
+2.3 Column term
+~~~~~~~~~~~~~~~
+
+A rotation of x + jy by m (0 to 7) multiples of pi/4 has the real part
+``rot_re(x, y, m)`` given in the table below. The imaginary part is
+``rot_im(x, y, m) = rot_re(x, y, (m - 2) mod 8)``.
+
+=====  ================================  =====  ================================
+m      rot_re(x, y, m)                   m      rot_re(x, y, m)
+=====  ================================  =====  ================================
+0      ``x``                             4      ``-x``
+1      ``((x - y) * 23170) >>> 15``      5      ``((-x + y) * 23170) >>> 15``
+2      ``-y``                            6      ``y``
+3      ``((-x - y) * 23170) >>> 15``     7      ``((x + y) * 23170) >>> 15``
+=====  ================================  =====  ================================
+
+The six off-diagonal pairs are taken in the order (0,1), (0,2), (0,3), (1,2),
+(1,3), (2,3), and pair p = (i, j) holds ``G_ij = re_p + j im_p``. The column
+term and the value m follow. ::
+
+    q   = d0 + d1 + d2 + d3
+          + 2 * sum over p = (i, j) of rot_re(re_p, im_p, (P[j] - P[i]) mod 8)
+    q_u = max(q, 0)
+    m   = 2^16 + ((q_u * s_r) >> 6)
+
+Four diagonal terms of at most 2^15 and twelve rotated terms of at most
+sqrt(2) x 2^15 stay below 2^20, so q_u fits in 20 bits. With s_r below 2^14, m stays below
+2^29.
+
+2.4 SNR scales
+~~~~~~~~~~~~~~
+
+The carrier's 16-bit ``snr`` field is turned into four scales when a good
+commit queues the job, and the job carries them from then on. ::
+
+    s_r = (snr * N_r) >> 16,   N = [16384, 8192, 5461, 4096] for r = 1 to 4
+
+N_r is ``floor(65536 / (4r))``. A scale is at most 16,383, so 14 bits hold it.
+
+2.5 Logarithm unit
+~~~~~~~~~~~~~~~~~~
+
+The log2 unit uses a 33-entry table ``T[i] = floor(log2(1 + i/32) * 1024)``,
+whose values are listed below. ::
+
+    T[0..32] = 0, 45, 89, 132, 174, 214, 253, 292, 329, 366, 401, 436, 470,
+               503, 536, 567, 599, 629, 659, 688, 717, 745, 773, 800, 826,
+               852, 878, 903, 928, 953, 977, 1000, 1024
+
+For an argument x of at least 2^16 in the format of m, e is the position of
+the leading one (16 to 28). The unit rounds down for the exact score and up
+for the bound. ::
+
+    mant = (x >> (e - 13)) & 0x1FFF
+    i    = mant >> 8
+    f    = mant & 0xFF
+    D    = T[i + 1] - T[i]
+    log2_down(x) = (e - 16) * 1024 + T[i] + ((D * f) >> 8)
+    log2_up(x)   = (e - 16) * 1024 + T[i] + ((D * (f + 1) + 255) >> 8) + 2
+
+2.6 Bound
+~~~~~~~~~
+
+A lane computes ``B = sum over the r columns of log2_up(m_k)``. One term is at
+most 12 * 1024 + 1000 + 24 + 2 = 13,314, so a rank-4 bound is at most 53,256
+and never overflows 16 bits.
+
+2.7 Exact score
+~~~~~~~~~~~~~~~
+
+The scorer recomputes m_k for each column exactly as the lane does, then runs
+an LDL^H decomposition of ``I + s_r W^H G W`` in the steps below. ::
+
+    1. m_k for k = 0 .. r-1, as in Section 2.3.
+
+    2. For k < l:
+         A_kl = sum over i, j in 0..3 of rot(G_ij, (P_l[j] - P_k[i]) mod 8)
+         with G_ii = d_i + j0, G_ij = (re_p, im_p) for i < j and
+         (re_p, -im_p) for i > j, and rot giving (rot_re, rot_im).
+         M_kl = ((Re A_kl * s_r) >>> 6, (Im A_kl * s_r) >>> 6)
+
+    3. L  = bit length of max_k m_k,   sh = max(0, L - 18)
+       D0_k = m_k >> sh,   X_kl = M_kl >>> sh (each part),   one = 2^16 >> sh
+
+    4. For j = 0 .. r-1 (U_ij complex for i > j, X_ij = conj(X_ji) for i > j):
+         corr_j = sum over k < j of inv(Re(U_jk)^2 + Im(U_jk)^2, k)
+         d_j    = max(one, D0_j - corr_j)
+         z_j    = 18 - bitlen(d_j)
+         rn_j   = floor(2^35 / (d_j << z_j))
+         for i = j+1 .. r-1:
+           p_k  = U_ik * conj(U_jk)                      for k < j
+           v    = X_ij - sum over k < j of (inv(Re p_k, k), inv(Im p_k, k))
+           U_ij = v, each part saturated to [-2^19, 2^19 - 1]
+       where inv(v, k) = (v * rn_k) >>> (35 - z_k)
+
+    5. C = sum over j of log2_down(d_j << sh)
+
+2.8 Candidate order and pruning
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hypotheses are compared by the key {B, lane, index}. A key is better when its
+B is higher, then when its lane is lower, then when its table index is lower.
+In hardware this is an unsigned compare of ``{B, ~lane, ~index}``, where the
+greater value is better.
+
+The scorer takes the candidates of a subband in key order, best first. After
+scoring candidate i it goes on to candidate i+1 only if i+1 is below the
+candidate count and ``B[i+1] >= best C so far``. Otherwise it stops. The
+winner is the candidate with the highest C, and on equal C the earlier one in
+key order. The prune decision (compare the best C with the next B, then issue
+or stop) takes exactly one cycle.
+
+2.9 Why C <= B holds bit for bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The argument is made term by term, column j of the exact score against
+column j of the bound, both of which use the same m_j.
+
+1. Every correction term is non-negative. ``inv(v, k)`` multiplies a
+   non-negative v by a positive rn_k, so corr_j >= 0.
+2. Hence ``d_j << sh <= m_j``. When d_j = D0_j - corr_j, it is at most
+   D0_j = m_j >> sh, and shifting back cannot exceed m_j. When d_j = one, the
+   value is 2^16, and m_j is at least 2^16. The argument of log2_down is
+   therefore also at least 2^16.
+3. log2_down does not decrease with its argument. Within one exponent T
+   increases with i, and at f = 255 the interpolated value is at most
+   T[i+1]. Across exponents the largest value, 1000 + 23 = 1023, is below
+   the next base of 1024.
+4. For the same argument, log2_up exceeds log2_down by at least 2, because
+   ``ceil(D(f+1)/256) >= floor(D f/256)``.
+
+Together, ``log2_down(d_j << sh) <= log2_down(m_j) < log2_up(m_j)`` for every
+column, and summing over the r columns gives C <= B - 2r. Any candidate that
+the scorer skips has C <= B <= B[i+1] < best C, so the pruned search returns
+the same winner as scoring all four. The reference model checks C <= B on
+every vector it produces.
+
+3 Units and pipeline
+--------------------
+
+3.1 Units
+~~~~~~~~~
+
+The RTL has one module per file. Cell counts in the table below are planning
+estimates, to be replaced by the first synthesis run.
+
+==================  ====================  ==========================================  ============
+Unit                Module                Function                                    Cells (est.)
+==================  ====================  ==========================================  ============
+Ingress             ``cbs_ingress``       input skid, packet decode, carrier state,   2,500
+                                          Gram assembly, bank write, job queue
+Gram store          ``cbs_gram_store``    eight bank wrappers, 8:1 read mux,          3,500
+                                          read register, subband sequencing
+Lane (x4)           ``cbs_lane``          table fetch, column phases, quadratic       7,000 each
+                                          form, SNR multiply, log2, rank sum,
+                                          threshold compare, survivor write
+Sorter              ``cbs_sorter``        survivor reads, best-four insertion,        2,000
+                                          running threshold
+Exact scorer        ``cbs_scorer``        W^H G W, LDL^H with reciprocal,             9,000
+                                          log2 sum, prune control
+Report              ``cbs_report``        result and error queues, output skid        800
+Monitor interface   ``cbs_monitor_if``    synchronizers, strobe edge, Gray to         300
+                                          binary, port register, enable and trim
+Wrappers            ``cbs_clock_gate``,   clock gate, two-flop synchronizer,          100
+                    ``cbs_sync``, SRAMs   macro wrappers
+Hold buffers        none                  SRAM inputs and short paths, from the flow  1,000
+==================  ====================  ==========================================  ============
+
+The total is about 47,000 cells at ``LANES`` = 4, and each lane adds or removes
+about 7,000 (estimate). After the first synthesis ``LANES`` is set, within 3 to
+5, to the value whose cell count is nearest 47,000. Each lane owns one
+hypothesis table and one survivor list, so the block holds 8 + 2 x ``LANES``
+SRAM macros (16 at four lanes).
+
+3.2 Subband flow
+~~~~~~~~~~~~~~~~
+
+A subband passes through four stages. Sorting works on the subband being
+screened, while scoring and report work on earlier subbands.
+
+1. Screening. The Gram store takes jobs in commit order and the subbands of a
+   job in order. When every lane's next-matrix register is free and the
+   subband information FIFO to the sorter has room, it reads the subband's
+   Gram word once into its read register and loads it, with the job's scales,
+   into every lane's next-matrix register. A lane therefore switches subbands
+   with no idle cycle. Each lane walks entries 0 to active - 1 of its table
+   with four entries prefetched, and computes one column term per cycle
+   (initiation interval 1, about ten pipeline stages (estimate)). At the last
+   column of a hypothesis it compares the key with its threshold and writes a
+   survivor word if the key is strictly better.
+2. Sorting. The sorter takes subbands in the order of the subband information
+   FIFO. It reads the survivor lists of all lanes until it has seen every
+   lane's end flag, keeps the best four keys and passes them to the scorer,
+   best first, with their count (1 to 4).
+3. Scoring. The scorer re-reads the Gram word and the candidates' table
+   entries and scores them as in Section 2.8. An exact score takes at most 80
+   cycles at rank 4, and a subband, reads included, at most 340 cycles.
+4. Report. The scorer builds one result word per subband, with the precoder
+   index taken from the winner's table entry. After the result word of a
+   job's last subband has entered the result queue, the job retires and its
+   Gram bank is released.
+
+3.3 Survivor lists and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane writes 32-bit survivor words into its own list, a circular queue of
+256 words, in the format below.
+
+=======  ======  =============================================================
+Bits     Field   Meaning
+=======  ======  =============================================================
+[15:0]   B       bound of the hypothesis
+[23:16]  index   table entry index
+[24]     end     last word of the subband
+[25]     marker  no hypothesis in this word, always with end = 1
+[31:26]  zero    always 0
+=======  ======  =============================================================
+
+A hypothesis survives only if its key is strictly better than the lane's
+threshold. The threshold is the better of two keys.
+
+* The lane's own fourth-best survivor key of the current subband. There is
+  none until four hypotheses have survived.
+* The sorter's current fourth-best key, which is valid once the sorter holds
+  four keys. It is tagged with the sorter's 10-bit subband sequence number,
+  and a lane uses it only when that number equals its own.
+
+With neither key, every hypothesis survives. The lanes and the sorter advance
+their sequence numbers at every end flag, starting from 0 at reset, so a
+threshold from one subband or job is never applied to the next. A stale
+threshold only admits more survivors, so the path from the sorter to the lanes
+may take several cycles.
+
+The end flag is set in the word of the subband's last hypothesis when that
+hypothesis survives. Otherwise a separate marker word follows the last
+hypothesis. A lane whose active entry count is zero writes only the marker.
+A full list (256 words unread) stalls its lane.
+
+4 Memories
+----------
+
+All memories are single-port ASAP7 fake RAMs behind one wrapper module each.
+Their sizes and timing come from abstract views with typical timing only, so
+every figure in this section is an estimate, and sign-off derates the macros
+by 10%. The memories are listed below.
+
+==================  ====================  =====  ==============  ===========  ==================================
+Memory              Macro                 Count  Size (um)       Area (um2)   Use
+==================  ====================  =====  ==============  ===========  ==================================
+Gram bank           ``fakeram7_64x256``   8      33.25 x 46.80   1,556.10     one 256-bit matrix per word, banks
+                                                                              2c and 2c+1 for carrier c
+Hypothesis table    ``fakeram_256x64``    4      16.72 x 42.00   702.24       one 64-bit entry per hypothesis
+                                                                              (``u_table``)
+Survivor list       ``fakeram7_256x32``   4      8.36 x 42.00    351.12       circular queue of survivor words
+                                                                              (``u_list``)
+==================  ====================  =====  ==============  ===========  ==================================
+
+The banks of a carrier double-buffer it. One bank fills from the stream while
+the other is searched, and a good commit swaps them.
+
+A bank read costs 218 ps from clock to output in the typical view, 240 ps
+after the derate (estimate). The 8:1 bank mux is split into a 2:1 mux in each
+bank channel, between a carrier's two banks, and a 4:1 mux at the 256-bit read
+register, all in the read cycle. With 25 ps of setup uncertainty this leaves
+about 624 ps for both mux levels, the wires to the read register and its setup
+time (estimate). The read register is the only load of the mux. It fans out to
+the four lanes and the scorer in the following cycle, so the macro read and
+the five-way fan-out never share a cycle.
+
+Each single-port macro has one arbiter. The priorities and their outcomes are
+specified in the interface specification, Section 8. The macro inputs need
+early clocks to meet hold (Section 8.5).
+
+5 Streams and buffering
+-----------------------
+
+Beats enter through a two-entry skid buffer at the west pins and are decoded
+one packet at a time in arrival order. The ingress writes Gram words into the
+carrier's fill bank, holds the per-carrier state and queues search jobs. Report
+words leave through a result queue, an error queue and a two-entry skid buffer
+at the east pins. The buffers between the units are listed below.
+
+==============================  ============================  ===================================
+Buffer                          Depth                         Note
+==============================  ============================  ===================================
+Input skid                      2 beats                       ``in_ready`` comes from a flip-flop
+Job queue                       8 jobs                        cannot overflow (see below)
+Subband information FIFO        4 subbands                    Gram store to sorter
+Next-matrix register            1 Gram word per lane          loaded while the lane screens
+Table prefetch                  4 entries per lane            absorbs scorer reads
+Survivor list                   256 words per lane            a full list stalls its lane
+Output skid                     2 words                       ``rpt_valid`` comes from a flip-flop
+==============================  ============================  ===================================
+
+The job queue cannot overflow. A good commit needs at least one Gram packet
+accepted into a fill bank that is not in use, and a job holds its bank until
+it retires. A carrier therefore has at most two jobs outstanding, and the block
+at most eight.
+
+The stream stalls in three places. A table write waits until every earlier job
+has retired, a Gram packet waits while its carrier's fill bank is in use, and
+an error word waits for room in the error queue. Because a bank is released
+only after its job's last result word enters the result queue, a stalled report
+port stalls the input stream in turn. These rules are specified in the
+interface specification, Section 7.
+
+6 Throughput
+------------
+
+Each lane computes one column term per cycle while every lane has at least 340
+columns per subband and the tables are balanced. The columns of a lane are the
+sum of the ranks of its active entries, and the tables are balanced when every
+lane has the same number of columns. The scorer then keeps pace, because it
+takes at most 80 cycles per exact score at rank 4 and at most 340 cycles per
+subband, reads included. With fewer columns the scorer sets the subband rate,
+and with unbalanced tables the lane with the most columns sets it.
+
+The throughput figure ``column_rate_pct`` is defined as follows, where a
+result is one result word. ::
+
+    column_rate_pct = 100 * (column terms per lane per subband) * (results - 1)
+                      / (cycles between the first and the last result word)
+
+The testbench run test=workload measures it. That run uses balanced tables of
+512 columns in each lane per subband and sends an SNR packet in every report
+period. The sign-off goal is at least 99%. The planning estimate is 100%,
+because the lanes switch subbands without an idle cycle and the Gram read for
+the next subband overlaps screening. No run has measured it yet.
+
+7 Monitor interface
+-------------------
+
+7.1 Monitor macro
+~~~~~~~~~~~~~~~~~
+
+The monitor is a 10 x 8 um black box that runs from its own ring oscillator. It
+has the inputs ``enable`` and ``trim[7:0]`` and the outputs ``code[11:0]``, a
+Gray-coded count, and ``strobe``, which toggles once per new sample. The count
+is stable before the strobe toggles and until the next update. When the
+monitor is disabled, code and strobe fall to 0 together. Its views (LEF,
+Liberty at each corner, behavioral model) are written in this project. The
+signal pins are on M5 at the macro's south edge, the supply pins on M8, and the
+obstructions cover M1 to M7.
+
+7.2 Crossing into the clock domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cbs_monitor_if`` holds the enable and trim registers, which drive the macro
+and are loaded by monitor control packets. Each of the thirteen code and
+strobe bits enters its own two-flop synchronizer (``cbs_sync``). The enable
+register doubles as the core-clock copy of the enable.
+
+A new sample is detected when the synchronized strobe differs from its
+previous value. The detection is registered, and one edge later the port
+register loads the binary value of the synchronized count together with the
+incremented sample sequence number. Loading one edge later means that the
+count is taken from samples made one clock period after the edge that caught
+the strobe. A count bit that reaches its first stage just after the strobe is
+therefore never taken from the previous sample.
+
+The strobe is ignored while the enable is clear and until a valid reference
+has been taken. The reference becomes valid once both synchronizer stages and
+the previous-value register hold values sampled with the enable set, which is
+three cycles after a reset or after the enable rises. Without this rule,
+disabling the monitor, which drops code and strobe together, would load a mixed
+count that the monitor never produced. After a core reset the synchronizer's
+reset value could also differ from the strobe and report an old count as new.
+
+7.3 Latency
+~~~~~~~~~~~
+
+The requirement is at most five core cycles from strobe to port, which is
+5 x 889 ps = 4,445 ps. The worst case is worked out edge by edge in the table
+below, where E1 is the first rising edge of ``clk`` after the strobe toggles.
+
+====  =======================================================================
+Edge  Event in the worst case
+====  =======================================================================
+E1    The toggle falls inside the first stage's setup and hold window and is
+      missed, or the stage resolves to the old value.
+E2    The first stage holds the new strobe.
+E3    The second stage holds it, and the detector sees the change.
+E4    The registered detection is set.
+E5    The port register loads count and sequence number, and ``mon_data``
+      changes.
+====  =======================================================================
+
+Because the toggle lies inside E1's window, E5 follows it by four periods plus
+that window and the port register's clock-to-output time, about 3.7 ns
+(estimate) against the 4,445 ps limit. When E1 catches the toggle, the port
+changes at E4. The testbench run test=monitor asserts the five-cycle limit.
+
+7.4 Arrival spread
+~~~~~~~~~~~~~~~~~~
+
+The arrival spread of the thirteen code and strobe bits, from the macro pins
+to the first synchronizer stages, must stay within 30 ps. The crossing relies
+on every code bit having settled at its first stage by the edge after the one
+that catches the strobe. A bounded spread keeps any code bit's lag behind the
+strobe far below one clock period less the setup time, so the one-edge-later
+load always takes one sample.
+
+The reference documents show why the bit paths must match. In "Research on
+Low Bit Error Rate Encoding Method for Data Latch Processing", Section 3.2
+models the latch errors of Gray-coded outputs, in which only one bit changes
+per step. Section 4.1 shows that the remaining coding errors come from the
+delay differences between the code bits and the sampling signal, and vanish
+when all these delays are matched. In "STR-based two-stage differential
+high-precision and low-power TDC", Section 2.3 places the latch unit in the
+same region as the circuit that drives it, with routing made alike, because
+unequal path delays produce glitches at internal nodes.
+
+The thirteen first stages are therefore placed in one cluster just outside the
+keep-out below the macro's south edge, and their nets are routed alike. The
+spread is measured from the sign-off parasitics of the routed run. No figure
+exists yet.
+
+8 Clocks, resets and test
+-------------------------
+
+8.1 Clock and modes
+~~~~~~~~~~~~~~~~~~~
+
+The block has one clock, ``clk``, and two modes, listed below. The monitor
+strobe domain is asynchronous to ``clk`` and is crossed only through the
+synchronizers of Section 7.2.
+
+========  ========  ==================  ==================  ====================
+Mode      Period    Setup uncertainty   Hold uncertainty    ``scan_en``
+========  ========  ==================  ==================  ====================
+func      889 ps    25 ps               8 ps                0
+shift     5.0 ns    25 ps               8 ps                1
+========  ========  ==================  ==================  ====================
+
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and
+hold also at the fast corner (FF). SLVT cells may be at most 35% of the cells,
+and LVT is unrestricted.
+
+8.2 Reset
+~~~~~~~~~
+
+``rst_n`` enters a two-flop synchronizer (``u_reset_sync``) whose output,
+inverted, is the active-high synchronous reset ``rst`` of every unit. Both
+edges of ``rst_n`` are synchronized, so ``clk`` must run while ``rst_n`` is
+low. Every control register has a synchronous reset, because ASAP7 has no scan
+flip-flop with an asynchronous reset, and each takes its reset value at the
+first edge of ``rst``. Datapath registers that are always qualified by a valid
+bit have no reset.
+
+No port may take a transfer while the logic behind it is in reset. Because
+``in_ready`` and ``rpt_valid`` come from flip-flops that are themselves reset
+by ``rst``, they would still hold their old values in the first cycle of
+``rst``. The logic behind the two ports therefore takes its reset one edge
+after these flip-flops, so the ports are closed before that logic is reset
+and open only after it has left reset.
+
+The minimum ``rst_n`` low time is 8 ``clk`` cycles. The logic needs at most
+five of them. Up to three edges pass before ``rst`` is asserted (two
+synchronizer stages, and one edge lost when ``rst_n`` falls inside the first
+stage's window), one more passes while the ports close, and one edge of reset
+clears every control register. The SRAM accesses, the skid buffers and the
+monitor synchronizers clear at the same edge, because their control and valid
+bits are control registers. The other three cycles are margin.
+
+A core reset clears all control state and leaves the memory contents as they
+were. Because the enable register is cleared, a core reset also stops the
+monitor. The monitor's strobe domain has no reset input of its own. Its reset
+is its enable, and clearing the enable stops the ring oscillator and drops
+code and strobe to 0. Clearing it affects only the monitor interface, which
+then ignores the strobe. A core reset therefore always resets the monitor too,
+and a monitor reset never touches the rest of the block. The effects seen at
+the ports, the minimum lengths and the first cycle after each reset are
+specified in the interface specification, Section 11.
+
+8.3 Scan
+~~~~~~~~
+
+The block has full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``,
+``scan_en``), shifted at 5.0 ns in mode ``shift``. Scan flip-flops replace all
+others after the floorplan, and the chains are stitched by location after the
+first global placement, each with about 1,300 flip-flops or fewer. Until then
+the RTL ties ``scan_out`` low. No chain ends on a synchronizer's first stage,
+because the last flip-flop of a chain drives ``scan_out``, and a first stage
+that can go metastable must feed only its second stage.
+
+8.4 Clock gating
+~~~~~~~~~~~~~~~~
+
+Clock gates sit in ``cbs_clock_gate``, which wraps the ASAP7 integrated clock
+gate (``ICGx1_ASAP7_75t_R``) with its test enable on ``scan_en``. They gate the
+lanes' matrix registers, the scorer's datapath and other wide registers that
+load rarely. In mode ``shift`` the test enable keeps every gate open, so the
+chains shift through the gated registers.
+
+8.5 SRAM clock pins and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every fake RAM input needs 50 ps of hold, 55 ps after the derate (estimate).
+A flip-flop's clock-to-output time at FF falls about 28 ps short of that
+(estimate), which would cost about two hold buffers on each of the about 1,530
+macro input nets. The SRAM clock pins are therefore taken off the tree during
+clock tree synthesis and joined to the register tree afterwards, about 40 ps
+ahead of the registers that drive their inputs. The inputs have several hundred
+picoseconds of setup slack to spare for it, and the read paths gain the same
+40 ps. The plan keeps 1,000 hold buffers for the rest. The first routed run
+reports the hold buffer count and the SRAM input hold slack at FF.
+
+9 Floorplan
+-----------
+
+9.1 Outline
+~~~~~~~~~~~
+
+The outline is a rectangle W x H with W = 1.3 H. Utilization is counted as the
+floorplan computes it, with standard-cell and macro area together over the core
+area, and starts at 53%. The derivation is shown below. The macro area rests on
+the fake RAM abstracts and is an estimate.
+
+=================================================  ======================
+Quantity                                           Value
+=================================================  ======================
+Gram banks, 8 x 33.25 x 46.80 um                   12,448.80 um2
+Hypothesis tables, 4 x 16.72 x 42.00 um            2,808.96 um2
+Survivor lists, 4 x 8.36 x 42.00 um                1,404.48 um2
+Monitor, 10 x 8 um                                 80.00 um2
+Macro area                                         16,742 um2 (estimate)
+Standard-cell area, 47,000 cells                   6,500 um2 (estimate)
+Core area, (16,742 + 6,500) / 0.53                 43,853 um2
+H = sqrt(43,853 / 1.3)                             183.7 um
+H at the nearest multiple, 85 x 2.16 um            183.60 um
+W = 1.3 H                                          238.68 um
+=================================================  ======================
+
+H is a multiple of 2.16 um, the least common multiple of the 0.27 um row height
+and the 0.048 um M4 pitch. A whole number of rows then fills the core, and a
+bank row flush with the north edge keeps its origin on the M4 track grid.
+W = 238.68 um is also a whole number of 0.054 um placement sites. The planning
+outline is therefore about 239 x 184 um. The outline is fixed at RTL freeze,
+from the first synthesized cell area.
+
+9.2 Regions
+~~~~~~~~~~~
+
+Placement follows the data flow from west to east. The regions of the planning
+outline are listed below.
+
+===============  ====================  ===================  ==========================================
+Region           x (um)                y (um)               Contents
+===============  ====================  ===================  ==========================================
+North row        0 to about 165        136.80 to 183.60     Gram banks 0 to 3 (carriers 0 and 1),
+                                                            flush with the north edge
+South row        0 to about 165        0 to 46.80           Gram banks 4 to 7 (carriers 2 and 3),
+                                                            mirrored, flush with the south edge
+Bank channels    15 um wide            in each row          between the two banks of one carrier,
+                                                            pins facing, holding that carrier's
+                                                            write data, address and 2:1 read mux
+Middle band      0 to about 165        46.80 to 136.80      ingress, read register and lanes
+Lane tiles       west and east of the  middle band          lanes 0 and 1 west of the monitor, lanes 2
+                 monitor                                    and 3 east of it, each with its table and
+                                                            list beside it, pins toward the lane
+East column      about 165 to 238.68   0 to 183.60          sorter, scorer and report
+Monitor          centre 83.54          centre 110.16        10 x 8 um macro, 4 um keep-out around it
+===============  ====================  ===================  ==========================================
+
+9.3 Macro orientation and tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fake RAM pins all lie on one vertical edge on M4, so the macros are placed
+only in orientations R0, MY, MX and R180, each facing its logic. M4 tracks run
+horizontally at y = 0.012 + k x 0.048 um. In R0 the pin centres lie at
+0.012 + k x 0.048 um above the macro's origin, and both macro heights (46.80
+and 42.00 um) are whole M4 pitches. The origins follow from this as listed
+below.
+
+==================================  ===========  ==============  =================================
+Macros                              Orientation  Pins face       Origin y on the M4 grid
+==================================  ===========  ==============  =================================
+North banks 0 and 2                 MY           east, channel   multiple of 0.048 um
+North banks 1 and 3                 R0           west, channel   multiple of 0.048 um
+South banks 4 and 6                 R180         east, channel   0.024 um plus a multiple of 0.048
+South banks 5 and 7                 MX           west, channel   0.024 um plus a multiple of 0.048
+Tables and lists                    R0 or MY     toward lane     multiple of 0.048 um
+Tables and lists, if mirrored       MX or R180   toward lane     0.024 um plus a multiple of 0.048
+==================================  ===========  ==============  =================================
+
+The floorplan check in CI tests the track alignment of every macro pin.
+
+9.4 Monitor and keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's sensor grid fixes the monitor's centre at 35% of W and 60% of H
+from the southwest corner, which is (83.54, 110.16) um in the planning outline.
+The macro spans about 78.5 to 88.5 um in x and 106.2 to 114.2 um in y. Around
+it a 4 um keep-out holds a hard placement blockage and a routing blockage on M1
+to M4, so the keep-out spans about 74.5 to 92.5 um in x and 102.2 to 118.2 um
+in y. The monitor's own obstructions block M1 to M7 over the macro itself.
+
+The keep-out lies across the direct route from lanes 0 and 1 to the sorter in
+the east column. These paths are registered at both ends and route over the
+keep-out on M5 to M7, around the macro body. The sorter's threshold path to
+the lanes may take several cycles (Section 3.3), so it can be pipelined there
+if needed. The ``mon_data`` port register sits at the south edge of the middle
+band, below the monitor, and its 16 wires cross the south bank row on M5 to the
+south pins. The fake RAM obstructions end at M4, so M5 is free over the banks
+except for the macro grid straps.
+
+9.5 Pin sides
+~~~~~~~~~~~~~
+
+The ports are placed by interface on the four edges, as listed below.
+
+======  ============================================================================
+Edge    Ports
+======  ============================================================================
+West    ``clk``, ``rst_n``, ``in_valid``, ``in_first``, ``in_last``, ``in_data``,
+        ``in_ready``, spread over the middle band's stretch of the edge
+East    ``rpt_valid``, ``rpt_data``, ``rpt_ready``
+South   ``mon_data``, below the monitor
+North   ``scan_en``, ``scan_in``, ``scan_out``
+======  ============================================================================
+
+10 Port timing budgets
+----------------------
+
+The external delays at the ports count from the mean clock arrival at the
+port registers. Every valid/ready port has its skid buffer at the pins, so each
+port path is one flip-flop, a buffer and the wire to the pin. The internal
+budget of each port is the period less the setup uncertainty and the external
+delay, as listed below.
+
+======  ===========================  ==============  ====================================
+Edge    Ports                        External delay  Internal budget
+======  ===========================  ==============  ====================================
+West    ``in_*`` inputs and          356 ps          889 - 25 - 356 = 508 ps
+        ``in_ready``
+East    ``rpt_*`` outputs and        489 ps          889 - 25 - 489 = 375 ps
+        ``rpt_ready``
+South   ``mon_data``                 400 ps          889 - 25 - 400 = 464 ps
+======  ===========================  ==============  ====================================
+
+The internal budget holds the flip-flop's setup time for an input, or its
+clock-to-output time for an output, together with the buffer and the wire. A
+port register clocked later than the mean arrival spends the difference out of
+its budget, so port registers are kept close to the mean. The minimum external
+delay is 0 at every port, against 8 ps of hold uncertainty. In mode ``shift``
+the scan ports have 1.0 ns input and output delays against the 5.0 ns period.
+
+The east budget is the tightest, because the encoder sits far away. The
+``rpt_`` skid buffer is therefore placed against the east edge in the east
+column, next to its pins.
+
+11 Power
+--------
+
+11.1 Grid
+~~~~~~~~~
+
+The power grid uses the layers listed below. M1 to M7 carry signals, and M8
+and M9 carry only power.
+
+============  ==============================================================
+Layers        Use
+============  ==============================================================
+M1, M2        standard-cell rails
+M5, M6        straps over the standard-cell area
+M5            macro grid reaching the fake RAMs' M4 supply pins
+M8, M9        mesh over the whole block, power only
+M9 to M8      vias from the M9 straps to the monitor's M8 supply pins
+============  ==============================================================
+
+11.2 IR drop
+~~~~~~~~~~~~
+
+Static IR drop is computed with 1.5 mW for each SRAM and 0.3 mW for the
+monitor, and with the standard-cell power from the activity of the testbench
+run test=workload. The drop must stay within 3% of the supply on each rail
+across the block, and within 2% at the monitor's pins. The project's own
+script measures the drop at the monitor's pins. No figure exists yet.
+
+11.3 Feed points
+~~~~~~~~~~~~~~~~
+
+The block is fed from the chip's M9 mesh at its top-layer (M9) pins, and the
+IR analysis places its sources there. The exact source coordinates come from
+the power-grid script and are entered in the table below at integration.
+
+======  =======  ===============================================
+Net     Layer    Source points
+======  =======  ===============================================
+VDD     M9       as placed by the power-grid script
+VSS     M9       as placed by the power-grid script
+======  =======  ===============================================
+
+12 Sign-off
+-----------
+
+The block is signed off as the level ``cbs``. Its limits hold the clock
+periods and uncertainties by mode, the port budgets, a size ceiling of twice
+the 47,000-cell estimate, the 3% IR limit, M7 as the top signal layer and M9
+as the top supply layer, the macro powers and the goal of at least 99% on the
+column rate. The project's own scripts measure the figures that sign-off does
+not: the outline and utilization, the monitor's arrival spread and pin IR
+drop, the SLVT share, the scan chains and the strobe-to-port latency. The
+README's target table reports the synthesized cell count against 47,000 and
+every measured figure with the run that made it.
+
+13 References
+-------------
+
+The monitor interface cites the two documents below by title and section.
+
+* Research on Low Bit Error Rate Encoding Method for Data Latch Processing.
+  Sections 3.2 and 4.1.
+* STR-based two-stage differential high-precision and low-power TDC.
+  Section 2.3.
