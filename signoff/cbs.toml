@@ -31,10 +31,12 @@ name  = "fakeram7_64x256"
 model = ["views/fakeram7_64x256.v"]
 
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["views/fakeram_256x64.v"]
 
 [[macro]]
-name = "fakeram7_256x32"
+name  = "fakeram7_256x32"
+model = ["views/fakeram7_256x32.v"]
 
 [[macro]]
 name  = "margin_monitor"
