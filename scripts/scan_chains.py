@@ -1,0 +1,296 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_chains.py : traces and shifts every scan chain of a netlist
+# ============================================================================
+import argparse
+import os
+import re
+import subprocess
+
+from checks_common import cell_models, failed, figure, passed, read_netlist, run_guarded
+
+CHAINS = 16
+MAX_CHAIN = 1300
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
+REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC|ICG)")
+BUFFER = re.compile(r"^(BUFx|HB\d)")
+INVERTER = re.compile(r"^INVx")
+MONITOR_OUTPUTS = ("code", "strobe")
+
+
+# ----------------------------------------------------------------------------
+# Connectivity
+# ----------------------------------------------------------------------------
+class Netlist:
+    def __init__(self, path, top):
+        parsed = read_netlist(path, top)
+        self.ports = parsed["ports"]
+        self.widths = parsed["widths"]
+        self.instances = {i["name"]: i for i in parsed["instances"]}
+        self.alias = {}
+        for left, right in parsed["assigns"]:
+            self.alias[left] = right
+        self.loads = {}
+        self.driver = {}
+        for instance in parsed["instances"]:
+            for pin, bits in instance["pins"].items():
+                if len(bits) != 1:
+                    continue
+                net = self.net(bits[0])
+                if self.is_output(instance["master"], pin):
+                    self.driver[net] = (instance["name"], pin)
+                else:
+                    self.loads.setdefault(net, []).append((instance["name"], pin))
+        # Buses on macros count as drivers too, for the synchronizer search
+        for instance in parsed["instances"]:
+            if instance["master"] == "margin_monitor":
+                for pin in MONITOR_OUTPUTS:
+                    for bit in instance["pins"].get(pin, []):
+                        self.driver[self.net(bit)] = (instance["name"], pin)
+        self.port_loads = {}
+        for left, right in parsed["assigns"]:
+            self.port_loads.setdefault(self.net(right), []).append(left)
+
+    def net(self, name):
+        seen = 0
+        while name in self.alias and seen < 100:
+            name = self.alias[name]
+            seen += 1
+        return name
+
+    @staticmethod
+    def is_output(master, pin):
+        return pin in ("Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rd_out", "code", "strobe")
+
+    def output_net(self, name):
+        pins = self.instances[name]["pins"]
+        for pin in ("QN", "Q", "Y"):
+            if pin in pins and len(pins[pin]) == 1:
+                return self.net(pins[pin][0]), pin
+        return None, None
+
+
+# ----------------------------------------------------------------------------
+# Chain tracing
+# ----------------------------------------------------------------------------
+def scan_targets(netlist, start_net, port_name):
+    """Scan inputs and the scan-out port reached from a net through buffers."""
+    found = []
+    inversions = {start_net: 0}
+    queue = [start_net]
+    while queue:
+        net = queue.pop()
+        if net == port_name:
+            found.append(("port", port_name, inversions[net]))
+        for left in netlist.port_loads.get(net, []):
+            if left == port_name:
+                found.append(("port", port_name, inversions[net]))
+        for name, pin in netlist.loads.get(net, []):
+            master = netlist.instances[name]["master"]
+            if SCAN_FLOP.match(master) and pin == "SI":
+                found.append(("flop", name, inversions[net]))
+            elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
+                out, _ = netlist.output_net(name)
+                if out is not None and out not in inversions:
+                    inversions[out] = inversions[net] + (1 if INVERTER.match(master) else 0)
+                    queue.append(out)
+    return found
+
+
+def trace_chain(netlist, index):
+    scan_in = f"scan_in[{index}]"
+    scan_out = f"scan_out[{index}]"
+    flops = []
+    inversions = 0
+    net = netlist.net(scan_in)
+    while True:
+        targets = scan_targets(netlist, net, scan_out)
+        if len(targets) != 1:
+            where = flops[-1] if flops else scan_in
+            names = ", ".join(t[1] for t in targets) or "nothing"
+            return None, f"chain {index}: after {where} the scan path reaches {names}"
+        kind, name, path_inversions = targets[0]
+        inversions += path_inversions
+        if kind == "port":
+            return (flops, inversions % 2), None
+        if name in flops or len(flops) > 10 * MAX_CHAIN:
+            return None, f"chain {index}: loops at {name}"
+        flops.append(name)
+        net, pin = netlist.output_net(name)
+        if net is None:
+            return None, f"chain {index}: {name} has no output"
+        if pin == "QN":
+            inversions += 1
+
+
+def synchronizer_first_stages(netlist):
+    """Registers whose data input is fed, through logic only, by the monitor or rst_n."""
+    stages = set()
+    for name, instance in netlist.instances.items():
+        if not REGISTER.match(instance["master"]) or "D" not in instance["pins"]:
+            continue
+        queue = [netlist.net(instance["pins"]["D"][0])]
+        seen = set()
+        while queue and len(seen) < 200:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net == "rst_n":
+                stages.add(name)
+                break
+            source = netlist.driver.get(net)
+            if source is None:
+                continue
+            master = netlist.instances[source[0]]["master"]
+            if master == "margin_monitor":
+                stages.add(name)
+                break
+            if REGISTER.match(master) or master.startswith("fakeram"):
+                continue
+            for pin, bits in netlist.instances[source[0]]["pins"].items():
+                if pin != source[1] and len(bits) == 1:
+                    queue.append(netlist.net(bits[0]))
+    return stages
+
+
+# ----------------------------------------------------------------------------
+# Shift simulation
+# ----------------------------------------------------------------------------
+def write_bench(netlist, top, cycles, work):
+    lines = ["`timescale 1ns/1ps", "module scan_bench;"]
+    connections = []
+    for port, direction in netlist.ports.items():
+        width = netlist.widths.get(port)
+        vector = f"[{width[0]}:{width[1]}] " if width else ""
+        kind = "logic" if direction == "input" else "wire"
+        lines.append(f"  {kind} {vector}{port};")
+        connections.append(f".{port}({port})")
+    lines.append(f"  {top} dut ({', '.join(connections)});")
+    lines.append("  integer log;")
+    lines.append("  initial begin")
+    for port, direction in netlist.ports.items():
+        if direction == "input":
+            lines.append(f"    {port} = '0;")
+    lines += ["    rst_n = 1'b1;", "    scan_en = 1'b1;", "    clk = 1'b0;",
+              f"    log = $fopen(\"{work}/shift.txt\", \"w\");"]
+    lines.append(f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin")
+    lines.append("      #5 clk = 1'b0;")
+    lines.append("      scan_in = $urandom;")
+    lines.append("      $fdisplay(log, \"%h %h\", scan_in, scan_out);")
+    lines.append("      #5 clk = 1'b1;")
+    lines.append("    end")
+    lines += ["    $fclose(log);", "    $finish;", "  end", "endmodule"]
+    bench = os.path.join(work, "scan_bench.sv")
+    with open(bench, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    return bench
+
+
+def measured_delays(path, cycles):
+    """For each chain, the delays and polarities at which scan_out repeats scan_in."""
+    inputs, outputs = [], []
+    with open(path) as stream:
+        for number, line in enumerate(stream, start=1):
+            fields = line.split()
+            if len(fields) != 2 or re.search(r"[^0-9a-fA-F]", "".join(fields)):
+                failed(f"cannot run: unparsed line {number} of {path}: {line.strip()}")
+            inputs.append(int(fields[0], 16))
+            outputs.append(int(fields[1], 16))
+    if len(inputs) != cycles:
+        failed(f"cannot run: the simulation logged {len(inputs)} of {cycles} cycles")
+    result = {}
+    for chain in range(CHAINS):
+        source = [(word >> chain) & 1 for word in inputs]
+        sink = [(word >> chain) & 1 for word in outputs]
+        matches = []
+        for delay in range(1, cycles - 64):
+            for polarity in (0, 1):
+                if all(sink[t] == source[t - delay] ^ polarity for t in range(delay, cycles)):
+                    matches.append((delay, polarity))
+        result[chain] = matches
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", help="stitched structural Verilog netlist")
+    parser.add_argument("--top", default="cbs_top")
+    parser.add_argument("--model", action="append", default=[], help="macro simulation model")
+    parser.add_argument("--work", required=True, help="scratch folder for the simulation")
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+
+    netlist = Netlist(args.netlist, args.top)
+    for port in ("clk", "rst_n", "scan_en", "scan_in", "scan_out"):
+        if port not in netlist.ports:
+            failed(f"cannot run: the netlist has no port {port}")
+
+    # Trace
+    chains = {}
+    misses = []
+    for index in range(CHAINS):
+        chain, error = trace_chain(netlist, index)
+        if error:
+            misses.append(error)
+        else:
+            chains[index] = chain
+    if misses:
+        figure("scan_chains", len(chains))
+        failed("; ".join(misses[:4]) + (f"; and {len(misses) - 4} more" if len(misses) > 4 else ""))
+
+    first_stages = synchronizer_first_stages(netlist)
+    scan_flops = [n for n, i in netlist.instances.items() if SCAN_FLOP.match(i["master"])]
+    in_chains = sum(len(flops) for flops, _ in chains.values())
+    print(f"synchronizer first stages found: {len(first_stages)}")
+    print(f"scan flops {len(scan_flops)}, in chains {in_chains}")
+    for index, (flops, parity) in chains.items():
+        print(f"chain {index:2d}: {len(flops):5d} flops, {'inverting' if parity else 'non-inverting'}, "
+              f"last {flops[-1] if flops else '-'}")
+
+    # Shift
+    longest = max(len(flops) for flops, _ in chains.values())
+    cycles = longest + 200
+    bench = write_bench(netlist, args.top, cycles, args.work)
+    masters = {i["master"] for i in netlist.instances.values()}
+    sources = [bench, args.netlist] + args.model + cell_models(masters, args.work)
+    build = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "scan_bench",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
+             "--Mdir", os.path.join(args.work, "obj"), "-o", "scan_bench"] + sources
+    with open(os.path.join(args.work, "build.log"), "w") as log:
+        status = subprocess.run(build, stdout=log, stderr=subprocess.STDOUT, timeout=1500).returncode
+    if status != 0:
+        failed(f"cannot run: Verilator build failed, see {args.work}/build.log")
+    run = [os.path.join(args.work, "obj", "scan_bench"), "+verilator+rand+reset+2", "+verilator+seed+7"]
+    with open(os.path.join(args.work, "run.log"), "w") as log:
+        status = subprocess.run(run, stdout=log, stderr=subprocess.STDOUT, timeout=600).returncode
+    if status != 0:
+        failed(f"cannot run: the simulation failed, see {args.work}/run.log")
+    delays = measured_delays(os.path.join(args.work, "shift.txt"), cycles)
+
+    # Judge
+    for index, (flops, parity) in chains.items():
+        expected = (len(flops), parity)
+        if delays[index] != [expected]:
+            seen = ", ".join(f"{d} cycles{' inverted' if p else ''}" for d, p in delays[index]) or "no match"
+            misses.append(f"chain {index} shifts as {seen}, traced {len(flops)} flops"
+                          f"{' inverted' if parity else ''}")
+        if len(flops) > MAX_CHAIN:
+            misses.append(f"chain {index} has {len(flops)} flops, above {MAX_CHAIN}")
+        if flops and flops[-1] in first_stages:
+            misses.append(f"chain {index} ends on synchronizer first stage {flops[-1]}")
+    unchained = len(scan_flops) - in_chains
+    figure("scan_chains", sum(1 for i in chains if delays[i] == [(len(chains[i][0]), chains[i][1])]))
+    figure("scan_longest_chain", longest)
+    figure("scan_flops_unchained", unchained)
+    if unchained:
+        misses.append(f"{unchained} scan flops are in no chain")
+    if misses:
+        failed("; ".join(misses[:4]) + (f"; and {len(misses) - 4} more" if len(misses) > 4 else ""))
+    passed(f"all {CHAINS} chains shift through exactly their traced length, longest {longest} flops")
+
+
+run_guarded(main)

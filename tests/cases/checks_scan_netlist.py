@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+# ============================================================================
+# checks_scan_netlist.py : writes a small sixteen-chain scan netlist
+# ============================================================================
+import argparse
+
+parser = argparse.ArgumentParser()
+parser.add_argument("output")
+parser.add_argument("--fault", choices=["none", "open_enable", "sync_end"], default="open_enable",
+                    help="open_enable ties one flop's SE low; sync_end ends chain 15 on a "
+                         "reset synchronizer's first stage")
+args = parser.parse_args()
+
+flavours = ["R", "L", "SL"]
+lines = ["module cbs_top (clk, rst_n, scan_en, scan_in, scan_out, data_in, data_out);",
+         "  input clk;", "  input rst_n;", "  input scan_en;", "  input [15:0] scan_in;",
+         "  output [15:0] scan_out;", "  input data_in;", "  output data_out;"]
+body = []
+wire = 0
+
+
+def new_net():
+    global wire
+    wire += 1
+    lines.append(f"  wire n{wire};")
+    return f"n{wire}"
+
+
+# Chain c holds 3 + c flops. Chain 4 has a buffer and chain 9 an inverter
+# on its scan path. The reset synchronizer's first stage sits inside chain
+# 15, or at its end for the sync_end fault.
+for chain in range(16):
+    previous = f"scan_in[{chain}]"
+    length = 3 + chain
+    for position in range(length):
+        flavour = flavours[(chain + position) % 3]
+        enable = "scan_en"
+        if args.fault == "open_enable" and chain == 7 and position == 5:
+            enable = "1'b0"
+        if chain == 4 and position == 2:
+            buffered = new_net()
+            body.append(f"  BUFx2_ASAP7_75t_R u_scan_buf_{chain} (.A({previous}), .Y({buffered}));")
+            previous = buffered
+        if chain == 9 and position == 6:
+            inverted = new_net()
+            body.append(f"  INVx1_ASAP7_75t_{flavour} u_scan_inv_{chain} (.A({previous}), .Y({inverted}));")
+            previous = inverted
+        is_sync = chain == 15 and position == (length - 1 if args.fault == "sync_end" else 4)
+        data = "rst_n" if is_sync else "data_in"
+        name = "\\u_reset_sync.stage1_q " if is_sync else f"u_flop_{chain}_{position}"
+        output = f"scan_out[{chain}]" if position == length - 1 else new_net()
+        body.append(f"  SDFHx1_ASAP7_75t_{flavour} {name} (.D({data}), .SE({enable}), .SI({previous}), "
+                    f".CLK(clk), .QN({output}));")
+        previous = output
+body.append("  BUFx2_ASAP7_75t_R u_data_buf (.A(data_in), .Y(data_out));")
+
+with open(args.output, "w") as stream:
+    stream.write("\n".join(lines + body + ["endmodule"]) + "\n")
