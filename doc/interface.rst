@@ -248,15 +248,18 @@ not applied.
      - As for ERR_SHORT.
      - As for ERR_SHORT.
 
-A packet that fails several checks is reported with the first code in the
-order of the table, from ERR_TYPE down to ERR_CUT. The header checks (ERR_TYPE
-to ERR_EMPTY) are made on the header beat, so a packet that fails one is not
-also reported for its framing. While a malformed packet is being dropped, a
-beat with ``in_first`` = 1 ends the drop and starts a new packet, without a
-second error word.
+A packet that fails several checks is reported with one code. ERR_TYPE,
+ERR_FIELD and ERR_ORDER are decided on the header beat and come first, so a
+packet that fails one of them is not also reported for its framing. A packet
+without payload (SNR, monitor control or commit) whose header beat has no
+``in_last`` is reported as ERR_LONG, and a commit is checked for ERR_COUNT and
+then ERR_EMPTY only when its header beat carries ``in_last``. While a
+malformed packet is being dropped, a beat with ``in_first`` = 1 ends the drop
+and starts a new packet, without a second error word.
 
-The checks of a Gram packet are made after any wait for its fill bank
-(Section 7). A table write that passes its header checks invalidates the
+The order check of a Gram packet is made on its header beat, before any wait
+for its fill bank (Section 7). Only the ingress changes the count, so the
+outcome is the same as after the wait. A table write that passes its header checks invalidates the
 lane's prefetched entries when it ends, whether it ends good or malformed.
 
 6 Register state
@@ -466,14 +469,15 @@ running. It is synchronized by two flip-flops, so each of its edges takes
 effect two rising edges later, or three when it falls inside the first
 stage's setup and hold window.
 
-``in_ready`` and ``rpt_valid`` fall no later than the third rising edge after
-``rst_n`` falls (the fourth, with the window), and no transfer takes place at
-an edge at which the logic behind either port takes its reset. A beat
+``in_ready`` and ``rpt_valid`` are low in every cycle that ends at an edge at
+which the logic behind the ports takes its reset. They fall after the second
+rising edge after ``rst_n`` falls (the third, with the window), so no transfer
+takes place at an edge at which that logic takes its reset. A beat
 transferred after ``rst_n`` falls may be lost with the packet it belongs to.
 A report word transferred before ``rpt_valid`` falls is complete.
 
-The first cycle after reset begins at the third rising edge after ``rst_n``
-rises (the fourth, with the window). Both ports stay closed until then.
+The first cycle after reset begins at the second rising edge after ``rst_n``
+rises (the third, with the window). Both ports stay closed until then.
 
 A core reset has the effects below.
 
@@ -536,11 +540,11 @@ The fixed latencies at the ports are listed below.
 From                                       To, latency
 =========================================  ======================================
 ``rst_n`` falls                            ``in_ready`` and ``rpt_valid`` low,
-                                           at most 3 rising edges (4 with the
+                                           after 2 rising edges (3 with the
                                            synchronizer window)
 ``rst_n`` rises                            first cycle after reset, with
-                                           ``in_ready`` high, 3 rising edges
-                                           (4 with the window)
+                                           ``in_ready`` high, after 2 rising
+                                           edges (3 with the window)
 Strobe toggle at the macro pins            ``mon_data`` change, 4 or 5 edges
 Enable rises                               reference valid, 3 edges
 =========================================  ======================================

@@ -78,7 +78,16 @@ module cbs_fifo #(
   // Assertions
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
-  a_count_range : assert property (@(posedge clk) disable iff (rst)
+  // Checks start after the first reset, since the state is random before it
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_count_range : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     count_q <= COUNT_W'(DEPTH));
 `endif
 

@@ -246,19 +246,28 @@ module cbs_gram_store
   // Assertions
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
-  a_write_read_apart : assert property (@(posedge clk) disable iff (rst)
+  // Checks start after the first reset, since the state is random before it
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_write_read_apart : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     ~(gram_wr_en & read_issue & (gram_wr_bank == read_bank)));
 
-  a_write_data_held : assert property (@(posedge clk) disable iff (rst)
+  a_write_data_held : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     gram_wr_en |=> $stable(gram_wr_data));
 
-  a_scorer_request_held : assert property (@(posedge clk) disable iff (rst)
+  a_scorer_request_held : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     sc_gram_req & ~sc_gram_ack |=> sc_gram_req & $stable(sc_gram_bank) & $stable(sc_gram_addr));
 
-  a_info_room : assert property (@(posedge clk) disable iff (rst)
+  a_info_room : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     sb_load_q |-> info_ready);
 
-  a_job_count : assert property (@(posedge clk) disable iff (rst)
+  a_job_count : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     job_valid & job_ready |-> (job_count != 7'd0) & (job_count <= 7'd64));
 `endif
 

@@ -199,14 +199,14 @@ module cbs_ingress
         DECODE: begin
           unique case (header_type)
             PKT_GRAM: begin
-              if (header_last_q) begin
+              if (~gram_in_order) begin
+                raise_error = 1'b1;
+                error_code  = ERR_ORDER;
+                state_d     = header_last_q ? IDLE : DROP;
+              end else if (header_last_q) begin
                 raise_error = 1'b1;
                 error_code  = ERR_SHORT;
                 state_d     = IDLE;
-              end else if (~gram_in_order) begin
-                raise_error = 1'b1;
-                error_code  = ERR_ORDER;
-                state_d     = DROP;
               end else if (~fill_busy) begin
                 state_d = GRAM_LOW;
               end
@@ -678,19 +678,28 @@ module cbs_ingress
   // Assertions
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
-  a_commit_bank_free : assert property (@(posedge clk) disable iff (rst)
+  // Checks start after the first reset, since the state is random before it
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_commit_bank_free : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     commit_good |-> ~fill_busy);
 
-  a_gram_bank_free : assert property (@(posedge clk) disable iff (rst)
+  a_gram_bank_free : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     gram_write |-> ~fill_busy);
 
-  a_retire_in_use : assert property (@(posedge clk) disable iff (rst)
+  a_retire_in_use : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     job_retire |-> bank_in_use_q[job_retire_bank] & (outstanding_q != 4'd0));
 
-  a_table_drained : assert property (@(posedge clk) disable iff (rst)
+  a_table_drained : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     (|tbl_wr_en_q) |-> (outstanding_q == 4'd0));
 
-  a_outstanding_range : assert property (@(posedge clk) disable iff (rst)
+  a_outstanding_range : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     outstanding_q <= 4'd8);
 `endif
 

@@ -126,10 +126,19 @@ module cbs_monitor_if (
   // Assertions
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // Checks start after the first reset, since the state is random before it
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A strobe toggle that a clock edge first samples has reached the port by
   // the fourth edge from there, checked at the fifth. A first stage that
   // resolves one edge late gives the five-edge limit.
-  a_strobe_to_port : assert property (@(posedge clk) disable iff (rst)
+  a_strobe_to_port : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     $past(reference_valid, 4) & reference_valid & ($past(mon_strobe, 4) != $past(mon_strobe, 5))
     |-> (mon_data != $past(mon_data, 4)));
 `endif

@@ -295,16 +295,27 @@ module cbs_scorer
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Checks start after the first reset, since the state is random before it
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The cycle after score_done either reads the next entry or presents the
   // result, never both, and reads exactly when the decision said so.
   prune_decision_one_cycle: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
     !$past(score_done) || ((|tbl_rd_en) != res_valid && (|tbl_rd_en) == $past(proceed))
   );
 
   table_read_one_hot: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
     (tbl_rd_en & (tbl_rd_en - 1'b1)) == '0
   );
+`endif
 
 endmodule

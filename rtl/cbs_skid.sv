@@ -81,12 +81,21 @@ module cbs_skid #(
   // Assertions
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // Checks start after the first reset, since the state is random before it
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A beat is only accepted while the skid entry is free.
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     accept |-> ~skid_valid_q);
 
   // A full skid entry means the output entry is stalled and full.
-  a_skid_behind_output : assert property (@(posedge clk) disable iff (rst)
+  a_skid_behind_output : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     skid_valid_q |-> out_valid_q);
 `endif
 
