@@ -1,0 +1,23 @@
+# ============================================================================
+# equiv_job.py : eqcheck job for the placed netlist against the RTL
+# ============================================================================
+
+import sys
+
+folder, threads, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
+
+print("input_paths:")
+print("  - ['in/ref.v', 'in/ref.v.boxes']")
+print("  - ['in/placed.v', 'in/ref.v.boxes']")
+print("verilog_design1_top: 'cbs_top'")
+print("verilog_design2_top: 'cbs_top'")
+print("liberty_files: [" + ", ".join("'%s'" % library for library in libraries) + "]")
+print("mode: replace")
+print("golden_x: free")
+print("coarse_cells: true")
+print("clock: ['clk']")
+print("constants: {scan_en: 0}")
+print("hints: ['in/stages']")
+print("threads: %s" % threads)
+print("budget_wall_s: 900")
+print("report_json: 'report.json'")

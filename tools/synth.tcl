@@ -1,0 +1,68 @@
+# ============================================================================
+# synth.tcl : gatesyn synthesis of cbs_top, flat, slow corner
+# ============================================================================
+# Run from the repository root:
+#   gatesyn tools/synth.tcl OUT_DIR MONITOR_VIEW_DIR RTL_FILES...
+# With CBS_UNITS=1 the units under the top stay modules, and only the cell
+# count of each is written (unit_cells.rpt), for the size plan.
+
+set out_dir      [lindex $argv 0]
+set monitor_dir  [lindex $argv 1]
+set rtl_files    [lrange $argv 2 end]
+set lib_dir      $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# LVT and RVT at SS, 0.63 V, 100 C. SLVT stays out of synthesis, so that the
+# 35% limit on its share is left to timing repair in the layout.
+foreach vt {R L} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
+}
+
+# Macros last: the first library sets the units (ps, fF).
+foreach ram {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
+  read_liberty $lib_dir/$ram.lib
+}
+read_liberty $monitor_dir/margin_monitor_ss.lib
+
+# DFFHQx4 has no scan twin, the scan cells come in at the floorplan, and the
+# fractional drive strengths crowd the pins (the platform bars them too).
+set_dont_use {*DFFHQx4* *SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set_thread_count 8
+read_rtl -top cbs_top $rtl_files
+
+set units [expr {[info exists ::env(CBS_UNITS)] && $::env(CBS_UNITS) eq "1"}]
+if {$units} {
+  set_keep_hierarchy {cbs_ingress cbs_gram_store cbs_lane cbs_sorter cbs_scorer cbs_report cbs_monitor_if}
+}
+
+# Registers keep their names and count, so that the netlist pairs with the
+# RTL register by register.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff constraints/cbs_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Build and write
+# ----------------------------------------------------------------------------
+if {$units} {
+  synthesize
+  report_cell_usage > $out_dir/unit_cells.rpt
+} else {
+  synthesize -stages $out_dir/stages
+  report_results
+  report_cell_usage -flat > $out_dir/synth_cells.rpt
+  report_estimate > $out_dir/synth_estimate.rpt
+  write_netlist $out_dir/cbs_top.v
+}

@@ -1,0 +1,61 @@
+# ============================================================================
+# tools.mk : synthesis, layout and equivalence tool commands
+# ============================================================================
+# Included after flow/flow.mk, which sets CBS_BUILD, CBS_NETLIST, CBS_RTL,
+# CBS_VIEWS, CBS_THREADS and CBS_STAMPS, and calls the layout tool as PNR.
+
+SYNTHESIS   := gatesyn
+PNR         := /usr/local/bin/laypnr
+EQUIVALENCE := eqcheck
+
+CBS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CBS_LIBS     = $(foreach vt,R L,$(foreach part,SEQ_$(vt)VT_SS_nldm_220123.lib \
+                 INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+                 AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz,$(CBS_LIB_DIR)/asap7sc7p5t_$(part))) \
+               $(foreach ram,fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(CBS_LIB_DIR)/$(ram).lib) \
+               $(CBS_VIEWS)/margin_monitor_ss.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(CBS_STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(CBS_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) $(CBS_VIEWS)/margin_monitor_ss.lib,$(CBS_RTL))
+
+$(CBS_NETLIST): $(CBS_STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	@echo "synthesis: $(@D)/synth.log"
+	@$(SYNTHESIS) tools/synth.tcl $(@D) $(CBS_VIEWS) $(CBS_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|^cells|^area' $(@D)/synth.log
+
+# Cell count of each unit, from a build that keeps the units as modules
+.PHONY: synth-units
+synth-units: $(CBS_STAMPS)/synth.sha
+	@mkdir -p $(CBS_BUILD)/synth_units
+	@CBS_UNITS=1 $(SYNTHESIS) tools/synth.tcl $(CBS_BUILD)/synth_units $(CBS_VIEWS) $(CBS_RTL) \
+	  > $(CBS_BUILD)/synth_units/synth.log 2>&1 || { tail -20 $(CBS_BUILD)/synth_units/synth.log; exit 1; }
+	@awk '/^=== / { unit = $$2 } / cells$$/ && unit != "" { printf "%-24s %7d cells %10.1f um2\n", unit, $$1, $$2; unit = "" }' \
+	  $(CBS_BUILD)/synth_units/unit_cells.rpt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+# The checker refuses links and inputs in its working folder, so it works in
+# the real build folder with its inputs one level down. Scan is compared in
+# functional mode: scan_en held low, scan_out off both designs.
+CBS_EQUIV := $(abspath $(CBS_BUILD))/equiv
+
+$(CBS_STAMPS)/equiv.sha: $(CBS_BUILD)/placed.v $(CBS_NETLIST) FORCE
+	$(call content_stamp,$(CBS_BUILD)/placed.v $(CBS_RTL) $(CBS_LIBS) tools/drop_scan_out.py tools/equiv_job.py,$(CBS_THREADS))
+
+$(CBS_BUILD)/equiv.pass: $(CBS_STAMPS)/equiv.sha
+	@rm -rf $(CBS_EQUIV) $@ && mkdir -p $(CBS_EQUIV)/in
+	@$(SYNTHESIS) ref --top cbs_top $(foreach lib,$(CBS_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(CBS_EQUIV)/in/ref.findings -o $(CBS_EQUIV)/in/ref.v $(CBS_RTL) > $(CBS_EQUIV)/ref.log 2>&1 \
+	  || { tail -20 $(CBS_EQUIV)/ref.log; exit 1; }
+	@python3 tools/drop_scan_out.py $(CBS_BUILD)/placed.v $(CBS_EQUIV)/in/placed.v
+	@cp -r $(CBS_BUILD)/synth/stages $(CBS_EQUIV)/in/stages
+	@python3 tools/equiv_job.py $(CBS_EQUIV) $(CBS_THREADS) $(CBS_LIBS) > $(CBS_EQUIV)/job.yaml
+	@cd $$(realpath $(CBS_EQUIV)) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1 \
+	  || { tail -30 equiv.log; exit 1; }
+	@grep -h 'Verdict' $(CBS_EQUIV)/equiv.log | tail -1 | cut -c1-160
+	@touch $@
