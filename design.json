@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/cbs_func.sdc",
-      "constraints/cbs_shift.sdc"
+      "constraints/cbs_func.sdc"
     ]
   },
   "goal": {

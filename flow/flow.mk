@@ -1,0 +1,162 @@
+# ============================================================================
+# flow.mk : synthesis to placement of cbs_top, with content stamps
+# ============================================================================
+# Included by the top Makefile ahead of tools/tools.mk, from the repository
+# root. A step runs again only when the content of its inputs changes: it
+# depends on a stamp that holds a hash of those inputs and is rewritten only
+# when the hash changes.
+
+CBS_ROOT     := $(abspath .)
+CBS_BUILD    ?= build/cbs
+CBS_VIEWS    ?= $(CBS_ROOT)/views
+CBS_RTL      ?= rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CBS_THREADS  ?= 8
+CBS_OUTLINE  ?=
+CBS_STAMPS   := $(CBS_BUILD)/stamps
+CBS_NETLIST  := $(CBS_BUILD)/synth/cbs_top.v
+CBS_SDC      := $(sort $(wildcard constraints/*.sdc))
+
+.PHONY: FORCE
+FORCE:
+
+# $(1): files whose content counts, $(2): settings that count
+define content_stamp
+	@mkdir -p $(@D)
+	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# OpenROAD-flow-scripts
+# ----------------------------------------------------------------------------
+ORFS_WORK    := $(abspath $(CBS_BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/cbs/base
+ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/cbs/base
+ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CBS_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+                OPENROAD_EXE=$(PNR) NUM_CORES=$(CBS_THREADS) CBS_ROOT=$(CBS_ROOT) \
+                CBS_NETLIST=$(abspath $(CBS_NETLIST)) CBS_VIEWS=$(CBS_VIEWS) CBS_OUTLINE='$(CBS_OUTLINE)'
+
+CBS_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach ram,fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef) \
+                $(CBS_VIEWS)/margin_monitor.lef
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, scan swap, macros, taps, supply grid
+# ----------------------------------------------------------------------------
+CBS_FLOORPLAN_INPUTS = $(CBS_NETLIST) $(CBS_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
+                       flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+                       $(CBS_VIEWS)/margin_monitor.lef $(CBS_VIEWS)/margin_monitor_ss.lib
+
+$(CBS_STAMPS)/floorplan.sha: $(CBS_NETLIST) FORCE
+	$(call content_stamp,$(CBS_FLOORPLAN_INPUTS),$(CBS_OUTLINE) $(CBS_THREADS))
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(CBS_STAMPS)/floorplan.sha
+	@mkdir -p $(ORFS_RESULTS)
+	@cp $(CBS_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	@cp constraints/cbs_flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	@echo "floorplan: $(CBS_BUILD)/floorplan.log"
+	@$(ORFS) do-1_synth do-floorplan > $(CBS_BUILD)/floorplan.log 2>&1 || { tail -30 $(CBS_BUILD)/floorplan.log; exit 1; }
+	@grep -h '^Outline\|^Scan swap' $(ORFS_LOGS)/2_1_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Placement: global placement, scan stitching, pins, placement, repair
+# ----------------------------------------------------------------------------
+$(CBS_STAMPS)/place.sha: $(ORFS_RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl,$(CBS_THREADS))
+
+$(ORFS_RESULTS)/3_place.odb: $(CBS_STAMPS)/place.sha
+	@echo "placement: $(CBS_BUILD)/place.log"
+	@$(ORFS) do-place > $(CBS_BUILD)/place.log 2>&1 || { tail -30 $(CBS_BUILD)/place.log; exit 1; }
+	@grep -h '^Scan stitch\|^Scan chain' $(ORFS_LOGS)/3_1_place_gp_skip_io.log
+
+# Placed layout as DEF and netlist, held to the flow's own checks in each
+# mode, one session a mode
+CBS_PLACED_RUN = $(ORFS) RUN_SCRIPT=$(CBS_ROOT)/flow/placed.tcl
+
+$(CBS_STAMPS)/placed.sha: $(ORFS_RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/placed.tcl $(CBS_SDC),)
+
+$(CBS_BUILD)/placed.def $(CBS_BUILD)/placed.v &: $(CBS_STAMPS)/placed.sha
+	@for mode in shift func; do \
+	  $(CBS_PLACED_RUN) RUN_LOG_NAME_STEM=placed_$$mode CBS_CONSTRAINTS=constraints/cbs_$$mode.sdc CBS_PLACED= \
+	    run > $(CBS_BUILD)/placed_$$mode.log 2>&1 || { grep -h '^Placed\|ERROR' $(CBS_BUILD)/placed_$$mode.log; exit 1; }; \
+	  grep -h '^Placed' $(CBS_BUILD)/placed_$$mode.log; \
+	done
+	@$(CBS_PLACED_RUN) RUN_LOG_NAME_STEM=placed CBS_CONSTRAINTS=constraints/cbs_flow.sdc \
+	  CBS_PLACED=$(abspath $(CBS_BUILD))/placed run > $(CBS_BUILD)/placed.log 2>&1 \
+	  || { grep -h '^Placed\|ERROR' $(CBS_BUILD)/placed.log; exit 1; }
+	@grep -h '^Placed\|^worst slack\|^tns' $(CBS_BUILD)/placed.log
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair (outside CI)
+# ----------------------------------------------------------------------------
+$(CBS_STAMPS)/cts.sha: $(ORFS_RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl $(CBS_SDC),$(CBS_THREADS))
+
+$(ORFS_RESULTS)/4_cts.odb: $(CBS_STAMPS)/cts.sha
+	@echo "clock tree: $(CBS_BUILD)/cts.log"
+	@$(ORFS) do-cts > $(CBS_BUILD)/cts.log 2>&1 || { tail -30 $(CBS_BUILD)/cts.log; exit 1; }
+	@grep -h '^Clock tree:\|^worst slack\|^tns' $(ORFS_LOGS)/4_1_cts.log | grep -v ' on '
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: synth floorplan place cts equiv signoff-early check-layout ci-flow flow-faults picture
+
+synth: $(CBS_NETLIST)
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+place: $(CBS_BUILD)/placed.def
+cts: $(ORFS_RESULTS)/4_cts.odb
+equiv: $(CBS_BUILD)/equiv.pass
+
+signoff-early: $(CBS_BUILD)/placed.def
+	signoff run signoff/cbs.toml --early $(CBS_BUILD)/placed.def
+
+check-layout: $(CBS_BUILD)/placed.def
+	@CBS_PLACED_DEF=$(CBS_BUILD)/placed.def CBS_VIEWS=$(CBS_VIEWS) \
+	  openroad -no_splash -exit scripts/check_layout.tcl > $(CBS_BUILD)/check_layout.log 2>&1 \
+	  || { grep -h '^FAIL\|^Error\|^check_layout' $(CBS_BUILD)/check_layout.log; exit 1; }
+	@grep -h '^PASS\|^check_layout' $(CBS_BUILD)/check_layout.log
+
+ci-flow: place equiv signoff-early check-layout
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# The placed checks and the layout check must each fail on their planted
+# faults, and name every one of them.
+CBS_PLACED_FAULTS = 'has orientation R90' 'is not on a POWER net' 'in_spare.*matches nothing' \
+                    'unconstrained endpoint rpt_valid'
+CBS_LAYOUT_FAULTS = macro_orientation macro_pins_on_m4_tracks gram_banks keepout_cells pin_sides scan_chains
+
+flow-faults: $(CBS_BUILD)/placed.def
+	@mkdir -p $(CBS_BUILD)/faults
+	@! $(CBS_PLACED_RUN) RUN_LOG_NAME_STEM=placed_faults CBS_CONSTRAINTS=constraints/cbs_func.sdc \
+	  CBS_PLACED=$(abspath $(CBS_BUILD))/faults/placed CBS_PLACED_FAULTS=tests/cases/layout/placed_faults.tcl \
+	  run > $(CBS_BUILD)/faults/placed.log 2>&1
+	@for fault in $(CBS_PLACED_FAULTS); do \
+	  grep -q "^Placed fault: .*$$fault" $(CBS_BUILD)/faults/placed.log || { echo "placed check missed: $$fault"; exit 1; }; \
+	done
+	@! CBS_PLACED_DEF=$(CBS_BUILD)/placed.def CBS_VIEWS=$(CBS_VIEWS) CBS_LAYOUT_FAULTS=tests/cases/layout/check_layout_faults.tcl \
+	  openroad -no_splash -exit scripts/check_layout.tcl > $(CBS_BUILD)/faults/check_layout.log 2>&1
+	@for rule in $(CBS_LAYOUT_FAULTS); do \
+	  grep -q "^FAIL $$rule " $(CBS_BUILD)/faults/check_layout.log || { echo "layout check missed: $$rule"; exit 1; }; \
+	done
+	@echo "flow-faults: every planted fault was caught"
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+picture: doc/cbs_layout.png
+
+$(CBS_STAMPS)/picture.sha: $(CBS_BUILD)/placed.def FORCE
+	$(call content_stamp,$(CBS_BUILD)/placed.def flow/picture.tcl,)
+
+doc/cbs_layout.png: $(CBS_STAMPS)/picture.sha
+	@rm -f $@
+	@CBS_LEFS="$(CBS_LEFS)" CBS_PLACED_DEF=$(CBS_BUILD)/placed.def CBS_PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl > $(CBS_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(CBS_BUILD)/picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }

@@ -1,0 +1,441 @@
+# ============================================================================
+# check_layout.tcl : placed layout against floorplan and scan targets
+# ============================================================================
+# Run in OpenROAD from the repository root, with CBS_PLACED_DEF naming the
+# placed DEF and CBS_VIEWS the folder of the monitor's views. Each rule
+# prints PASS or FAIL; any FAIL, or an error on the way, ends with exit 1.
+# CBS_LAYOUT_FAULTS may name a script that edits the layout before the
+# rules run (tests/cases/layout/check_layout_faults.tcl).
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set views    $::env(CBS_VIEWS)
+set rams     {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach ram $rams {
+  read_lef $platform/lef/$ram.lef
+}
+read_lef $views/margin_monitor.lef
+read_def $::env(CBS_PLACED_DEF)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set width  [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+
+if {[info exists ::env(CBS_LAYOUT_FAULTS)] && $::env(CBS_LAYOUT_FAULTS) ne ""} {
+  source $::env(CBS_LAYOUT_FAULTS)
+}
+
+set failures 0
+proc rule {name ok detail} {
+  puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} { incr ::failures }
+}
+
+proc microns {value} {
+  expr {$value / double([[ord::get_db_block] getDefUnits])}
+}
+
+proc plain_name {object} {
+  string map {\\ {}} [$object getName]
+}
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+# H a multiple of 2.16 um, W = 1.3 H to within one 0.432 um step, and cells
+# plus macros near 53% of the outline. The placed count holds the taps and
+# the repair buffers, so up to 60% passes.
+set height_steps [expr {$height / 2.16}]
+rule outline_height [expr {abs($height_steps - round($height_steps)) < 1e-6}] \
+  [format "H %.3f um = %.3f x 2.16 um" $height $height_steps]
+rule outline_aspect [expr {abs($width - 1.3 * $height) <= 0.432}] \
+  [format "W %.3f um, 1.3 H %.3f um" $width [expr {1.3 * $height}]]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+rule utilization [expr {$utilization >= 50.0 && $utilization <= 60.0}] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+
+# ----------------------------------------------------------------------------
+# Monitor and keep-out
+# ----------------------------------------------------------------------------
+set monitor [$block findInst u_margin_monitor]
+set box [$monitor getBBox]
+set centre_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set centre_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+rule monitor_position [expr {abs($centre_x - 0.35 * $width) <= 0.5 && abs($centre_y - 0.60 * $height) <= 0.5}] \
+  [format "centre %.3f, %.3f um against %.3f, %.3f um" $centre_x $centre_y [expr {0.35 * $width}] [expr {0.60 * $height}]]
+
+set keepout [expr {round(4.0 * $dbu)}]
+set keep_left   [expr {[$box xMin] - $keepout}]
+set keep_bottom [expr {[$box yMin] - $keepout}]
+set keep_right  [expr {[$box xMax] + $keepout}]
+set keep_top    [expr {[$box yMax] + $keepout}]
+
+proc covers {shape left bottom right top} {
+  expr {[$shape xMin] <= $left && [$shape yMin] <= $bottom && [$shape xMax] >= $right && [$shape yMax] >= $top}
+}
+
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} continue
+  set cell [$inst getBBox]
+  if {[$cell xMin] < $keep_right && [$cell xMax] > $keep_left && [$cell yMin] < $keep_top && [$cell yMax] > $keep_bottom} {
+    lappend intruders [plain_name $inst]
+  }
+}
+rule keepout_cells [expr {[llength $intruders] == 0}] "[llength $intruders] cells within 4 um of the monitor [lrange $intruders 0 2]"
+
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  if {[covers [$blockage getBBox] $keep_left $keep_bottom $keep_right $keep_top]} { set placement_blocked 1 }
+}
+rule keepout_placement $placement_blocked "placement blockage over the monitor and 4 um around it"
+
+set unblocked {}
+foreach layer {M1 M2 M3 M4} {
+  set blocked 0
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] ne $layer} continue
+    if {[covers [$obstruction getBBox] $keep_left $keep_bottom $keep_right $keep_top]} { set blocked 1 }
+  }
+  if {!$blocked} { lappend unblocked $layer }
+}
+rule keepout_routing [expr {[llength $unblocked] == 0}] "routing blockage on M1 to M4, missing on: $unblocked"
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+set sides {
+  west  {clk rst_n in_*}
+  east  {rpt_*}
+  south {mon_data*}
+  north {scan_*}
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set want ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set want $side }
+    }
+  }
+  set pin [$bterm getBBox]
+  set found [expr {[$pin xMin] <= [$die xMin] ? "west" : [$pin xMax] >= [$die xMax] ? "east" :
+                   [$pin yMin] <= [$die yMin] ? "south" : [$pin yMax] >= [$die yMax] ? "north" : "inside"}]
+  if {$want eq "" || $found ne $want} { lappend misplaced "$name ($found)" }
+}
+rule pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] ports off their edge [lrange $misplaced 0 3]"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Every fake RAM pin centre lies on an M4 track of the die.
+set m4 [$tech findLayer M4]
+set m4_tracks {}
+foreach y [[$block findTrackGrid $m4] getGridY] { dict set m4_tracks $y 1 }
+
+set bad_orient {}
+set off_track {}
+set macro_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} continue
+  incr macro_count
+  if {[$inst getOrient] ni {R0 MY MX R180}} { lappend bad_orient "[plain_name $inst] [$inst getOrient]" }
+  if {[$master getName] ni $rams} continue
+  set bottom [[$inst getBBox] yMin]
+  set flipped [expr {[$inst getOrient] in {MX R180}}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M4"} continue
+        set local [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set centre [expr {$bottom + ($flipped ? [$master getHeight] - $local : $local)}]
+        if {![dict exists $m4_tracks $centre]} {
+          lappend off_track "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+}
+rule macro_count [expr {$macro_count == 17}] "$macro_count macros (16 fake RAMs and the monitor)"
+rule macro_orientation [expr {[llength $bad_orient] == 0}] "only R0, MY, MX and R180; found [lrange $bad_orient 0 3]"
+rule macro_pins_on_m4_tracks [expr {[llength $off_track] == 0}] "[llength $off_track] pins off track [lrange $off_track 0 3]"
+
+# Gram banks: flush rows, carriers' banks 15 um apart with pins facing
+proc bank {index} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^u_gram_store\\.gen_bank\\\[$index\\\]\\." [plain_name $inst]] && [[$inst getMaster] getType] eq "BLOCK"} {
+      return $inst
+    }
+  }
+  error "no Gram bank $index"
+}
+
+set bank_faults {}
+for {set index 0} {$index < 8} {incr index} {
+  set bank_box [[bank $index] getBBox]
+  if {$index < 4} {
+    set edge [microns [expr {[$die yMax] - [$bank_box yMax]}]]
+  } else {
+    set edge [microns [expr {[$bank_box yMin] - [$die yMin]}]]
+  }
+  if {$edge > 0.05} { lappend bank_faults "bank $index is $edge um off its edge" }
+}
+foreach carrier {0 1 2 3} {
+  set west [bank [expr {2 * $carrier}]]
+  set east [bank [expr {2 * $carrier + 1}]]
+  set gap [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+  if {abs($gap - 15.0) > 0.05} { lappend bank_faults "carrier $carrier banks $gap um apart" }
+  if {[$west getOrient] ni {MY R180} || [$east getOrient] ni {R0 MX}} {
+    lappend bank_faults "carrier $carrier pins do not face each other"
+  }
+}
+rule gram_banks [expr {[llength $bank_faults] == 0}] "rows flush, carriers 15 um apart and facing [lrange $bank_faults 0 2]"
+
+# Lane memories: table and list face each other across the lane, lanes 0
+# and 1 west of the monitor, lanes 2 and 3 east of it.
+set lane_faults {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set pair {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_(table|list)\\." [plain_name $inst]] && [[$inst getMaster] getType] eq "BLOCK"} {
+      lappend pair [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  if {[llength $pair] != 2} {
+    lappend lane_faults "lane $lane has [llength $pair] memories"
+    continue
+  }
+  lassign [lsort -integer -index 0 $pair] west east
+  set west [lindex $west 1]
+  set east [lindex $east 1]
+  if {[$west getOrient] ni {MY R180} || [$east getOrient] ni {R0 MX}} {
+    lappend lane_faults "lane $lane memories do not face the lane"
+  }
+  if {$lane < 2 && [[$east getBBox] xMax] > [$box xMin]} { lappend lane_faults "lane $lane not west of the monitor" }
+  if {$lane >= 2 && [[$west getBBox] xMin] < [$box xMax]} { lappend lane_faults "lane $lane not east of the monitor" }
+}
+rule lane_memories [expr {[llength $lane_faults] == 0}] "tables and lists beside their lanes [lrange $lane_faults 0 2]"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+proc is_storage {inst} {
+  regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]
+}
+
+# Pins of a kind that a net reaches through buffers and inverters
+proc reached {net pin_name} {
+  set found {}
+  if {$net eq "NULL"} { return $found }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend found {*}[reached [$output getNet] $pin_name] }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq $pin_name && [is_storage $inst]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Storage cells behind a net through any logic that stores nothing
+proc cone {net} {
+  set found {}
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_storage $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+      } elseif {[[$inst getMaster] getType] ne "BLOCK"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Synchronizer first stages: fed by rst_n or by a monitor output
+set first_stages {}
+set sources [list [[$block findBTerm rst_n] getNet]]
+foreach iterm [$monitor getITerms] {
+  if {[$iterm isOutputSignal]} { lappend sources [$iterm getNet] }
+}
+foreach net $sources {
+  foreach first [cone $net] {
+    dict set first_stages [$first getName] [cone [[$first findITerm QN] getNet]]
+  }
+}
+
+set chain_faults {}
+set in_chain {}
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  while 1 {
+    set next [reached $net SI]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $chain splits or stops after [expr {$last eq "" ? "scan_in" : $last}] ([llength $next] loads)"
+      break
+    }
+    set next [lindex $next 0]
+    if {[string match *dbBTerm* $next]} {
+      if {[$next getName] ne "scan_out\[$chain\]"} { lappend chain_faults "chain $chain ends at [$next getName]" }
+      break
+    }
+    set flop [$next getInst]
+    if {[dict exists $in_chain [$flop getName]]} {
+      lappend chain_faults "chain $chain meets [plain_name $flop] twice"
+      break
+    }
+    dict set in_chain [$flop getName] $chain
+    if {$last ne "" && [dict exists $first_stages $last] && [dict get $first_stages $last] ne [list $flop]} {
+      lappend chain_faults "first stage $last is not followed by its second stage"
+    }
+    set last [$flop getName]
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$last ne "" && [dict exists $first_stages $last]} {
+    lappend chain_faults "chain $chain ends on first stage $last"
+  }
+  if {$length > 1300} { lappend chain_faults "chain $chain holds $length flip-flops" }
+  lappend lengths $length
+}
+
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![dict exists $in_chain [$inst getName]]} { incr unchained }
+}
+if {$unchained > 0} { lappend chain_faults "$unchained flip-flops in no chain" }
+
+rule scan_first_stages [expr {[dict size $first_stages] == 14}] "[dict size $first_stages] synchronizer first stages (13 monitor bits and the reset)"
+rule scan_chains [expr {[llength $chain_faults] == 0}] \
+  "16 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops [lrange $chain_faults 0 2]"
+
+# scan_en reaches every SE pin over a buffer tree, in which no net drives
+# more than 64 pins
+set enables 0
+set widest 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+      incr enables
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+set scan_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} { incr scan_cells }
+}
+rule scan_enable_tree [expr {$widest <= 64 && $enables == $scan_cells}] \
+  "$enables of $scan_cells SE pins reached, at most $widest loads on one net"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# The flow's top signal layer is the specification's, signal pins stay at
+# or below it, and the supply grid stays at or below the top supply layer.
+proc setting {file pattern} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line $pattern $text -> value]} { error "no match for $pattern in $file" }
+  return $value
+}
+set top_layer  [setting signoff/cbs.limits.toml {^top_layer\s*=\s*"(\w+)"}]
+set top_supply [setting signoff/cbs.limits.toml {^top_supply_layer\s*=\s*"(\w+)"}]
+set flow_top   [setting flow/config.mk {^export MAX_ROUTING_LAYER\s*=\s*(\w+)}]
+rule routing_top_layer [expr {$flow_top eq $top_layer}] "the flow routes up to $flow_top, the specification $top_layer"
+
+set top_level        [[$tech findLayer $top_layer] getRoutingLevel]
+set top_supply_level [[$tech findLayer $top_supply] getRoutingLevel]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      if {[[$pin_box getTechLayer] getRoutingLevel] > $top_level} { lappend high_pins [$bterm getName] }
+    }
+  }
+}
+set high_supply {}
+set low_mesh {}
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [$wire getTechLayer]
+      set level [$layer getRoutingLevel]
+      if {$supply && $level > $top_supply_level} { lappend high_supply [$net getName] }
+      if {!$supply && $level > $top_level} { lappend low_mesh [$net getName] }
+    }
+  }
+}
+rule routing_signal_pins [expr {[llength $high_pins] == 0}] "ports at or below $top_layer [lrange [lsort -unique $high_pins] 0 3]"
+rule routing_supply [expr {[llength $high_supply] == 0 && [llength $low_mesh] == 0}] \
+  "supply at or below $top_supply, nothing else above $top_layer [lrange [lsort -unique [concat $high_supply $low_mesh]] 0 3]"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if {$failures > 0} {
+  puts "check_layout: $failures rules failed"
+  exit 1
+}
+puts "check_layout: all rules passed"
+exit 0
