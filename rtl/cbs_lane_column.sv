@@ -23,15 +23,14 @@ module cbs_lane_column
   output logic [SCALE_W-1:0]         term_scale
 );
 
-  localparam logic signed [15:0] HALF_ROOT2 = 16'sd11585;
-
   // --------------------------------------------------------------------------
   // Stage 1: slot select, pair rotation and operand
   // --------------------------------------------------------------------------
   // Pairs (0,1) (0,2) (0,3) (1,2) (1,3) (2,3) rotate by b, 2c, 2c+b, 2c-b,
   // 2c and b eighths of a turn. An odd rotation needs x-y or x+y times
   // cos(pi/4); an even one is x or y. Bit 2 xor bit 1 of the rotation says
-  // whether the value is negated.
+  // whether the value is negated. The slot is read only in this stage,
+  // because the issue logic frees it for a reload one cycle after issue.
   logic [GRAM_W-1:0]        word;
   logic [4*SCALE_W-1:0]     scales;
   logic [2:0]               twice_cophase;
@@ -100,21 +99,29 @@ module cbs_lane_column
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: cos(pi/4) products
+  // Stage 2: cos(pi/4) partial products
   // --------------------------------------------------------------------------
+  // 11585 is 45 * 2^8 + 65, so u * 11585 is (u * 45) * 2^8 + u * 65. An even
+  // rotation takes u * 2^6 and 0, which gives u * 2^14 and passes u through
+  // the shift of stage 3 unchanged.
+  //
   // floor(u * 23170 / 2^15) equals floor(u * 11585 / 2^14). Its negation
   // floor(-u * 23170 / 2^15) is ~h + 1 when u is a multiple of 2^14 and ~h
   // otherwise. Only the carry-in differs.
-  logic [5:0][16:0] rotated;
+  logic [5:0][22:0] upper;
+  logic [5:0][23:0] lower;
   logic [5:0]       carry_in;
   logic [2:0]       carry_count;
 
-  for (genvar p = 0; p < 6; p++) begin : gen_product
-    logic signed [30:0] product;
+  for (genvar p = 0; p < 6; p++) begin : gen_partial
+    logic signed [22:0] times_45;
+    logic signed [23:0] times_65;
 
-    assign product = 31'(signed'(s1_operand[p])) * 31'(HALF_ROOT2);
+    assign times_45 = 23'(signed'(s1_operand[p])) * 23'sd45;
+    assign times_65 = 24'(signed'(s1_operand[p])) * 24'sd65;
 
-    assign rotated[p]  = s1_odd[p] ? product[30:14] : s1_operand[p];
+    assign upper[p]    = s1_odd[p] ? times_45 : {s1_operand[p], 6'd0};
+    assign lower[p]    = s1_odd[p] ? times_65 : '0;
     assign carry_in[p] = s1_negate[p] & (~s1_odd[p] | (s1_operand[p][13:0] == 14'd0));
   end
 
@@ -129,7 +136,8 @@ module cbs_lane_column
   logic [11:0]        s2_tag;
   logic [SCALE_W-1:0] s2_scale;
   logic signed [17:0] s2_diag;
-  logic [5:0][16:0]   s2_rotated;
+  logic [5:0][22:0]   s2_upper;
+  logic [5:0][23:0]   s2_lower;
   logic [5:0]         s2_negate;
   logic [2:0]         s2_carry_count;
 
@@ -145,13 +153,51 @@ module cbs_lane_column
     s2_tag         <= s1_tag;
     s2_scale       <= s1_scale;
     s2_diag        <= s1_diag;
-    s2_rotated     <= rotated;
+    s2_upper       <= upper;
+    s2_lower       <= lower;
     s2_negate      <= s1_negate;
     s2_carry_count <= carry_count;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: q = trace + 2 * sum of rotated pairs, clamped at zero
+  // Stage 3: products, shifted down by 14
+  // --------------------------------------------------------------------------
+  logic [5:0][16:0] rotated;
+
+  for (genvar p = 0; p < 6; p++) begin : gen_product
+    logic [30:0] product;
+
+    assign product    = {s2_upper[p], 8'd0} + 31'(signed'(s2_lower[p]));
+    assign rotated[p] = product[30:14];
+  end
+
+  logic               s3_valid;
+  logic [11:0]        s3_tag;
+  logic [SCALE_W-1:0] s3_scale;
+  logic signed [17:0] s3_diag;
+  logic [5:0][16:0]   s3_rotated;
+  logic [5:0]         s3_negate;
+  logic [2:0]         s3_carry_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_tag         <= s2_tag;
+    s3_scale       <= s2_scale;
+    s3_diag        <= s2_diag;
+    s3_rotated     <= rotated;
+    s3_negate      <= s2_negate;
+    s3_carry_count <= s2_carry_count;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 4: trace and twice the rotated pairs, eight rows to two
   // --------------------------------------------------------------------------
   logic [7:0][21:0] row;
   logic [21:0]      sum_a;
@@ -166,17 +212,15 @@ module cbs_lane_column
   logic [21:0]      carry_e;
   logic [21:0]      sum_f;
   logic [21:0]      carry_f;
-  logic [21:0]      total;
 
   always_comb begin
-    row[0] = 22'(s2_diag);
+    row[0] = 22'(s3_diag);
     for (int p = 0; p < 6; p++) begin
-      row[p+1] = {21'(signed'(s2_rotated[p] ^ {17{s2_negate[p]}})), 1'b0};
+      row[p+1] = {21'(signed'(s3_rotated[p] ^ {17{s3_negate[p]}})), 1'b0};
     end
-    row[7] = {18'd0, s2_carry_count, 1'b0};
+    row[7] = {18'd0, s3_carry_count, 1'b0};
   end
 
-  // Carry-save tree, eight rows to two
   assign sum_a   = row[0] ^ row[1] ^ row[2];
   assign carry_a = {(row[0][20:0] & row[1][20:0]) | (row[0][20:0] & row[2][20:0]) | (row[1][20:0] & row[2][20:0]), 1'b0};
   assign sum_b   = row[3] ^ row[4] ^ row[5];
@@ -189,19 +233,46 @@ module cbs_lane_column
   assign carry_e = {(sum_c[20:0] & carry_c[20:0]) | (sum_c[20:0] & sum_d[20:0]) | (carry_c[20:0] & sum_d[20:0]), 1'b0};
   assign sum_f   = sum_e ^ carry_e ^ carry_d;
   assign carry_f = {(sum_e[20:0] & carry_e[20:0]) | (sum_e[20:0] & carry_d[20:0]) | (carry_e[20:0] & carry_d[20:0]), 1'b0};
-  assign total   = sum_f + carry_f;
+
+  logic               s4_valid;
+  logic [11:0]        s4_tag;
+  logic [SCALE_W-1:0] s4_scale;
+  logic [21:0]        s4_sum;
+  logic [21:0]        s4_carry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_tag   <= s3_tag;
+    s4_scale <= s3_scale;
+    s4_sum   <= sum_f;
+    s4_carry <= carry_f;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 5: q, clamped at zero
+  // --------------------------------------------------------------------------
+  logic [21:0] total;
+
+  assign total = s4_sum + s4_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       term_valid <= 1'b0;
     end else begin
-      term_valid <= s2_valid;
+      term_valid <= s4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    term_tag   <= s2_tag;
-    term_scale <= s2_scale;
+    term_tag   <= s4_tag;
+    term_scale <= s4_scale;
     term_q     <= total[21] ? '0 : total[Q_W-1:0];
   end
 

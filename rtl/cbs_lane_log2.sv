@@ -19,7 +19,7 @@ module cbs_lane_log2
 );
 
   // --------------------------------------------------------------------------
-  // Stage 6: leading one and mantissa
+  // Stage 8: leading one and mantissa
   // --------------------------------------------------------------------------
   // m is at least 2^16 and its leading one lies in bits 28 to 16.
   logic [3:0]     exponent;
@@ -36,34 +36,34 @@ module cbs_lane_log2
 
   assign normalized = snr_m << (4'd12 - exponent);
 
-  logic        s6_valid;
-  logic [11:0] s6_tag;
-  logic [3:0]  s6_exponent;
-  logic [12:0] s6_mantissa;
+  logic        s8_valid;
+  logic [11:0] s8_tag;
+  logic [3:0]  s8_exponent;
+  logic [12:0] s8_mantissa;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s6_valid <= 1'b0;
+      s8_valid <= 1'b0;
     end else begin
-      s6_valid <= snr_valid;
+      s8_valid <= snr_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s6_tag      <= snr_tag;
-    s6_exponent <= exponent;
-    s6_mantissa <= normalized[27:15];
+    s8_tag      <= snr_tag;
+    s8_exponent <= exponent;
+    s8_mantissa <= normalized[27:15];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 7: segment table
+  // Stage 9: segment table
   // --------------------------------------------------------------------------
   // base is floor(log2(1 + i/32) * 1024) and step the rise to segment i+1.
   logic [9:0] base;
   logic [5:0] step;
 
   always_comb begin
-    case (s6_mantissa[12:8])
+    case (s8_mantissa[12:8])
       5'd0:  begin base = 10'd0;    step = 6'd45; end
       5'd1:  begin base = 10'd45;   step = 6'd44; end
       5'd2:  begin base = 10'd89;   step = 6'd43; end
@@ -99,49 +99,49 @@ module cbs_lane_log2
     endcase
   end
 
-  logic        s7_valid;
-  logic [11:0] s7_tag;
-  logic [3:0]  s7_exponent;
-  logic [9:0]  s7_base;
-  logic [5:0]  s7_step;
-  logic [7:0]  s7_fraction;
+  logic        s9_valid;
+  logic [11:0] s9_tag;
+  logic [3:0]  s9_exponent;
+  logic [9:0]  s9_base;
+  logic [5:0]  s9_step;
+  logic [7:0]  s9_fraction;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s7_valid <= 1'b0;
+      s9_valid <= 1'b0;
     end else begin
-      s7_valid <= s6_valid;
+      s9_valid <= s8_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s7_tag      <= s6_tag;
-    s7_exponent <= s6_exponent;
-    s7_base     <= base;
-    s7_step     <= step;
-    s7_fraction <= s6_mantissa[7:0];
+    s9_tag      <= s8_tag;
+    s9_exponent <= s8_exponent;
+    s9_base     <= base;
+    s9_step     <= step;
+    s9_fraction <= s8_mantissa[7:0];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 8: rounded interpolation
+  // Stage 10: rounded interpolation
   // --------------------------------------------------------------------------
   // Adding 767 before the shift rounds the product up and adds the margin of 2.
   logic [13:0] interpolated;
 
-  assign interpolated = 14'(s7_step) * 14'(s7_fraction) + 14'(s7_step) + 14'd767;
+  assign interpolated = 14'(s9_step) * 14'(s9_fraction) + 14'(s9_step) + 14'd767;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       log_valid <= 1'b0;
     end else begin
-      log_valid <= s7_valid;
+      log_valid <= s9_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    log_tag      <= s7_tag;
-    log_exponent <= s7_exponent;
-    log_base     <= s7_base;
+    log_tag      <= s9_tag;
+    log_exponent <= s9_exponent;
+    log_base     <= s9_base;
     log_round    <= interpolated[13:8];
   end
 

@@ -27,12 +27,12 @@ module cbs_lane_rank
   localparam logic [LANE_BITS-1:0] LANE = LANE_BITS'(LANE_ID);
 
   // --------------------------------------------------------------------------
-  // Stage 9: bound sum over the entry's columns
+  // Stage 11: bound sum over the entry's columns
   // --------------------------------------------------------------------------
   // Tag bits: {marker, end, last, first, index[7:0]}. The first-column bit
   // is not needed past this stage.
-  logic              s9_valid;
-  logic [10:0]       s9_tag;
+  logic              s11_valid;
+  logic [10:0]       s11_tag;
   logic [LOG_W-1:0]  bound;
   logic [LOG_W-1:0]  partial;
 
@@ -40,14 +40,14 @@ module cbs_lane_rank
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s9_valid <= 1'b0;
+      s11_valid <= 1'b0;
     end else begin
-      s9_valid <= log_valid;
+      s11_valid <= log_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s9_tag <= {log_tag[11:9], log_tag[7:0]};
+    s11_tag <= {log_tag[11:9], log_tag[7:0]};
     if (log_valid) begin
       bound <= partial + {2'b0, log_exponent, log_base} + 16'(log_round);
     end
@@ -74,7 +74,7 @@ module cbs_lane_rank
   end
 
   // --------------------------------------------------------------------------
-  // Stage 10: survival decision
+  // Stage 12: survival decision
   // --------------------------------------------------------------------------
   // Within one subband a lane screens its entries in index order. A new
   // hypothesis then beats one of its own earlier survivors only by a higher
@@ -94,11 +94,11 @@ module cbs_lane_rank
   logic              survive;
   logic              write;
 
-  assign index     = s9_tag[7:0];
-  assign is_last   = s9_tag[8];
-  assign is_end    = s9_tag[9];
-  assign is_marker = s9_tag[10];
-  assign decide    = s9_valid & is_last;
+  assign index     = s11_tag[7:0];
+  assign is_last   = s11_tag[8];
+  assign is_end    = s11_tag[9];
+  assign is_marker = s11_tag[10];
+  assign decide    = s11_valid & is_last;
 
   for (genvar i = 0; i < 4; i++) begin : gen_own
     assign own_ahead[i] = own_valid[i] & (own_bound[i] >= bound);

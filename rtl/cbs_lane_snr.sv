@@ -18,45 +18,47 @@ module cbs_lane_snr
 );
 
   // --------------------------------------------------------------------------
-  // Stage 4: two partial products
+  // Stage 6: three partial products
   // --------------------------------------------------------------------------
-  logic        s4_valid;
-  logic [11:0] s4_tag;
-  logic [26:0] s4_low;
-  logic [26:0] s4_high;
+  logic        s6_valid;
+  logic [11:0] s6_tag;
+  logic [24:0] s6_low;
+  logic [24:0] s6_middle;
+  logic [23:0] s6_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s4_valid <= 1'b0;
+      s6_valid <= 1'b0;
     end else begin
-      s4_valid <= term_valid;
+      s6_valid <= term_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s4_tag  <= term_tag;
-    s4_low  <= 27'(term_q) * 27'(term_scale[6:0]);
-    s4_high <= 27'(term_q) * 27'(term_scale[13:7]);
+    s6_tag    <= term_tag;
+    s6_low    <= 25'(term_q) * 25'(term_scale[4:0]);
+    s6_middle <= 25'(term_q) * 25'(term_scale[9:5]);
+    s6_high   <= 24'(term_q) * 24'(term_scale[13:10]);
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: final sum
+  // Stage 7: final sum
   // --------------------------------------------------------------------------
   // Adding 2^22 before the shift adds exactly 2^16 after it.
   logic [34:0] scaled;
 
-  assign scaled = {1'b0, s4_high, 7'd0} + 35'(s4_low) + 35'h40_0000;
+  assign scaled = {1'b0, s6_high, 10'd0} + {5'd0, s6_middle, 5'd0} + 35'(s6_low) + 35'h40_0000;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       snr_valid <= 1'b0;
     end else begin
-      snr_valid <= s4_valid;
+      snr_valid <= s6_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    snr_tag <= s4_tag;
+    snr_tag <= s6_tag;
     snr_m   <= scaled[34:6];
   end
 

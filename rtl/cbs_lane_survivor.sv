@@ -52,8 +52,11 @@ module cbs_lane_survivor
   // --------------------------------------------------------------------------
   // List port
   // --------------------------------------------------------------------------
-  // The lane's write wins over the sorter's read.
-  assign surv_rd_grant = surv_rd_en & ~write_valid;
+  // The lane's write wins over the sorter's read. The grant says only that
+  // the port is free this cycle and comes from the write register, so that
+  // no path runs from the sorter through the lane and back. The sorter takes
+  // a read as done when its request and the grant are both high.
+  assign surv_rd_grant = ~write_valid;
   assign ram_ce        = write_valid | surv_rd_en;
   assign ram_we        = write_valid;
   assign ram_addr      = write_valid ? surv_wr_ptr[7:0] : surv_rd_ptr[7:0];
