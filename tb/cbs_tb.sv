@@ -30,6 +30,7 @@ module cbs_tb;
 
   localparam logic [3:0] WAIT_CYCLES = 4'd0;
   localparam logic [3:0] WAIT_WORDS  = 4'd1;
+  localparam logic [3:0] WAIT_SEEN   = 4'd2;
 
   localparam logic [7:0] CONFIG_WINDOW   = 8'd1;
   localparam logic [7:0] CONFIG_WATCHDOG = 8'd2;
@@ -736,6 +737,12 @@ module cbs_tb;
             if (mon_state == MON_RISING || mon_state == MON_FALLING) begin
               monitor_settle();
             end
+          end else if (data[3:0] == WAIT_SEEN) begin
+            // No wait: the result words of earlier commits must already be out
+            if (segment_results < data[79:64]) begin
+              fail($sformatf("record %0d: %0d of %0d result words out while error words kept the report busy",
+                             index, segment_results, data[79:64]));
+            end
           end else begin
             repeat (data[47:16]) @(negedge clk);
           end
@@ -852,6 +859,10 @@ module cbs_tb;
     repeat (DRAIN_CYCLES) @(negedge clk);
     if (results[result_pointer][67:64] != TAG_END || errors[error_pointer][67:64] != TAG_END) begin
       fail("end of run: expected lists hold reset boundaries the run never reached");
+    end
+    // A toggle less than five edges before the end has not yet had its time
+    while (pending.size() != 0 && pending[pending.size() - 1].edges < 5) begin
+      void'(pending.pop_back());
     end
     if (pending.size() != 0) begin
       fail($sformatf("end of run: %0d strobe toggles without a mon_data change", pending.size()));

@@ -58,6 +58,7 @@ READY_HOLD_LOW = 2
 
 WAIT_CYCLES = 0
 WAIT_WORDS = 1
+WAIT_SEEN = 2
 
 CONFIG_WINDOW = 1
 CONFIG_WATCHDOG = 2
@@ -129,6 +130,9 @@ class Case:
 
     def wait_words(self):
         self.commands.append(("wait", WAIT_WORDS, 0))
+
+    def results_out(self):
+        self.commands.append(("wait", WAIT_SEEN, 0))
 
     def monitor(self, **settings):
         self.commands.append(("monitor", settings))
@@ -465,6 +469,17 @@ def case_back_to_back():
         case.packet(model.gram_packet(second_carrier, 0, grams[1]))
         case.packet(model.commit_packet(first_carrier, 1))
         case.packet(model.commit_packet(second_carrier, 1))
+
+    # Gram words of small magnitude, so low-order bits reach the exact score
+    tables = [random_table(rng, count=24, ranks=(2, 3, 4)) for _ in range(LANES)]
+    for lane, table in enumerate(tables):
+        case.packet(table_beats(lane, table))
+    for number in range(24):
+        size = 1 << rng.randrange(4, 10)
+        word = model.pack_gram([rng.randrange(1, size) for _ in range(4)],
+                               [rng.randrange(-size // 2, size // 2) for _ in range(6)],
+                               [rng.randrange(-size // 2, size // 2) for _ in range(6)])
+        gram_period(case, number % 4, [word], snr=rng.randrange(1000, 65536))
     return case
 
 
@@ -494,10 +509,165 @@ def ascending_table(rng, gram_word, scales, count):
             for k, b in enumerate(chosen)]
 
 
+def rising_entries(rng, gram, scales, rank, count, above=-1, below=1 << 16, tries=4000):
+    """Entries of one rank with distinct bounds in (above, below), bound order."""
+    by_bound = {}
+    for _ in range(tries):
+        columns = random_columns(rng, rank)
+        bound = model.hypothesis_bound(gram, scales, model.Entry(rank, 0, columns)).bound
+        if above < bound < below:
+            by_bound.setdefault(bound, columns)
+    bounds = sorted(by_bound)
+    if len(bounds) < count:
+        raise CaseError(f"only {len(bounds)} distinct rank-{rank} bounds for {count} entries")
+    step = len(bounds) / count
+    return [(bounds[int(k * step)], by_bound[bounds[int(k * step)]]) for k in range(count)]
+
+
+def tie_layouts(rng, gram_word, scales):
+    """Rank-4 tables in which every entry survives, so list words line up by index.
+
+    Each layout holds two entries of one key but for lane or index, at index 1
+    and at a later index, and three strong entries (higher bound, lower score)
+    read before them or in the same cycle as the later one.
+    """
+    gram = model.unpack_gram(gram_word)
+    pool = []
+    for _ in range(3000):
+        columns = random_columns(rng, 4)
+        entry = model.Entry(4, 0, columns)
+        pool.append((model.hypothesis_bound(gram, scales, entry).bound,
+                     model.exact_score(gram, scales, entry).score, columns))
+    pool.sort()
+    for bound, score, columns in pool[len(pool) * 3 // 4:]:
+        strong = sorted({b: c for b, s, c in pool if b > bound and s < score}.items())
+        rising = [(b, c) for b, s, c in pool if b < bound and s < score]
+        if len(strong) >= 3 and len(rising) >= 140:
+            twin = columns
+            break
+    else:
+        raise CaseError("survivors: no rank-4 twin with three strong entries")
+    low = sorted({b: c for b, c in rising}.items())
+    step = len(low) / 130
+    low = [low[int(k * step)][1] for k in range(130)]
+    strong = [strong[0][1], strong[len(strong) // 2][1], strong[-1][1]]
+    entry = lambda tag, columns: model.pack_entry(4, tag, columns)
+
+    # (held lane, new lane, new index, lanes with a strong entry at index 0,
+    #  lanes with a strong entry at the new index); three strong entries in all,
+    #  so the two ties contend for the fourth candidate
+    plans = []
+    for new in range(LANES):
+        for ahead in range(new + 1):
+            before = (3, 2, 1, 0)[:3 - ahead]
+            for bit in range(1, 8 if ahead else 6):
+                plans.append((new, new, 1 << bit, before, tuple(range(ahead))))
+    for held, new in ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)):
+        for ahead in range(new + 1):
+            for index in (2, 9):
+                plans.append((held, new, index, (3, 2, 1, 0)[:3 - ahead], tuple(range(ahead))))
+    layouts = []
+    for number, (held, new, index, before, same) in enumerate(plans):
+        tables = []
+        for lane in range(LANES):
+            table = [entry(0x6000 + k, low[k]) for k in range(index + 1)]
+            if lane in before:
+                table[0] = entry(0x6800 + lane, strong[lane % 3])
+            if lane == held:
+                table[1] = entry(0x6900 + number, twin)
+            if lane == new:
+                table[index] = entry(0x6A00 + number, twin)
+            elif lane in same:
+                table[index] = entry(0x6B00 + lane, strong[lane % 3])
+            tables.append(table)
+        layouts.append((tables, (held, 1)))
+    return layouts
+
+
+def full_list_tables(rng, snr, ones, twos, lane=0):
+    """Table of rising bounds: rank-1 entries, rank-2 entries and four
+    rank-4 entries that are all scored, so the scorer is slower than the lanes
+    and the list fills while rank-1 words arrive once a cycle; other lanes empty."""
+    scales = model.rank_scales(snr)
+    for attempt in range(200):
+        gram_word = model.random_gram(rng)
+        gram = model.unpack_gram(gram_word)
+        singles = {}
+        for beam in range(8):
+            for cophase in range(4):
+                columns = ((beam, cophase),)
+                bound = model.hypothesis_bound(gram, scales, model.Entry(1, 0, columns)).bound
+                singles.setdefault(bound, columns)
+        if len(singles) < ones:
+            continue
+        singles = sorted(singles.items())[:ones]
+        try:
+            pairs = rising_entries(rng, gram, scales, 2, twos, above=singles[-1][0])
+            top = rising_entries(rng, gram, scales, 4, 4, above=pairs[-1][0], tries=6000)
+        except CaseError:
+            continue
+        table = [model.pack_entry(1, 0x5000 + k, c) for k, (_, c) in enumerate(singles)]
+        table += [model.pack_entry(2, 0x5100 + k, c) for k, (_, c) in enumerate(pairs)]
+        table += [model.pack_entry(4, 0x5400 + k, c) for k, (_, c) in enumerate(top)]
+        tables = [table if other == lane else [] for other in range(LANES)]
+        result = model.search_subband(gram_word, scales, tables, [len(t) for t in tables])
+        if result.runs == 4:
+            return gram_word, tables
+    raise CaseError("survivors: no full-list table whose four candidates are all scored")
+
+
+def threshold_layouts(rng, snr):
+    """One lane holds a first entry f, three entries of higher bound and lower
+    score, then the winner e; the other lanes are empty.
+
+    The bound of e is above f's by less than 2^k and bit k of f's bound is 0,
+    for k = 0 to 11, so a lane threshold raised in that bit drops the winner.
+    """
+    scales = model.rank_scales(snr)
+    for attempt in range(50):
+        gram_word = model.random_gram(rng)
+        gram = model.unpack_gram(gram_word)
+        pool = []
+        for _ in range(4000):
+            rank = rng.randrange(1, 5)
+            entry = model.Entry(rank, 0, random_columns(rng, rank))
+            pool.append((model.hypothesis_bound(gram, scales, entry).bound,
+                         model.exact_score(gram, scales, entry).score, entry))
+        pool.sort(key=lambda item: item[1], reverse=True)
+        for bound, score, late in pool[:200]:
+            higher = sorted({b: e for b, s, e in pool if b > bound + 64 and s < score}.items())
+            if len(higher) < 3:
+                continue
+            higher = [higher[0][1], higher[len(higher) // 2][1], higher[-1][1]]
+            firsts = []
+            for bit in range(12):
+                below = [e for b, s, e in pool
+                         if bound - (1 << bit) <= b < bound and not b >> bit & 1 and s < score]
+                if below:
+                    firsts.append(below[0])
+            if len(firsts) < 8:
+                continue
+            layouts = []
+            pack = lambda entry, tag: model.pack_entry(entry.rank, tag, entry.columns)
+            for number, first in enumerate(firsts):
+                for lane in range(LANES):
+                    table = ([pack(first, 0x3000 + number)]
+                             + [pack(entry, 0x3100 + k) for k, entry in enumerate(higher)]
+                             + [pack(late, 0x3200 + number)])
+                    tables = [table if other == lane else [] for other in range(LANES)]
+                    result = model.search_subband(gram_word, scales, tables,
+                                                  [len(t) for t in tables])
+                    if (result.winner.lane, result.winner.index) == (lane, 4):
+                        layouts.append((tables, (lane, 4)))
+            if len(layouts) >= 24:
+                return gram_word, layouts
+    raise CaseError("survivors: no table whose late entry wins just above the first")
+
+
 def case_survivors():
     case = Case("survivors", 303)
     rng = case.rng
-    case.watchdog(150000)
+    case.watchdog(300000)
     case.ready(READY_ALWAYS)
 
     # Diagonal Gram matrix, rank-1 runs, all four candidates in lane 0
@@ -604,6 +774,59 @@ def case_survivors():
     for lane in range(LANES):
         case.packet(table_beats(lane, tables[lane] + [last[lane]]))
     gram_period(case, 3, [gram_word, gram_word, model.random_gram(rng)], snr=snr)
+
+    # Key ties read in one cycle, every entry rank 4 and surviving
+    case.wait_words()
+    case.ready(READY_ALWAYS)
+    gram_word = model.random_gram(rng)
+    snr = 25000
+    scales = model.rank_scales(snr)
+    for number, (tables, winner) in enumerate(tie_layouts(rng, gram_word, scales)):
+        for lane, table in enumerate(tables):
+            case.packet(table_beats(lane, table))
+        result = model.search_subband(gram_word, scales, tables, [len(t) for t in tables])
+        if (result.winner.lane, result.winner.index) != winner:
+            raise CaseError(f"survivors: rank-4 tie subband {number} not won by {winner}")
+        gram_period(case, number % 4, [gram_word, gram_word], snr=snr)
+
+    # Lane 0 list kept full by a slower scorer, words per subband 1 mod 4
+    snr = 45000
+    for ones, twos in ((28, 53), (26, 55), (28, 45)):
+        gram_word, tables = full_list_tables(rng, snr, ones, twos)
+        case.wait_words()
+        case.ready(READY_ALWAYS)
+        for lane, table in enumerate(tables):
+            case.packet(table_beats(lane, table, active=len(table)))
+        gram_period(case, 2, [gram_word] * 16, snr=snr)
+        case.ready(READY_RANDOM, percent=30, seed=3000 + ones + twos)
+        gram_period(case, 3, [gram_word] * 16, snr=snr)
+        case.wait_words()
+        case.ready(READY_HOLD_LOW, count=3000)
+        gram_period(case, 0, [gram_word] * 16, snr=snr)
+        case.wait_words()
+    case.ready(READY_ALWAYS)
+
+    # A late entry just above the lane's first survivor, after three higher ones
+    snr = 35000
+    gram_word, layouts = threshold_layouts(rng, snr)
+    for number, (tables, winner) in enumerate(layouts):
+        for lane, table in enumerate(tables):
+            case.packet(table_beats(lane, table, active=len(table)))
+        gram_period(case, number % 4, [gram_word], snr=snr)
+
+    # Full lists in the other lanes
+    snr = 45000
+    for ones, twos, full in ((28, 53, 1), (26, 55, 2), (28, 45, 3), (28, 53, 2)):
+        gram_word, tables = full_list_tables(rng, snr, ones, twos, full)
+        case.wait_words()
+        case.ready(READY_ALWAYS)
+        for lane, table in enumerate(tables):
+            case.packet(table_beats(lane, table, active=len(table)))
+        gram_period(case, 1, [gram_word] * 16, snr=snr)
+        case.ready(READY_RANDOM, percent=30, seed=4000 + ones + twos + full)
+        gram_period(case, 2, [gram_word] * 16, snr=snr)
+        case.wait_words()
+    case.ready(READY_ALWAYS)
     return case
 
 
@@ -785,6 +1008,18 @@ def case_framing():
             case.packet([header_table(lane, 0, 0, active)])
         gram_period(case, 1, [model.random_gram(rng)], snr=15000)
         case.wait_words()
+
+    # Result words while error words queue up behind a slow report port
+    for lane, table in enumerate(tables):
+        case.packet([header_table(lane, 0, 0, len(table))])
+    case.ready(READY_RANDOM, percent=3, seed=55)
+    for carrier in range(4):
+        case.wait_words()
+        gram_period(case, carrier, [model.random_gram(rng)], snr=25000)
+        for number in range(80):
+            case.packet([(1, 1, rng.choice((0, 6, 9, 14)) | (number << 8))])
+        case.results_out()
+    case.wait_words()
     return case
 
 
@@ -846,6 +1081,102 @@ def case_tables():
     gram_period(case, 1, [model.random_gram(rng) for _ in range(count)], snr=50000)
     case.window(FIGURE_SHORT_TABLE_RATE, before, before + 2 * count - 1, 128,
                 100 * 128 / SCORER_CYCLES)
+
+    # One-beat headers of every type whose lane, count and active fields read
+    # as a header-only table write, each decoded with no job outstanding
+    case.wait_words()
+    case.ready(READY_RANDOM, percent=80, seed=66)
+    tables = [random_table(rng, count=12) for _ in range(LANES)]
+    for lane, table in enumerate(tables):
+        case.packet(table_beats(lane, table))
+    snr = 30000
+    scales = model.rank_scales(snr)
+    active = [12] * LANES
+
+    def search_won_by(lane, deepest):
+        for _ in range(4000):
+            word = model.random_gram(rng)
+            result = model.search_subband(word, scales, tables, active)
+            if result.winner.lane == lane and result.winner.index >= deepest:
+                return word
+        raise CaseError(f"tables: no subband won in lane {lane} at index {deepest} or later")
+
+    fields = lambda lane, count: (lane << 8) | (count << 32)
+    probes = [
+        (model.PKT_SNR | (1 << 4) | fields(1, 0) | (200 << 16), 1, 0),
+        (model.PKT_SNR | (2 << 4) | fields(3, 5) | (17 << 16), 3, 5),
+        (model.PKT_MONITOR | fields(2, 0) | (0x40 << 16), 2, 0),
+        (model.PKT_MONITOR | fields(0, 4), 0, 4),
+        (model.PKT_GRAM | (3 << 4) | fields(2, 0), 2, 0),
+        (6 | (1 << 4) | fields(1, 3), 1, 3),
+        (15 | fields(3, 0), 3, 0),
+        (model.PKT_COMMIT | (2 << 4) | fields(1, 0), 1, 0),
+        (model.PKT_COMMIT | (3 << 4) | fields(3, 6), 3, 6),
+    ]
+    for header, lane, count in probes:
+        case.wait_words()
+        case.packet([(1, 1, header)])
+        gram_period(case, 0, [search_won_by(lane, count)], snr=snr)
+
+    # Good commits with the same fields, then header-only table writes
+    for carrier, lane, count in ((1, 2, 0), (2, 3, 4), (3, 1, 2)):
+        case.wait_words()
+        case.packet(model.gram_packet(carrier, 0, search_won_by(lane, count)))
+        case.packet([(1, 1, model.PKT_COMMIT | (carrier << 4) | fields(lane, count))])
+        case.wait_words()
+        gram_period(case, carrier, [search_won_by(lane, count)], snr=snr)
+    for lane, count in ((2, 3), (0, 1), (3, 7)):
+        case.wait_words()
+        word = search_won_by(lane, count)
+        active[lane] = count
+        case.packet(noisy(rng, [header_table(lane, rng.randrange(256), 0, count)]))
+        gram_period(case, 1, [word], snr=snr)
+
+    # Early entries of each lane rewritten between two jobs
+    for target in range(LANES):
+        case.wait_words()
+        tables = [random_table(rng, count=40) for _ in range(LANES)]
+        for lane, table in enumerate(tables):
+            case.packet(table_beats(lane, table))
+        grams = [model.random_gram(rng) for _ in range(2)]
+        for attempt in range(2000):
+            new = random_table(rng, count=6, ranks=(3, 4))
+            changed = [list(t) for t in tables]
+            changed[target][:6] = new
+            before = model.search_subband(grams[0], scales, tables, [40] * 4)
+            after = model.search_subband(grams[0], scales, changed, [40] * 4)
+            if before.word != after.word and after.winner.lane == target and after.winner.index < 4:
+                break
+        else:
+            raise CaseError(f"tables: no early entry of lane {target} changes the result")
+        gram_period(case, target, grams, snr=snr)
+        case.packet(table_beats(target, new, active=40))
+        gram_period(case, target, grams, snr=snr)
+
+    # Active count changed from 1 and to 0 by header-only table writes
+    tables = [random_table(rng, count=12) for _ in range(LANES)]
+    for lane, table in enumerate(tables):
+        case.packet(table_beats(lane, table))
+    for target in range(LANES):
+        active = [12] * LANES
+        case.wait_words()
+        case.packet([header_table(target, 0, 0, 1)])
+        active[target] = 1
+        gram_period(case, target, [search_won_by(target, 0)], snr=snr)
+        case.wait_words()
+        active[target] = 12
+        word = search_won_by(target, 1)
+        case.packet([header_table(target, 0, 0, 12)])
+        gram_period(case, target, [word], snr=snr)
+        case.wait_words()
+        word = search_won_by(target, 0)
+        while model.search_subband(word, scales, tables, active).winner.index != 0:
+            word = search_won_by(target, 0)
+        active[target] = 0
+        case.packet([header_table(target, 0, 0, 0)])
+        gram_period(case, target, [word], snr=snr)
+        case.wait_words()
+        case.packet([header_table(target, 0, 0, 12)])
     return case
 
 
@@ -1008,6 +1339,41 @@ def case_reset():
         case.reset(TRIGGER_WORDS, offset=offset, words=1 + offset)
         setup()
         traffic(1)
+
+    # Header-only table write as the last packet before a reset
+    snr = 20000
+    scales = model.rank_scales(snr)
+    for lane in range(LANES):
+        case.wait_words()
+        tables = setup()
+        word = model.random_gram(rng)
+        case.packet([header_table(lane, 0, 0, len(tables[lane]))])
+        case.reset(TRIGGER_IDLE, offset=3)
+        case.packet(model.gram_packet(lane, 0, word))
+        case.packet(model.commit_packet(lane, 1))
+        other = (lane + 1) % LANES
+        for _ in range(2000):
+            fresh = random_table(rng, count=4)
+            merged = [fresh if k == other else tables[k] for k in range(LANES)]
+            counts = [len(fresh) if k == other else 0 for k in range(LANES)]
+            counts[lane] = len(tables[lane])
+            if model.search_subband(word, scales, merged, counts).winner.lane == lane:
+                break
+        else:
+            raise CaseError("reset: no subband that the cleared lane would win")
+        case.packet(table_beats(other, fresh))
+        gram_period(case, lane, [word], snr=snr)
+
+    # Reset while the scorer works on rank-4 candidates
+    for offset in (0, 37, 91, 150, 230):
+        case.wait_words()
+        heavy = [random_table(rng, count=10, ranks=(4,)) for _ in range(LANES)]
+        for lane, table in enumerate(heavy):
+            case.packet(table_beats(lane, table))
+        gram_period(case, 1, [model.random_gram(rng) for _ in range(4)], snr=snr)
+        case.reset(TRIGGER_WORDS, offset=offset, words=1)
+        setup()
+        traffic(2)
     case.wait_words()
     return case
 
