@@ -27,6 +27,15 @@ proc find_instance {pattern} {
   return [lindex $found 0]
 }
 
+# Number of instances whose name matches
+proc count_instances {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${pattern}\$" [string map {\\ {}} [$inst getName]]]} { incr count }
+  }
+  return $count
+}
+
 # Place on the M4 track grid and lock
 proc place_on_track {inst x y orient} {
   set step 0.048
@@ -126,12 +135,24 @@ foreach row [$block getRows] {
 # Each lane's hypothesis table and survivor list stand on either side of the
 # lane's tile with their pins toward it. Lanes 0 and 1 lie west of the
 # monitor, lanes 2 and 3 east of it; lanes 0 and 2 on the south half of the
-# middle band, lanes 1 and 3 mirrored on the north half.
+# middle band, lanes 1 and 3 mirrored on the north half. With three lanes the
+# north-east tile is left to the east column.
 set ingress_width 14.0
-set band_south [expr {$bank_height + $track}]
+
+# The memories stand three M4 tracks clear of the bank rows. With one track,
+# the mirrored banks' 0.024 um offset left 0.024 um between the two macros'
+# M4 obstructions, which breaks the M4 spacing rule.
+set clearance  [expr {3 * $track}]
+set band_south [expr {$bank_height + $clearance}]
 set band_north [expr {$die_height - $bank_height}]
 
-for {set lane 0} {$lane < 4} {incr lane} {
+set lanes 0
+while {[count_instances "gen_lane\\\[$lanes\\\]\\.u_lane\\.u_table\\.u_ram"] == 1} {
+  incr lanes
+}
+puts "Lanes $lanes"
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
   set table [find_instance "gen_lane\\\[$lane\\\]\\.u_lane\\.u_table\\.u_ram"]
   set list  [find_instance "gen_lane\\\[$lane\\\]\\.u_lane\\.u_list\\.u_ram"]
   lassign [macro_size $table] table_width table_height
@@ -150,8 +171,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set list_orient  [expr {$north ? "R180" : "MY"}]
   }
 
-  set table_y [expr {$north ? $band_north - $table_height - $track : $band_south}]
-  set list_y  [expr {$north ? $band_north - $list_height - $track : $band_south}]
+  set table_y [expr {$north ? $band_north - $table_height - $clearance : $band_south}]
+  set list_y  [expr {$north ? $band_north - $list_height - $clearance : $band_south}]
   place_on_track $table $table_x $table_y $table_orient
   place_on_track $list  $list_x  $list_y  $list_orient
 }

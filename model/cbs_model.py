@@ -23,7 +23,7 @@ from dataclasses import dataclass, field
 # ----------------------------------------------------------------------------
 # Constants
 # ----------------------------------------------------------------------------
-LANES_DEFAULT = 4
+LANES_DEFAULT = 3
 ENTRIES       = 256
 SUBBANDS      = 64
 BANKS         = 8
@@ -997,14 +997,15 @@ def check_prune_equal(rng, attempts=200):
 
 def check_stream(rng):
     """Directed stream with every error code and a reset in mid-packet."""
+    lanes = 4
     entries = [[pack_entry(r, 100 * lane + r, random_entry(rng, r).columns) for r in (1, 2, 3, 4)]
-               for lane in range(LANES_DEFAULT)]
+               for lane in range(lanes)]
     grams = [random_gram(rng) for _ in range(3)]
     marker = pack_entry(2, 999, ((1, 1), (2, 2)))
 
     # Before the reset
     stream = []
-    for lane in range(LANES_DEFAULT):
+    for lane in range(lanes):
         stream += table_packet(lane, 0, entries[lane], 4)
     stream += snr_packet(2, 30000)
     for subband, word in enumerate(grams):
@@ -1041,7 +1042,7 @@ def check_stream(rng):
     stream += gram_packet(1, 0, grams[0])
     stream += commit_packet(1, 1)
 
-    block = Block().run(stream)
+    block = Block(lanes).run(stream)
     codes = [[unpack_error(w).code for w in segment.errors] for segment in block.segments]
     results = [[(unpack_result(w).carrier, unpack_result(w).subband, unpack_result(w).sequence)
                 for w in segment.results] for segment in block.segments]

@@ -179,7 +179,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-rule macro_count [expr {$macro_count == 17}] "$macro_count macros (16 fake RAMs and the monitor)"
+# The lane count is the RTL's default of LANES, and each lane owns two RAMs
+set top_file [open rtl/cbs_top.sv]
+regexp {parameter int LANES\s*=\s*(\d+)} [read $top_file] -> lanes
+close $top_file
+set expected_macros [expr {8 + 2 * $lanes + 1}]
+rule macro_count [expr {$macro_count == $expected_macros}] \
+  "$macro_count macros, [expr {$expected_macros - 1}] fake RAMs for $lanes lanes and the monitor expected"
 rule macro_orientation [expr {[llength $bad_orient] == 0}] "only R0, MY, MX and R180; found [lrange $bad_orient 0 3]"
 rule macro_pins_on_m4_tracks [expr {[llength $off_track] == 0}] "[llength $off_track] pins off track [lrange $off_track 0 3]"
 
@@ -217,7 +223,7 @@ rule gram_banks [expr {[llength $bank_faults] == 0}] "rows flush, carriers 15 um
 # Lane memories: table and list face each other across the lane, lanes 0
 # and 1 west of the monitor, lanes 2 and 3 east of it.
 set lane_faults {}
-for {set lane 0} {$lane < 4} {incr lane} {
+for {set lane 0} {$lane < $lanes} {incr lane} {
   set pair {}
   foreach inst [$block getInsts] {
     if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_(table|list)\\." [plain_name $inst]] && [[$inst getMaster] getType] eq "BLOCK"} {
