@@ -64,7 +64,8 @@ module cbs_scorer
   logic                 set_last;
   logic [4*SCALE_W-1:0] set_scale;
   logic [2:0]           set_count;
-  logic [KEY_W-1:0]     set_key [4];
+  logic [LOG_W-1:0]     set_bound [3];
+  logic [10:0]          set_place [4];
   logic                 set_accept;
 
   assign cand_ready = state == IDLE;
@@ -78,8 +79,11 @@ module cbs_scorer
       set_last <= cand_last;
       set_scale <= cand_scale;
       set_count <= cand_count;
+      for (int n = 1; n < 4; n++) begin
+        set_bound[n-1] <= cand_keys[n*KEY_W+11 +: LOG_W];
+      end
       for (int n = 0; n < 4; n++) begin
-        set_key[n] <= cand_keys[n*KEY_W +: KEY_W];
+        set_place[n] <= cand_keys[n*KEY_W +: 11];
       end
     end
   end
@@ -143,13 +147,22 @@ module cbs_scorer
   logic        better;
   logic [15:0] best_next;
   logic [2:0]  following;
+  logic [15:0] next_bound;
   logic        proceed;
 
   assign better = position == 2'd0 || score > best_score;
   assign best_next = better ? score : best_score;
   assign following = 3'(position) + 3'd1;
-  assign proceed = following < set_count
-                   && set_key[following[1:0]][KEY_W-1 -: LOG_W] >= best_next;
+  assign proceed = following < set_count && next_bound >= best_next;
+
+  // The first candidate's bound is never compared, so it is not held.
+  always_comb begin
+    case (following[1:0])
+      2'd1:    next_bound = set_bound[0];
+      2'd2:    next_bound = set_bound[1];
+      default: next_bound = set_bound[2];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (score_done && better) begin
@@ -177,8 +190,8 @@ module cbs_scorer
 
   assign fetch_next = (state == PREPARE && prepared) || (state == SCORE && score_done && proceed);
   assign fetch_position = state == SCORE ? following[1:0] : 2'd0;
-  assign position_lane = set_key[fetch_position][10:8];
-  assign position_index = set_key[fetch_position][7:0];
+  assign position_lane = set_place[fetch_position][10:8];
+  assign position_index = set_place[fetch_position][7:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -276,7 +289,7 @@ module cbs_scorer
 
   assign res_valid = state == RESULT;
   assign res_word = {1'b0, set_carrier, set_subband, best_rank, best_precoder, best_score,
-                     runs, set_key[best_position][10:0], sequence_count};
+                     runs, set_place[best_position], sequence_count};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -39,6 +39,7 @@ module cbs_scorer_core (
     logic [1:0] col;
     logic       imag;
     logic       last;
+    logic       wide;
   } tag_t;
 
   // --------------------------------------------------------------------------
@@ -114,6 +115,7 @@ module cbs_scorer_core (
     front_tag.col = front_row;
     front_tag.imag = front_imag;
     front_tag.last = !front_pairs && front_row == rank_index;
+    front_tag.wide = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -165,8 +167,6 @@ module cbs_scorer_core (
   logic signed [19:0] first_im    [3];
   logic signed [36:0] update_re   [3];
   logic signed [36:0] update_im   [3];
-  logic [18:0]        reciprocal  [3];
-  logic [3:0]         pivot_zeros [3];
   logic [3:0]         shift;
   logic [28:0]        m_union;
 
@@ -184,7 +184,12 @@ module cbs_scorer_core (
   logic [1:0] reciprocal_col;
   tag_t       phase_tag;
 
-  assign phase_issue = phase_busy && !sum_tag.valid;
+  // A factor update passes the product unit twice: once for its product of
+  // factors and, three cycles later, once more for the product with the
+  // reciprocal. Issue waits while that second pass holds the operands.
+  logic reinject;
+
+  assign phase_issue = phase_busy && !reinject;
 
   always_ff @(posedge clk) begin
     if (rst || score_start) begin
@@ -221,6 +226,7 @@ module cbs_scorer_core (
     phase_tag.col = phase_j;
     phase_tag.imag = phase_imag;
     phase_tag.last = phase_j == phase_k + 2'd1;
+    phase_tag.wide = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -233,6 +239,7 @@ module cbs_scorer_core (
   logic signed [19:0] other_re;
   logic signed [19:0] other_im;
   tag_t               operand_tag;
+  logic               operand_wide;
   logic signed [20:0] operand_a;
   logic signed [19:0] operand_b;
   logic signed [20:0] operand_c;
@@ -246,18 +253,28 @@ module cbs_scorer_core (
   always_ff @(posedge clk) begin
     if (rst) begin
       operand_tag <= '0;
+    end else if (reinject) begin
+      operand_tag <= '{valid: 1'b1, kind: KIND_UPDATE, reciprocal: product_tag.reciprocal,
+                       row: product_tag.row, col: product_tag.col, imag: product_tag.imag,
+                       last: product_tag.last, wide: 1'b1};
     end else if (sum_tag.valid) begin
       operand_tag <= sum_tag;
     end else if (phase_issue) begin
       operand_tag <= phase_tag;
     end else begin
       operand_tag <= '{valid: root_busy, kind: KIND_ROOT, reciprocal: 2'd0, row: 2'd0,
-                       col: 2'd0, imag: 1'b0, last: root_count == 4'd15};
+                       col: 2'd0, imag: 1'b0, last: root_count == 4'd15, wide: 1'b0};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sum_tag.valid) begin
+    operand_wide <= reinject;
+    if (reinject) begin
+      operand_a <= product[40:20];
+      operand_b <= 20'(reciprocal_used);
+      operand_c <= 21'(product[19:0]);
+      operand_d <= 20'(reciprocal_used);
+    end else if (sum_tag.valid) begin
       operand_a <= sum_tag.kind == KIND_COLUMN && form_value < 0 ? '0 : form_value;
       operand_b <= 20'(scale);
       operand_c <= '0;
@@ -284,6 +301,7 @@ module cbs_scorer_core (
 
   cbs_scorer_dot u_dot (
     .clk     (clk),
+    .wide    (operand_wide),
     .a       (operand_a),
     .b       (operand_b),
     .c       (operand_c),
@@ -312,6 +330,7 @@ module cbs_scorer_core (
   logic signed [35:0] cross_shifted;
   logic signed [36:0] cross_value;
 
+  assign reinject = product_tag.valid && product_tag.kind == KIND_UPDATE && !product_tag.wide;
   assign write_root = product_tag.valid && product_tag.kind == KIND_ROOT;
   assign write_column = product_tag.valid && product_tag.kind == KIND_COLUMN;
   assign write_cross = product_tag.valid && product_tag.kind == KIND_CROSS;
@@ -348,53 +367,34 @@ module cbs_scorer_core (
   // --------------------------------------------------------------------------
   // Product with the reciprocal
   // --------------------------------------------------------------------------
-  logic signed [35:0] inverse_scaled;
   logic [18:0]        reciprocal_used;
-  logic [3:0]         floor_shift;
-  logic [3:0]         update_shift;
-  tag_t               inverse_tag;
+  logic signed [35:0] correction;
+  logic               pivot_go;
+  logic [1:0]         pivot_col;
+  logic [3:0]         pivot_zero_count;
+  logic [18:0]        reciprocal_value;
   tag_t               update_tag;
 
-  // The reciprocal is picked one cycle ahead, with the operation still in
-  // the product pipeline, to keep the select out of the product's stage.
-  always_ff @(posedge clk) begin
-    case (partial_tag.reciprocal)
-      2'd0:    reciprocal_used <= reciprocal[0];
-      2'd1:    reciprocal_used <= reciprocal[1];
-      default: reciprocal_used <= reciprocal[2];
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    case (product_tag.reciprocal)
-      2'd0:    floor_shift <= 4'd12 - pivot_zeros[0];
-      2'd1:    floor_shift <= 4'd12 - pivot_zeros[1];
-      default: floor_shift <= 4'd12 - pivot_zeros[2];
-    endcase
-    update_shift <= floor_shift;
-  end
-
   cbs_scorer_inverse u_inverse (
-    .clk        (clk),
-    .value      (product[40:0]),
-    .reciprocal (reciprocal_used),
-    .scaled     (inverse_scaled)
+    .clk              (clk),
+    .reciprocal_write (reciprocal_done),
+    .reciprocal_col   (reciprocal_col),
+    .reciprocal_value (reciprocal_value),
+    .zeros_write      (pivot_go),
+    .zeros_col        (pivot_col),
+    .zeros_value      (pivot_zero_count),
+    .next_col         (partial_tag.reciprocal),
+    .reciprocal       (reciprocal_used),
+    .scaled           (product[35:0]),
+    .correction       (correction)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      inverse_tag <= '0;
-      update_tag <= '0;
-    end else begin
-      inverse_tag <= product_tag.valid && product_tag.kind == KIND_UPDATE ? product_tag : '0;
-      update_tag <= inverse_tag;
-    end
-  end
+  assign update_tag = product_tag.valid && product_tag.kind == KIND_UPDATE && product_tag.wide
+                      ? product_tag : '0;
 
   // --------------------------------------------------------------------------
   // Factor accumulation
   // --------------------------------------------------------------------------
-  logic signed [35:0] correction;
   logic signed [37:0] residual_diff;
   logic [17:0]        residual_floor;
   logic [1:0]         update_slot;
@@ -402,7 +402,6 @@ module cbs_scorer_core (
   logic signed [37:0] update_diff;
   logic signed [36:0] update_next;
 
-  assign correction = inverse_scaled >>> update_shift;
   assign residual_diff = 38'(residual[update_tag.col][17:0]) - 38'(correction);
   assign residual_floor = residual_diff < 0 ? '0 : residual_diff[17:0];
   assign update_slot = slot_of(update_tag.row, update_tag.col);
@@ -424,8 +423,11 @@ module cbs_scorer_core (
   // --------------------------------------------------------------------------
   // Common shift applied to m
   // --------------------------------------------------------------------------
-  logic       convert_busy;
-  logic [1:0] convert_count;
+  logic        convert_busy;
+  logic [1:0]  convert_count;
+  logic [17:0] converted;
+
+  assign converted = 18'(residual[convert_count] >> shift);
 
   always_ff @(posedge clk) begin
     if (rst || score_start) begin
@@ -445,7 +447,7 @@ module cbs_scorer_core (
       if (write_column && product_tag.col == 2'(k)) begin
         residual[k] <= m_value;
       end else if (convert_busy && convert_count == 2'(k)) begin
-        residual[k] <= residual[k] >> shift;
+        residual[k] <= 29'(converted);
       end else if (update_tag.valid && update_tag.row == update_tag.col
                    && update_tag.col == 2'(k)) begin
         residual[k] <= 29'(residual_floor);
@@ -483,12 +485,9 @@ module cbs_scorer_core (
   // --------------------------------------------------------------------------
   // Pivot normalization
   // --------------------------------------------------------------------------
-  logic        pivot_go;
-  logic [1:0]  pivot_col;
   logic [17:0] pivot_base;
   logic [17:0] pivot_one;
   logic [17:0] pivot;
-  logic [3:0]  pivot_zero_count;
   logic        normal_valid;
   logic [1:0]  normal_col;
   logic        normal_last;
@@ -528,19 +527,10 @@ module cbs_scorer_core (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (pivot_go && pivot_col == 2'(k)) begin
-        pivot_zeros[k] <= pivot_zero_count;
-      end
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Reciprocal
   // --------------------------------------------------------------------------
   logic        reciprocal_start;
-  logic [18:0] reciprocal_value;
 
   assign reciprocal_start = normal_valid && !normal_last;
 
@@ -557,14 +547,6 @@ module cbs_scorer_core (
   always_ff @(posedge clk) begin
     if (reciprocal_start) begin
       reciprocal_col <= normal_col;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (reciprocal_done && reciprocal_col == 2'(k)) begin
-        reciprocal[k] <= reciprocal_value;
-      end
     end
   end
 
@@ -609,6 +591,34 @@ module cbs_scorer_core (
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Checks start after the first reset, since the state is random before it
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The next column's updates start only after the last update of the
+  // current column has been issued.
+  phase_start_idle: assert property (
+    @(posedge clk) disable iff (rst || !checks_armed)
+    reciprocal_early |-> !phase_busy
+  );
+
+  // Form results and factor updates never compete for the operands, so a
+  // form result needs no stall.
+  form_before_updates: assert property (
+    @(posedge clk) disable iff (rst || !checks_armed)
+    sum_tag.valid |-> !phase_busy && !reinject
+  );
+`endif
 
   // --------------------------------------------------------------------------
   // Helpers

@@ -187,28 +187,24 @@ module cbs_scorer_form (
   // --------------------------------------------------------------------------
   // Sum of slots
   // --------------------------------------------------------------------------
-  logic signed [20:0] upper_next;
-  logic signed [20:0] lower_next;
-  logic signed [20:0] upper_sum;
-  logic signed [20:0] lower_sum;
+  // Each row of four slots stays below 2^18 in magnitude.
+  logic signed [18:0] row_next [4];
+  logic signed [18:0] row_sum  [4];
 
   always_comb begin
-    upper_next = '0;
-    lower_next = '0;
-    for (int j = 0; j < 4; j++) begin
-      upper_next = upper_next + 21'(slot_term[0][j]) + 21'(slot_term[1][j])
-                 + 21'({1'b0, slot_carry[0][j]}) + 21'({1'b0, slot_carry[1][j]});
-      lower_next = lower_next + 21'(slot_term[2][j]) + 21'(slot_term[3][j])
-                 + 21'({1'b0, slot_carry[2][j]}) + 21'({1'b0, slot_carry[3][j]});
+    for (int i = 0; i < 4; i++) begin
+      row_next[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        row_next[i] = row_next[i] + 19'(slot_term[i][j]) + 19'({1'b0, slot_carry[i][j]});
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    upper_sum <= upper_next;
-    lower_sum <= lower_next;
+    row_sum <= row_next;
   end
 
-  assign form_value = upper_sum + lower_sum;
+  assign form_value = 21'(row_sum[0]) + 21'(row_sum[1]) + 21'(row_sum[2]) + 21'(row_sum[3]);
 
   // --------------------------------------------------------------------------
   // Pair index of an off-diagonal slot

@@ -1,45 +1,66 @@
 // ============================================================================
-// cbs_scorer_inverse.sv : two-stage product with a normalized reciprocal
+// cbs_scorer_inverse.sv : reciprocal store and floor of reciprocal products
 // ============================================================================
 module cbs_scorer_inverse (
   input  logic               clk,
 
-  input  logic signed [40:0] value,
-  input  logic [18:0]        reciprocal,
-  output logic signed [35:0] scaled
+  input  logic               reciprocal_write,
+  input  logic [1:0]         reciprocal_col,
+  input  logic [18:0]        reciprocal_value,
+  input  logic               zeros_write,
+  input  logic [1:0]         zeros_col,
+  input  logic [3:0]         zeros_value,
+
+  input  logic [1:0]         next_col,
+  output logic [18:0]        reciprocal,
+  input  logic signed [35:0] scaled,
+  output logic signed [35:0] correction
 );
 
   // --------------------------------------------------------------------------
-  // Partial products by reciprocal digit
+  // Reciprocals and pivot shifts by column
   // --------------------------------------------------------------------------
-  logic signed [7:0]  digit_low;
-  logic signed [6:0]  digit_mid;
-  logic signed [6:0]  digit_high;
-  logic signed [47:0] part_low;
-  logic signed [46:0] part_mid;
-  logic signed [46:0] part_high;
-
-  assign digit_low = {1'b0, reciprocal[6:0]};
-  assign digit_mid = {1'b0, reciprocal[12:7]};
-  assign digit_high = {1'b0, reciprocal[18:13]};
+  logic [18:0] reciprocal_store [3];
+  logic [3:0]  zeros_store      [3];
 
   always_ff @(posedge clk) begin
-    part_low <= 48'(value * digit_low);
-    part_mid <= 47'(value * digit_mid);
-    part_high <= 47'(value * digit_high);
+    for (int k = 0; k < 3; k++) begin
+      if (reciprocal_write && reciprocal_col == 2'(k)) begin
+        reciprocal_store[k] <= reciprocal_value;
+      end
+      if (zeros_write && zeros_col == 2'(k)) begin
+        zeros_store[k] <= zeros_value;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Sum, floored by 2^23
+  // Selection one stage ahead
   // --------------------------------------------------------------------------
-  // The magnitude of value times reciprocal stays below 2^57, so bits
-  // [58:23] hold the floored quotient with its sign.
-  logic signed [59:0] total;
-
-  assign total = 60'(part_low) + (60'(part_mid) <<< 7) + (60'(part_high) <<< 13);
+  // next_col names the column of the operation one stage before its use, so
+  // that the select stays out of the product and update stages.
+  logic [3:0] floor_shift;
 
   always_ff @(posedge clk) begin
-    scaled <= total[58:23];
+    case (next_col)
+      2'd0: begin
+        reciprocal <= reciprocal_store[0];
+        floor_shift <= 4'd12 - zeros_store[0];
+      end
+      2'd1: begin
+        reciprocal <= reciprocal_store[1];
+        floor_shift <= 4'd12 - zeros_store[1];
+      end
+      default: begin
+        reciprocal <= reciprocal_store[2];
+        floor_shift <= 4'd12 - zeros_store[2];
+      end
+    endcase
   end
+
+  // --------------------------------------------------------------------------
+  // Remaining floor
+  // --------------------------------------------------------------------------
+  assign correction = scaled >>> floor_shift;
 
 endmodule

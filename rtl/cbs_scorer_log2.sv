@@ -1,5 +1,5 @@
 // ============================================================================
-// cbs_scorer_log2.sv : log2 mantissa rounded down, two stages
+// cbs_scorer_log2.sv : log2 mantissa rounded down
 // ============================================================================
 module cbs_scorer_log2 (
   input  logic        clk,
@@ -20,26 +20,27 @@ module cbs_scorer_log2 (
   };
 
   // --------------------------------------------------------------------------
-  // Table read and slope product
+  // Table read
   // --------------------------------------------------------------------------
   logic [5:0]  index;
-  logic [7:0]  position;
-  logic [5:0]  slope;
   logic [9:0]  base;
-  logic [13:0] slope_product;
+  logic [5:0]  slope;
+  logic [7:0]  position;
 
   assign index = {1'b0, normal[16:12]};
-  assign position = normal[11:4];
-  assign slope = 6'(LOG_TABLE[index + 6'd1] - LOG_TABLE[index]);
 
   always_ff @(posedge clk) begin
     base <= LOG_TABLE[index][9:0];
-    slope_product <= slope * position;
+    slope <= 6'(LOG_TABLE[index + 6'd1] - LOG_TABLE[index]);
+    position <= normal[11:4];
   end
 
   // --------------------------------------------------------------------------
   // Interpolated fraction
   // --------------------------------------------------------------------------
+  logic [13:0] slope_product;
+
+  assign slope_product = slope * position;
   assign fraction = base + 10'(slope_product[13:8]);
 
 endmodule
