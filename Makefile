@@ -2,7 +2,7 @@
 # Makefile : build, test and sign-off of the Ubeda-CBS block
 # ============================================================================
 SHELL         := /bin/bash
-.SHELLFLAGS   := -eu -o pipefail -c
+.SHELLFLAGS   := -o pipefail -c
 .DEFAULT_GOAL := ci
 
 CONFIG        := signoff/cbs.toml
@@ -36,13 +36,13 @@ cases-check:
 	rm -rf build/cases && mkdir -p build/cases/committed
 	cp tests/cases/*.hex build/cases/committed
 	python3 tb/gen_cases.py
-	for file in tests/cases/*.hex; do cmp $$file build/cases/committed/$$(basename $$file); done
+	for file in tests/cases/*.hex; do cmp $$file build/cases/committed/$$(basename $$file) || exit 1; done
 
 # ----------------------------------------------------------------------------
 # Documents
 # ----------------------------------------------------------------------------
 docs-check:
-	for doc in $(DOCS); do python3 -m docutils --halt=2 $$doc > /dev/null; done
+	for doc in $(DOCS); do python3 -m docutils --halt=2 $$doc > /dev/null || exit 1; done
 
 # ----------------------------------------------------------------------------
 # Sign-off
