@@ -7,15 +7,17 @@ Ubeda-CBS integration notes
 
 Ubeda-CBS is the CSI codebook search engine of the handset modem, delivered as
 one hard block (``cbs_top``) in ASAP7 for a 1.125 GHz clock. It is implemented
-and signed off flat. It contains about 47,000 standard cells, 16 fake RAM
+and signed off flat. It has three screening lanes and contains 14 fake RAM
 macros and the timing-margin monitor ``margin_monitor`` (instance
-``u_margin_monitor``). The modem carries one such block, which serves up to
-four component carriers. Its function is given in the specification
-(doc/specification.rst) and its ports in the interface specification
-(doc/interface.rst).
+``u_margin_monitor``). Flat synthesis at the slow corner counts 43,473 cells,
+these 15 macros included (commit e748a08). The modem carries one such block,
+which serves up to four component carriers. Its function is given in the
+specification (doc/specification.rst) and its ports in the interface
+specification (doc/interface.rst).
 
-This revision carries no measured figures. The README's table of targets
-against measured results gives each figure with the run that made it.
+The first routed run at three lanes is still pending, so this revision gives
+no layout figures. The README's table of targets against measured results
+gives each figure with the run that made it.
 
 2 Views handed over
 -------------------
@@ -103,7 +105,7 @@ earlier than their neighbouring registers.
 
 The block has full scan with 16 chains. ``scan_en`` selects shift, and
 ``scan_in[15:0]`` and ``scan_out[15:0]`` are the chain ends on the north edge.
-Each chain holds about 1,300 flip-flops or fewer and shifts at 5.0 ns in mode
+Each chain holds at most 1,300 flip-flops and shifts at 5.0 ns in mode
 ``shift``, with 1.0 ns input and output delays. The chain order follows the
 placement and is fixed in the routed netlist. ``scan_en`` must be 0 in
 functional operation.

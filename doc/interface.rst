@@ -44,7 +44,7 @@ Port             Dir   Width  Edge   Budget
 ``scan_out``     out   16     north  1.0 ns output delay (``shift``)
 ===============  ====  =====  =====  =============================================
 
-``LANES`` is a parameter of ``cbs_top`` (3 to 5, default 4). No bit of the
+``LANES`` is a parameter of ``cbs_top`` (3 to 5, default 3). No bit of the
 functional outputs is constant.
 
 3 Handshakes
@@ -54,7 +54,8 @@ Both streams follow the same valid/ready rules.
 
 * A transfer takes place at a rising edge of ``clk`` at which valid and ready
   are both high.
-* ``in_ready`` and ``rpt_valid`` are driven straight from flip-flops.
+* ``in_ready`` and ``rpt_valid`` are driven from flip-flops, gated only by
+  the block's synchronized reset, which is itself a flip-flop output.
   ``in_valid``, ``in_first``, ``in_last``, ``in_data`` and ``rpt_ready`` go
   straight into flip-flops. No output of the block depends on its inputs in
   the same cycle.
@@ -382,7 +383,7 @@ two requests can meet on one address or resource.
    * - A lane write and a sorter read on one list
      - The lane's write wins, and the sorter repeats its read in a later cycle.
        They never address the same word, because the sorter reads only words
-       already written and a lane with a full list stalls.
+       already written and a lane stops writing before its list is full.
    * - Lane and scorer reads of the Gram banks
      - The Gram store makes one read per cycle. When both wait, the reads
        alternate. Both read banks in use, whose contents do not change.

@@ -11,7 +11,7 @@ Specification and datasheet
 Ubeda-CBS is the CSI codebook search engine of the handset modem. For every
 subband of up to four component carriers it selects the rank and precoder that
 maximize capacity. Channel Gram matrices and configuration packets arrive on
-one 128-bit valid/ready stream at the west edge. Four screening lanes bound
+one 128-bit valid/ready stream at the west edge. Three screening lanes bound
 every allowed hypothesis with the Hadamard upper bound, a sorter keeps the best
 four bounds of each subband, and one exact scorer computes log-determinant
 capacity for those four, best bound first, until the next bound falls below
@@ -21,15 +21,17 @@ where the chip's sensor grid requires, is read by the chip's voltage controller
 through a 16-bit port at the south edge.
 
 The block is implemented flat in ASAP7 at 1.125 GHz (889 ps) at the slow
-corner (SS, 0.63 V, 100 C). It contains about 47,000 standard cells, 16 SRAM
-macros and the monitor. It is signed off flat as one level, so its sign-off
-timing is the flat timing of the whole block, with the SRAMs and the monitor
-timed by their Liberty views.
+corner (SS, 0.63 V, 100 C). It contains 14 SRAM macros and the monitor. Flat
+synthesis at the slow corner counts 43,473 cells with these 15 macros included
+(commit e748a08), against a planned size of about 47,000. The block is signed
+off flat as one level, so its sign-off timing is the flat timing of the whole
+block, with the SRAMs and the monitor timed by their Liberty views.
 
-Figures in this document are requirements, derived values or planning
-estimates. Planning estimates are marked "(estimate)" and are replaced by the
-run named beside them. Every figure that rests on the fake RAM abstracts is an
-estimate, because their timing views are typical only.
+Figures in this document are requirements, derived values, results of a named
+run or planning estimates. A measured figure names the synthesis or simulation
+and the commit that produced it. Planning estimates are marked "(estimate)".
+Every figure that rests on the fake RAM abstracts is an estimate, because their
+timing views are typical only.
 
 The names in the table below are fixed, because the sign-off limits use them.
 
@@ -42,7 +44,7 @@ Clock port and SDC clock          ``clk``
 Reset input                       ``rst_n``, active low
 Modes                             ``func`` (889 ps), ``shift`` (5.0 ns)
 Monitor cell and instance         ``margin_monitor``, ``u_margin_monitor``
-Lane count parameter              ``LANES``, 3 to 5, default 4
+Lane count parameter              ``LANES``, 3 to 5, default 3
 ================================  ==========================================
 
 The ports, packet formats and report words are specified in the interface
@@ -243,36 +245,64 @@ every vector it produces.
 3.1 Units
 ~~~~~~~~~
 
-The RTL has one module per file. Cell counts in the table below are planning
-estimates, to be replaced by the first synthesis run.
+The RTL has one module per file. The units are listed below.
 
-==================  ====================  ==========================================  ============
-Unit                Module                Function                                    Cells (est.)
-==================  ====================  ==========================================  ============
-Ingress             ``cbs_ingress``       input skid, packet decode, carrier state,   2,500
+==================  ====================  ==========================================
+Unit                Module                Function
+==================  ====================  ==========================================
+Ingress             ``cbs_ingress``       input skid, packet decode, carrier state,
                                           Gram assembly, bank write, job queue
-Gram store          ``cbs_gram_store``    eight bank wrappers, 8:1 read mux,          3,500
+Gram store          ``cbs_gram_store``    eight bank wrappers, 8:1 read mux,
                                           read register, subband sequencing
-Lane (x4)           ``cbs_lane``          table fetch, column phases, quadratic       7,000 each
+Lane (x3)           ``cbs_lane``          table fetch, column phases, quadratic
                                           form, SNR multiply, log2, rank sum,
                                           threshold compare, survivor write
-Sorter              ``cbs_sorter``        survivor reads, best-four insertion,        2,000
+Sorter              ``cbs_sorter``        survivor reads, best-four insertion,
                                           running threshold
-Exact scorer        ``cbs_scorer``        W^H G W, LDL^H with reciprocal,             9,000
+Exact scorer        ``cbs_scorer``        W^H G W, LDL^H with reciprocal,
                                           log2 sum, prune control
-Report              ``cbs_report``        result and error queues, output skid        800
-Monitor interface   ``cbs_monitor_if``    synchronizers, strobe edge, Gray to         300
+Report              ``cbs_report``        result and error queues, output skid
+Monitor interface   ``cbs_monitor_if``    synchronizers, strobe edge, Gray to
                                           binary, port register, enable and trim
-Wrappers            ``cbs_clock_gate``,   clock gate, two-flop synchronizer,          100
+Wrappers            ``cbs_clock_gate``,   clock gate, two-flop synchronizer,
                     ``cbs_sync``, SRAMs   macro wrappers
-Hold buffers        none                  SRAM inputs and short paths, from the flow  1,000
-==================  ====================  ==========================================  ============
+==================  ====================  ==========================================
 
-The total is about 47,000 cells at ``LANES`` = 4, and each lane adds or removes
-about 7,000 (estimate). After the first synthesis ``LANES`` is set, within 3 to
-5, to the value whose cell count is nearest 47,000. Each lane owns one
-hypothesis table and one survivor list, so the block holds 8 + 2 x ``LANES``
-SRAM macros (16 at four lanes).
+The plan puts the block at about 47,000 cells with four lanes and estimates
+that each lane adds or removes about 7,000 to 8,000 cells. ``LANES`` is set,
+within 3 to 5, to the value whose flat cell count after synthesis is nearest
+47,000. Flat synthesis at the slow corner (commit e748a08) gave 52,553 cells at
+four lanes and 43,473 cells at three, 10,507 of them registers and 15 of them
+macros. Three lanes is the nearest count, so ``LANES`` is 3 by default. Note
+that the step from three to four lanes is 9,080 cells in the flat count, above
+the plan's estimate. The run record runs/r00_synthesis.rst gives both runs.
+Each lane owns one hypothesis table and one survivor list, so the block holds
+8 + 2 x ``LANES`` SRAM macros, which is 14 at three lanes.
+
+The cells of each unit are listed below beside the planning estimates. The
+counts come from the unit count of synthesis at the slow corner with
+``LANES`` = 3 (commit e748a08), which counts each unit's hierarchy. The count of
+a unit includes its SRAM macros (eight in the Gram store, two in each lane),
+and the top level holds the reset synchronizer and the monitor. The unit count
+is an estimate of each unit's share. The block's size is the flat count of
+43,473 cells.
+
+==================  ====================  ======================  ======================
+Unit                Module                Cells, unit count       Cells, plan (estimate)
+==================  ====================  ======================  ======================
+Ingress             ``cbs_ingress``       3,936                   2,500
+Gram store          ``cbs_gram_store``    3,157                   3,500
+Lanes (x3)          ``cbs_lane``          7,495 to 7,564 each,    7,000 each,
+                                          22,600 in all           21,000 in all
+Sorter              ``cbs_sorter``        2,103                   2,000
+Exact scorer        ``cbs_scorer``        12,435                  9,000
+Report              ``cbs_report``        1,375                   800
+Monitor interface   ``cbs_monitor_if``    149                     300
+Top level           ``cbs_top``           26                      none
+Wrappers            five modules          counted in their units  100
+Hold buffers        none                  added by the flow       1,000
+Total                                     45,781                  40,200
+==================  ====================  ======================  ======================
 
 3.2 Subband flow
 ~~~~~~~~~~~~~~~~
@@ -286,21 +316,36 @@ screened, while scoring and report work on earlier subbands.
    Gram word once into its read register and loads it, with the job's scales,
    into every lane's next-matrix register. A lane therefore switches subbands
    with no idle cycle. Each lane walks entries 0 to active - 1 of its table
-   with four entries prefetched, and computes one column term per cycle
-   (initiation interval 1, about ten pipeline stages (estimate)). At the last
-   column of a hypothesis it compares the key with its threshold and writes a
-   survivor word if the key is strictly better.
+   with four entries prefetched, and issues one column per cycle. The lane
+   pipeline has 12 register stages from issue to survivor write (commit
+   ff10561). At the last column of a hypothesis the lane compares the key with
+   its threshold and writes a survivor word if the key is strictly better.
 2. Sorting. The sorter takes subbands in the order of the subband information
    FIFO. It reads the survivor lists of all lanes until it has seen every
    lane's end flag, keeps the best four keys and passes them to the scorer,
    best first, with their count (1 to 4).
 3. Scoring. The scorer re-reads the Gram word and the candidates' table
-   entries and scores them as in Section 2.8. An exact score takes at most 80
-   cycles at rank 4, and a subband, reads included, at most 340 cycles.
+   entries and scores them as in Section 2.8. The budget is 80 cycles for an
+   exact score at rank 4 and 340 cycles for a subband, reads included. The
+   measured cycle counts are listed below the flow.
 4. Report. The scorer builds one result word per subband, with the precoder
    index taken from the winner's table entry. After the result word of a
    job's last subband has entered the result queue, the job retires and its
    Gram bank is released.
+
+The scorer's cycle counts, taken in its unit testbench against the reference
+model (commit e748a08), are listed below. Each figure is the largest seen.
+
+=========================================  ========  ========
+Scorer interval                            Cycles    Budget
+=========================================  ========  ========
+Exact score, rank 1                        11
+Exact score, rank 2                        28
+Exact score, rank 3                        45
+Exact score, rank 4                        64        80
+Table read to the next prune decision      67
+Subband, with the Gram and table reads     295       340
+=========================================  ========  ========
 
 3.3 Survivor lists and thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,7 +381,23 @@ may take several cycles.
 The end flag is set in the word of the subband's last hypothesis when that
 hypothesis survives. Otherwise a separate marker word follows the last
 hypothesis. A lane whose active entry count is zero writes only the marker.
-A full list (256 words unread) stalls its lane.
+
+Each list has one port, which the lane's writes and the sorter's reads share.
+The lane's write wins. The lane drives ``surv_rd_grant`` from its write
+register, and a high grant means that the port is free in this cycle. A read
+completes in a cycle in which ``surv_rd_en`` and ``surv_rd_grant`` are both
+high, and the sorter repeats a refused read in a later cycle. Because the grant
+does not depend on the sorter's request, no path runs from the sorter through
+the lane and back.
+
+A lane stops issuing while its list has no free word. It reserves one word for
+every hypothesis in flight, from issue until the word is written or dropped,
+and it counts the free words against a copy of the sorter's read pointer that
+is one cycle old. Both can only understate the free space, so a write never
+meets a full list, but the lane may stop issuing a few cycles before 256 words
+are unread. The sorter may read one word past a lane's end flag. That word
+belongs to the next subband and is held in the sorter's input register until
+the sorter starts that subband.
 
 4 Memories
 ----------
@@ -344,16 +405,16 @@ A full list (256 words unread) stalls its lane.
 All memories are single-port ASAP7 fake RAMs behind one wrapper module each.
 Their sizes and timing come from abstract views with typical timing only, so
 every figure in this section is an estimate, and sign-off derates the macros
-by 10%. The memories are listed below.
+by 10%. The memories are listed below for the default of three lanes.
 
 ==================  ====================  =====  ==============  ===========  ==================================
 Memory              Macro                 Count  Size (um)       Area (um2)   Use
 ==================  ====================  =====  ==============  ===========  ==================================
 Gram bank           ``fakeram7_64x256``   8      33.25 x 46.80   1,556.10     one 256-bit matrix per word, banks
                                                                               2c and 2c+1 for carrier c
-Hypothesis table    ``fakeram_256x64``    4      16.72 x 42.00   702.24       one 64-bit entry per hypothesis
+Hypothesis table    ``fakeram_256x64``    3      16.72 x 42.00   702.24       one 64-bit entry per hypothesis
                                                                               (``u_table``)
-Survivor list       ``fakeram7_256x32``   4      8.36 x 42.00    351.12       circular queue of survivor words
+Survivor list       ``fakeram7_256x32``   3      8.36 x 42.00    351.12       circular queue of survivor words
                                                                               (``u_list``)
 ==================  ====================  =====  ==============  ===========  ==================================
 
@@ -366,8 +427,8 @@ bank channel, between a carrier's two banks, and a 4:1 mux at the 256-bit read
 register, all in the read cycle. With 25 ps of setup uncertainty this leaves
 about 624 ps for both mux levels, the wires to the read register and its setup
 time (estimate). The read register is the only load of the mux. It fans out to
-the four lanes and the scorer in the following cycle, so the macro read and
-the five-way fan-out never share a cycle.
+the lanes and the scorer in the following cycle, so the macro read and the
+fan-out never share a cycle.
 
 Each single-port macro has one arbiter. The priorities and their outcomes are
 specified in the interface specification, Section 8. The macro inputs need
@@ -385,13 +446,13 @@ at the east pins. The buffers between the units are listed below.
 ==============================  ============================  ===================================
 Buffer                          Depth                         Note
 ==============================  ============================  ===================================
-Input skid                      2 beats                       ``in_ready`` comes from a flip-flop
+Input skid                      2 beats                       ``in_ready`` comes from flip-flops
 Job queue                       8 jobs                        cannot overflow (see below)
 Subband information FIFO        4 subbands                    Gram store to sorter
 Next-matrix register            1 Gram word per lane          loaded while the lane screens
 Table prefetch                  4 entries per lane            absorbs scorer reads
-Survivor list                   256 words per lane            a full list stalls its lane
-Output skid                     2 words                       ``rpt_valid`` comes from a flip-flop
+Survivor list                   256 words per lane            stalls its lane when full
+Output skid                     2 words                       ``rpt_valid`` comes from flip-flops
 ==============================  ============================  ===================================
 
 The job queue cannot overflow. A good commit needs at least one Gram packet
@@ -412,10 +473,11 @@ interface specification, Section 7.
 Each lane computes one column term per cycle while every lane has at least 340
 columns per subband and the tables are balanced. The columns of a lane are the
 sum of the ranks of its active entries, and the tables are balanced when every
-lane has the same number of columns. The scorer then keeps pace, because it
-takes at most 80 cycles per exact score at rank 4 and at most 340 cycles per
-subband, reads included. With fewer columns the scorer sets the subband rate,
-and with unbalanced tables the lane with the most columns sets it.
+lane has the same number of columns. The scorer then keeps pace, because its
+budget is 80 cycles per exact score at rank 4 and 340 cycles per subband, reads
+included, and its unit testbench measured at most 64 and 295 cycles
+(Section 3.2). With fewer columns the scorer sets the subband rate, and with
+unbalanced tables the lane with the most columns sets it.
 
 The throughput figure ``column_rate_pct`` is defined as follows, where a
 result is one result word. ::
@@ -425,9 +487,10 @@ result is one result word. ::
 
 The testbench run test=workload measures it. That run uses balanced tables of
 512 columns in each lane per subband and sends an SNR packet in every report
-period. The sign-off goal is at least 99%. The planning estimate is 100%,
-because the lanes switch subbands without an idle cycle and the Gram read for
-the next subband overlaps screening. No run has measured it yet.
+period. The sign-off goal is at least 99%. The lanes switch subbands without
+an idle cycle and the Gram read for the next subband overlaps screening, so the
+rate is close to 100%. The run measured 100.12% at commit e748a08, with cases
+written for four lanes. The run at three lanes is pending.
 
 7 Monitor interface
 -------------------
@@ -463,10 +526,11 @@ therefore never taken from the previous sample.
 The strobe is ignored while the enable is clear and until a valid reference
 has been taken. The reference becomes valid once both synchronizer stages and
 the previous-value register hold values sampled with the enable set, which is
-three cycles after a reset or after the enable rises. Without this rule,
-disabling the monitor, which drops code and strobe together, would load a mixed
-count that the monitor never produced. After a core reset the synchronizer's
-reset value could also differ from the strobe and report an old count as new.
+three cycles after the enable rises. Without this rule, disabling the monitor,
+which drops code and strobe together, would load a mixed count that the
+monitor never produced. The synchronizer stages have no reset, so after a core
+reset they could also hold a strobe value that differs from the macro's and
+report an old count as new.
 
 7.3 Latency
 ~~~~~~~~~~~
@@ -544,25 +608,32 @@ and LVT is unrestricted.
 ``rst_n`` enters a two-flop synchronizer (``u_reset_sync``) whose output,
 inverted, is the active-high synchronous reset ``rst`` of every unit. Both
 edges of ``rst_n`` are synchronized, so ``clk`` must run while ``rst_n`` is
-low. Every control register has a synchronous reset, because ASAP7 has no scan
+low. ``rst`` is asserted after the second rising edge after ``rst_n`` falls,
+or after the third when ``rst_n`` falls inside the first stage's setup and
+hold window, and it is released after ``rst_n`` rises with the same delay.
+Every control register has a synchronous reset, because ASAP7 has no scan
 flip-flop with an asynchronous reset, and each takes its reset value at the
 first edge of ``rst``. Datapath registers that are always qualified by a valid
-bit have no reset.
+bit have no reset, and neither have the synchronizer stages.
 
-No port may take a transfer while the logic behind it is in reset. Because
-``in_ready`` and ``rpt_valid`` come from flip-flops that are themselves reset
-by ``rst``, they would still hold their old values in the first cycle of
-``rst``. The logic behind the two ports therefore takes its reset one edge
-after these flip-flops, so the ports are closed before that logic is reset
-and open only after it has left reset.
+No port may take a transfer at an edge at which the logic behind it takes its
+reset. The skid buffers therefore gate ``in_ready`` and ``rpt_valid`` with
+``rst``. Both are low in every cycle in which ``rst`` is asserted, including
+the first, in which the flip-flops behind them have not yet cleared. They are
+therefore low in every cycle that ends at an edge at which the logic behind
+the ports takes its reset. Both still come from flip-flops only, because
+``rst`` is itself the output of the synchronizer's second stage. The first
+cycle after reset begins at the second rising edge after ``rst_n`` rises (the
+third, with the window). That edge is the last at which the logic takes its
+reset, and ``in_ready`` is high in the cycle that follows it.
 
 The minimum ``rst_n`` low time is 8 ``clk`` cycles. The logic needs at most
-five of them. Up to three edges pass before ``rst`` is asserted (two
+four of them. Up to three edges pass before ``rst`` is asserted (two
 synchronizer stages, and one edge lost when ``rst_n`` falls inside the first
-stage's window), one more passes while the ports close, and one edge of reset
-clears every control register. The SRAM accesses, the skid buffers and the
-monitor synchronizers clear at the same edge, because their control and valid
-bits are control registers. The other three cycles are margin.
+stage's window), and one edge of ``rst`` clears every control register. The
+SRAM accesses and the skid buffers clear at the same edge, because their
+control and valid bits are control registers. The other four cycles are
+margin.
 
 A core reset clears all control state and leaves the memory contents as they
 were. Because the enable register is cleared, a core reset also stops the
@@ -580,10 +651,11 @@ specified in the interface specification, Section 11.
 The block has full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``,
 ``scan_en``), shifted at 5.0 ns in mode ``shift``. Scan flip-flops replace all
 others after the floorplan, and the chains are stitched by location after the
-first global placement, each with about 1,300 flip-flops or fewer. Until then
-the RTL ties ``scan_out`` low. No chain ends on a synchronizer's first stage,
-because the last flip-flop of a chain drives ``scan_out``, and a first stage
-that can go metastable must feed only its second stage.
+first global placement, each with at most 1,300 flip-flops. At three lanes the
+10,507 registers of flat synthesis (commit e748a08) come to about 660 a chain.
+Until then the RTL ties ``scan_out`` low. No chain ends on a synchronizer's
+first stage, because the last flip-flop of a chain drives ``scan_out``, and a
+first stage that can go metastable must feed only its second stage.
 
 8.4 Clock gating
 ~~~~~~~~~~~~~~~~
@@ -599,13 +671,13 @@ chains shift through the gated registers.
 
 Every fake RAM input needs 50 ps of hold, 55 ps after the derate (estimate).
 A flip-flop's clock-to-output time at FF falls about 28 ps short of that
-(estimate), which would cost about two hold buffers on each of the about 1,530
-macro input nets. The SRAM clock pins are therefore taken off the tree during
-clock tree synthesis and joined to the register tree afterwards, about 40 ps
-ahead of the registers that drive their inputs. The inputs have several hundred
-picoseconds of setup slack to spare for it, and the read paths gain the same
-40 ps. The plan keeps 1,000 hold buffers for the rest. The first routed run
-reports the hold buffer count and the SRAM input hold slack at FF.
+(estimate), which would cost about two hold buffers on each macro input net.
+The SRAM clock pins are therefore taken off the tree during clock tree
+synthesis and joined to the register tree afterwards, about 40 ps ahead of the
+registers that drive their inputs. The inputs have several hundred picoseconds
+of setup slack to spare for it, and the read paths gain the same 40 ps. The plan keeps 1,000 hold buffers for the rest (estimate). The first
+routed run will report the hold buffer count and the SRAM input hold slack at
+FF.
 
 9 Floorplan
 -----------
@@ -615,30 +687,39 @@ reports the hold buffer count and the SRAM input hold slack at FF.
 
 The outline is a rectangle W x H with W = 1.3 H. Utilization is counted as the
 floorplan computes it, with standard-cell and macro area together over the core
-area, and starts at 53%. The derivation is shown below. The macro area rests on
-the fake RAM abstracts and is an estimate.
+area, and starts at 53%. The floorplan script computes the outline from the
+synthesized cell area, with every flip-flop counted at the area of its scan
+replacement, and from the macro abstracts. It rounds H to a multiple of
+2.16 um and W to a multiple of 0.432 um. The outline is frozen at RTL freeze,
+and the frozen figures will be added from the layout run.
+
+The planning derivation for three lanes is shown below. The macro area rests
+on the fake RAM abstracts and the standard-cell area is the planning figure, so
+the outline is an estimate.
 
 =================================================  ======================
 Quantity                                           Value
 =================================================  ======================
 Gram banks, 8 x 33.25 x 46.80 um                   12,448.80 um2
-Hypothesis tables, 4 x 16.72 x 42.00 um            2,808.96 um2
-Survivor lists, 4 x 8.36 x 42.00 um                1,404.48 um2
+Hypothesis tables, 3 x 16.72 x 42.00 um            2,106.72 um2
+Survivor lists, 3 x 8.36 x 42.00 um                1,053.36 um2
 Monitor, 10 x 8 um                                 80.00 um2
-Macro area                                         16,742 um2 (estimate)
+Macro area                                         15,688.9 um2 (estimate)
 Standard-cell area, 47,000 cells                   6,500 um2 (estimate)
-Core area, (16,742 + 6,500) / 0.53                 43,853 um2
-H = sqrt(43,853 / 1.3)                             183.7 um
-H at the nearest multiple, 85 x 2.16 um            183.60 um
-W = 1.3 H                                          238.68 um
+Core area, (15,688.9 + 6,500) / 0.53               41,866 um2
+H = sqrt(41,866 / 1.3)                             179.46 um
+H at the nearest multiple, 83 x 2.16 um            179.28 um
+1.3 H                                              233.064 um
+W, rounded up to 540 x 0.432 um                    233.28 um
 =================================================  ======================
 
 H is a multiple of 2.16 um, the least common multiple of the 0.27 um row height
 and the 0.048 um M4 pitch. A whole number of rows then fills the core, and a
-bank row flush with the north edge keeps its origin on the M4 track grid.
-W = 238.68 um is also a whole number of 0.054 um placement sites. The planning
-outline is therefore about 239 x 184 um. The outline is fixed at RTL freeze,
-from the first synthesized cell area.
+bank row flush with the north edge keeps its origin on the M4 track grid. W is
+a multiple of 0.432 um, the least common multiple of the 0.054 um placement
+site and the 0.048 um M5 pitch. 1.3 H lies exactly halfway between two such
+multiples and is rounded up. The planning outline is therefore about
+233 x 179 um.
 
 9.2 Regions
 ~~~~~~~~~~~
@@ -649,20 +730,24 @@ outline are listed below.
 ===============  ====================  ===================  ==========================================
 Region           x (um)                y (um)               Contents
 ===============  ====================  ===================  ==========================================
-North row        0 to about 165        136.80 to 183.60     Gram banks 0 to 3 (carriers 0 and 1),
+North row        0 to 165.00           132.48 to 179.28     Gram banks 0 to 3 (carriers 0 and 1),
                                                             flush with the north edge
-South row        0 to about 165        0 to 46.80           Gram banks 4 to 7 (carriers 2 and 3),
+South row        0 to 165.00           0 to 46.80           Gram banks 4 to 7 (carriers 2 and 3),
                                                             mirrored, flush with the south edge
 Bank channels    15 um wide            in each row          between the two banks of one carrier,
                                                             pins facing, holding that carrier's
                                                             write data, address and 2:1 read mux
-Middle band      0 to about 165        46.80 to 136.80      ingress, read register and lanes
-Lane tiles       west and east of the  middle band          lanes 0 and 1 west of the monitor, lanes 2
-                 monitor                                    and 3 east of it, each with its table and
-                                                            list beside it, pins toward the lane
-East column      about 165 to 238.68   0 to 183.60          sorter, scorer and report
-Monitor          centre 83.54          centre 110.16        10 x 8 um macro, 4 um keep-out around it
+Middle band      0 to 165.00           46.80 to 132.48      ingress, read register and lanes
+Lane tiles       west and east of the  middle band          lanes 0 and 1 west of the monitor, lane 2
+                 monitor                                    east of it, each with its table and list
+                                                            beside it, pins toward the lane
+East column      165.00 to 233.28      0 to 179.28          sorter, scorer and report
+Monitor          centre 81.65          centre 107.57        10 x 8 um macro, 4 um keep-out around it
 ===============  ====================  ===================  ==========================================
+
+Lanes 0 and 2 stand on the south half of the middle band, and lane 1 is
+mirrored on the north half. The north-east tile of the middle band holds no
+lane at three lanes and is left to the east column.
 
 9.3 Macro orientation and tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -691,11 +776,12 @@ The floorplan check in CI tests the track alignment of every macro pin.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip's sensor grid fixes the monitor's centre at 35% of W and 60% of H
-from the southwest corner, which is (83.54, 110.16) um in the planning outline.
-The macro spans about 78.5 to 88.5 um in x and 106.2 to 114.2 um in y. Around
-it a 4 um keep-out holds a hard placement blockage and a routing blockage on M1
-to M4, so the keep-out spans about 74.5 to 92.5 um in x and 102.2 to 118.2 um
-in y. The monitor's own obstructions block M1 to M7 over the macro itself.
+from the southwest corner, which is (81.65, 107.57) um in the planning outline.
+The macro spans about 76.7 to 86.7 um in x and 103.7 to 111.7 um in y, with its
+origin on the M4 track grid in x and on a row in y. Around it a 4 um keep-out
+holds a hard placement blockage and a routing blockage on M1 to M4, so the
+keep-out spans about 72.7 to 90.7 um in x and 99.7 to 115.7 um in y. The
+monitor's own obstructions block M1 to M7 over the macro itself.
 
 The keep-out lies across the direct route from lanes 0 and 1 to the sorter in
 the east column. These paths are registered at both ends and route over the

@@ -24,8 +24,8 @@ scratch copy of the top).
 2 Counts
 ========
 
-The flat counts are given below. They include registers and exclude the
-macros.
+The flat counts are given below. They include the registers and the macro
+instances (17 at four lanes, 15 at three).
 
 ================================  =======  =========  ============  ==========
 Synthesis                         LANES    Cells      Registers     Area (um2)
