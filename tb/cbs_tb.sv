@@ -526,13 +526,13 @@ module cbs_tb;
 
   // Strobe held at 1 by the bench, then released; the monitor's sample
   // loop restarts its period at the release, which anchors the grid
-  task automatic monitor_hold(input logic expect_edge);
+  task automatic monitor_hold(input logic expect_edge, input longint held_ps);
     cbs_monitor_stim::freeze = 1'b1;
-    mon_freeze_ps = now_ps();
+    mon_freeze_ps = held_ps;
     grid_valid    = 1'b0;
     if (expect_edge) begin
       mon_freeze_edge = 1'b1;
-      pending.push_back('{now_ps(), mon_changes, 0});
+      pending.push_back('{held_ps, mon_changes, 0});
     end
   endtask
 
@@ -572,17 +572,32 @@ module cbs_tb;
     if (release_hold) begin
       monitor_release();
     end else if (freeze && !cbs_monitor_stim::freeze) begin
-      monitor_hold(!mon_toggle && mon_state == MON_ON);
+      monitor_hold(!mon_toggle && mon_state == MON_ON, now_ps());
     end else if (!freeze && cbs_monitor_stim::freeze) begin
       cbs_monitor_stim::freeze = 1'b0;
     end
     if (anchor) begin
       int seen;
       longint hold_until;
-      seen = mon_changes;
+      longint held_ps;
+      logic [15:0] shown;
+      longint limit;
+
+      // The strobe is held as soon as mon_data moves, not at the following
+      // falling edges: at a 6.1 ns period a hold two cycles later can land
+      // after the next sample's code update, and the monitor then drops it.
+      seen   = mon_changes;
+      shown  = mon_last;
+      limit  = cycle + 4000;
+      while (mon_data === shown && cycle <= limit) begin
+        @(mon_data or negedge clk);
+      end
+      cbs_monitor_stim::freeze = 1'b1;
+      held_ps       = now_ps();
+      mon_freeze_ps = held_ps;
       wait_until_change(seen);
       @(negedge clk);
-      monitor_hold(!mon_toggle);
+      monitor_hold(!mon_toggle, held_ps);
       hold_until = now_ps() + sample_period() + 4 * period_ps;
       while (now_ps() < hold_until) begin
         @(negedge clk);

@@ -10,6 +10,7 @@
 import os
 import random
 import sys
+from itertools import combinations
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -35,6 +36,14 @@ model.search_subband = cached_search
 
 COMMAND = "python3 tb/gen_cases.py"
 LANES = model.LANES_DEFAULT
+LAST_LANE = LANES - 1
+LANE_PAIRS = tuple(combinations(range(LANES), 2))
+DESCENDING = tuple(range(LAST_LANE, -1, -1))
+
+
+def per_lane(values):
+    """One value for each lane, from a list covering five lanes."""
+    return tuple(values[:LANES])
 
 # ----------------------------------------------------------------------------
 # Stimulus record (160 bits): op [159:156], first [155], last [154],
@@ -445,8 +454,8 @@ def case_back_to_back():
     case.watchdog(60000)
     case.ready(READY_ALWAYS)
 
-    # Lane 3 is short, so it starts the second job while the others screen the first
-    sizes = (70, 40, 55, 6)
+    # The last lane is short, so it starts the second job while the others screen the first
+    sizes = per_lane((70, 40, 55, 62, 48))[:LAST_LANE] + (6,)
     pairs = ((0, 64000, 1, 300), (2, 65535, 3, 2000), (1, 40000, 0, 40))
     for number, (first_carrier, first_snr, second_carrier, second_snr) in enumerate(pairs):
         for attempt in range(400):
@@ -456,11 +465,11 @@ def case_back_to_back():
             first = model.search_subband(grams[0], scales[0], tables, sizes)
             second = model.search_subband(grams[1], scales[1], tables, sizes)
             best_first = min(h.bound for h in first.candidates)
-            lane3 = [h.bound for h in second.hypotheses if h.lane == 3]
-            if second.winner.lane == 3 and max(lane3) < best_first:
+            short = [h.bound for h in second.hypotheses if h.lane == LAST_LANE]
+            if second.winner.lane == LAST_LANE and max(short) < best_first:
                 break
         else:
-            raise CaseError("back_to_back: no table gives lane 3 the second winner")
+            raise CaseError("back_to_back: no table gives the short lane the second winner")
         for lane, table in enumerate(tables):
             case.packet(table_beats(lane, table))
         case.packet(model.snr_packet(first_carrier, first_snr))
@@ -558,14 +567,14 @@ def tie_layouts(rng, gram_word, scales):
     #  so the two ties contend for the fourth candidate
     plans = []
     for new in range(LANES):
-        for ahead in range(new + 1):
-            before = (3, 2, 1, 0)[:3 - ahead]
+        for ahead in range(min(new, 3) + 1):
+            before = DESCENDING[:3 - ahead]
             for bit in range(1, 8 if ahead else 6):
                 plans.append((new, new, 1 << bit, before, tuple(range(ahead))))
-    for held, new in ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)):
-        for ahead in range(new + 1):
+    for held, new in LANE_PAIRS:
+        for ahead in range(min(new, 3) + 1):
             for index in (2, 9):
-                plans.append((held, new, index, (3, 2, 1, 0)[:3 - ahead], tuple(range(ahead))))
+                plans.append((held, new, index, DESCENDING[:3 - ahead], tuple(range(ahead))))
     layouts = []
     for number, (held, new, index, before, same) in enumerate(plans):
         tables = []
@@ -671,7 +680,7 @@ def case_survivors():
     case.ready(READY_ALWAYS)
 
     # Diagonal Gram matrix, rank-1 runs, all four candidates in lane 0
-    ties = [random_table(rng, count=n, ranks=(1,)) for n in (60, 40, 30, 20)]
+    ties = [random_table(rng, count=n, ranks=(1,)) for n in per_lane((60, 40, 30, 20, 20))]
     for lane, table in enumerate(ties):
         case.packet(table_beats(lane, table))
     grams = [diagonal_gram([v] * 4) for v in (1000, 20000, 32767, 5)]
@@ -682,7 +691,7 @@ def case_survivors():
     gram_period(case, 0, grams, snr=30000)
 
     # Same ties with mixed ranks
-    mixed = [random_table(rng, count=n) for n in (48, 48, 48, 48)]
+    mixed = [random_table(rng, count=n) for n in per_lane((48,) * 5)]
     for lane, table in enumerate(mixed):
         case.packet(table_beats(lane, table))
     gram_period(case, 1, [diagonal_gram([8000, 8000, 8000, 8000]),
@@ -719,7 +728,7 @@ def case_survivors():
                             + [low[(k + bit) % len(low)] for k in range(2, 1 << bit)]
                             + [twin(0x7100 + 16 * lane + bit)])
             layouts.append((tables, (lane, 1)))
-    for first, second in ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)):
+    for first, second in LANE_PAIRS:
         tables = [[low[(k + 3 * lane) % len(low)] for k in range(6)] for lane in range(LANES)]
         tables[first][3] = twin(0x7400 + first)
         tables[second][3] = twin(0x7400 + second)
@@ -816,7 +825,8 @@ def case_survivors():
 
     # Full lists in the other lanes
     snr = 45000
-    for ones, twos, full in ((28, 53, 1), (26, 55, 2), (28, 45, 3), (28, 53, 2)):
+    for number, (ones, twos) in enumerate(((28, 53), (26, 55), (28, 45), (28, 53))):
+        full = 1 + number % LAST_LANE
         gram_word, tables = full_list_tables(rng, snr, ones, twos, full)
         case.wait_words()
         case.ready(READY_ALWAYS)
@@ -855,7 +865,7 @@ def case_commits():
 
     # Eight one-subband jobs against a held report port fill the job queue
     case.wait_words()
-    small = [random_table(rng, count=n) for n in (20, 12, 16, 9)]
+    small = [random_table(rng, count=n) for n in per_lane((20, 12, 16, 9, 14))]
     for lane, table in enumerate(small):
         case.packet(table_beats(lane, table))
     tables = small
@@ -909,7 +919,7 @@ def case_framing():
     case.packet(model.gram_packet(0, 0, model.random_gram(rng)))
     case.packet(model.commit_packet(0, 1))
 
-    tables = [random_table(rng, count=n) for n in (14, 10, 8, 12)]
+    tables = [random_table(rng, count=n) for n in per_lane((14, 10, 8, 12, 9))]
     for lane, table in enumerate(tables):
         case.packet(table_beats(lane, table))
 
@@ -934,6 +944,8 @@ def case_framing():
     case.packet([header_table(1, 0, 0, 10, last=0), (0, 1, 0)])
 
     # Field errors
+    case.packet([header_table(LANES, 0, 1, 2, last=0), (0, 1, 0)])
+    case.packet([header_table(LANES, 0, 0, 2, last=1)])
     case.packet([header_table(4, 0, 1, 2, last=0), (0, 1, 0)])
     case.packet([header_table(7, 0, 0, 2, last=1)])
     case.packet([header_table(0, 0, 129, 2, last=0)] + [(0, 0, 0)] * 128 + [(0, 1, 0)])
@@ -968,7 +980,7 @@ def case_framing():
     # in_first inside packets
     case.packet(model.gram_packet(2, 0, model.random_gram(rng))[:2])
     gram_period(case, 2, [model.random_gram(rng)], snr=4000)
-    case.packet(model.table_packet(3, 0, tables[3], len(tables[3]))[:3])
+    case.packet(model.table_packet(LAST_LANE, 0, tables[LAST_LANE], len(tables[LAST_LANE]))[:3])
     case.packet(model.snr_packet(1, 60000))
     gram_period(case, 1, [model.random_gram(rng), model.random_gram(rng)])
 
@@ -1033,7 +1045,7 @@ def case_tables():
     case.ready(READY_RANDOM, percent=75, seed=6)
 
     # One lane empty, others unequal
-    tables = [random_table(rng, count=n) for n in (50, 0, 17, 3)]
+    tables = [random_table(rng, count=n) for n in per_lane((50, 0, 17, 3, 9))]
     for lane, table in enumerate(tables):
         case.packet(table_beats(lane, table, active=len(table)))
     gram_period(case, 0, [model.random_gram(rng) for _ in range(3)], snr=25000)
@@ -1060,8 +1072,8 @@ def case_tables():
         new = random_table(rng, count=6, ranks=(3, 4))
         changed = [list(t) for t in tables]
         changed[0][:6] = new
-        before = model.search_subband(grams[0], scales, tables, [40] * 4)
-        after = model.search_subband(grams[0], scales, changed, [40] * 4)
+        before = model.search_subband(grams[0], scales, tables, [40] * LANES)
+        after = model.search_subband(grams[0], scales, changed, [40] * LANES)
         if before.word != after.word and after.winner.lane == 0 and after.winner.index < 6:
             break
     else:
@@ -1104,14 +1116,14 @@ def case_tables():
     fields = lambda lane, count: (lane << 8) | (count << 32)
     probes = [
         (model.PKT_SNR | (1 << 4) | fields(1, 0) | (200 << 16), 1, 0),
-        (model.PKT_SNR | (2 << 4) | fields(3, 5) | (17 << 16), 3, 5),
+        (model.PKT_SNR | (2 << 4) | fields(LAST_LANE, 5) | (17 << 16), LAST_LANE, 5),
         (model.PKT_MONITOR | fields(2, 0) | (0x40 << 16), 2, 0),
         (model.PKT_MONITOR | fields(0, 4), 0, 4),
         (model.PKT_GRAM | (3 << 4) | fields(2, 0), 2, 0),
         (6 | (1 << 4) | fields(1, 3), 1, 3),
-        (15 | fields(3, 0), 3, 0),
+        (15 | fields(LAST_LANE, 0), LAST_LANE, 0),
         (model.PKT_COMMIT | (2 << 4) | fields(1, 0), 1, 0),
-        (model.PKT_COMMIT | (3 << 4) | fields(3, 6), 3, 6),
+        (model.PKT_COMMIT | (3 << 4) | fields(LAST_LANE, 6), LAST_LANE, 6),
     ]
     for header, lane, count in probes:
         case.wait_words()
@@ -1119,13 +1131,13 @@ def case_tables():
         gram_period(case, 0, [search_won_by(lane, count)], snr=snr)
 
     # Good commits with the same fields, then header-only table writes
-    for carrier, lane, count in ((1, 2, 0), (2, 3, 4), (3, 1, 2)):
+    for carrier, lane, count in ((1, 2, 0), (2, LAST_LANE, 4), (3, 1, 2)):
         case.wait_words()
         case.packet(model.gram_packet(carrier, 0, search_won_by(lane, count)))
         case.packet([(1, 1, model.PKT_COMMIT | (carrier << 4) | fields(lane, count))])
         case.wait_words()
         gram_period(case, carrier, [search_won_by(lane, count)], snr=snr)
-    for lane, count in ((2, 3), (0, 1), (3, 7)):
+    for lane, count in ((2, 3), (0, 1), (1, 7)):
         case.wait_words()
         word = search_won_by(lane, count)
         active[lane] = count
@@ -1143,8 +1155,8 @@ def case_tables():
             new = random_table(rng, count=6, ranks=(3, 4))
             changed = [list(t) for t in tables]
             changed[target][:6] = new
-            before = model.search_subband(grams[0], scales, tables, [40] * 4)
-            after = model.search_subband(grams[0], scales, changed, [40] * 4)
+            before = model.search_subband(grams[0], scales, tables, [40] * LANES)
+            after = model.search_subband(grams[0], scales, changed, [40] * LANES)
             if before.word != after.word and after.winner.lane == target and after.winner.index < 4:
                 break
         else:
@@ -1192,7 +1204,7 @@ def case_monitor():
     rng = case.rng
     case.watchdog(150000)
     case.ready(READY_ALWAYS)
-    tables = [random_table(rng, count=n) for n in (30, 30, 30, 30)]
+    tables = [random_table(rng, count=n) for n in per_lane((30,) * 5)]
     for lane, table in enumerate(tables):
         case.packet(table_beats(lane, table))
 
@@ -1278,7 +1290,7 @@ def case_reset():
     case.monitor(period_ps=11000)
 
     def setup():
-        tables = [random_table(rng, count=n) for n in (24, 18, 30, 12)]
+        tables = [random_table(rng, count=n) for n in per_lane((24, 18, 30, 12, 20))]
         for lane, table in enumerate(tables):
             case.packet(table_beats(lane, table))
         return tables
@@ -1318,7 +1330,7 @@ def case_reset():
             setup()
             word = model.random_gram(rng)
             entries = random_table(rng, count=20)
-            beats = model.table_packet(rng.randrange(4), 0, entries, 20)
+            beats = model.table_packet(rng.randrange(LANES), 0, entries, 20)
             case.packet(beats[:4])
             case.reset(TRIGGER_BEAT, offset=offset, hold=hold)
             case.packet(beats[4:])
@@ -1447,7 +1459,7 @@ def random_bad_packet(rng, count):
     if kind == 2:
         return [(1, 0, model.PKT_SNR | (carrier << 4)), (0, 1, 0)]
     if kind == 3:
-        return [header_table(rng.randrange(4, 8), 0, 1, 1, last=0), (0, 1, 0)]
+        return [header_table(rng.randrange(LANES, 8), 0, 1, 1, last=0), (0, 1, 0)]
     if kind == 4:
         return [header_table(0, 200, 30, 2, last=1)]
     if kind == 5:
