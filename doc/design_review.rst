@@ -13,8 +13,8 @@ covers it. Tests are runs of the top-level testbench, named by their ``test``
 argument. The status column is updated from the runs. The ten runs
 (test=workload, back_to_back, survivors, commits, framing, tables, monitor,
 reset and random with seeds 1 and 2) passed in the bench check of the sign-off
-command at commit 21cc1b3, with cases written for four lanes. The runs at
-three lanes are pending.
+command at commit 21cc1b3 with four lanes, and again at commit 17c1742 with
+three lanes.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ three lanes are pending.
        that the lanes and the sorter advance at every end flag. A lane ignores
        a threshold whose number differs from its own.
      - test=back_to_back
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
    * - R2
      - With sorting one subband behind screening, every hypothesis of a new
        subband survives. A lane with 256 rank-2 entries writes 257 words into
@@ -47,7 +47,7 @@ three lanes are pending.
        its own fourth-best key as a threshold, the compare is strict on the
        full key (B, lane, index), and a full list stalls its lane.
      - test=workload, test=survivors
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
    * - R3
      - A report period that sends its SNR packet before its commit makes the
        commit wait until every earlier job is scored. The lanes idle about 500
@@ -56,8 +56,8 @@ three lanes are pending.
      - The SNR scale is copied into the job at the commit, monitor packets
        take effect at once, and only table writes wait for earlier jobs.
      - test=workload
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending.
-       Column rate 100.12% (test=workload, commit e748a08)
+     - passed at three lanes (commit 17c1742).
+       Column rate 99.66% (test=workload, commit 17c1742)
    * - R4
      - A commit with a subband count of 0, or a job whose last subband the
        scorer never reads, leaves its bank in use. The carrier's next Gram
@@ -66,7 +66,7 @@ three lanes are pending.
      - A bank is released when its job retires from the scorer, and a commit
        with a count of 0 is malformed.
      - test=commits
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
    * - R5
      - A Gram packet cut short is dropped, and the following commit searches
        the stale word of two periods earlier. A second commit without a Gram
@@ -75,7 +75,7 @@ three lanes are pending.
      - The ingress counts the Gram packets it accepts in subband order, and a
        commit whose count is 0 or differs from that count is malformed.
      - test=commits
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
    * - R6
      - The sender is not reset with the block. After a reset that cuts a Gram
        packet, its second payload beat is decoded as a header and can execute
@@ -85,7 +85,7 @@ three lanes are pending.
        until one with ``in_first``, and ``in_first`` inside a packet ends
        that packet as malformed.
      - test=framing, test=reset
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
    * - R7
      - Clearing the monitor enable drops strobe and count together, and the
        edge detector loads a mixed count that the monitor never produced.
@@ -97,7 +97,7 @@ three lanes are pending.
        and the previous-value register hold values sampled with the enable
        set.
      - test=monitor
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
    * - R8
      - Within the 30 ps arrival spread a count bit can reach its flip-flop just
        after the strobe. One clock edge then catches the new strobe with the
@@ -107,7 +107,7 @@ three lanes are pending.
        strobe is detected. The worst case is five edges, about 3.7 ns against
        4,445 ps.
      - test=monitor, with its latency assertion
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
    * - R9
      - The sign-off limits were looser than the targets. The size check allows
        1.5 times a cell limit that is itself twice the estimate, and a
@@ -120,8 +120,8 @@ three lanes are pending.
      - synthesized cells at the chosen ``LANES`` against 47,000, in the
        README's target table
      - 43,473 cells at three lanes against 47,000 (flat synthesis, commit
-       e748a08). Column rate 100.12% against 99% (test=workload, commit
-       e748a08)
+       e748a08). Column rate 99.66% against 99% (test=workload, commit
+       17c1742)
    * - R10
      - The scorer's own reads were left out of its budget. Four 120-cycle
        scores plus reads exceed the 484 columns claimed, and with 128 rank-2
@@ -131,7 +131,7 @@ three lanes are pending.
        340 cycles with reads. The specification states the throughput
        condition.
      - test=tables (short-table rate) and the scorer's cycle count
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending. The
+     - passed at three lanes (commit 17c1742). The
        scorer's unit testbench gives 64 cycles at rank 4 and 295 per subband
        (commit e748a08)
    * - R11
@@ -141,14 +141,14 @@ three lanes are pending.
      - The end flag travels in the last survivor word, and a separate marker
        is written only when the last hypothesis does not survive.
      - test=survivors
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
    * - R12
      - Four scorer reads against a two-entry prefetch stall a lane in a run of
        rank-1 entries.
      - moderate
      - Four entries are prefetched.
      - test=survivors
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
    * - R13
      - Every fake RAM input needs 55 ps of hold after derating, about 28 ps
        more than a flip-flop gives at FF. The 1,530 input nets would need
@@ -174,7 +174,7 @@ three lanes are pending.
      - The specification states that delivered entries stay written and that
        an error word is sent.
      - test=framing
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
 
 2 Further cases
 ---------------
@@ -200,7 +200,7 @@ listed below with their fixes.
      - Every commit, good or malformed, clears the carrier's count, and a Gram
        packet for subband 0 restarts the fill bank.
      - test=commits
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
    * - C2
      - Nothing defined where a table ends, and a lane with an empty table wrote
        no end flag, so the sorter waited for good.
@@ -209,7 +209,7 @@ listed below with their fixes.
        after reset. A lane with a count of 0 writes only an end marker, and a
        commit while every count is 0 is malformed.
      - test=tables
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)
    * - C3
      - Prefetched entries survived a table write, so the next job screened
        stale hypotheses.
@@ -217,4 +217,4 @@ listed below with their fixes.
      - A table write invalidates the lane's prefetched entries and any fetch
        in flight.
      - test=tables
-     - passed at four lanes (commit 21cc1b3), rerun at three lanes pending
+     - passed at three lanes (commit 17c1742)

@@ -489,8 +489,8 @@ The testbench run test=workload measures it. That run uses balanced tables of
 512 columns in each lane per subband and sends an SNR packet in every report
 period. The sign-off goal is at least 99%. The lanes switch subbands without
 an idle cycle and the Gram read for the next subband overlaps screening, so the
-rate is close to 100%. The run measured 100.12% at commit e748a08, with cases
-written for four lanes. The run at three lanes is pending.
+rate is close to 100%. The run measured 99.66% at three lanes (commit
+17c1742) and 100.12% at four lanes (commit e748a08).
 
 7 Monitor interface
 -------------------
