@@ -8,6 +8,7 @@ from checks_common import (failed, figure, is_physical_only, kit_lefs, passed,
                            read_def, read_lef_masters, run_guarded)
 
 ASPECT_RATIO = 1.3
+WIDTH_STEP_UM = 0.432
 HEIGHT_STEP_UM = 2.16
 UTILIZATION_TARGET_PCT = 53.0
 
@@ -88,10 +89,12 @@ def main():
 
     # Limits
     misses = []
+    # The floorplan keeps the width on a common multiple of the site and the
+    # vertical track pitch, so it may lie up to half that step from 1.3 H
     ratio_error = abs(width - ASPECT_RATIO * height)
-    if ratio_error > site_width + 1e-9:
+    if ratio_error > WIDTH_STEP_UM / 2 + 1e-9:
         misses.append(f"width is {ratio_error:.3f} um from {ASPECT_RATIO} x height "
-                      f"(one site is {site_width} um)")
+                      f"(half a {WIDTH_STEP_UM} um width step is allowed)")
     if abs(height_steps - round(height_steps)) > 1e-6:
         misses.append(f"height {height:.3f} um is not a multiple of {HEIGHT_STEP_UM} um")
     if abs(utilization - UTILIZATION_TARGET_PCT) > UTILIZATION_BAND_PCT:
@@ -99,7 +102,7 @@ def main():
                       f"{UTILIZATION_TARGET_PCT:.0f} +- {UTILIZATION_BAND_PCT:.0f}%")
     if misses:
         failed("; ".join(misses))
-    passed(f"ratio {ratio:.4f} within one site of {ASPECT_RATIO}, height {round(height_steps)} x "
+    passed(f"ratio {ratio:.4f} within half a width step of {ASPECT_RATIO}, height {round(height_steps)} x "
            f"{HEIGHT_STEP_UM} um, utilization {utilization:.2f}%")
 
 
