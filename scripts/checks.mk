@@ -124,10 +124,13 @@ check-scan-bad:
 	@mkdir -p $(CHECK_CASES)
 	@python3 tests/cases/checks_scan_netlist.py --fault open_enable $(CHECK_CASES)/scan_open_enable.v
 	@python3 tests/cases/checks_scan_netlist.py --fault sync_end $(CHECK_CASES)/scan_sync_end.v
+	@python3 tests/cases/checks_scan_netlist.py --fault falling_edge $(CHECK_CASES)/scan_falling_edge.v
 	$(call expect_fail,python3 scripts/scan_chains.py $(CHECK_CASES)/scan_open_enable.v \
 	  --work $(CHECK_CASES)/scan_open_enable,scan_open_enable)
 	$(call expect_fail,python3 scripts/scan_chains.py $(CHECK_CASES)/scan_sync_end.v \
 	  --work $(CHECK_CASES)/scan_sync_end,scan_sync_end)
+	$(call expect_fail,python3 scripts/scan_chains.py $(CHECK_CASES)/scan_falling_edge.v \
+	  --work $(CHECK_CASES)/scan_falling_edge,scan_falling_edge)
 
 # ----------------------------------------------------------------------------
 # Simulation file lists

@@ -7,7 +7,7 @@ import os
 import re
 import subprocess
 
-from checks_common import cell_models, failed, figure, passed, read_netlist, run_guarded
+from checks_common import cell_models, failed, figure, passed, read_netlist, read_text, run_guarded
 
 CHAINS = 16
 MAX_CHAIN = 1300
@@ -16,6 +16,7 @@ REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC|ICG)")
 BUFFER = re.compile(r"^(BUFx|HB\d)")
 INVERTER = re.compile(r"^INVx")
 MONITOR_OUTPUTS = ("code", "strobe")
+CLOCK_TO_OUTPUT_NS = 0.005
 
 
 # ----------------------------------------------------------------------------
@@ -155,6 +156,49 @@ def synchronizer_first_stages(netlist):
 
 
 # ----------------------------------------------------------------------------
+# Clock-to-output delay
+# ----------------------------------------------------------------------------
+# The kit's flop models switch their output in zero time. A flop that drives
+# a clock gate enable is then evaluated with the clock logic, ahead of the
+# other flops, and the next flop in its chain samples the new value, so the
+# chain shifts short. Every scan flop is wrapped with a 5 ps output delay,
+# far below half the shift period, to remove the race.
+def delayed_flops(path, netlist, work):
+    pins = {}
+    for instance in netlist.instances.values():
+        if SCAN_FLOP.match(instance["master"]):
+            pins.setdefault(instance["master"], set()).update(instance["pins"])
+
+    text = read_text(path)
+    text, renamed = re.subn(r"^(\s*)(SDF[HL]x\d+_ASAP7_75t_\w+)(?=\s)", r"\1\2_delayed", text, flags=re.M)
+    flops = sum(1 for i in netlist.instances.values() if SCAN_FLOP.match(i["master"]))
+    if renamed != flops:
+        failed(f"cannot run: renamed {renamed} scan flop instances of {flops} in {path}")
+    netlist_copy = os.path.join(work, "delayed_netlist.v")
+    with open(netlist_copy, "w") as stream:
+        stream.write(text)
+
+    wrappers = ["`timescale 1ns/1ps"]
+    for master, used in sorted(pins.items()):
+        ports = sorted(used)
+        outputs = [p for p in ports if p in ("Q", "QN")]
+        if not outputs:
+            failed(f"cannot run: {master} has no output in {path}")
+        lines = [f"module {master}_delayed ({', '.join(ports)});"]
+        lines += [f"  {'output' if p in outputs else 'input'} {p};" for p in ports]
+        lines += [f"  wire {p}_now;" for p in outputs]
+        connections = ", ".join(f".{p}({p}_now)" if p in outputs else f".{p}({p})" for p in ports)
+        lines.append(f"  {master} flop ({connections});")
+        lines += [f"  assign #{CLOCK_TO_OUTPUT_NS} {p} = {p}_now;" for p in outputs]
+        lines.append("endmodule")
+        wrappers.append("\n".join(lines))
+    wrapper_file = os.path.join(work, "delayed_flops.v")
+    with open(wrapper_file, "w") as stream:
+        stream.write("\n\n".join(wrappers) + "\n")
+    return netlist_copy, wrapper_file
+
+
+# ----------------------------------------------------------------------------
 # Shift simulation
 # ----------------------------------------------------------------------------
 def write_bench(netlist, top, cycles, work):
@@ -256,9 +300,13 @@ def main():
     cycles = longest + 200
     bench = write_bench(netlist, args.top, cycles, args.work)
     masters = {i["master"] for i in netlist.instances.values()}
-    sources = [bench, args.netlist] + args.model + cell_models(masters, args.work)
+    netlist_copy, wrapper_file = delayed_flops(args.netlist, netlist, args.work)
+    sources = [bench, netlist_copy, wrapper_file] + args.model + cell_models(masters, args.work)
+
+    # C++ without optimization, because the build dominates the run time
     build = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "scan_bench",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
+             "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
              "--Mdir", os.path.join(args.work, "obj"), "-o", "scan_bench"] + sources
     with open(os.path.join(args.work, "build.log"), "w") as log:
         status = subprocess.run(build, stdout=log, stderr=subprocess.STDOUT, timeout=1500).returncode

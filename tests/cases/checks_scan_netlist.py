@@ -6,9 +6,11 @@ import argparse
 
 parser = argparse.ArgumentParser()
 parser.add_argument("output")
-parser.add_argument("--fault", choices=["none", "open_enable", "sync_end"], default="open_enable",
+parser.add_argument("--fault", choices=["none", "open_enable", "sync_end", "falling_edge"],
+                    default="open_enable",
                     help="open_enable ties one flop's SE low; sync_end ends chain 15 on a "
-                         "reset synchronizer's first stage")
+                         "reset synchronizer's first stage; falling_edge makes one flop of "
+                         "chain 12 a falling-edge flop, so the chain shifts one cycle short")
 args = parser.parse_args()
 
 flavours = ["R", "L", "SL"]
@@ -25,6 +27,13 @@ def new_net():
     lines.append(f"  wire n{wire};")
     return f"n{wire}"
 
+
+# Clock gates
+# Every third flop of chains 10 to 15 sits behind one of two clock gates.
+# The first flops of chains 10 and 11 drive the gate enables, which makes
+# the zero-delay simulation shift these chains one cycle short.
+gated_clocks = [new_net() for gate in range(2)]
+enables = {}
 
 # Chain c holds 3 + c flops. Chain 4 has a buffer and chain 9 an inverter
 # on its scan path. The reset synchronizer's first stage sits inside chain
@@ -49,9 +58,16 @@ for chain in range(16):
         data = "rst_n" if is_sync else "data_in"
         name = "\\u_reset_sync.stage1_q " if is_sync else f"u_flop_{chain}_{position}"
         output = f"scan_out[{chain}]" if position == length - 1 else new_net()
-        body.append(f"  SDFHx1_ASAP7_75t_{flavour} {name} (.D({data}), .SE({enable}), .SI({previous}), "
-                    f".CLK(clk), .QN({output}));")
+        clock = gated_clocks[chain % 2] if chain >= 10 and position % 3 == 1 else "clk"
+        edge = "L" if args.fault == "falling_edge" and chain == 12 and position == 6 else "H"
+        body.append(f"  SDF{edge}x1_ASAP7_75t_{flavour} {name} (.D({data}), .SE({enable}), .SI({previous}), "
+                    f".CLK({clock}), .QN({output}));")
+        if chain in (10, 11) and position == 0:
+            enables[chain - 10] = output
         previous = output
+for gate, gated in enumerate(gated_clocks):
+    body.append(f"  ICGx1_ASAP7_75t_R u_clock_gate_{gate} (.ENA({enables[gate]}), .SE(scan_en), .CLK(clk), "
+                f".GCLK({gated}));")
 body.append("  BUFx2_ASAP7_75t_R u_data_buf (.A(data_in), .Y(data_out));")
 
 with open(args.output, "w") as stream:
