@@ -58,4 +58,4 @@ signoff: signoff-full check-own
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-check cases-check docs-check front ci-flow check-cases
+ci: model-check cases-check docs-check front ci-flow flow-faults check-cases
