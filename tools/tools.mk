@@ -8,6 +8,18 @@ SYNTHESIS   := gatesyn
 PNR         := /usr/local/bin/laypnr
 EQUIVALENCE := eqcheck
 
+# ----------------------------------------------------------------------------
+# Layout tool settings
+# ----------------------------------------------------------------------------
+# Passed to every stage of the layout flow. The tree builder trades skew for
+# slack unless -max_skew bounds it. -max_slew aims at 60 ps on register
+# clock pins at SS, under the 60 ps limit that sign-off sets at typical.
+# BUFx16f is listed for the nets between the tree's last two levels, which
+# the builder underrates: with BUFx8 there, the port registers of the routed
+# block spread over 88 ps.
+CBS_CTS_BUFFERS  := BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+CBS_PNR_SETTINGS  = CTS_ARGS='-buf_list {$(CBS_CTS_BUFFERS)} -max_skew 30 -max_slew 60'
+
 CBS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CBS_LIBS     = $(foreach vt,R L,$(foreach part,SEQ_$(vt)VT_SS_nldm_220123.lib \
                  INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
