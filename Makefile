@@ -20,7 +20,7 @@ CHECK_PLACED  := $(CBS_BUILD)/placed.def
 include scripts/checks.mk
 include tools/checks.mk
 
-.PHONY: ci model-check cases cases-check docs-check front signoff-full signoff
+.PHONY: ci model-check cases cases-check docs-check front signoff-full record signoff
 
 # ----------------------------------------------------------------------------
 # Reference model and test cases
@@ -50,10 +50,14 @@ docs-check:
 front:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/front
 
-signoff-full:
+signoff-full: final
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/cbs
 
-signoff: signoff-full check-own
+# Writes the run's figures to runs/signoff.csv, to be committed
+record: final
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/cbs --record
+
+signoff: signoff-full views check-own
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -2,11 +2,37 @@
 # cts_after.tcl : RAM clocks onto the tree, constraints again, repair
 # ============================================================================
 # Every RAM input needs 55 ps of hold after derating, more than a register
-# gives at FF. Each RAM clock pin therefore joins the tree at the input of
-# the leaf buffer nearest to it, about one buffer delay (some 40 ps) ahead of
-# the registers around it.
+# gives at FF. Each RAM clock pin therefore gets a buffer of its own, fed
+# from the point of the tree that brings the pin about 40 ps (SS) ahead of
+# the registers that drive the RAM's inputs.
 
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set lead       40.0
+set ram_buffer BUFx4f_ASAP7_75t_R
+
+# Late arrival of the rising clock at a pin
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { return "" }
+  return $late
+}
+
+# Mean clock arrival at the registers that drive a RAM's inputs
+proc driver_arrival {ram corner} {
+  set inputs [get_pins -of_objects [get_cells [$ram getName]] -filter "direction == input"]
+  set total 0.0
+  set count 0
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set arrival [clock_arrival $pin $corner]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} { return "" }
+  return [expr {$total / $count}]
+}
 
 # A net of the tree that reaches the clock port through buffers alone, with
 # no clock gate on the way
@@ -26,11 +52,15 @@ proc ungated {net} {
   return 0
 }
 
-# Leaf buffers of the ungated tree: clock buffers that drive register clock
-# pins
-set leaves {}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Taps of the ungated tree
+# ----------------------------------------------------------------------------
+# Every buffer output of the ungated tree is a tap, with its arrival at SS.
+set taps {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
   set output NULL
   set input NULL
   foreach iterm [$inst getITerms] {
@@ -39,29 +69,99 @@ foreach inst [$block getInsts] {
   }
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
   if {![ungated [$input getNet]]} continue
-  foreach load [[$output getNet] getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      lappend leaves [list $x $y [$input getNet]]
-      break
-    }
+  set arrival [clock_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] slow]
+  if {$arrival eq ""} continue
+  lassign [$inst getLocation] x y
+  lappend taps [list $arrival $x $y [$output getNet]]
+}
+puts "Clock tree: [llength $taps] taps of the ungated tree"
+
+# ----------------------------------------------------------------------------
+# RAM clock buffers
+# ----------------------------------------------------------------------------
+# A buffer at each RAM clock pin, just outside the macro, first fed from the
+# tap whose arrival with an assumed 30 ps of buffer and 0.1 ps/um of wire
+# comes nearest the target. Further rounds move it to the tap that the
+# measured delay asks for, among taps within 120 um.
+proc nearest_tap {taps x y wanted} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set best {}
+  foreach tap $taps {
+    lassign $tap arrival tap_x tap_y net
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    if {$distance > 120} continue
+    set error [expr {abs($arrival + 0.1 * $distance - $wanted)}]
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap $distance] }
   }
+  return [lrange $best 1 2]
 }
 
+set buffer_master [[ord::get_db] findMaster $ram_buffer]
+set rams {}
+set index 0
 foreach name $::sram_clocks {
-  set ram [$block findInst $name]
-  set pin [[$ram findITerm clk] getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set best {}
-  foreach leaf $leaves {
-    lassign $leaf x y net
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  set ram    [$block findInst $name]
+  set pin    [[$ram findITerm clk] getBBox]
+  set box    [$ram getBBox]
+  set pin_x  [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y  [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 3 * $dbu}]
+  } else {
+    set x [expr {[$box xMax] + 2 * $dbu}]
   }
-  set target [lindex $best 1]
-  [$ram findITerm clk] connect $target
-  puts "Clock tree: $name on [$target getName]"
+  set drivers [driver_arrival $ram slow]
+  lassign [nearest_tap $taps $x $pin_y [expr {$drivers - $lead - 30.0}]] tap distance
+
+  set buffer [odb::dbInst_create $block $buffer_master ram_clock_buffer_$index]
+  set net    [odb::dbNet_create $block ram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $tap 3]
+  [$buffer findITerm Y] connect $net
+  [$ram findITerm clk] connect $net
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend rams [list $ram $buffer $drivers $tap $distance]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Each round keeps, for every RAM, the tap that came nearest so far.
+set best {}
+for {set round 0} {$round < 4} {incr round} {
+  set moved {}
+  foreach entry $rams {
+    lassign $entry ram buffer drivers tap distance
+    set ahead [expr {$drivers - [clock_arrival [get_pins [$ram getName]/clk] slow]}]
+    set error [expr {abs($ahead - $lead)}]
+    if {![dict exists $best $ram] || $error < [lindex [dict get $best $ram] 0]} {
+      dict set best $ram [list $error $tap]
+    }
+    set delay [expr {$drivers - $ahead - [lindex $tap 0] - 0.1 * $distance}]
+    lassign [$buffer getLocation] x y
+    lassign [nearest_tap $taps $x $y [expr {$drivers - $lead - $delay}]] tap distance
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $tap 3]
+    lappend moved [list $ram $buffer $drivers $tap $distance]
+  }
+  set rams $moved
+  estimate_parasitics -placement
+}
+foreach entry $rams {
+  lassign $entry ram buffer
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex [dict get $best $ram] 1 3]
+}
+estimate_parasitics -placement
+
+foreach entry $rams {
+  set ram [lindex $entry 0]
+  set ahead {}
+  foreach corner {slow fast} {
+    lappend ahead [format %.1f [expr {[driver_arrival $ram $corner] - [clock_arrival [get_pins [$ram getName]/clk] $corner]}]]
+  }
+  puts "Clock tree: [$ram getName] ahead of its drivers by [lindex $ahead 0] ps at SS, [lindex $ahead 1] ps at FF"
 }
 
 # ----------------------------------------------------------------------------
@@ -70,7 +170,6 @@ foreach name $::sram_clocks {
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints find only once the tree is built.
 set ::clock_tree_built 1
-estimate_parasitics -placement
 read_sdc $::env(CBS_FLOW_SDC)
 
 # ----------------------------------------------------------------------------

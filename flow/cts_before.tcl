@@ -14,3 +14,16 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "Clock tree: [llength $::sram_clocks] RAM clock pins held back"
+
+# ----------------------------------------------------------------------------
+# Libraries and wires of the tree
+# ----------------------------------------------------------------------------
+# SLVT cells become available to the repairs from here on. Their Liberty
+# cells were barred while they had no layout, which the read lifts.
+read_lef $::env(CBS_SLVT_LEF)
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+
+# The tree is routed on M4 and above. The platform's clock wire value
+# (51 ohm/um) overstates it nearly threefold, so clock wires are estimated
+# on M5.
+set_wire_rc -clock -layer M5

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis to placement of cbs_top, with content stamps
+# flow.mk : synthesis to GDS and hand-off views, with content stamps
 # ============================================================================
 # Included by the top Makefile ahead of tools/tools.mk, from the repository
 # root. A step runs again only when the content of its inputs changes: it
@@ -35,10 +35,11 @@ ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/cbs/base
 ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CBS_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
                 OPENROAD_EXE=$(PNR) NUM_CORES=$(CBS_THREADS) CBS_ROOT=$(CBS_ROOT) \
-                CBS_NETLIST=$(abspath $(CBS_NETLIST)) CBS_VIEWS=$(CBS_VIEWS) CBS_OUTLINE='$(CBS_OUTLINE)'
+                CBS_NETLIST=$(abspath $(CBS_NETLIST)) CBS_VIEWS=$(CBS_VIEWS) CBS_OUTLINE='$(CBS_OUTLINE)' \
+                $(CBS_PNR_SETTINGS)
 
 CBS_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-                $(foreach vt,R L,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(foreach ram,fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef) \
                 $(CBS_VIEWS)/margin_monitor.lef
 
@@ -93,7 +94,7 @@ $(CBS_BUILD)/placed.def $(CBS_BUILD)/placed.v &: $(CBS_STAMPS)/placed.sha
 # Clock tree and repair (outside CI)
 # ----------------------------------------------------------------------------
 $(CBS_STAMPS)/cts.sha: $(ORFS_RESULTS)/3_place.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl $(CBS_SDC),$(CBS_THREADS))
+	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl $(CBS_SDC) tools/tools.mk,$(CBS_THREADS))
 
 $(ORFS_RESULTS)/4_cts.odb: $(CBS_STAMPS)/cts.sha
 	@echo "clock tree: $(CBS_BUILD)/cts.log"
@@ -101,14 +102,90 @@ $(ORFS_RESULTS)/4_cts.odb: $(CBS_STAMPS)/cts.sha
 	@grep -h '^Clock tree:\|^worst slack\|^tns' $(ORFS_LOGS)/4_1_cts.log | grep -v ' on '
 
 # ----------------------------------------------------------------------------
+# Routing (outside CI)
+# ----------------------------------------------------------------------------
+# Global route with repair on its parasitics, then detailed route with
+# antenna repair and filler cells. Each writes its database.
+$(CBS_STAMPS)/grt.sha: $(ORFS_RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk flow/grt_after.tcl tools/tools.mk,$(CBS_THREADS))
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(CBS_STAMPS)/grt.sha
+	@echo "global route: $(CBS_BUILD)/grt.log"
+	@$(ORFS) do-grt > $(CBS_BUILD)/grt.log 2>&1 || { tail -30 $(CBS_BUILD)/grt.log; exit 1; }
+	@grep -h 'GRT-9010\|GRT-9038\|^worst slack\|^tns' $(ORFS_LOGS)/5_1_grt.log | tail -4
+
+$(CBS_STAMPS)/route.sha: $(ORFS_RESULTS)/5_1_grt.odb FORCE
+	$(call content_stamp,$(ORFS_RESULTS)/5_1_grt.odb $(ORFS_RESULTS)/5_1_grt.sdc flow/config.mk tools/tools.mk,$(CBS_THREADS))
+
+$(ORFS_RESULTS)/5_route.odb: $(CBS_STAMPS)/route.sha
+	@echo "detailed route: $(CBS_BUILD)/route.log"
+	@$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(CBS_BUILD)/route.log 2>&1 \
+	  || { tail -30 $(CBS_BUILD)/route.log; exit 1; }
+	@grep -h 'Number of violations\|Total wire length =' $(ORFS_LOGS)/5_2_route.log | tail -2
+
+# ----------------------------------------------------------------------------
+# Final layout: DEF, netlist and GDS (outside CI)
+# ----------------------------------------------------------------------------
+# The DEF is written ahead of extraction. The monitor and the fake RAMs have
+# no layout and stay cell references in the GDS.
+CBS_FINAL := $(CBS_BUILD)/final
+
+$(CBS_STAMPS)/final.sha: $(ORFS_RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/final_before.tcl flow/final_after.tcl,)
+
+$(CBS_FINAL)/cbs_top.def $(CBS_FINAL)/cbs_top.gds $(CBS_FINAL)/cbs_top.v &: $(CBS_STAMPS)/final.sha
+	@mkdir -p $(CBS_FINAL)
+	@echo "final: $(CBS_BUILD)/final.log"
+	@rm -f $(ORFS_RESULTS)/6_*
+	@$(ORFS) CBS_STREAM=1 do-finish do-gds > $(CBS_BUILD)/final.log 2>&1 || { tail -30 $(CBS_BUILD)/final.log; exit 1; }
+	@! grep -h '^\[ERROR' $(ORFS_LOGS)/6_1_merge.log
+	@cp $(ORFS_RESULTS)/6_final.def $(CBS_FINAL)/cbs_top.def
+	@cp $(ORFS_RESULTS)/6_final.v $(CBS_FINAL)/cbs_top.v
+	@cp $(ORFS_RESULTS)/6_final.gds $(CBS_FINAL)/cbs_top.gds
+	@grep -h '^worst slack\|^tns' $(ORFS_LOGS)/6_report.log | head -4
+
+# ----------------------------------------------------------------------------
+# Hand-off views (outside CI)
+# ----------------------------------------------------------------------------
+# Abstract, netlist, parasitics, constraints of each mode and a timing model
+# of each corner, every one from a session of its own. ASAP7 has one set of
+# extraction rules, so both corners share the routed block's parasitics.
+CBS_HANDOFF   := $(CBS_BUILD)/handoff
+CBS_VIEWS_RUN  = $(ORFS) RUN_SCRIPT=$(CBS_ROOT)/flow/views.tcl CBS_HANDOFF=$(abspath $(CBS_HANDOFF))
+
+$(CBS_STAMPS)/views.sha: $(CBS_FINAL)/cbs_top.def FORCE
+	$(call content_stamp,$(CBS_FINAL)/cbs_top.def flow/views.tcl $(CBS_SDC),)
+
+$(CBS_HANDOFF)/cbs_top.lef: $(CBS_STAMPS)/views.sha
+	@rm -rf $(CBS_HANDOFF) && mkdir -p $(CBS_HANDOFF)
+	@echo "views: $(CBS_HANDOFF)"
+	@$(CBS_VIEWS_RUN) RUN_LOG_NAME_STEM=views_lef CBS_VIEW=lef run > $(CBS_BUILD)/views_lef.log 2>&1 \
+	  || { tail -20 $(CBS_BUILD)/views_lef.log; exit 1; }
+	@for mode in func shift; do \
+	  $(CBS_VIEWS_RUN) RUN_LOG_NAME_STEM=views_sdc_$$mode CBS_VIEW=sdc CBS_MODE=$$mode run \
+	    > $(CBS_BUILD)/views_sdc_$$mode.log 2>&1 || { tail -20 $(CBS_BUILD)/views_sdc_$$mode.log; exit 1; }; \
+	done
+	@for corner in slow fast; do \
+	  $(CBS_VIEWS_RUN) RUN_LOG_NAME_STEM=views_lib_$$corner CBS_VIEW=liberty CORNERS=$$corner run \
+	    > $(CBS_BUILD)/views_lib_$$corner.log 2>&1 || { tail -20 $(CBS_BUILD)/views_lib_$$corner.log; exit 1; }; \
+	done
+	@cp $(CBS_FINAL)/cbs_top.v $(CBS_FINAL)/cbs_top.gds $(CBS_HANDOFF)/
+	@for corner in slow fast; do cp $(ORFS_RESULTS)/6_final.spef $(CBS_HANDOFF)/cbs_top_$$corner.spef; done
+	@ls $(CBS_HANDOFF)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place cts equiv signoff-early check-layout ci-flow flow-faults picture
+.PHONY: synth floorplan place cts grt route final views equiv signoff-early check-layout ci-flow flow-faults picture
 
 synth: $(CBS_NETLIST)
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(CBS_BUILD)/placed.def
 cts: $(ORFS_RESULTS)/4_cts.odb
+grt: $(ORFS_RESULTS)/5_1_grt.odb
+route: $(ORFS_RESULTS)/5_route.odb
+final: $(CBS_FINAL)/cbs_top.def
+views: $(CBS_HANDOFF)/cbs_top.lef
 equiv: $(CBS_BUILD)/equiv.pass
 
 signoff-early: $(CBS_BUILD)/placed.def
@@ -151,12 +228,12 @@ flow-faults: $(CBS_BUILD)/placed.def
 # ----------------------------------------------------------------------------
 picture: doc/cbs_layout.png
 
-$(CBS_STAMPS)/picture.sha: $(CBS_BUILD)/placed.def FORCE
-	$(call content_stamp,$(CBS_BUILD)/placed.def flow/picture.tcl,)
+$(CBS_STAMPS)/picture.sha: $(CBS_FINAL)/cbs_top.def FORCE
+	$(call content_stamp,$(CBS_FINAL)/cbs_top.def flow/picture.tcl,)
 
 doc/cbs_layout.png: $(CBS_STAMPS)/picture.sha
 	@rm -f $@
-	@CBS_LEFS="$(CBS_LEFS)" CBS_PLACED_DEF=$(CBS_BUILD)/placed.def CBS_PICTURE=$@ \
+	@CBS_LEFS="$(CBS_LEFS)" CBS_LAYOUT_DEF=$(CBS_FINAL)/cbs_top.def CBS_PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl > $(CBS_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(CBS_BUILD)/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; exit 1; }

@@ -1,13 +1,13 @@
 # ============================================================================
-# picture.tcl : small PNG of the placed layout
+# picture.tcl : small PNG of the routed layout
 # ============================================================================
 # Run in OpenROAD with its GUI (QT_QPA_PLATFORM=offscreen), with CBS_LEFS,
-# CBS_PLACED_DEF and CBS_PICTURE set.
+# CBS_LAYOUT_DEF and CBS_PICTURE set.
 
 foreach lef $::env(CBS_LEFS) {
   read_lef $lef
 }
-read_def $::env(CBS_PLACED_DEF)
+read_def $::env(CBS_LAYOUT_DEF)
 
 gui::fit
 gui::set_display_controls "Nets/Power" visible false
@@ -15,8 +15,11 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Cells are too small to draw one by one at this size: show their density
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# Cells are too small to draw one by one at this size: the wires of M3 to
+# M7 show where the logic lies
+foreach layer {M1 V1 M2 V2} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
 
 # The picture needs the area given: the die, in microns
 set block [ord::get_db_block]

@@ -82,8 +82,11 @@ check-spread-bad: $(CHECK_CASES)/spread_far.def
 # ----------------------------------------------------------------------------
 # Monitor IR drop
 # ----------------------------------------------------------------------------
+# The IR analysis runs at the corner of [power] in signoff/cbs.toml (SS), so
+# the drop is taken against that corner's supply
 check-ir:
-	python3 scripts/monitor_ir.py $(CHECK_SIGNOFF)/ir/VDD.voltage.csv $(CHECK_SIGNOFF)/ir/VSS.voltage.csv
+	python3 scripts/monitor_ir.py --liberty views/margin_monitor_ss.lib \
+	  $(CHECK_SIGNOFF)/ir/VDD.voltage.csv $(CHECK_SIGNOFF)/ir/VSS.voltage.csv
 
 check-ir-bad:
 	$(call expect_fail,python3 scripts/monitor_ir.py tests/cases/checks_ir_monitor_drop_VDD.voltage.csv \

@@ -1,0 +1,88 @@
+..
+   ============================================================================
+   README.rst : table of the layout runs and the IR feed points
+   ============================================================================
+
+==========================================
+Ubeda-CBS runs
+==========================================
+
+1 Runs
+======
+
+Each run that decided something has a record in this folder. The table
+below gives the last stage that each run reached and its figures there.
+Setup slack is read at SS and hold slack at FF, with extracted wires where
+the run was signed off. Overflow is that of the global route against the
+derated track capacity, in tracks on gcell edges. DRC counts the sign-off deck's markers beyond a
+stock block's, or the router's where no deck ran. Cell area is the
+standard-cell area without fill, taps and macros.
+
+=====  =============================  ===========  =========  ==========  =========  ===============  ======  ==============
+Run    Netlist                        Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow         DRC     Cell area
+=====  =============================  ===========  =========  ==========  =========  ===============  ======  ==============
+r00    fc2b9a5, 4 lanes, 53,379       synthesis    n/a        n/a         n/a        n/a              n/a     7,402 (synth)
+r01    fc2b9a5, 4 lanes, 53,379       timing       +1.3       0           +9.3       2,626 on 2,589   2       9,985 (flow)
+r02    fc2b9a5, 4 lanes, 53,379       sign-off     +29.8      0           +6.8       2,876 on 2,831   20,321  9,474.7
+r03    d60d46e, 3 lanes, 43,473       sign-off     +17.6      0           +9.9       6,484 on 5,260   1       8,200.8
+r04    d60d46e, 3 lanes, 43,473       PASS         +24.9      0           +8.9       6,359 on 3,918   0       8,207.3
+=====  =============================  ===========  =========  ==========  =========  ===============  ======  ==============
+
+The records are:
+
+* ``r00_synthesis.rst``: first synthesis, cell counts and the lane count.
+* ``r01_first_route.rst``: first routed layout, its port skew miss and the
+  clock tree fix.
+* ``r02_first_signoff.rst``: first whole sign-off, its IR drop, GDS and grid
+  faults and their fixes.
+* ``r03_three_lanes.rst``: the three-lane block through the whole sign-off.
+* ``r04_grid_halo.rst``: the RAM grid's halo, which removed the last DRC
+  marker.
+
+``signoff.csv`` holds the figures that the sign-off command recorded.
+
+2 Sign-off verdicts
+===================
+
+The verdict of each whole sign-off run is given below.
+
+=====  ======================================================================
+Run    Verdict
+=====  ======================================================================
+r02    FAIL: ir (6.69%), drc (SLVT cells misplaced in the GDS), lvs, rtl
+       (netlist older than the checkout), record (no --record)
+r03    FAIL: drc, one V5.M5.EN.1 marker on a 24 nm supply strap; 27 checks
+       pass
+r04    FAIL: drc, only because the pending row of run r03's marker matched
+       nothing; 27 checks pass. With the row removed, the next whole run on
+       the same layout gave SIGNOFF PASS (29 checks)
+=====  ======================================================================
+
+3 IR feed points
+================
+
+The block is fed from the chip's bumps, through the chip's mesh, onto its M9
+straps. The chip's bump map is not fixed yet, so the analysis assumes a
+staggered array in which each rail has a bump every 50 um in x and in y, and
+the VSS bumps are offset from the VDD bumps by 25 um in both directions. A
+bump pad is 16 um across. Each M9 strap of a rail that passes under one of
+its pads is fed every 4 um along its centre line, inside the pad. A single
+point a bump would overstate the drop, because the thin M9 (0.4 ohm a
+square) spreads the current from the whole pad. Feeding every M9 strap along
+its length would understate it, because the chip's own drop between the
+bumps would then count as zero.
+
+The bump centres are listed below in um from the block's southwest corner,
+for the 238.896 x 183.600 um outline. ``flow/ir_sources.py`` writes the feed
+points from the final DEF into ``signoff/cbs.toml``.
+
+=====  ======================  ==========================  =====  ============
+Rail   x                       y                           Bumps  Feed points
+=====  ======================  ==========================  =====  ============
+VDD    12.5 + 50 i, i = 0..4   21.12 + 50 j, j = 0..3      20     180
+VSS    37.5 + 50 i, i = 0..4   46.12 + 50 j, j = 0..2      15     120
+=====  ======================  ==========================  =====  ============
+
+The analysis runs at SS (0.63 V, 100 C), the corner of the targets, in mode
+``func`` with the testbench's workload. The 3% limit per rail counts from
+these points. The chip's drop to the bumps and along its mesh adds to it.
