@@ -154,11 +154,14 @@ three lanes.
        more than a flip-flop gives at FF. The 1,530 input nets would need
        3,000 or more hold buffers, which the cell plan did not hold.
      - moderate
-     - The SRAM clock pins are joined to the tree about 40 ps ahead of their
-       input registers, and 1,000 hold buffers are planned.
+     - Each SRAM clock pin gets a buffer of its own, fed from the tap of the
+       ungated tree that puts it about 40 ps ahead of its input registers, and
+       1,000 hold buffers are planned.
      - the first routed run's hold buffer count and SRAM input hold slack at
        FF
-     - first routed run at three lanes pending
+     - first routed run at three lanes, r04 (runs/r04_grid_halo.rst). 3,857
+       hold buffers against the 1,000 planned, and hold at FF met with +8.9 ps,
+       SRAM inputs included (estimate)
    * - R14
      - Bank rows flush with the outline put every M4 pin half a pitch off
        track.
@@ -166,7 +169,8 @@ three lanes.
      - Macro origins are placed on M4 tracks, with a y offset of 0.024 um for
        MX and R180, and H is a multiple of 2.16 um.
      - the floorplan check in CI, track alignment of every macro pin
-     - passes in the CI layout check (rule macro_pins_on_m4_tracks)
+     - passes in the CI layout check (rule macro_pins_on_m4_tracks) and in
+       the sign-off of the routed block, run r04
    * - R15
      - A table write cut short was said to be dropped, but the entries it
        delivered are already written.

@@ -27,6 +27,10 @@ synthesis at the slow corner counts 43,473 cells with these 15 macros included
 off flat as one level, so its sign-off timing is the flat timing of the whole
 block, with the SRAMs and the monitor timed by their Liberty views.
 
+The three-lane netlist (commit d60d46e) has been placed, routed and written to
+GDS in run r04 (runs/r04_grid_halo.rst), with the flow of commit 696f5a3. Its
+whole sign-off run passed all 29 checks that apply (Section 12).
+
 Figures in this document are requirements, derived values, results of a named
 run or planning estimates. A measured figure names the synthesis or simulation
 and the commit that produced it. Planning estimates are marked "(estimate)".
@@ -304,6 +308,9 @@ Hold buffers        none                  added by the flow       1,000
 Total                                     45,781                  40,200
 ==================  ====================  ======================  ======================
 
+Hold repair in run r04 added 3,857 buffers, against the 1,000 of the plan
+(Section 8.5).
+
 3.2 Subband flow
 ~~~~~~~~~~~~~~~~
 
@@ -555,6 +562,10 @@ Because the toggle lies inside E1's window, E5 follows it by four periods plus
 that window and the port register's clock-to-output time, about 3.7 ns
 (estimate) against the 4,445 ps limit. When E1 catches the toggle, the port
 changes at E4. The testbench run test=monitor asserts the five-cycle limit.
+The project's own check simulates the RTL and the synthesized netlist of
+commit d60d46e (run r03, the netlist of run r04). It measured 4 edges from
+strobe to port, which with one more edge for a toggle that the first stage
+misses gives 5 edges against the limit of 5.
 
 7.4 Arrival spread
 ~~~~~~~~~~~~~~~~~~
@@ -578,8 +589,8 @@ unequal path delays produce glitches at internal nodes.
 
 The thirteen first stages are therefore placed in one cluster just outside the
 keep-out below the macro's south edge, and their nets are routed alike. The
-spread is measured from the sign-off parasitics of the routed run. No figure
-exists yet.
+spread is measured from the sign-off parasitics of the routed block. It is
+3.21 ps against the 30 ps limit (run r04).
 
 8 Clocks, resets and test
 -------------------------
@@ -601,6 +612,26 @@ shift     5.0 ns    25 ps               8 ps                1
 Timing is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and
 hold also at the fast corner (FF). SLVT cells may be at most 35% of the cells,
 and LVT is unrestricted.
+
+The clock tree is built for the registers alone, and the SRAM clock pins are
+joined to it afterwards (Section 8.5). The tree's sign-off figures from run r04
+are listed below. Port skew is the largest offset of a port register's clock
+arrival from the mean arrival of the port registers, and its limit is 5% of
+the period.
+
+==============================  ==========  ==========
+Figure                          Run r04     Limit
+==============================  ==========  ==========
+Clock skew                      70.4 ps     none
+Port skew                       34.7 ps     44.45 ps
+Clock pin slew at typical       59.3 ps     60 ps
+Mean clock latency, SS          353 ps      none
+==============================  ==========  ==========
+
+The clock slew and the port skew have little margin, 0.7 ps and 9.75 ps. Both
+moved with the placement between runs r03 and r04 (slew 38.4 to 59.3 ps, port
+skew 27.3 to 34.7 ps), so a change to the placement can take either over its
+limit.
 
 8.2 Reset
 ~~~~~~~~~
@@ -653,9 +684,14 @@ The block has full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``,
 others after the floorplan, and the chains are stitched by location after the
 first global placement, each with at most 1,300 flip-flops. At three lanes the
 10,507 registers of flat synthesis (commit e748a08) come to about 660 a chain.
-Until then the RTL ties ``scan_out`` low. No chain ends on a synchronizer's
-first stage, because the last flip-flop of a chain drives ``scan_out``, and a
-first stage that can go metastable must feed only its second stage.
+The RTL ties ``scan_out`` low, and the chains exist only in the netlist after
+stitching. No chain ends on a synchronizer's first stage, because the last
+flip-flop of a chain drives ``scan_out``, and a first stage that can go
+metastable must feed only its second stage.
+
+The project's scan check traced 16 chains of at most 657 flip-flops in the
+routed netlist of run r04, with no scan flip-flop left out. In its simulation
+every chain shifted exactly its traced length.
 
 8.4 Clock gating
 ~~~~~~~~~~~~~~~~
@@ -672,12 +708,37 @@ chains shift through the gated registers.
 Every fake RAM input needs 50 ps of hold, 55 ps after the derate (estimate).
 A flip-flop's clock-to-output time at FF falls about 28 ps short of that
 (estimate), which would cost about two hold buffers on each macro input net.
-The SRAM clock pins are therefore taken off the tree during clock tree
-synthesis and joined to the register tree afterwards, about 40 ps ahead of the
-registers that drive their inputs. The inputs have several hundred picoseconds
-of setup slack to spare for it, and the read paths gain the same 40 ps. The plan keeps 1,000 hold buffers for the rest (estimate). The first
-routed run will report the hold buffer count and the SRAM input hold slack at
-FF.
+The SRAM clock pins are therefore clocked early.
+
+Each RAM clock pin is taken off the clock net before clock tree synthesis, so
+the tree serves the registers alone. Afterwards every RAM clock pin gets a
+buffer of its own, placed beside the pin just outside the macro. The buffer is
+fed from one tap of the ungated tree, which is a buffer output that reaches
+the clock port through buffers alone, with no clock gate on the way. The tap is
+the one whose arrival brings the RAM clock pin closest to 40 ps (SS) ahead of
+the mean clock arrival at the registers that drive the RAM's inputs. The
+inputs have several hundred picoseconds of setup slack to spare for it, and
+the read paths gain the same lead.
+
+The measured lead and the hold repair of run r04 are listed below. The lead
+is counted from the RAM clock pin to the mean arrival at its driving
+registers. The macro input hold rests on the fake RAM abstracts, whose timing
+is typical only, so every figure in the table is an estimate.
+
+========================================  ====================  ==========
+Figure                                    Run r04 (estimate)    Plan
+========================================  ====================  ==========
+RAM clock lead, SS                        27 to 86 ps           40 ps
+RAM clock lead, FF                        9 to 45 ps            none
+Hold buffers after the clock tree         1,949
+Hold buffers added at global route        1,908
+Hold buffers in all                       3,857                 1,000
+Hold slack at FF, SRAM inputs included    +8.9 ps               0
+========================================  ====================  ==========
+
+Hold repair added almost four times the planned buffers. The breakdown by
+endpoint was last counted in run r01 at four lanes, where 1,800 of 4,584 hold
+buffers drove a scan input and 227 a RAM input.
 
 9 Floorplan
 -----------
@@ -689,13 +750,13 @@ The outline is a rectangle W x H with W = 1.3 H. Utilization is counted as the
 floorplan computes it, with standard-cell and macro area together over the core
 area, and starts at 53%. The floorplan script computes the outline from the
 synthesized cell area, with every flip-flop counted at the area of its scan
-replacement, and from the macro abstracts. It rounds H to a multiple of
-2.16 um and W to a multiple of 0.432 um. The outline is frozen at RTL freeze,
-and the frozen figures will be added from the layout run.
+replacement, and from the macro abstracts. It rounds H to the nearest multiple
+of 2.16 um and W to the nearest multiple of 0.432 um, so W lies within half a
+0.432 um step of 1.3 H.
 
-The planning derivation for three lanes is shown below. The macro area rests
-on the fake RAM abstracts and the standard-cell area is the planning figure, so
-the outline is an estimate.
+The outline is frozen at 238.896 x 183.600 um. Its derivation from the
+three-lane netlist (commit d60d46e, run r04) is shown below. The macro area
+rests on the fake RAM abstracts, so the utilization figures are estimates.
 
 =================================================  ======================
 Quantity                                           Value
@@ -704,13 +765,14 @@ Gram banks, 8 x 33.25 x 46.80 um                   12,448.80 um2
 Hypothesis tables, 3 x 16.72 x 42.00 um            2,106.72 um2
 Survivor lists, 3 x 8.36 x 42.00 um                1,053.36 um2
 Monitor, 10 x 8 um                                 80.00 um2
-Macro area                                         15,688.9 um2 (estimate)
-Standard-cell area, 47,000 cells                   6,500 um2 (estimate)
-Core area, (15,688.9 + 6,500) / 0.53               41,866 um2
-H = sqrt(41,866 / 1.3)                             179.46 um
-H at the nearest multiple, 83 x 2.16 um            179.28 um
-1.3 H                                              233.064 um
-W, rounded up to 540 x 0.432 um                    233.28 um
+Macro area                                         15,688.9 um2
+Standard-cell area, flip-flops as scan cells       7,450.1 um2
+Core area, (15,688.9 + 7,450.1) / 0.53             43,658 um2
+H = sqrt(43,658 / 1.3)                             183.26 um
+H at the nearest multiple, 85 x 2.16 um            183.600 um
+1.3 H                                              238.680 um
+W, 238.680 / 0.432 = 552.5, rounded up to 553      238.896 um
+Utilization at the floorplan, 23,139.0 / 43,861.3  52.8%
 =================================================  ======================
 
 H is a multiple of 2.16 um, the least common multiple of the 0.27 um row height
@@ -718,31 +780,49 @@ and the 0.048 um M4 pitch. A whole number of rows then fills the core, and a
 bank row flush with the north edge keeps its origin on the M4 track grid. W is
 a multiple of 0.432 um, the least common multiple of the 0.054 um placement
 site and the 0.048 um M5 pitch. 1.3 H lies exactly halfway between two such
-multiples and is rounded up. The planning outline is therefore about
-233 x 179 um.
+multiples and is rounded up, so W/H is 1.301.
+
+The floorplan script computes the outline again from every netlist. A later
+netlist keeps the frozen outline only when ``CBS_OUTLINE`` is set to
+"238.896 183.600".
+
+Utilization grows as the flow adds cells. The figures of run r04 are listed
+below.
+
+===========================================  ===========
+Stage                                        Utilization
+===========================================  ===========
+Floorplan, from the synthesized cell area    52.8%
+Placement                                    53.9%
+Sign-off, after clock tree and routing       54.9%
+===========================================  ===========
+
+The plan's estimate of 6,500 um2 of standard cells gave an outline of about
+233 x 179 um. The synthesized cell area of 7,450.1 um2 made the frozen
+outline larger.
 
 9.2 Regions
 ~~~~~~~~~~~
 
-Placement follows the data flow from west to east. The regions of the planning
-outline are listed below.
+Placement follows the data flow from west to east. The regions of the frozen
+outline are listed below, as placed in run r04.
 
 ===============  ====================  ===================  ==========================================
 Region           x (um)                y (um)               Contents
 ===============  ====================  ===================  ==========================================
-North row        0 to 165.00           132.48 to 179.28     Gram banks 0 to 3 (carriers 0 and 1),
+North row        0 to 165.00           136.80 to 183.60     Gram banks 0 to 3 (carriers 0 and 1),
                                                             flush with the north edge
 South row        0 to 165.00           0 to 46.80           Gram banks 4 to 7 (carriers 2 and 3),
                                                             mirrored, flush with the south edge
 Bank channels    15 um wide            in each row          between the two banks of one carrier,
                                                             pins facing, holding that carrier's
                                                             write data, address and 2:1 read mux
-Middle band      0 to 165.00           46.80 to 132.48      ingress, read register and lanes
+Middle band      0 to 165.00           46.80 to 136.80      ingress, read register and lanes
 Lane tiles       west and east of the  middle band          lanes 0 and 1 west of the monitor, lane 2
                  monitor                                    east of it, each with its table and list
                                                             beside it, pins toward the lane
-East column      165.00 to 233.28      0 to 179.28          sorter, scorer and report
-Monitor          centre 81.65          centre 107.57        10 x 8 um macro, 4 um keep-out around it
+East column      165.00 to 238.896     0 to 183.60          sorter, scorer and report
+Monitor          centre 83.624         centre 110.110       10 x 8 um macro, 4 um keep-out around it
 ===============  ====================  ===================  ==========================================
 
 Lanes 0 and 2 stand on the south half of the middle band, and lane 1 is
@@ -776,12 +856,14 @@ The floorplan check in CI tests the track alignment of every macro pin.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip's sensor grid fixes the monitor's centre at 35% of W and 60% of H
-from the southwest corner, which is (81.65, 107.57) um in the planning outline.
-The macro spans about 76.7 to 86.7 um in x and 103.7 to 111.7 um in y, with its
-origin on the M4 track grid in x and on a row in y. Around it a 4 um keep-out
-holds a hard placement blockage and a routing blockage on M1 to M4, so the
-keep-out spans about 72.7 to 90.7 um in x and 99.7 to 115.7 um in y. The
-monitor's own obstructions block M1 to M7 over the macro itself.
+from the southwest corner, which is (83.614, 110.160) um in the frozen outline.
+The macro's origin is rounded to the 0.048 um track grid in x and to a
+0.27 um row in y, so the macro spans 78.624 to 88.624 um in x and 106.110 to
+114.110 um in y (run r04). Its centre, (83.624, 110.110) um, lies 0.010 um and
+0.050 um from the grid point. Around it a 4 um keep-out holds a hard placement
+blockage and a routing blockage on M1 to M4, so the keep-out spans 74.624 to
+92.624 um in x and 102.110 to 118.110 um in y. The monitor's own obstructions
+block M1 to M7 over the macro itself.
 
 The keep-out lies across the direct route from lanes 0 and 1 to the sorter in
 the east column. These paths are registered at both ends and route over the
@@ -837,6 +919,14 @@ The east budget is the tightest, because the encoder sits far away. The
 ``rpt_`` skid buffer is therefore placed against the east edge in the east
 column, next to its pins.
 
+The constraints take the mean clock arrival at the port registers from the
+built tree, 353 ps at SS in run r04. The block is signed off flat, so the port
+paths are timed with the rest of the block, and the sign-off timing of
+Section 12 is the flat timing of the whole block. In run r04 every path met
+setup at SS (worst slack +24.9 ps in mode ``func``, +66.9 ps in mode
+``shift``) and hold at FF (worst slack +8.9 ps). The port registers were
+within 34.7 ps of the mean arrival, against 44.45 ps (Section 8.1).
+
 11 Power
 --------
 
@@ -844,40 +934,75 @@ column, next to its pins.
 ~~~~~~~~~
 
 The power grid uses the layers listed below. M1 to M7 carry signals, and M8
-and M9 carry only power.
+and M9 carry only power. Each layer is joined to the next from M5 up to M9.
 
 ============  ==============================================================
 Layers        Use
 ============  ==============================================================
 M1, M2        standard-cell rails
-M5, M6        straps over the standard-cell area
-M5            macro grid reaching the fake RAMs' M4 supply pins
+M5            straps over the standard-cell area
+M5            macro grid over each fake RAM, reaching its M4 supply pins
+M6, M7        straps over the standard-cell area and the fake RAMs
 M8, M9        mesh over the whole block, power only
 M9 to M8      vias from the M9 straps to the monitor's M8 supply pins
 ============  ==============================================================
 
-11.2 IR drop
-~~~~~~~~~~~~
+The M7 straps give the M6 straps over the banks their way up to M8. Without
+them the RAM current ran along M6 to the edge of each bank, and run r02 read
+6.30% (VDD) and 6.69% (VSS) at Gram bank 4, at four lanes. The macro grid's
+halo of 1 um lies inside the 2 um placement halo, so that the core's M5 straps
+reach the first row beside each macro (run r04). With equal halos, run r03 fed
+such rows through M5 straps of 24 nm, whose vias broke a via enclosure rule.
 
-Static IR drop is computed with 1.5 mW for each SRAM and 0.3 mW for the
-monitor, and with the standard-cell power from the activity of the testbench
-run test=workload. The drop must stay within 3% of the supply on each rail
-across the block, and within 2% at the monitor's pins. The project's own
-script measures the drop at the monitor's pins. No figure exists yet.
-
-11.3 Feed points
+11.2 Feed points
 ~~~~~~~~~~~~~~~~
 
-The block is fed from the chip's M9 mesh at its top-layer (M9) pins, and the
-IR analysis places its sources there. The exact source coordinates come from
-the power-grid script and are entered in the table below at integration.
+The block is fed from the chip's bumps through the chip's mesh onto its M9
+straps, which are the block's supply pins. The chip's bump map is not fixed,
+so the IR analysis assumes a staggered bump array. Each rail has a bump every
+50 um in x and in y, and the VSS bumps are offset from the VDD bumps by 25 um
+in both directions. The bump centres are listed below, in um from the block's
+southwest corner.
 
-======  =======  ===============================================
-Net     Layer    Source points
-======  =======  ===============================================
-VDD     M9       as placed by the power-grid script
-VSS     M9       as placed by the power-grid script
-======  =======  ===============================================
+======  ==========================  ==========================  =====  ===========
+Rail    x                           y                           Bumps  Feed points
+======  ==========================  ==========================  =====  ===========
+VDD     12.5 + 50 i, i = 0 to 4     21.12 + 50 j, j = 0 to 3    20     180
+VSS     37.5 + 50 i, i = 0 to 4     46.12 + 50 j, j = 0 to 2    15     120
+======  ==========================  ==========================  =====  ===========
+
+A bump pad is 16 um across. Every M9 strap of a rail that passes under one of
+its pads is fed every 4 um along its centre line, inside the pad. One point
+per bump would overstate the drop, because the thin M9 spreads the current
+from the whole pad. Feeding every M9 strap along its full length would
+understate it, because the chip's own drop between the bumps would then count
+as zero. The feed points are written from the final DEF into the sign-off
+settings. The chip's bump map must confirm this array, and any other array
+needs a new IR analysis.
+
+11.3 IR drop
+~~~~~~~~~~~~
+
+Static IR drop is computed at SS (0.63 V, 100 C) in mode ``func``, with the
+standard-cell power from the activity of the testbench run test=workload,
+1.5 mW for each SRAM and 0.3 mW for the monitor. The drop must stay within 3%
+of the supply on each rail across the block, counted from the feed points,
+and within 2% at the monitor's pins. The project's own script measures the
+drop at the monitor's pins against the SS supply.
+
+The results of run r04 are listed below. The block's power is 83.4 mW, of
+which 65.8 mW is the fake RAMs' Liberty power plus the 1.5 mW for each SRAM
+that the limits add. The figures are therefore estimates.
+
+==================  ==================  ==========
+Rail                Drop (estimate)     Limit
+==================  ==================  ==========
+VDD                 0.96%               3%
+VSS                 1.61%               3%
+Monitor pins        0.40%               2%
+==================  ==================  ==========
+
+The chip's drop to the bumps and along its mesh adds to these figures.
 
 12 Sign-off
 -----------
@@ -886,11 +1011,74 @@ The block is signed off as the level ``cbs``. Its limits hold the clock
 periods and uncertainties by mode, the port budgets, a size ceiling of twice
 the 47,000-cell estimate, the 3% IR limit, M7 as the top signal layer and M9
 as the top supply layer, the macro powers and the goal of at least 99% on the
-column rate. The project's own scripts measure the figures that sign-off does
-not: the outline and utilization, the monitor's arrival spread and pin IR
-drop, the SLVT share, the scan chains and the strobe-to-port latency. The
-README's target table reports the synthesized cell count against 47,000 and
-every measured figure with the run that made it.
+column rate. The block is signed off flat, so the sign-off timing is the flat
+timing of the whole block.
+
+12.1 Sign-off results
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed block of run r04 passed sign-off with 29 checks. The run that
+recorded the figures failed ``drc`` only on a pending entry for a marker of
+run r03 that no longer occurred. With that entry removed, ``drc`` passed alone,
+and a second whole run on the same layout passed every check. The sign-off
+figures of run r04 are listed below. Figures on RAM paths rest on the fake RAM
+abstracts and are estimates.
+
+==========================  ==================  ==========
+Figure                      Run r04             Limit
+==========================  ==================  ==========
+Setup slack, SS, ``func``   +24.9 ps            0
+Setup slack, SS, ``shift``  +66.9 ps            0
+Hold slack, FF              +8.9 ps             0
+IR drop, VDD and VSS        0.96% and 1.61%     3%
+Cell area, standard cells   8,207 um2           none
+Placed cells                51,807              none
+DRC markers beyond stock    0                   0
+==========================  ==================  ==========
+
+LVS found the layout and the netlist to match. The DRC deck ran on 92 of the
+die's 456 windows, as sign-off samples it, so the other windows were not
+checked. The clock figures are given in Section 8.1 and the IR figures in
+Section 11.3. Five checks did not apply to this block, for the reasons listed
+below.
+
+==========  ==================================================================
+Check       Reason it did not apply
+==========  ==================================================================
+frozen      the sign-off settings name no frozen database or netlist
+antenna     ASAP7 has no antenna rules
+rebuilt     no committed view is named for comparison with a rebuilt one
+levels      the block has no hardened sub-block
+faults      no planted fault is named in the sign-off settings
+==========  ==================================================================
+
+12.2 Project checks
+~~~~~~~~~~~~~~~~~~~
+
+The project's own scripts measure the figures that sign-off does not. Their
+results are listed below. The strobe-to-port latency and the reset check
+simulate the RTL and the synthesized netlist of commit d60d46e, which run r03
+checked and run r04 laid out again unchanged. The other figures are from the
+routed block of run r04.
+
+=====================================  ============================  ===============
+Figure                                 Result                        Limit
+=====================================  ============================  ===============
+Outline W/H                            1.301                         1.3, within
+                                                                     half a step
+Utilization, placed                    53.9%                         53% target
+Monitor arrival spread                 3.21 ps                       30 ps
+Monitor pin IR drop, SS                0.40% (estimate)              2%
+SLVT share                             4.55%                         35%
+Scan chains                            16, at most 657 flip-flops    1,300 each
+Scan shift length                      traced length in every chain  traced length
+Strobe to port                         4 edges, 5 with a late        5 edges
+                                       first stage
+Unknown control outputs after reset    none                          none
+=====================================  ============================  ===============
+
+The README's target table reports the synthesized cell count against 47,000
+and every measured figure with the run that made it.
 
 13 References
 -------------

@@ -83,9 +83,8 @@ netlist::
         as 654 cycles inverted, traced 657 flops inverted; chain 10 shifts as 647 cycles ...
 
 It traced 16 chains of at most 657 flip-flops, with none left out. Sign-off
-found hold met in shift mode at FF (+9.9 ps). The same check passed on the
-placed netlist of the same RTL, so the short shifts come with the clock tree
-or the repairs, but they have not been traced further.
+found hold met in shift mode at FF (+9.9 ps). The cause, found after this
+run, was a race of the check's zero-delay simulation (run r04, Section 3).
 
 4 Open
 ======

@@ -98,7 +98,12 @@ views/margin_monitor_ss.lib``. ``make check-ir`` takes the typical view's
 ======
 
 The clock slew at typical (59.3 ps) and the port skew (34.7 ps) have little
-margin, and both moved between runs r03 and r04 with the placement. The
-scan check passed on this netlist, where it had shifted five chains short
-on run r03's; the cause of that failure was not found. Hold repair added
-3,857 buffers against the 1,000 of the plan.
+margin, and both moved between runs r03 and r04 with the placement. Hold
+repair added 3,857 buffers against the 1,000 of the plan.
+
+The scan check's failure on run r03 was a race of its zero-delay simulation,
+not of the layout: flip-flops whose outputs reach a clock gate's enable were
+evaluated with the clock logic, and the next flip-flop of the chain took their
+new value. The check now gives every scan flip-flop a 5 ps clock-to-output
+delay (commit 49852b6), and all 16 chains shift exactly their traced length
+on the placed and the routed netlists.
