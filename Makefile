@@ -57,7 +57,7 @@ signoff-full: final
 record: final
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/cbs --record
 
-signoff: signoff-full views check-own
+signoff: signoff-full views place check-own
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -11,7 +11,8 @@ CBS_BUILD    ?= build/cbs
 CBS_VIEWS    ?= $(CBS_ROOT)/views
 CBS_RTL      ?= rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CBS_THREADS  ?= 8
-CBS_OUTLINE  ?=
+# Frozen at RTL freeze: the outline that 53% gave for the frozen netlist
+CBS_OUTLINE  ?= 238.896 183.600
 CBS_STAMPS   := $(CBS_BUILD)/stamps
 CBS_NETLIST  := $(CBS_BUILD)/synth/cbs_top.v
 CBS_SDC      := $(sort $(wildcard constraints/*.sdc))
