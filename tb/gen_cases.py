@@ -334,7 +334,7 @@ MONITOR_FIELDS = {
 
 
 # ----------------------------------------------------------------------------
-# Table and Gram helpers
+# Table and Gram builders
 # ----------------------------------------------------------------------------
 def random_columns(rng, rank):
     return tuple((rng.randrange(8), rng.randrange(4)) for _ in range(rank))
