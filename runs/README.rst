@@ -56,6 +56,9 @@ r03    FAIL: drc, one V5.M5.EN.1 marker on a 24 nm supply strap; 27 checks
 r04    FAIL: drc, only because the pending row of run r03's marker matched
        nothing; 27 checks pass. With the row removed, the next whole run on
        the same layout gave SIGNOFF PASS (29 checks)
+r04    Rebuilt from a clean clone of commit 696f5a3 by ``make signoff``:
+       SIGNOFF PASS (29 checks), the same figures as recorded, and every
+       own check passed (scan 16 chains, spread 3.21 ps, monitor IR 0.40%)
 =====  ======================================================================
 
 3 IR feed points
