@@ -75,3 +75,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_column_rate_pct"
 min = 99
+
+# outline frozen at RTL freeze: 238.896 x 183.600 um, W = 1.3 H at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43862
