@@ -81,6 +81,7 @@ export HOLD_SLACK_MARGIN      = 10
 # Signals on M2 to M7; M8 and M9 carry only the supply grid.
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+export PRE_GLOBAL_ROUTE_TCL   = $(CBS_ROOT)/flow/grt_before.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(CBS_ROOT)/flow/grt_after.tcl
 
 # ----------------------------------------------------------------------------

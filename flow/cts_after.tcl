@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set lead       40.0
 set ram_buffer BUFx4f_ASAP7_75t_R
+set ram_driver BUFx8_ASAP7_75t_R
 
 # Late arrival of the rising clock at a pin
 proc clock_arrival {pin corner} {
@@ -79,24 +80,36 @@ puts "Clock tree: [llength $taps] taps of the ungated tree"
 # ----------------------------------------------------------------------------
 # RAM clock buffers
 # ----------------------------------------------------------------------------
-# A buffer at each RAM clock pin, just outside the macro, first fed from the
-# tap whose arrival with an assumed 30 ps of buffer and 0.1 ps/um of wire
-# comes nearest the target. Further rounds move it to the tap that the
-# measured delay asks for, among taps within 120 um.
+# Each RAM clock pin gets a branch of two buffers: a driver placed at a tap
+# of the tree, and a buffer just outside the macro at the end of the wire.
+# The tap then carries one more buffer input, not a long wire, so the
+# registers below it keep their arrival. The first tap is the one whose
+# arrival, with an assumed 50 ps of buffers and 0.1 ps/um of wire, comes
+# nearest the target; further rounds move the driver to the tap that the
+# measured branch delay asks for. The wire is estimated at 0.1 ps/um.
 proc nearest_tap {taps x y wanted} {
   set dbu [[ord::get_db_block] getDefUnits]
   set best {}
   foreach tap $taps {
     lassign $tap arrival tap_x tap_y net
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    if {$distance > 120} continue
     set error [expr {abs($arrival + 0.1 * $distance - $wanted)}]
     if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap $distance] }
   }
   return [lrange $best 1 2]
 }
 
+# Driver onto a tap, placed at the tap's buffer
+proc move_driver {driver tap} {
+  lassign $tap arrival x y net
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $net
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+}
+
 set buffer_master [[ord::get_db] findMaster $ram_buffer]
+set driver_master [[ord::get_db] findMaster $ram_driver]
 set rams {}
 set index 0
 foreach name $::sram_clocks {
@@ -111,48 +124,57 @@ foreach name $::sram_clocks {
     set x [expr {[$box xMax] + 2 * $dbu}]
   }
   set drivers [driver_arrival $ram slow]
-  lassign [nearest_tap $taps $x $pin_y [expr {$drivers - $lead - 30.0}]] tap distance
+  lassign [nearest_tap $taps $x $pin_y [expr {$drivers - $lead - 50.0}]] tap distance
 
   set buffer [odb::dbInst_create $block $buffer_master ram_clock_buffer_$index]
+  set driver [odb::dbInst_create $block $driver_master ram_clock_driver_$index]
+  set feed   [odb::dbNet_create $block ram_clock_feed_$index]
   set net    [odb::dbNet_create $block ram_clock_$index]
+  $feed setSigType CLOCK
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $tap 3]
+  [$driver findITerm Y] connect $feed
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   [$ram findITerm clk] connect $net
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  lappend rams [list $ram $buffer $drivers $tap $distance]
+  move_driver $driver $tap
+  lappend rams [list $ram $buffer $driver $tap $distance]
   incr index
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Each round keeps, for every RAM, the tap that came nearest so far.
+# Each round keeps, for every RAM, the tap that came nearest so far. The
+# drivers' arrival is measured afresh each round.
 set best {}
 for {set round 0} {$round < 4} {incr round} {
   set moved {}
   foreach entry $rams {
-    lassign $entry ram buffer drivers tap distance
+    lassign $entry ram buffer driver tap distance
+    set drivers [driver_arrival $ram slow]
     set ahead [expr {$drivers - [clock_arrival [get_pins [$ram getName]/clk] slow]}]
     set error [expr {abs($ahead - $lead)}]
     if {![dict exists $best $ram] || $error < [lindex [dict get $best $ram] 0]} {
       dict set best $ram [list $error $tap]
     }
     set delay [expr {$drivers - $ahead - [lindex $tap 0] - 0.1 * $distance}]
+    puts [format "RAM clock round %d: %s tap %.1f ps at %.0f um, buffers %.1f ps, ahead %.1f ps" \
+      $round [$ram getName] [lindex $tap 0] $distance $delay $ahead]
     lassign [$buffer getLocation] x y
     lassign [nearest_tap $taps $x $y [expr {$drivers - $lead - $delay}]] tap distance
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $tap 3]
-    lappend moved [list $ram $buffer $drivers $tap $distance]
+    move_driver $driver $tap
+    lappend moved [list $ram $buffer $driver $tap $distance]
   }
   set rams $moved
+  detailed_placement
   estimate_parasitics -placement
 }
 foreach entry $rams {
-  lassign $entry ram buffer
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [lindex [dict get $best $ram] 1 3]
+  lassign $entry ram buffer driver
+  move_driver $driver [lindex [dict get $best $ram] 1]
 }
+detailed_placement
 estimate_parasitics -placement
 
 foreach entry $rams {
@@ -163,6 +185,12 @@ foreach entry $rams {
   }
   puts "Clock tree: [$ram getName] ahead of its drivers by [lindex $ahead 0] ps at SS, [lindex $ahead 1] ps at FF"
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree

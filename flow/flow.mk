@@ -66,7 +66,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(CBS_STAMPS)/floorplan.sha
 # Placement: global placement, scan stitching, pins, placement, repair
 # ----------------------------------------------------------------------------
 $(CBS_STAMPS)/place.sha: $(ORFS_RESULTS)/2_floorplan.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl,$(CBS_THREADS))
+	$(call content_stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/scan_procs.tcl,$(CBS_THREADS))
 
 $(ORFS_RESULTS)/3_place.odb: $(CBS_STAMPS)/place.sha
 	@echo "placement: $(CBS_BUILD)/place.log"
@@ -95,7 +95,7 @@ $(CBS_BUILD)/placed.def $(CBS_BUILD)/placed.v &: $(CBS_STAMPS)/placed.sha
 # Clock tree and repair (outside CI)
 # ----------------------------------------------------------------------------
 $(CBS_STAMPS)/cts.sha: $(ORFS_RESULTS)/3_place.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl $(CBS_SDC) tools/tools.mk,$(CBS_THREADS))
+	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CBS_SDC) tools/tools.mk,$(CBS_THREADS))
 
 $(ORFS_RESULTS)/4_cts.odb: $(CBS_STAMPS)/cts.sha
 	@echo "clock tree: $(CBS_BUILD)/cts.log"
@@ -108,7 +108,7 @@ $(ORFS_RESULTS)/4_cts.odb: $(CBS_STAMPS)/cts.sha
 # Global route with repair on its parasitics, then detailed route with
 # antenna repair and filler cells. Each writes its database.
 $(CBS_STAMPS)/grt.sha: $(ORFS_RESULTS)/4_cts.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk flow/grt_after.tcl tools/tools.mk,$(CBS_THREADS))
+	$(call content_stamp,$(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk flow/grt_before.tcl flow/grt_after.tcl tools/tools.mk,$(CBS_THREADS))
 
 $(ORFS_RESULTS)/5_1_grt.odb: $(CBS_STAMPS)/grt.sha
 	@echo "global route: $(CBS_BUILD)/grt.log"
@@ -175,6 +175,18 @@ $(CBS_HANDOFF)/cbs_top.lef: $(CBS_STAMPS)/views.sha
 	@ls $(CBS_HANDOFF)
 
 # ----------------------------------------------------------------------------
+# Hold buffers by class
+# ----------------------------------------------------------------------------
+CBS_HOLD_DB ?= 6_final
+
+.PHONY: hold-classes
+hold-classes:
+	@$(ORFS) RUN_SCRIPT=$(CBS_ROOT)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes_$(CBS_HOLD_DB) \
+	  CBS_HOLD_DB=$(CBS_HOLD_DB) run > $(CBS_BUILD)/hold_classes_$(CBS_HOLD_DB).log 2>&1 \
+	  || { tail -20 $(CBS_BUILD)/hold_classes_$(CBS_HOLD_DB).log; exit 1; }
+	@grep -h '^Hold buffers' $(CBS_BUILD)/hold_classes_$(CBS_HOLD_DB).log
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan place cts grt route final views equiv signoff-early check-layout ci-flow flow-faults picture
@@ -207,7 +219,8 @@ ci-flow: place equiv signoff-early check-layout
 # faults, and name every one of them.
 CBS_PLACED_FAULTS = 'has orientation R90' 'is not on a POWER net' 'in_spare.*matches nothing' \
                     'unconstrained endpoint rpt_valid'
-CBS_LAYOUT_FAULTS = macro_orientation macro_pins_on_m4_tracks gram_banks keepout_cells pin_sides scan_chains
+CBS_LAYOUT_FAULTS = macro_orientation macro_pins_on_m4_tracks gram_banks keepout_cells pin_sides scan_chains \
+                    lane_memories
 
 flow-faults: $(CBS_BUILD)/placed.def
 	@mkdir -p $(CBS_BUILD)/faults

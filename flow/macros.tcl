@@ -52,13 +52,50 @@ proc macro_size {inst} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
+# Cut the rows that cross a box {x1 y1 x2 y2} in database units, keeping
+# the parts west and east of it
+proc cut_rows {box} {
+  set block [ord::get_db_block]
+  lassign $box box_left box_bottom box_right box_top
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $box_bottom || [$row_box yMin] >= $box_top} continue
+    if {[$row_box xMax] <= $box_left || [$row_box xMin] >= $box_right} continue
+
+    set site       [$row getSite]
+    set site_width [$site getWidth]
+    set name       [$row getName]
+    set orient     [$row getOrient]
+    lassign [$row getOrigin] row_x row_y
+    set row_end    [$row_box xMax]
+    odb::dbRow_destroy $row
+
+    set west_sites [expr {($box_left - $row_x) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_x [expr {$row_x + (($box_right - $row_x + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($row_end - $east_x) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Gram banks
 # ----------------------------------------------------------------------------
-# Carrier c owns banks 2c and 2c+1, which face each other across a 15 um
-# channel that holds the carrier's write data and 2:1 read mux. Carriers 0
-# and 1 sit on the north edge, carriers 2 and 3 mirrored on the south edge.
-set channel 15.0
+# Carrier c owns banks 2c and 2c+1, which face each other across a channel
+# that holds the carrier's write data and 2:1 read mux. Carriers 0 and 1 sit
+# on the north edge, carriers 2 and 3 mirrored on the south edge.
+#
+# The channel's mouth carries both banks' read data, the write data and the
+# address, about 780 routes. M3, M5 and M7 give it about 50 vertical tracks
+# a micron after derating and straps. At 15 um (740 tracks) global routing
+# overflowed in the mouth, and at 20 um still by one track in the corner
+# beside a bank, where the RAM grid's M5 straps reach past the macro. 22 um
+# routed clean.
+set channel 22.0
 set pair_gap 2.0
 lassign [macro_size [find_instance {u_gram_store\.gen_bank\[0\]\.u_bank\.u_ram}]] bank_width bank_height
 
@@ -77,6 +114,21 @@ for {set bank 0} {$bank < 8} {incr bank} {
   place_on_track $inst $x $y $orient
 }
 set bank_row_end [expr {2 * (2 * $bank_width + $channel) + $pair_gap}]
+
+# Every route between a carrier's banks and the middle band passes the
+# channel's mouth. A soft blockage keeps the placer's cells out of the mouth,
+# 5 um on either side of the bank row's edge, so that their pins leave the
+# tracks there to those routes.
+set mouth 5.0
+for {set carrier 0} {$carrier < 4} {incr carrier} {
+  set west [[find_instance "u_gram_store\\.gen_bank\\\[[expr {2 * $carrier}]\\\]\\.u_bank\\.u_ram"] getBBox]
+  set east [[find_instance "u_gram_store\\.gen_bank\\\[[expr {2 * $carrier + 1}]\\\]\\.u_bank\\.u_ram"] getBBox]
+  set edge [expr {$carrier < 2 ? [$west yMin] : [$west yMax]}]
+  set y1 [expr {$edge - round($mouth * $dbu)}]
+  set y2 [expr {$edge + round($mouth * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [$west xMax] $y1 [$east xMin] $y2]
+  $blockage setSoft
+}
 
 # ----------------------------------------------------------------------------
 # Margin monitor
@@ -104,40 +156,27 @@ foreach layer {M1 M2 M3 M4} {
 }
 
 # Rows are cut at the keep-out, so that no tap or filler lands in it
-lassign $keep_box keep_left keep_bottom keep_right keep_top
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  if {[$row_box yMax] <= $keep_bottom || [$row_box yMin] >= $keep_top} continue
-  if {[$row_box xMax] <= $keep_left || [$row_box xMin] >= $keep_right} continue
-
-  set site       [$row getSite]
-  set site_width [$site getWidth]
-  set name       [$row getName]
-  set orient     [$row getOrient]
-  lassign [$row getOrigin] row_x row_y
-  set row_end    [$row_box xMax]
-  odb::dbRow_destroy $row
-
-  set west_sites [expr {($keep_left - $row_x) / $site_width}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
-  }
-  set east_x [expr {$row_x + (($keep_right - $row_x + $site_width - 1) / $site_width) * $site_width}]
-  set east_sites [expr {($row_end - $east_x) / $site_width}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
-  }
-}
+cut_rows $keep_box
 
 # ----------------------------------------------------------------------------
 # Lane memories
 # ----------------------------------------------------------------------------
-# Each lane's hypothesis table and survivor list stand on either side of the
-# lane's tile with their pins toward it. Lanes 0 and 1 lie west of the
-# monitor, lanes 2 and 3 east of it; lanes 0 and 2 on the south half of the
-# middle band, lanes 1 and 3 mirrored on the north half. With three lanes the
-# north-east tile is left to the east column.
-set ingress_width 14.0
+# Lanes 0 and 1 lie west of the monitor, lanes 2 and 3 east of it; lanes 0
+# and 2 on the south half of the middle band, lanes 1 and 3 mirrored on the
+# north half. With three lanes the north-east tile is left to the east
+# column.
+#
+# Each lane has its table and list side by side at the far end of its tile,
+# the table's pins toward the tile and the list behind the table, with its
+# pins in a channel between the two: at the west edge for lanes 0 and 1, at
+# the east end of the bank rows for lanes 2 and 3. A list on the other side
+# of a tile stood in line with a bank and closed M2 and M4 over the whole
+# height of the die (lanes 0 and 1) or the south half (lane 2), so that
+# every wire across it took M6, and global routing overflowed there. The
+# west stack ends at the carrier 0 and 2 banks' edge, which keeps the
+# channels' mouths open.
+set port_strip   4.0
+set list_channel 4.0
 
 # The memories stand three M4 tracks clear of the bank rows. With one track,
 # the mirrored banks' 0.024 um offset left 0.024 um between the two macros'
@@ -160,21 +199,31 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set north [expr {$lane % 2}]
 
   if {$lane < 2} {
-    set table_x $ingress_width
-    set list_x  [expr {$keep_x1 - $keepout - $list_width}]
+    set list_x  $port_strip
+    set table_x [expr {$list_x + $list_width + $list_channel}]
     set table_orient [expr {$north ? "R180" : "MY"}]
-    set list_orient  [expr {$north ? "MX" : "R0"}]
-  } else {
-    set list_x  [expr {$keep_x2 + $keepout}]
-    set table_x [expr {$bank_row_end - $table_width}]
-    set table_orient [expr {$north ? "MX" : "R0"}]
     set list_orient  [expr {$north ? "R180" : "MY"}]
+  } else {
+    set table_x [expr {$bank_row_end - $table_width}]
+    set list_x  [expr {$bank_row_end + $list_channel}]
+    set table_orient [expr {$north ? "MX" : "R0"}]
+    set list_orient  [expr {$north ? "MX" : "R0"}]
   }
 
   set table_y [expr {$north ? $band_north - $table_height - $clearance : $band_south}]
   set list_y  [expr {$north ? $band_north - $list_height - $clearance : $band_south}]
   place_on_track $table $table_x $table_y $table_orient
   place_on_track $list  $list_x  $list_y  $list_orient
+
+  # The port strip and the list's pin channel are too narrow for taps, so
+  # they hold no rows
+  set row_bottom [expr {round($list_y * $dbu)}]
+  set row_top    [expr {round(($list_y + $list_height) * $dbu)}]
+  if {$lane < 2} {
+    cut_rows [list 0 $row_bottom [expr {round($table_x * $dbu)}] $row_top]
+  } else {
+    cut_rows [list [expr {round($bank_row_end * $dbu)}] $row_bottom [expr {round($list_x * $dbu)}] $row_top]
+  }
 }
 
 # ----------------------------------------------------------------------------

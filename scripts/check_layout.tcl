@@ -213,37 +213,47 @@ foreach carrier {0 1 2 3} {
   set west [bank [expr {2 * $carrier}]]
   set east [bank [expr {2 * $carrier + 1}]]
   set gap [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-  if {abs($gap - 15.0) > 0.05} { lappend bank_faults "carrier $carrier banks $gap um apart" }
+  if {abs($gap - 22.0) > 0.05} { lappend bank_faults "carrier $carrier banks $gap um apart" }
   if {[$west getOrient] ni {MY R180} || [$east getOrient] ni {R0 MX}} {
     lappend bank_faults "carrier $carrier pins do not face each other"
   }
 }
-rule gram_banks [expr {[llength $bank_faults] == 0}] "rows flush, carriers 15 um apart and facing [lrange $bank_faults 0 2]"
+rule gram_banks [expr {[llength $bank_faults] == 0}] "rows flush, carriers 22 um apart and facing [lrange $bank_faults 0 2]"
 
-# Lane memories: table and list face each other across the lane, lanes 0
-# and 1 west of the monitor, lanes 2 and 3 east of it.
+# Lane memories: table and list side by side at the far end of the tile,
+# the list behind the table and both facing the tile; lanes 0 and 1 at the
+# west edge, lanes 2 and 3 east of the monitor.
 set lane_faults {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set pair {}
+  set table ""
+  set list ""
   foreach inst [$block getInsts] {
-    if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_(table|list)\\." [plain_name $inst]] && [[$inst getMaster] getType] eq "BLOCK"} {
-      lappend pair [list [[$inst getBBox] xMin] $inst]
-    }
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_table\\." [plain_name $inst]]} { set table $inst }
+    if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_list\\." [plain_name $inst]]} { set list $inst }
   }
-  if {[llength $pair] != 2} {
-    lappend lane_faults "lane $lane has [llength $pair] memories"
+  if {$table eq "" || $list eq ""} {
+    lappend lane_faults "lane $lane lacks a memory"
     continue
   }
-  lassign [lsort -integer -index 0 $pair] west east
-  set west [lindex $west 1]
-  set east [lindex $east 1]
-  if {[$west getOrient] ni {MY R180} || [$east getOrient] ni {R0 MX}} {
-    lappend lane_faults "lane $lane memories do not face the lane"
+  set table_box [$table getBBox]
+  set list_box  [$list getBBox]
+  if {$lane < 2} {
+    set facing {MY R180}
+    set behind [expr {[$list_box xMax] <= [$table_box xMin]}]
+    set side   [expr {[$table_box xMax] <= [$box xMin]}]
+  } else {
+    set facing {R0 MX}
+    set behind [expr {[$list_box xMin] >= [$table_box xMax]}]
+    set side   [expr {[$table_box xMin] >= [$box xMax]}]
   }
-  if {$lane < 2 && [[$east getBBox] xMax] > [$box xMin]} { lappend lane_faults "lane $lane not west of the monitor" }
-  if {$lane >= 2 && [[$west getBBox] xMin] < [$box xMax]} { lappend lane_faults "lane $lane not east of the monitor" }
+  if {[$table getOrient] ni $facing || [$list getOrient] ni $facing} {
+    lappend lane_faults "lane $lane memories do not face the tile"
+  }
+  if {!$behind} { lappend lane_faults "lane $lane list is not behind its table" }
+  if {!$side} { lappend lane_faults "lane $lane on the wrong side of the monitor" }
 }
-rule lane_memories [expr {[llength $lane_faults] == 0}] "tables and lists beside their lanes [lrange $lane_faults 0 2]"
+rule lane_memories [expr {[llength $lane_faults] == 0}] "tables and lists at the ends of their tiles [lrange $lane_faults 0 2]"
 
 # ----------------------------------------------------------------------------
 # Scan chains

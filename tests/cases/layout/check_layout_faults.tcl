@@ -9,6 +9,7 @@
 #   keepout_cells            a cell moved onto the monitor
 #   pin_sides                in_valid moved to the east edge
 #   scan_chains              one flip-flop's scan input left open
+#   lane_memories            lane 0's list moved east of its table
 
 set faults_block [ord::get_db_block]
 set faults_dbu   [$faults_block getDefUnits]
@@ -44,5 +45,12 @@ foreach inst [$faults_block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     [$inst findITerm SI] disconnect
     break
+  }
+}
+
+foreach inst [$faults_block getInsts] {
+  if {[string match {gen_lane\\\[0\\\].u_lane.u_list.*} [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK"} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {60 * $faults_dbu}] [lindex [$inst getLocation] 1]
   }
 }
