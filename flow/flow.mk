@@ -383,9 +383,12 @@ picture: doc/cbs_layout.png
 $(CBS_STAMPS)/picture.sha: $(CBS_FINAL)/cbs_top.def FORCE
 	$(call content_stamp,$(CBS_FINAL)/cbs_top.def flow/picture.tcl,)
 
+# Placement only, with the cells coloured by unit and the macros labelled
 doc/cbs_layout.png: $(CBS_STAMPS)/picture.sha
 	@rm -f $@
 	@CBS_LEFS="$(CBS_LEFS)" CBS_LAYOUT_DEF=$(CBS_FINAL)/cbs_top.def CBS_PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl > $(CBS_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(CBS_BUILD)/picture.log; exit 1; }
+	@! grep -h '^\[ERROR' $(CBS_BUILD)/picture.log
 	@test -s $@ || { echo "no picture written"; exit 1; }
+	@grep -h '^Picture cells' $(CBS_BUILD)/picture.log
