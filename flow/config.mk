@@ -68,6 +68,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_CTS_TCL            = $(CBS_ROOT)/flow/cts_before.tcl
 export POST_CTS_TCL           = $(CBS_ROOT)/flow/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair keeps the logic as synthesized. Its cone rebuilding changed
+# the next state of eight lane registers in one run, which the sign-off
+# equivalence check found, and took the buffer off the rpt_ready port.
+export SKIP_PIN_SWAP          = 1
 export CBS_FLOW_SDC           = $(CBS_ROOT)/constraints/cbs_flow.sdc
 
 # Hold is repaired to 10 ps of slack at FF, beyond the 8 ps uncertainty,

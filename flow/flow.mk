@@ -118,11 +118,36 @@ $(ORFS_RESULTS)/5_1_grt.odb: $(CBS_STAMPS)/grt.sha
 $(CBS_STAMPS)/route.sha: $(ORFS_RESULTS)/5_1_grt.odb FORCE
 	$(call content_stamp,$(ORFS_RESULTS)/5_1_grt.odb $(ORFS_RESULTS)/5_1_grt.sdc flow/config.mk tools/tools.mk,$(CBS_THREADS))
 
-$(ORFS_RESULTS)/5_route.odb: $(CBS_STAMPS)/route.sha
+$(ORFS_RESULTS)/5_3_fillcell.odb: $(CBS_STAMPS)/route.sha
 	@echo "detailed route: $(CBS_BUILD)/route.log"
-	@$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(CBS_BUILD)/route.log 2>&1 \
-	  || { tail -30 $(CBS_BUILD)/route.log; exit 1; }
+	@$(ORFS) do-5_2_route do-5_3_fillcell > $(CBS_BUILD)/route.log 2>&1 || { tail -30 $(CBS_BUILD)/route.log; exit 1; }
 	@grep -h 'Number of violations\|Total wire length =' $(ORFS_LOGS)/5_2_route.log | tail -2
+
+# ----------------------------------------------------------------------------
+# ECO on the routed block (outside CI)
+# ----------------------------------------------------------------------------
+# The routed block goes through the sign-off extraction, and flow/eco.tcl
+# repairs what misses its margin on those parasitics. It always runs, and
+# writes 5_route.odb unchanged when nothing needs repair.
+CBS_ECO     := $(CBS_BUILD)/eco
+CBS_ECO_RUN  = $(ORFS) RUN_SCRIPT=$(CBS_ROOT)/flow/eco.tcl
+
+$(CBS_STAMPS)/eco.sha: $(ORFS_RESULTS)/5_3_fillcell.odb FORCE
+	$(call content_stamp,$(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_1_grt.sdc flow/eco.tcl $(CBS_SDC) signoff/cbs.toml,$(CBS_THREADS))
+
+$(ORFS_RESULTS)/5_route.odb: $(CBS_STAMPS)/eco.sha
+	@rm -rf $(CBS_ECO) && mkdir -p $(CBS_ECO)
+	@echo "eco: $(CBS_ECO)"
+	@$(CBS_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_def CBS_ECO_STEP=def CBS_ECO_DEF=$(abspath $(CBS_ECO))/cbs_top.def \
+	  run > $(CBS_ECO)/def.log 2>&1 || { tail -20 $(CBS_ECO)/def.log; exit 1; }
+	@signoff run $(CONFIG) --only parasitics -D layout=$(CBS_ECO) --out $(CBS_ECO)/signoff \
+	  > $(CBS_ECO)/extraction.log 2>&1 || { tail -20 $(CBS_ECO)/extraction.log; exit 1; }
+	@$(CBS_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco CBS_ECO_STEP=repair \
+	  CBS_ECO_SPEF_SS=$(abspath $(CBS_ECO))/signoff/parasitics/SS.spef \
+	  CBS_ECO_SPEF_FF=$(abspath $(CBS_ECO))/signoff/parasitics/FF.spef \
+	  run > $(CBS_ECO)/eco.log 2>&1 || { tail -30 $(CBS_ECO)/eco.log; exit 1; }
+	@cp $(ORFS_RESULTS)/5_1_grt.sdc $(ORFS_RESULTS)/5_route.sdc
+	@grep -h '^ECO' $(CBS_ECO)/eco.log | grep -v '^ECO change'
 
 # ----------------------------------------------------------------------------
 # Final layout: DEF, netlist and GDS (outside CI)
@@ -327,14 +352,15 @@ hold-classes:
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place cts grt route final views equiv signoff-early check-layout ci-flow flow-faults picture
+.PHONY: synth floorplan place cts grt route eco final views equiv signoff-early check-layout ci-flow flow-faults picture
 
 synth: $(CBS_NETLIST)
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(CBS_BUILD)/placed.def
 cts: $(ORFS_RESULTS)/4_cts.odb
 grt: $(ORFS_RESULTS)/5_1_grt.odb
-route: $(ORFS_RESULTS)/5_route.odb
+route: $(ORFS_RESULTS)/5_3_fillcell.odb
+eco: $(ORFS_RESULTS)/5_route.odb
 final: $(CBS_FINAL)/cbs_top.def
 views: $(CBS_HANDOFF)/cbs_top.lef
 equiv: $(CBS_BUILD)/equiv.pass

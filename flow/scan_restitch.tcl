@@ -173,6 +173,36 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
+  # The unit nearest each scan port goes to that end of the chain, since
+  # the ports' paths are bounded in functional mode too. Only the two links
+  # next to a moved unit may cross leaves against the arrival order.
+  set order_units {}
+  foreach flop $order {
+    if {[dict exists $seconds [$flop getName]]} {
+      lset order_units end [concat [lindex $order_units end] [list $flop]]
+    } else {
+      lappend order_units [list $flop]
+    }
+  }
+  foreach {port end} [list "scan_in\[$chain\]" first "scan_out\[$chain\]" last] {
+    set port_box [[$block findBTerm $port] getBBox]
+    set best 0
+    set best_distance ""
+    for {set i 0} {$i < [llength $order_units]} {incr i} {
+      lassign [[lindex $order_units $i 0] getLocation] x y
+      set d [distance [list $x $y] [list [$port_box xMin] [$port_box yMin]]]
+      if {$best_distance eq "" || $d < $best_distance} { set best $i; set best_distance $d }
+    }
+    set unit [lindex $order_units $best]
+    set order_units [lreplace $order_units $best $best]
+    if {$end eq "first"} {
+      set order_units [linsert $order_units 0 $unit]
+    } else {
+      lappend order_units $unit
+    }
+  }
+  set order [concat {*}$order_units]
+
   if {$flops == 0 || [llength $order] != $flops} {
     utl::error FLW 932 "chain $chain: [llength $order] flip-flops reordered of $flops"
   }

@@ -7,10 +7,15 @@ design  = "design.json"
 # ----------------------------------------------------------------------------
 # Layout results
 # ----------------------------------------------------------------------------
+# The ECO stage extracts the routed block before the final stage with
+# -D layout=build/cbs/eco (make eco).
+[vars]
+layout = "build/cbs/final"
+
 [files]
 synth = "build/cbs/synth/cbs_top.v"
-def   = "build/cbs/final/cbs_top.def"
-gds   = "build/cbs/final/cbs_top.gds"
+def   = "$layout/cbs_top.def"
+gds   = "$layout/cbs_top.gds"
 
 # ----------------------------------------------------------------------------
 # Power
