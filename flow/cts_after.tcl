@@ -10,6 +10,10 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set lead       40.0
 set ram_buffer BUFx4f_ASAP7_75t_R
+
+# Delay of a branch's feed wire at SS, from the rounds below: branches fed
+# over 10 to 200 um took 95 to 185 ps through their two buffers
+set ::feed_delay 0.45
 set ram_driver BUFx8_ASAP7_75t_R
 
 # Late arrival of the rising clock at a pin
@@ -84,16 +88,16 @@ puts "Clock tree: [llength $taps] taps of the ungated tree"
 # of the tree, and a buffer just outside the macro at the end of the wire.
 # The tap then carries one more buffer input, not a long wire, so the
 # registers below it keep their arrival. The first tap is the one whose
-# arrival, with an assumed 50 ps of buffers and 0.1 ps/um of wire, comes
-# nearest the target; further rounds move the driver to the tap that the
-# measured branch delay asks for. The wire is estimated at 0.1 ps/um.
+# arrival, with an assumed 50 ps of buffers and the feed wire, comes nearest
+# the target; further rounds move the driver to the tap that the measured
+# branch delay asks for.
 proc nearest_tap {taps x y wanted} {
   set dbu [[ord::get_db_block] getDefUnits]
   set best {}
   foreach tap $taps {
     lassign $tap arrival tap_x tap_y net
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set error [expr {abs($arrival + 0.1 * $distance - $wanted)}]
+    set error [expr {abs($arrival + $::feed_delay * $distance - $wanted)}]
     if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap $distance] }
   }
   return [lrange $best 1 2]
@@ -148,7 +152,7 @@ estimate_parasitics -placement
 # Each round keeps, for every RAM, the tap that came nearest so far. The
 # drivers' arrival is measured afresh each round.
 set best {}
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set moved {}
   foreach entry $rams {
     lassign $entry ram buffer driver tap distance
@@ -158,7 +162,7 @@ for {set round 0} {$round < 4} {incr round} {
     if {![dict exists $best $ram] || $error < [lindex [dict get $best $ram] 0]} {
       dict set best $ram [list $error $tap]
     }
-    set delay [expr {$drivers - $ahead - [lindex $tap 0] - 0.1 * $distance}]
+    set delay [expr {$drivers - $ahead - [lindex $tap 0] - $::feed_delay * $distance}]
     puts [format "RAM clock round %d: %s tap %.1f ps at %.0f um, buffers %.1f ps, ahead %.1f ps" \
       $round [$ram getName] [lindex $tap 0] $distance $delay $ahead]
     lassign [$buffer getLocation] x y

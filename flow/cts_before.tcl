@@ -27,3 +27,39 @@ unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 # (51 ohm/um) overstates it nearly threefold, so clock wires are estimated
 # on M5.
 set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Placement's port buffering gave every port a buffer, but timing-driven
+# placement took the one at rpt_ready away again in one run. Any signal port
+# that meets logic directly gets a buffer of its own here, at the pin.
+set port_buffer_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { lappend others $iterm }
+  }
+  if {[llength $others] == 0} continue
+
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+  set inner  [odb::dbNet_create $block port_buffer_${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $inner }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $inner }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+puts "Clock tree: $added ports buffered again"

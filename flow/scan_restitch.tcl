@@ -44,24 +44,33 @@ proc next_in_chain {net} {
   return NULL
 }
 
-# Input pin of the first repeater on the way from the chain's last
-# flip-flop to its scan_out port
+# The pin where the chain's last flip-flop feeds the way to its scan_out
+# port, and the number of inversions between the two. The walk from the
+# port stops at a net that other loads share, since timing repair may have
+# put the scan output behind an inverter that also drives logic.
 proc chain_tail {chain} {
+  set pin NULL
   set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+  set shared 0
+  set inversions 0
   while {1} {
     set driver NULL
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
+      if {[$iterm isInputSignal]} { incr loads }
     }
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
-      utl::error FLW 933 "scan_out\[$chain\] is not driven through repeaters"
+    if {$driver eq "NULL"} { utl::error FLW 933 "scan_out\[$chain\] has no driver" }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { return [list $pin $inversions] }
+    if {![is_repeater $inst]} { utl::error FLW 933 "scan_out\[$chain\] is not driven through repeaters" }
+    if {$loads > 1 || [llength [$net getBTerms]] > 0 && $pin ne "NULL"} { set shared 1 }
+    if {$shared} {
+      incr inversions [string match INV* [[$inst getMaster] getName]]
+    } else {
+      set pin [one_input $inst]
     }
-    set input [one_input [$driver getInst]]
-    set source [$input getNet]
-    foreach iterm [$source getITerms] {
-      if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { return $input }
-    }
-    set net $source
+    set net [[one_input $inst] getNet]
   }
 }
 
@@ -222,8 +231,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       [$flop findITerm QN] connect $previous
     }
   }
-  $tail disconnect
-  $tail connect $previous
+  lassign $tail tail_pin inversions
+  $tail_pin disconnect
+  if {$inversions % 2} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] scan_out_inverter_$chain]
+    set inverted [odb::dbNet_create $block scan_out_inverted_$chain]
+    [$inverter findITerm A] connect $previous
+    [$inverter findITerm Y] connect $inverted
+    $tail_pin connect $inverted
+    lassign [[$tail_pin getInst] getLocation] x y
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+  } else {
+    $tail_pin connect $previous
+  }
   incr total_flops $flops
 }
 # Buffers that fed only scan links are left without loads
