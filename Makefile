@@ -18,6 +18,7 @@ include tools/tools.mk
 CHECK_SYNTH   := $(CBS_NETLIST)
 CHECK_PLACED  := $(CBS_BUILD)/placed.def
 include scripts/checks.mk
+include scripts/mutants.mk
 include tools/checks.mk
 
 .PHONY: ci model-check cases cases-check docs-check front signoff-full record signoff
@@ -62,4 +63,4 @@ signoff: signoff-full views place check-own
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-check cases-check docs-check front ci-flow flow-faults check-cases
+ci: model-check cases-check docs-check front mutant-proofs mutant-proofs-bad ci-flow flow-faults check-cases
