@@ -196,6 +196,23 @@ foreach entry $rams {
 source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 
+# Timing repair removes buffers on critical paths, port buffers among them,
+# so every buffer at a port is kept as it is
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "Clock tree: $kept port buffers kept from repair"
+
+
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------

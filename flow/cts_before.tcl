@@ -63,3 +63,4 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 puts "Clock tree: $added ports buffered again"
+

@@ -35,9 +35,9 @@ proc next_in_chain {net} {
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master] && !$inverted} {
         return $inst
       }
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         dict set ::scan_link_buffers [$inst getName] 1
-        lappend nets [list [[one_output $inst] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+        lappend nets [list [[one_output $inst] getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
       }
     }
   }
@@ -66,7 +66,7 @@ proc chain_tail {chain} {
     if {![is_repeater $inst]} { utl::error FLW 933 "scan_out\[$chain\] is not driven through repeaters" }
     if {$loads > 1 || [llength [$net getBTerms]] > 0 && $pin ne "NULL"} { set shared 1 }
     if {$shared} {
-      incr inversions [string match INV* [[$inst getMaster] getName]]
+      incr inversions [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
     } else {
       set pin [one_input $inst]
     }
