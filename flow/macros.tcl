@@ -116,18 +116,26 @@ for {set bank 0} {$bank < 8} {incr bank} {
 set bank_row_end [expr {2 * (2 * $bank_width + $channel) + $pair_gap}]
 
 # Every route between a carrier's banks and the middle band passes the
-# channel's mouth. A soft blockage keeps the placer's cells out of the mouth,
-# 5 um on either side of the bank row's edge, so that their pins leave the
-# tracks there to those routes.
-set mouth 5.0
+# channel's mouth, and many turn along the bank row's edge there. A soft
+# blockage keeps the placer's cells out of the mouth, 5 um on either side of
+# the row's edge and 3 um past the channel's sides outside the row, so that
+# their pins leave the tracks there to those routes.
+set mouth      5.0
+set mouth_side 3.0
 for {set carrier 0} {$carrier < 4} {incr carrier} {
   set west [[find_instance "u_gram_store\\.gen_bank\\\[[expr {2 * $carrier}]\\\]\\.u_bank\\.u_ram"] getBBox]
   set east [[find_instance "u_gram_store\\.gen_bank\\\[[expr {2 * $carrier + 1}]\\\]\\.u_bank\\.u_ram"] getBBox]
-  set edge [expr {$carrier < 2 ? [$west yMin] : [$west yMax]}]
-  set y1 [expr {$edge - round($mouth * $dbu)}]
-  set y2 [expr {$edge + round($mouth * $dbu)}]
-  set blockage [odb::dbBlockage_create $block [$west xMax] $y1 [$east xMin] $y2]
-  $blockage setSoft
+  set edge  [expr {$carrier < 2 ? [$west yMin] : [$west yMax]}]
+  set depth [expr {round($mouth * $dbu)}]
+  set side  [expr {round($mouth_side * $dbu)}]
+  set inner [odb::dbBlockage_create $block [$west xMax] [expr {$edge - $depth}] [$east xMin] [expr {$edge + $depth}]]
+  $inner setSoft
+  if {$carrier < 2} {
+    set outer [odb::dbBlockage_create $block [expr {[$west xMax] - $side}] [expr {$edge - $depth}] [expr {[$east xMin] + $side}] $edge]
+  } else {
+    set outer [odb::dbBlockage_create $block [expr {[$west xMax] - $side}] $edge [expr {[$east xMin] + $side}] [expr {$edge + $depth}]]
+  }
+  $outer setSoft
 }
 
 # ----------------------------------------------------------------------------
