@@ -21,7 +21,7 @@ include scripts/checks.mk
 include scripts/mutants.mk
 include tools/checks.mk
 
-.PHONY: ci model-check cases cases-check docs-check front signoff-full record signoff
+.PHONY: ci model-check cases cases-check docs-check front signoff-full record signoff reports
 
 # ----------------------------------------------------------------------------
 # Reference model and test cases
@@ -58,7 +58,13 @@ signoff-full: final
 record: final
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/cbs --record
 
-signoff: signoff-full views place check-own
+signoff: signoff-full views place check-own reports
+
+# Figures for the run records: hold buffers by class, worst paths by class
+# and the clock insertion by level
+.PHONY: reports
+reports: views
+	$(MAKE) --no-print-directory hold-classes worst-paths clock-levels
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -338,6 +338,40 @@ views-faults: $(CBS_BUILD)/views.pass
 	@echo "views-faults: every planted fault was caught"
 
 # ----------------------------------------------------------------------------
+# Worst paths of the hand-off netlist
+# ----------------------------------------------------------------------------
+# Ten worst setup paths at SS in func, five in shift, ten worst hold paths at
+# FF in func, each with its class, from the views and the sign-off parasitics.
+CBS_PATHS := $(CBS_BUILD)/worst_paths
+
+.PHONY: worst-paths
+worst-paths: $(CBS_HANDOFF)/cbs_top.lef
+	@rm -rf $(CBS_PATHS) && mkdir -p $(CBS_PATHS)
+	@for run in func_ss_max_10 shift_ss_max_5 func_ff_min_10; do \
+	  set -- $$(echo $$run | tr _ ' '); \
+	  CBS_PATHS=$(CBS_PATHS)/$$run.txt CBS_PATH_DELAY=$$3 CBS_PATH_COUNT=$$4 \
+	    CBS_NETLIST=$(CBS_HANDOFF)/cbs_top.v CBS_SDC=$(CBS_HANDOFF)/cbs_top_$$1.sdc CBS_SPEF=$(CBS_HANDOFF)/cbs_top_$$2.spef \
+	    CBS_LIBS="$$(case $$2 in ss) echo '$(call cbs_corner_libs,SS,$(CBS_VIEWS_LIBS))';; ff) echo '$(call cbs_corner_libs,FF,$(CBS_VIEWS_LIBS))';; esac)" \
+	    sta -no_splash -threads 1 -exit flow/worst_paths.tcl > $(CBS_PATHS)/$$run.log 2>&1 \
+	    || { tail -5 $(CBS_PATHS)/$$run.log; exit 1; }; \
+	  python3 scripts/worst_paths.py $(CBS_PATHS)/$$run.txt $$4 "$$1 $$2 $$3" > $(CBS_PATHS)/$$run.rst || exit 1; \
+	done
+	@cat $(CBS_PATHS)/*.rst
+
+# Clock insertion by level at each corner, in mode func
+.PHONY: clock-levels
+clock-levels: $(CBS_HANDOFF)/cbs_top.lef
+	@mkdir -p $(CBS_PATHS)
+	@for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  CBS_NETLIST=$(CBS_HANDOFF)/cbs_top.v CBS_SDC=$(CBS_HANDOFF)/cbs_top_func.sdc CBS_SPEF=$(CBS_HANDOFF)/cbs_top_$$lower.spef \
+	    CBS_LIBS="$$(case $$corner in SS) echo '$(call cbs_corner_libs,SS,$(CBS_VIEWS_LIBS))';; TT) echo '$(call cbs_corner_libs,TT,$(CBS_VIEWS_LIBS))';; FF) echo '$(call cbs_corner_libs,FF,$(CBS_VIEWS_LIBS))';; esac)" \
+	    sta -no_splash -threads 1 -exit flow/clock_levels.tcl > $(CBS_PATHS)/clock_$$lower.log 2>&1 \
+	    || { tail -5 $(CBS_PATHS)/clock_$$lower.log; exit 1; }; \
+	  echo "$$corner:"; python3 scripts/clock_levels.py $(CBS_PATHS)/clock_$$lower.log || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
 # Hold buffers by class
 # ----------------------------------------------------------------------------
 CBS_HOLD_DB ?= 6_final
