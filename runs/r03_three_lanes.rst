@@ -54,9 +54,9 @@ Monitor pins       0.40%     2%        2.54 mV VDD, 1.10 mV VSS
 
 Run r02 read 6.30% (VDD) and 6.69% (VSS) at Gram bank 4 before the grid
 was changed. The monitor figure is from ``scripts/monitor_ir.py`` with
-``--liberty views/margin_monitor_ss.lib``. ``make check-own`` calls it with
-the typical view's 0.7 V, against node voltages of the SS analysis, and
-reports 10.36%.
+``--liberty views/margin_monitor_ss.lib``. At this run ``make check-own``
+still called it with the typical view's 0.7 V, against node voltages of the
+SS analysis, and reported 10.36%. It has taken the SS view since run r04.
 
 3 Failures
 ==========

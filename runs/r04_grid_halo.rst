@@ -90,9 +90,10 @@ Strobe to port              4 edges           5
 Unknown control outputs     0 cycles          0
 ==========================  ================  =====================
 
-The monitor pin drop is from ``scripts/monitor_ir.py`` with ``--liberty
-views/margin_monitor_ss.lib``. ``make check-ir`` takes the typical view's
-0.7 V and reads 10.36% (run r03, Section 2).
+The monitor pin drop is from ``make check-ir``, which runs
+``scripts/monitor_ir.py`` with ``--liberty views/margin_monitor_ss.lib`` and
+so divides by the SS supply of 0.63 V. Run r03's 10.36% (Section 2 of its
+record) was read before the check took the SS view.
 
 3 Open
 ======
