@@ -2,16 +2,16 @@ name,figure,value
 cbs,bench_column_rate_pct,99.66
 cbs,bench_one_carrier_rate_pct,100.12
 cbs,bench_short_table_rate_pct,85.33
-cbs,cell_area_um2,7949.03
+cbs,cell_area_um2,7869.25
 cbs,core_area_um2,43861.3
 cbs,die_area_um2,43861.3
 cbs,excepted_endpoints,1072
 cbs,exceptions,14
-cbs,hold_slack_ns,0.010626
+cbs,hold_slack_ns,0.011015
 cbs,max_delays_ns,3.044
 cbs,period_ns,0.889
-cbs,power_mw,82.8856
-cbs,setup_slack_ns,0.026118
+cbs,power_mw,82.775
+cbs,setup_slack_ns,0.023959
 cbs,synth_cells,43458
 cbs,timed_endpoints,47024
-cbs,wire_length_um,591769
+cbs,wire_length_um,587776
