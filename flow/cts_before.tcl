@@ -35,10 +35,12 @@ set_wire_rc -clock -layer M5
 # placement took the one at rpt_ready away again in one run. Any signal port
 # that meets logic directly gets a buffer of its own here, at the pin.
 set port_buffer_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
+set clock_ports [lmap source [get_property [all_clocks] sources] { get_full_name $source }]
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in $clock_ports} continue
   set others {}
   foreach iterm [$net getITerms] {
     if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { lappend others $iterm }

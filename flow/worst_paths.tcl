@@ -16,6 +16,6 @@ set paths [find_timing_paths -path_delay $::env(CBS_PATH_DELAY) -group_path_coun
              -endpoint_path_count 1 -sort_by_slack]
 foreach path $paths {
   puts $out [format "%s %s %.1f" [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [get_property $path slack]]]
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 close $out
