@@ -18,15 +18,24 @@ derated track capacity, in tracks on gcell edges. DRC counts the sign-off deck's
 stock block's, or the router's where no deck ran. Cell area is the
 standard-cell area without fill, taps and macros.
 
-=====  =============================  ===========  =========  ==========  =========  ===============  ======  ==============
-Run    Netlist                        Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow         DRC     Cell area
-=====  =============================  ===========  =========  ==========  =========  ===============  ======  ==============
-r00    fc2b9a5, 4 lanes, 53,379       synthesis    n/a        n/a         n/a        n/a              n/a     7,402 (synth)
-r01    fc2b9a5, 4 lanes, 53,379       timing       +1.3       0           +9.3       2,626 on 2,589   2       9,985 (flow)
-r02    fc2b9a5, 4 lanes, 53,379       sign-off     +29.8      0           +6.8       2,876 on 2,831   20,321  9,474.7
-r03    d60d46e, 3 lanes, 43,473       sign-off     +17.6      0           +9.9       6,484 on 5,260   1       8,200.8
-r04    d60d46e, 3 lanes, 43,473       PASS         +24.9      0           +8.9       6,359 on 3,918   0       8,207.3
-=====  =============================  ===========  =========  ==========  =========  ===============  ======  ==============
+=====  =========================  =========  ========  ========  ========  ==============  =========  ======  =========
+Run    Netlist                    Stage      WNS (ps)  TNS (ps)  Hold      Overflow        Hold buf.  DRC     Cell area
+=====  =========================  =========  ========  ========  ========  ==============  =========  ======  =========
+r00    fc2b9a5, 4 lanes, 53,379   synthesis  n/a       n/a       n/a       n/a             n/a        n/a     7,402 (s)
+r01    fc2b9a5, 4 lanes, 53,379   timing     +1.3      0         +9.3      2,626 on 2,589  4,584      2       9,985 (f)
+r02    fc2b9a5, 4 lanes, 53,379   sign-off   +29.8     0         +6.8      2,876 on 2,831  n/a        20,321  9,474.7
+r03    d60d46e, 3 lanes, 43,473   sign-off   +17.6     0         +9.9      6,484 on 5,260  n/a        1       8,200.8
+r04    d60d46e, 3 lanes, 43,473   PASS       +24.9     0         +8.9      6,359 on 3,918  3,857      0       8,207.3
+r05    d60d46e, 3 lanes, 43,473   sign-off   +9.1      0         +12.9     0               928 (g)    0       7,902.5
+r06    d60d46e, 3 lanes, 43,473   sign-off   -6.7      -6.7      +11.8     0               n/a        0       7,901.4
+r07    d60d46e, 3 lanes, 43,473   sign-off   +23.2     0         +10.1     0               n/a        0       7,913.5
+r09    d60d46e, 3 lanes, 43,473   PASS       +24.0     0         +11.0     0               768        0       7,869.2
+=====  =========================  =========  ========  ========  ========  ==============  =========  ======  =========
+
+Run r08 passed sign-off but was not kept (runs/r09_closure.rst, Section
+1). Cell areas marked (s) are from synthesis and (f) from the flow; hold
+buffers marked (g) were counted at global route, the others on the final
+database.
 
 The records are:
 
@@ -38,6 +47,16 @@ The records are:
 * ``r03_three_lanes.rst``: the three-lane block through the whole sign-off.
 * ``r04_grid_halo.rst``: the RAM grid's halo, which removed the last DRC
   marker.
+* ``r05_floorplan_hold.rst``: the global route overflow and the hold
+  buffers, each traced to its cause and fixed, with the congestion map of
+  run r04 (``r04_congestion.png``).
+* ``r06_eco_stage.rst``: the ECO stage, and the scan re-stitch fault that
+  changed eight registers.
+* ``r07_port_buffers.rst``: the RAM clock model, the port register branch
+  that was not kept, and the port buffer that repair removed.
+* ``r09_closure.rst``: the closing run, signed off, with the worst paths,
+  the clock levels and the hold buffers by class.
+* ``mutants_26_99.rst``: the proofs of the two surviving mutants.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 
@@ -59,6 +78,16 @@ r04    FAIL: drc, only because the pending row of run r03's marker matched
 r04    Rebuilt from a clean clone of commit 696f5a3 by ``make signoff``:
        SIGNOFF PASS (29 checks), the same figures as recorded, and every
        own check passed (scan 16 chains, spread 3.21 ps, monitor IR 0.40%)
+r05    FAIL: equiv, rtl, gatesim, power, ir (eight lane registers changed
+       by the scan re-stitch), electrical (rpt_ready without a buffer),
+       record; 22 checks pass
+r06    FAIL: the same faults, and slack (scan_out[2] by 6.7 ps in func);
+       21 checks pass
+r07    FAIL: electrical (rpt_ready's buffer removed by repair), record
+       (figures of run r04); 27 checks pass
+r08    SIGNOFF PASS (28 checks, record written); not kept, because of the
+       buffer at the clock root and one track of global route overflow
+r09    SIGNOFF PASS (28 checks, record written)
 =====  ======================================================================
 
 3 IR feed points

@@ -1,3 +1,8 @@
+..
+   ============================================================================
+   mutants_26_99.rst : proofs of the two surviving scorer mutants
+   ============================================================================
+
 ==========================================
 Mutants 26 and 99 of the default draw
 ==========================================
