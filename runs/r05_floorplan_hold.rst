@@ -23,7 +23,9 @@ the global router's report) shows every overflowed edge in one column at x
 Yellow marks one track of overflow on a gcell, orange two to four, red five
 or more. The nets on those edges were counted by the units at their pins
 (2,399 nets). Nets of Gram bank pins and their read mux made up 58% of the
-overflow, nets of lane 0 and 1 logic and memories most of the rest. The
+overflow (906 nets such as ``_010796_`` and 424 repair buffers' nets such as
+``net1250``), nets of lane 0 and 1 logic and memories most of the rest
+(``_005428_`` of lane 0's column stage, ``_010764_`` at lane 1's list). The
 column is where the lane 0 and 1 survivor lists (x = 62.3 to 70.6 um, y = 47
 to 137 um) stood in line with banks 1 and 5 (x = 48 to 81 um). Fake RAMs
 block M1 to M4, so these macros closed M2 and M4 across the full height of
@@ -97,3 +99,58 @@ later stage. It was first put down to the cone rebuilding of timing repair,
 which run r06 disproved (see runs/r06_eco_stage.rst). Setup at SS was +9.1 ps
 on a scan output bound in mode func (+23.8 ps inside the block), hold at FF
 +12.9 ps, clock slew at TT 42.9 ps, port skew 8.2 ps.
+
+4 Worst paths
+=============
+
+The worst paths below are those of the sign-off run's own timing reports,
+which hold ten setup paths and five hold paths for each mode and corner.
+``make worst-paths`` came with run r09.
+
+Setup, mode ``func`` at SS::
+
+   =====  ==================  ============================================================  ============================================================
+   Slack  Class               Start                                                         End
+   =====  ==================  ============================================================  ============================================================
+     9.1  scan                u_ingress.gram_low_q[43]$_DFF_P_/QN                           scan_out[0]
+    23.8  lane                gen_lane[2].u_lane.u_column.s1_operand[52]$_DFF_P_/QN         gen_lane[2].u_lane.u_column.s2_upper[89]$_DFF_P_/D
+    27.1  lane                gen_lane[2].u_lane.u_column.s1_operand[19]$_DFF_P_/QN         gen_lane[2].u_lane.u_column.s2_upper[44]$_DFF_P_/D
+    28.7  scorer              u_scorer.u_core.u_dot.wide_held$_DFF_P_/QN                    u_scorer.u_core.u_dot.product[35]$_DFF_P_/D
+    28.8  scorer              u_scorer.u_core.normal[10]$_DFFE_PP_/QN                       u_scorer.u_core.u_reciprocal.remainder[17]$_DFFE_PP_/D
+    29.2  lane                gen_lane[1].u_lane.u_issue.col_slot$_DFF_P_/QN                gen_lane[1].u_lane.u_column.s1_operand[13]$_DFF_P_/D
+    41.0  scan                u_scorer.set_bound[0][13]$_DFFE_PP_/QN                        scan_out[3]
+    52.2  scan                gen_lane[0].u_lane.u_rank.s11_tag[10]$_DFF_P_/QN              scan_out[1]
+    55.2  scan                u_sorter.u_order.sorted_key[104]$_DFF_P_/QN                   scan_out[2]
+    58.3  scan                gen_lane[2].u_lane.u_matrix.gen_slot[0].scale_q[44]$_DFF_P_/  scan_out[14]
+   =====  ==================  ============================================================  ============================================================
+
+Setup, mode ``shift`` at SS::
+
+   =====  ==================  ============================================================  ============================================================
+   Slack  Class               Start                                                         End
+   =====  ==================  ============================================================  ============================================================
+    53.2  monitor             u_margin_monitor/code[6]                                      u_monitor_if.gen_code_sync[6].u_sync.stage1_q$_DFF_P_/D
+    68.2  monitor             u_margin_monitor/code[5]                                      u_monitor_if.gen_code_sync[5].u_sync.stage1_q$_DFF_P_/D
+    69.0  monitor             u_margin_monitor/code[3]                                      u_monitor_if.gen_code_sync[3].u_sync.stage1_q$_DFF_P_/D
+    69.0  monitor             u_margin_monitor/code[4]                                      u_monitor_if.gen_code_sync[4].u_sync.stage1_q$_DFF_P_/D
+    69.6  monitor             u_margin_monitor/code[2]                                      u_monitor_if.gen_code_sync[2].u_sync.stage1_q$_DFF_P_/D
+   =====  ==================  ============================================================  ============================================================
+
+Hold at FF, mode ``func``::
+
+   =====  ==================  ============================================================  ============================================================
+   Slack  Class               Start                                                         End
+   =====  ==================  ============================================================  ============================================================
+    12.9  scan                gen_lane[2].u_lane.u_issue.col_cophase[0]$_DFF_P_/QN          gen_lane[2].u_lane.u_column.s1_diag[2]$_DFF_P_/SI
+    13.0  scan                u_report.u_output_skid.out_data_q[22]$_DFFE_PP_/QN            gen_lane[0].u_lane.u_column.s2_diag[0]$_DFF_P_/SI
+    13.4  scan                u_report.u_output_skid.out_data_q[25]$_DFFE_PP_/QN            u_sorter.cand_subband[4]$_DFFE_PP_/SI
+    13.4  scan                u_report.u_output_skid.out_data_q[7]$_DFFE_PP_/QN             u_scorer.u_core.log_valid$_DFF_P_/SI
+    13.5  scan                gen_lane[1].u_lane.u_snr.s6_low[5]$_DFF_P_/QN                 gen_lane[1].u_lane.u_snr.s6_low[7]$_DFF_P_/SI
+   =====  ==================  ============================================================  ============================================================
+
+The worst setup path in mode ``func`` was a scan output, which the chains
+then ended wherever the last leaf stood; run r06 moved each chain's end to
+the flip-flop nearest its port. Inside the block the lanes' column stage 1
+to 2 and the scorer's product and reciprocal stages bound setup. The hold
+paths at FF were scan links and short paths between the report's output
+skid and its neighbours, all near the flow's 10 ps margin.

@@ -50,3 +50,6 @@ and in a trial layout the equivalence and RTL checks passed.
 buffering, and the scan output path to ``scan_out[2]`` missed its bound by
 6.7 ps. ``SKIP_PIN_SWAP`` was kept: without rebuilt cones the equivalence
 check took 107 s instead of 287 s, and setup still closed in the next run.
+
+Run r07 overwrote this run's timing reports, so no listing of worst paths is
+kept beyond the failing path above.

@@ -58,3 +58,55 @@ Power, test=workload        82.8 mW             not measured
 
 The VSS drop rose because the lane 0 and 1 lists now stand at the west
 edge, 23 um from the nearest VSS feed column of the assumed bump array.
+
+3 Worst paths
+=============
+
+The worst paths below are those of the sign-off run's own timing reports,
+which hold ten setup paths and five hold paths for each mode and corner.
+``make worst-paths`` came with run r09.
+
+Setup, mode ``func`` at SS::
+
+   =====  ==================  ============================================================  ============================================================
+   Slack  Class               Start                                                         End
+   =====  ==================  ============================================================  ============================================================
+    23.2  scorer              u_scorer.u_core.u_form.rotation[3][2][1]$_DFF_P_/QN           u_scorer.u_core.u_form.row_sum[3][15]$_DFF_P_/D
+    25.9  scorer              u_scorer.u_core.u_form.rotation[3][2][1]$_DFF_P_/QN           u_scorer.u_core.u_form.row_sum[3][7]$_DFF_P_/D
+    26.0  lane                gen_lane[1].u_lane.u_issue.col_cophase[0]$_DFF_P_/QN          gen_lane[1].u_lane.u_column.s1_operand[65]$_DFF_P_/D
+    26.4  scorer              u_scorer.u_core.u_dot.wide_held$_DFF_P_/QN                    u_scorer.u_core.u_dot.product[34]$_DFF_P_/D
+    26.9  scorer              u_scorer.u_core.u_form.rotation[3][2][1]$_DFF_P_/QN           u_scorer.u_core.u_form.row_sum[3][10]$_DFF_P_/D
+    92.4  scan                scan_in[4]                                                    u_monitor_if.sample_seq_q[0]$_DFFE_PP_/SI
+   137.6  scan                gen_lane[1].u_lane.u_column.s1_scale[11]$_DFF_P_/QN           scan_out[15]
+   147.2  scan                gen_lane[0].u_lane.u_column.s2_upper[59]$_DFF_P_/QN           scan_out[5]
+   169.0  scan                gen_lane[0].u_lane.u_matrix.gen_slot[0].gram_q[185]$_DFF_P_/  scan_out[6]
+   173.4  scan                gen_lane[1].u_lane.u_column.s2_lower[114]$_DFF_P_/QN          scan_out[12]
+   =====  ==================  ============================================================  ============================================================
+
+Setup, mode ``shift`` at SS::
+
+   =====  ==================  ============================================================  ============================================================
+   Slack  Class               Start                                                         End
+   =====  ==================  ============================================================  ============================================================
+    67.3  monitor             u_margin_monitor/code[6]                                      u_monitor_if.gen_code_sync[6].u_sync.stage1_q$_DFF_P_/D
+    68.6  monitor             u_margin_monitor/code[10]                                     u_monitor_if.gen_code_sync[10].u_sync.stage1_q$_DFF_P_/D
+    70.8  monitor             u_margin_monitor/code[5]                                      u_monitor_if.gen_code_sync[5].u_sync.stage1_q$_DFF_P_/D
+    70.9  monitor             u_margin_monitor/code[2]                                      u_monitor_if.gen_code_sync[2].u_sync.stage1_q$_DFF_P_/D
+    71.1  monitor             u_margin_monitor/code[3]                                      u_monitor_if.gen_code_sync[3].u_sync.stage1_q$_DFF_P_/D
+   =====  ==================  ============================================================  ============================================================
+
+Hold at FF, mode ``func``::
+
+   =====  ==================  ============================================================  ============================================================
+   Slack  Class               Start                                                         End
+   =====  ==================  ============================================================  ============================================================
+    10.1  scan                u_scorer.u_core.operand_c[9]$_DFF_P_/QN                       u_scorer.u_core.first_im[0][17]$_DFFE_PP_/SI
+    12.0  scan                gen_lane[1].u_lane.u_snr.s6_low[5]$_DFF_P_/QN                 gen_lane[1].u_lane.u_snr.s6_low[7]$_DFF_P_/SI
+    13.2  scan                gen_lane[1].u_lane.u_snr.s6_middle[0]$_DFF_P_/QN              gen_lane[1].u_lane.u_snr.s6_low[6]$_DFF_P_/SI
+    13.5  scan                u_scorer.u_core.u_form.product[11][0]$_DFF_P_/QN              u_scorer.u_core.u_form.product[11][14]$_DFF_P_/SI
+    13.6  scan                u_scorer.u_core.u_dot.product[35]$_DFF_P_/QN                  u_scorer.u_core.u_dot.ab_low[4]$_DFF_P_/SI
+   =====  ==================  ============================================================  ============================================================
+
+Setup in mode ``func`` was bound by the lanes' column stage 1 to 2 and the
+scorer, hold at FF by scan links between leaves, as in run r09, whose
+record gives the next steps.
