@@ -10,11 +10,13 @@ requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show, each with its failing case. The plan was
 then fixed. Each finding is listed below with its fix and the test or run that
 covers it. Tests are runs of the top-level testbench, named by their ``test``
-argument. The status column is updated from the runs. The ten runs
-(test=workload, back_to_back, survivors, commits, framing, tables, monitor,
-reset and random with seeds 1 and 2) passed in the bench check of the sign-off
-command at commit 21cc1b3 with four lanes, and again at commit 17c1742 with
-three lanes.
+argument. The status column gives the final state from the closing run r09.
+The ten runs (test=workload, back_to_back, survivors, commits, framing,
+tables, monitor, reset and random with seeds 1 and 2) passed in the bench
+check of the sign-off command at commit 21cc1b3 with four lanes, at commit
+17c1742 with three lanes, and in the bench check of sign-off run r09 on the
+frozen RTL. In run r09 the same runs also passed on the synthesized and the
+final netlist from four start states (gate-level check).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,7 @@ three lanes.
        that the lanes and the sorter advance at every end flag. A lane ignores
        a threshold whose number differs from its own.
      - test=back_to_back
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09
    * - R2
      - With sorting one subband behind screening, every hypothesis of a new
        subband survives. A lane with 256 rank-2 entries writes 257 words into
@@ -47,7 +49,7 @@ three lanes.
        its own fourth-best key as a threshold, the compare is strict on the
        full key (B, lane, index), and a full list stalls its lane.
      - test=workload, test=survivors
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09
    * - R3
      - A report period that sends its SNR packet before its commit makes the
        commit wait until every earlier job is scored. The lanes idle about 500
@@ -56,8 +58,8 @@ three lanes.
      - The SNR scale is copied into the job at the commit, monitor packets
        take effect at once, and only table writes wait for earlier jobs.
      - test=workload
-     - passed at three lanes (commit 17c1742).
-       Column rate 99.66% (test=workload, commit 17c1742)
+     - passed in the bench check of run r09.
+       Column rate 99.66% against 99% (test=workload, run r09)
    * - R4
      - A commit with a subband count of 0, or a job whose last subband the
        scorer never reads, leaves its bank in use. The carrier's next Gram
@@ -66,7 +68,7 @@ three lanes.
      - A bank is released when its job retires from the scorer, and a commit
        with a count of 0 is malformed.
      - test=commits
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09
    * - R5
      - A Gram packet cut short is dropped, and the following commit searches
        the stale word of two periods earlier. A second commit without a Gram
@@ -75,7 +77,7 @@ three lanes.
      - The ingress counts the Gram packets it accepts in subband order, and a
        commit whose count is 0 or differs from that count is malformed.
      - test=commits
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09
    * - R6
      - The sender is not reset with the block. After a reset that cuts a Gram
        packet, its second payload beat is decoded as a header and can execute
@@ -85,7 +87,7 @@ three lanes.
        until one with ``in_first``, and ``in_first`` inside a packet ends
        that packet as malformed.
      - test=framing, test=reset
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09
    * - R7
      - Clearing the monitor enable drops strobe and count together, and the
        edge detector loads a mixed count that the monitor never produced.
@@ -97,7 +99,7 @@ three lanes.
        and the previous-value register hold values sampled with the enable
        set.
      - test=monitor
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09
    * - R8
      - Within the 30 ps arrival spread a count bit can reach its flip-flop just
        after the strobe. One clock edge then catches the new strobe with the
@@ -107,7 +109,8 @@ three lanes.
        strobe is detected. The worst case is five edges, about 3.7 ns against
        4,445 ps.
      - test=monitor, with its latency assertion
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09. The project's latency check
+       gives 4 edges, 5 with a late first stage, against 5 (run r09)
    * - R9
      - The sign-off limits were looser than the targets. The size check allows
        1.5 times a cell limit that is itself twice the estimate, and a
@@ -119,9 +122,9 @@ three lanes.
        project's own count.
      - synthesized cells at the chosen ``LANES`` against 47,000, in the
        README's target table
-     - 43,473 cells at three lanes against 47,000 (flat synthesis, commit
-       e748a08). Column rate 99.66% against 99% (test=workload, commit
-       17c1742)
+     - 43,473 cells at three lanes against 47,000 (43,458 standard cells
+       and 15 macros, size check of run r09). Column rate 99.66% against 99%
+       (test=workload, goals check of run r09)
    * - R10
      - The scorer's own reads were left out of its budget. Four 120-cycle
        scores plus reads exceed the 484 columns claimed, and with 128 rank-2
@@ -131,7 +134,7 @@ three lanes.
        340 cycles with reads. The specification states the throughput
        condition.
      - test=tables (short-table rate) and the scorer's cycle count
-     - passed at three lanes (commit 17c1742). The
+     - passed in the bench check of run r09, short-table rate 85.33%. The
        scorer's unit testbench gives 64 cycles at rank 4 and 295 per subband
        (commit e748a08)
    * - R11
@@ -141,14 +144,14 @@ three lanes.
      - The end flag travels in the last survivor word, and a separate marker
        is written only when the last hypothesis does not survive.
      - test=survivors
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09
    * - R12
      - Four scorer reads against a two-entry prefetch stall a lane in a run of
        rank-1 entries.
      - moderate
      - Four entries are prefetched.
      - test=survivors
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09
    * - R13
      - Every fake RAM input needs 55 ps of hold after derating, about 28 ps
        more than a flip-flop gives at FF. The 1,530 input nets would need
@@ -157,11 +160,13 @@ three lanes.
      - Each SRAM clock pin gets a buffer of its own, fed from the tap of the
        ungated tree that puts it about 40 ps ahead of its input registers, and
        1,000 hold buffers are planned.
-     - the first routed run's hold buffer count and SRAM input hold slack at
-       FF
-     - first routed run at three lanes, r04 (runs/r04_grid_halo.rst). 3,857
-       hold buffers against the 1,000 planned, and hold at FF met with +8.9 ps,
-       SRAM inputs included (estimate)
+     - the routed block's hold buffer count and SRAM input hold slack at FF
+     - closed in run r09, where each SRAM clock has a branch of two buffers
+       from a tap of the tree. 768 hold buffers against the 1,000 planned (scan
+       shift 264, RAM inputs 135, ports 0, functional data 369, counted by
+       class on the final database). The RAM clocks lead their drivers by
+       25.4 to 47.8 ps at SS and 13.5 to 30.5 ps at FF, and hold at FF is met
+       with +11.0 ps, SRAM inputs included (estimate)
    * - R14
      - Bank rows flush with the outline put every M4 pin half a pitch off
        track.
@@ -169,8 +174,9 @@ three lanes.
      - Macro origins are placed on M4 tracks, with a y offset of 0.024 um for
        MX and R180, and H is a multiple of 2.16 um.
      - the floorplan check in CI, track alignment of every macro pin
-     - passes in the CI layout check (rule macro_pins_on_m4_tracks) and in
-       the sign-off of the routed block, run r04
+     - passes in the CI layout check (rule macro_pins_on_m4_tracks, 0 pins
+       off track) and in sign-off run r09, whose routing check found 0
+       violations and whose LVS check found none of the 52,949 nets open
    * - R15
      - A table write cut short was said to be dropped, but the entries it
        delivered are already written.
@@ -178,7 +184,7 @@ three lanes.
      - The specification states that delivered entries stay written and that
        an error word is sent.
      - test=framing
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09
 
 2 Further cases
 ---------------
@@ -204,7 +210,7 @@ listed below with their fixes.
      - Every commit, good or malformed, clears the carrier's count, and a Gram
        packet for subband 0 restarts the fill bank.
      - test=commits
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09
    * - C2
      - Nothing defined where a table ends, and a lane with an empty table wrote
        no end flag, so the sorter waited for good.
@@ -213,7 +219,7 @@ listed below with their fixes.
        after reset. A lane with a count of 0 writes only an end marker, and a
        commit while every count is 0 is malformed.
      - test=tables
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09
    * - C3
      - Prefetched entries survived a table write, so the next job screened
        stale hypotheses.
@@ -221,4 +227,4 @@ listed below with their fixes.
      - A table write invalidates the lane's prefetched entries and any fetch
        in flight.
      - test=tables
-     - passed at three lanes (commit 17c1742)
+     - passed in the bench check of run r09

@@ -10,56 +10,220 @@ one hard block (``cbs_top``) in ASAP7 for a 1.125 GHz clock. It serves up to
 four component carriers, and the modem carries one such block. The block is
 implemented and signed off flat, with three screening lanes, 14 fake RAM
 macros and the timing-margin monitor ``margin_monitor`` (instance
-``u_margin_monitor``). Its function is given in the specification
-(doc/specification.rst) and its ports in the interface specification
-(doc/interface.rst).
+``u_margin_monitor``). Its function is given in the specification and its
+ports in the interface specification.
 
-The netlist of commit d60d46e was placed, routed and taken to GDS in run r04
-(runs/r04_grid_halo.rst) with the flow of commit 696f5a3, and passed every
-sign-off check that applies. Every figure in these notes is from the layout
-of run r04 and names it. Figures that rest on the fake RAM abstracts are
-marked as estimates (Section 11).
+The frozen netlist, synthesized from the RTL of commit e748a08, was placed,
+routed, passed through the ECO stage and taken to GDS in run r09, with the
+flow of commit eb7513b. The whole sign-off of run r09 gave SIGNOFF PASS, with
+28 checks passed and six that did not apply. Every figure in these notes is
+from the layout of run r09 and names it, except the ``scan_en`` window of
+Section 9, which is run r04's. Figures that rest on the fake RAM
+abstracts, whose timing views are typical only, are marked as estimates
+(Section 11).
 
 2 Views handed over
 -------------------
 
-``make views`` writes the views below from the routed block into
-``build/cbs/handoff``. None of them is kept in the repository.
+``make views`` writes every view below into ``build/cbs/handoff`` from the
+signed-off database: the final DEF, GDS and netlist that the sign-off run
+read, and that run's own extraction (``build/signoff/cbs/parasitics``). It
+needs a finished ``make signoff-full`` and stops with a message when the
+extraction is missing. None of the views is kept in the repository. Each
+timing view is written in a session of its own. The constraints of each mode
+are written with the three corners and their extraction loaded, and the
+timing model of each corner with that corner alone.
+
+The views of run r09 are listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 22 50 28
 
-   * - View
+   * - File
      - Content
      - Modes and corners
-   * - GDS
-     - Routed block layout (``cbs_top.gds``). The fake RAMs and the monitor
-       are cell references, which the chip fills with their own layouts.
+   * - ``cbs_top.gds``
+     - Routed block layout, a copy of the signed-off GDS. The fake RAMs and
+       the monitor are cell references without layout (Section 2.1).
      - one
-   * - LEF
-     - Block abstract with the signal pins, the M9 supply pins and the
-       obstructions (``cbs_top.lef``).
+   * - ``cbs_top.lef``
+     - Block abstract, 238.896 x 183.600 um. Signal pins on M4 (west and east
+       edges) and M5 (south and north edges). VDD and VSS pins are the M9
+       straps, 27 and 28 of them, each across the full height. M1 to M7 are
+       blocked over the whole block, M8 only at the block's own straps and
+       over the monitor (47 rectangles, 37.4% of the block), and M9 is open
+       between the pins.
      - one
-   * - Liberty
-     - Block timing model from the routed parasitics, one file per corner,
-       in mode ``func``.
-     - SS, TT and FF
-   * - Netlist
-     - Routed Verilog netlist with the scan chains stitched (``cbs_top.v``).
+   * - ``cbs_top_ss.lib``, ``cbs_top_tt.lib``, ``cbs_top_ff.lib``
+     - Block timing model of mode ``func``, written from the sign-off
+       extraction of its corner and from the constraints of mode ``func``
+       without driving cells. Each holds 254 ports, with 149 setup and 132
+       hold arcs at the constrained inputs, 98 clock-to-output arcs, and the
+       period and pulse width of ``clk``.
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
+   * - ``cbs_top.v``
+     - Routed netlist with the scan chains stitched, the one that LVS and
+       sign-off timing read.
      - one
-   * - SPEF
-     - Extracted parasitics of the routed block, one file per corner.
-     - SS, TT and FF
-   * - SDC
-     - Constraints of the block, one file per mode (``cbs_top_func.sdc``,
-       ``cbs_top_shift.sdc``).
-     - ``func`` (889 ps) and ``shift`` (5.0 ns)
-   * - Monitor views
-     - LEF, Liberty and a behavioral Verilog model of ``margin_monitor``,
-       kept in ``views/`` and written in this project from the monitor's
-       description.
-     - Liberty at SS, TT and FF
+   * - ``cbs_top_ss.spef``, ``cbs_top_tt.spef``, ``cbs_top_ff.spef``
+     - Copies of the sign-off extraction. ASAP7 has one set of extraction
+       rules, so the three files hold the same extraction.
+     - SS, TT, FF
+   * - ``cbs_top_func.sdc``, ``cbs_top_shift.sdc``
+     - Constraints of each mode as sign-off read them, self-contained. Every
+       port budget counts from a named reference register and holds its value
+       in ps (428 port delays in ``func``, 64 in ``shift``). No file is
+       sourced.
+     - ``func`` (889 ps), ``shift`` (5.0 ns)
+   * - ``margin_monitor.lef``, ``margin_monitor_{ss,tt,ff}.lib``,
+       ``margin_monitor.v``, ``margin_monitor_stim_pkg.sv``
+     - Monitor views written in this project (Section 2.2), copied beside the
+       block's views.
+     - SS, TT, FF
+
+2.1 Cell references in the GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS of run r09 contains the layout of every standard cell, 256 cells in
+all, and its top cell measures 238.896 x 183.666 um. The macros listed below
+are placed as references to empty cells, which the chip must fill with their
+own layouts before streaming out. The read-back found every reference without
+layout and as many placements as the netlist has instances.
+
+====================  =====  ============================================  =====================================
+Cell                  Count  Instances                                     Layout comes from
+====================  =====  ============================================  =====================================
+``fakeram7_64x256``   8      ``u_gram_store.gen_bank[0..7].u_bank.u_ram``  SRAM macro of the chip's memory set,
+                                                                           matching the ASAP7 platform's abstract
+``fakeram_256x64``    3      ``gen_lane[0..2].u_lane.u_table.u_ram``       as above
+``fakeram7_256x32``   3      ``gen_lane[0..2].u_lane.u_list.u_ram``        as above
+``margin_monitor``    1      ``u_margin_monitor``                          the power-management team's layout
+====================  =====  ============================================  =====================================
+
+The fake RAMs are abstracts of the ASAP7 platform of OpenROAD-flow-scripts,
+which ships their LEF and a typical Liberty view but no layout. Every figure
+that rests on them is an estimate.
+
+2.2 Monitor views
+~~~~~~~~~~~~~~~~~
+
+The monitor views are written from the power-management team's description
+of the monitor in the block's requirements. It describes a 10 x 8 um black
+box with a 4 um keep-out that holds no standard cells and no signal routing
+below M5. The monitor runs from its own ring oscillator, so its 12-bit count
+arrives Gray-coded with a toggle strobe, asynchronous to the core clock. Its
+enable and trim inputs come from core-clock registers, its supply drops
+straight from the M8/M9 grid, and IR analysis takes 0.3 mW for it.
+
+The views add what the description does not fix, as the specification gives
+it in Section 7.1: the inputs ``enable`` and ``trim[7:0]``, the outputs
+``code[11:0]`` and ``strobe``, signal pins on M5 at the macro's south edge,
+supply pins on M8 and obstructions on M1 to M7. These are the project's
+assumptions until the monitor's owners confirm them. The views leave out the
+items below, which the chip must take from the monitor's own deliverables.
+
+* No layout and no transistor netlist, so the block's GDS holds an empty cell
+  and LVS treats the monitor as a black box.
+* No delay-line behaviour and no timing beyond the port constraints. Code and
+  strobe are asynchronous to ``clk`` and carry no arc, and ``enable`` and
+  ``trim`` have no setup or hold check. The output driver named in the
+  Liberty comments (2 kohm at SS, 1.4 at TT, 1.1 at FF) is not in any table,
+  so the timer gives the macro's outputs no drive and checks only the
+  23.04 fF load limit and the input capacitance (0.60 fF).
+* A fixed power. Leakage is set to 1 nW, and IR analysis takes the 0.3 mW of
+  the sign-off limits instead.
+* No antenna values on the LEF pins.
+* The behavioral model samples every 4000 ps plus 50 ps per trim step, with
+  the code settled 500 ps before the strobe toggles. These are model values
+  for simulation, not characterized figures, and the count does not depend
+  on supply or temperature. ``margin_monitor_stim_pkg.sv`` holds the
+  testbench's controls of the model and must be compiled with it.
+
+2.3 Read-back
+~~~~~~~~~~~~~
+
+``make views`` passes only when the views are read back and agree with the
+sign-off run (``make views-check`` repeats this on a finished hand-off
+folder). The abstract and the three models are read in one OpenROAD session.
+The netlist is timed in OpenSTA with each SDC and each SPEF, one session for
+each mode and corner. The worst slacks of the read-back of run r09 are listed
+below, against its sign-off. They must agree within 2% of the period
+(17.8 ps).
+
+=====  ======  ==========  ===================  =========  ==================
+Mode   Corner  Setup (ps)  Setup, sign-off      Hold (ps)  Hold, sign-off
+=====  ======  ==========  ===================  =========  ==================
+func   SS      23.96       23.96                32.00      32.00
+func   TT      77.42       77.42                19.87      19.87
+func   FF      79.94       79.94                11.01      11.02
+shift  SS      71.44       71.44                32.00      32.00
+shift  TT      77.42       77.42                19.87      19.87
+shift  FF      79.94       79.94                11.01      11.02
+=====  ======  ==========  ===================  =========  ==================
+
+The budgets of the constraints count from the clock arrival at a reference
+register, the port register nearest the mean arrival (333.3 ps at SS,
+235.8 ps at TT and 180.8 ps at FF in the sign-off, with driving cells).
+Without driving cells, as the models are timed, its clock arrives 272.2 to
+320.6 ps (early to late) at SS, 195.4 to 229.7 ps at TT and 152.3 to
+178.1 ps at FF. The models count from the clock pin, so a chip that meets a
+budget B at an input gives the block T - U - B - L - S of setup slack, where
+T is the period, U the 25 ps setup uncertainty, L the reference register's
+late clock arrival and S the model's setup arc. For an output it gets
+T - U - B + L - D, where D is the model's clock-to-output delay under the
+constraints' 5% late derate. The check computes these slacks from the models
+for every budgeted port and compares them with the netlist's own port slacks,
+timed without driving cells as the models were written. The table below gives
+the worst check of each port group at SS in run r09.
+
+==============  ======  ==========  ================  ==============  ==============
+Ports           Budget  Check       Model arc         Slack, model    Slack, netlist
+==============  ======  ==========  ================  ==============  ==============
+``in_data``     356 ps  hold        260.0 ps          4.2 ps          4.7 ps
+``in_first``    356 ps  hold        246.1 ps          18.2 ps         18.8 ps
+``in_last``     356 ps  hold        238.6 ps          25.6 ps         26.1 ps
+``in_valid``    356 ps  hold        231.3 ps          32.9 ps         33.1 ps
+``in_ready``    356 ps  setup       609.7 ps          188.4 ps        188.8 ps
+``rpt_ready``   489 ps  hold        208.0 ps          56.3 ps         56.1 ps
+``rpt_valid``   489 ps  hold        409.6 ps          108.9 ps        109.4 ps
+``rpt_data``    489 ps  hold        413.8 ps          112.8 ps        113.0 ps
+``mon_data``    400 ps  setup       615.2 ps          138.6 ps        139.0 ps
+==============  ======  ==========  ================  ==============  ==============
+
+Setup arcs are pessimistic against the netlist by up to 5.4 ps and
+clock-to-output arcs agree within 0.8 ps at every corner. The input hold arcs
+are pessimistic by up to 16.4 ps at SS (``in_data``), 11.5 ps at TT and
+8.0 ps at FF, and no arc is optimistic by more than 0.1 ps. The check allows
+the models 2 ps of optimism and 20 ps of pessimism against the netlist.
+
+Note that ``in_data`` has almost no hold margin when it is driven with no
+delay. Timed without a driving cell, ``in_data[45]`` has a hold slack of
++0.2 ps at TT and -1.6 ps at FF in the netlist (-0.7 and -2.0 ps by the
+model). With the ``BUFx2_ASAP7_75t_R`` driver of the constraints, sign-off
+met hold at every port. The chip must therefore give ``in_data`` at least
+2 ps of minimum external delay at FF, which its launching register's
+clock-to-output delay normally provides, or drive it through a cell no faster
+than that buffer.
+
+2.4 Notes on timing the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Mode ``shift`` holds ``scan_en`` at 1, and with the stock ASAP7 libraries
+  OpenSTA passes no clock through an ICG whose SE input is held at 1. The
+  registers behind clock gates are then untimed. Sign-off and the read-back
+  take the ``when`` condition off the ICG's clock arcs, and an integrator who
+  times mode ``shift`` must do the same. In run r09 the reference register of
+  both SDC files (``gen_lane[2].u_lane.u_column.s3_rotated[84]``) is reached
+  through buffers alone, so the port budgets keep their reference either way.
+* The driving cells of the SDC name ``BUFx2_ASAP7_75t_R`` without a library,
+  so each corner finds its own. The supply ports, which the netlist does not
+  have, carry no load.
+* The model's delay arcs are written without the 5% derates, and the chip's
+  own derates must be applied to them. Its setup and hold arcs already hold
+  the block's derates, and the clock uncertainty is not in them.
+* The model leaves out the exceptions with ``-to`` (the ``scan_out`` bound of
+  mode ``func``), so the ``scan_out`` arcs are tighter than the constraints.
 
 3 Outline and placement
 -----------------------
@@ -70,27 +234,29 @@ because any other orientation moves the monitor away from its position on the
 sensor grid (Section 5). The figures of the outline are listed below.
 
 ==================================  ====================================
-Figure                              Run r04
+Figure                              Run r09
 ==================================  ====================================
 Outline                             238.896 x 183.600 um, H = 85 x 2.16 um
 Origin                              southwest corner, (0, 0)
 Orientation                         N only
 Signal layers                       M1 to M7
 Supply layers                       M8 and M9, power only
-Obstructions in the abstract        M1 to M9 over the whole outline
-Placed cells, with hold buffers     51,807
-Utilization at sign-off             54.9% (estimate)
+Obstructions in the abstract        M1 to M7 over the whole outline,
+                                    M8 at the block's straps and the
+                                    monitor, none on M9
+Placed cells, with hold buffers     47,925
+Utilization at sign-off             54.0% (estimate)
 ==================================  ====================================
 
-The abstract of run r04 obstructs every layer over the block, so the chip
+The abstract of run r09 obstructs M1 to M7 over the whole block, so the chip
 routes no signal across it. Its obstruction rectangles reach 0.023 um beyond
 the north and south edges, and the M9 straps 0.009 um beyond them, which the
-chip's spacing to the block must allow for. The pin centres lie on the block's M4
-and M5 tracks, at 0.012 um plus a multiple of 0.048 um from the origin. An
-origin on the 0.048 um grid therefore keeps every pin on the chip's M4 and M5
-tracks, provided the chip's tracks have the same offset.
+chip's spacing to the block must allow for. The pin centres lie on the
+block's M4 and M5 tracks, at 0.012 um plus a multiple of 0.048 um from the
+origin. An origin on the 0.048 um grid therefore keeps every pin on the
+chip's M4 and M5 tracks, provided the chip's tracks have the same offset.
 
-The placement of run r04 is shown below, with the standard cells coloured by
+The placement of run r09 is shown below, with the standard cells coloured by
 unit and the macros labelled. It is made by ``make picture``.
 
 .. image:: cbs_layout.png
@@ -104,7 +270,7 @@ and east edges and on M5 at the south and north edges. The tables below are
 generated from the final DEF by ``scripts/pin_table.py`` (``python3
 scripts/pin_table.py build/cbs/final/cbs_top.def doc/pins.rst``) and list
 every pin with its layer and the centre of its shape. The generated
-coordinates were compared with the abstract of run r04 and agree for all 249
+coordinates were compared with the abstract of run r09 and agree for all 249
 signal pins.
 
 .. include:: pins.rst
@@ -117,7 +283,8 @@ and 60% of its height from the southwest corner, which is (83.614, 110.160)
 um. The macro's origin is rounded to the 0.048 um track grid in x and to a
 0.27 um row in y, so its centre lies 0.010 um east and 0.050 um south of that
 point. With the block's origin at (X, Y) in chip coordinates and the block in
-orientation N, the monitor and its keep-out lie at the positions listed below.
+orientation N, the monitor and its keep-out lie at the positions listed below
+(final DEF of run r09).
 
 ==================================  ====================================  ==================================================
 Item                                In the block (um)                     In the chip (um)
@@ -131,16 +298,18 @@ Keep-out, 4 um around the macro     74.624 to 92.624, 102.110 to 118.110  X + 74
 
 The keep-out holds no standard cells, and no signal routing below M5. Inside
 the block it is a hard placement blockage with routing obstructions on M1 to
-M4, and the final DEF of run r04 has no wire on M1 to M4 inside it. The chip
-must route nothing below M5 over the keep-out. The block's abstract of run r04
-obstructs the whole block on every layer, which covers this.
+M4, and the final DEF of run r09 has no signal wire or via on M1 to M4 inside
+it. The chip must route nothing below M5 over the keep-out. The block's
+abstract of run r09 obstructs the whole block on M1 to M7, which covers this.
 
 The monitor's signal pins are on M5 at the macro's south edge. Its supply
 pins are two M8 bars across the macro, VSS at y = 107.310 to 108.910 um and
-VDD at y = 111.310 to 112.910 um in the block. Each is fed by one M8 to M9
-via array from the block's M9 strap above it, VDD at (83.080, 112.110) and VSS
-at (87.400, 108.110). The block's own M8 straps stop short of the macro, so
-the monitor takes its supply straight from the M9 mesh (Section 6).
+VDD at y = 111.310 to 112.910 um in the block. The VDD bar is fed by one M8
+to M9 via array from the block's M9 strap above it, at (83.080, 112.110).
+The VSS bar is fed at (87.400, 108.110), and by a narrower array at
+(79.092, 108.110) where the strap at x = 78.760 um overlaps the macro's west
+edge. The block's own M8 straps stop short of the macro, so the monitor takes
+its supply straight from the M9 mesh (Section 6).
 
 6 Power
 -------
@@ -150,8 +319,8 @@ the monitor takes its supply straight from the M9 mesh (Section 6).
 
 The block has one supply pair, VDD and VSS. M8 and M9 carry only power and
 form a mesh over the whole block. The block's supply pins are its M9 straps,
-listed with the signal pins in Section 4. The mesh of run r04 is listed below,
-read from the final DEF and ``flow/pdn.tcl``.
+listed with the signal pins in Section 4. The mesh of run r09 is listed
+below, read from the final DEF and the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +354,8 @@ VDD at y = 109.000 um between x = 75.712 and 90.920 um, and VSS at y =
 at every crossing. Below them, M7 and M6 straps over the cells and the fake
 RAMs, M5 straps and the M1 and M2 rails carry the supply down to the cells,
 and an M5 grid over each fake RAM reaches its M4 supply pins (specification,
-Section 11.1).
-
-The abstract also lists, as parts of the VDD and VSS pins, the ends of the
-M1, M2, M5, M6 and M8 supply shapes where they meet the outline. The IR
-analysis fed the block only on its M9 straps, so the chip must connect there.
+Section 11.1). The IR analysis fed the block only on its M9 straps, so the
+chip must connect there.
 
 6.2 IR drop budget
 ~~~~~~~~~~~~~~~~~~
@@ -198,22 +364,25 @@ The block's limit is 3% of the supply on each rail, counted from the feed
 points on its M9 straps, and 2% at the monitor's pins. The chip's drop from
 its bumps, through its mesh, to those feed points adds to the block's, so the
 chip's own share is the chip's total limit less the block's. The split and
-the figures of run r04 are listed below. They are computed at SS (0.63 V,
+the figures of run r09 are listed below. They are computed at SS (0.63 V,
 100 C) in mode ``func`` with the activity of the testbench run test=workload.
 
 ==========================================  ============================  ==================
-Level, from and to                          Limit                         Run r04 (estimate)
+Level, from and to                          Limit                         Run r09 (estimate)
 ==========================================  ============================  ==================
-Block, M9 feed points to the cells, VDD     3%                            0.96% (6.05 mV)
-Block, M9 feed points to the cells, VSS     3%                            1.61% (10.1 mV)
-Block, M9 feed points to the monitor pins   2%                            0.40%
+Block, M9 feed points to the cells, VDD     3%                            1.01% (6.36 mV)
+Block, M9 feed points to the cells, VSS     3%                            2.13% (13.4 mV)
+Block, M9 feed points to the monitor pins   2%                            0.32%
 Chip, bumps to the block's M9 feed points   the chip's limit less 3%      not computed
 ==========================================  ============================  ==================
 
-The block's power in that analysis is 83.4 mW, about 132 mA at 0.63 V. Of it,
-65.8 mW is the fake RAMs' Liberty power plus the 1.5 mW for each SRAM and
-0.3 mW for the monitor that the specification adds, so every figure in the
-table is an estimate.
+The largest drops lie at the survivor lists, VDD at lane 2's list (187.204,
+68.112) and VSS at lane 0's list (8.164, 67.728). Lane 0's list stands at the
+west edge, 27 um west of the nearest VSS feed points (the M9 strap at x =
+35.560 um). The block's power in that analysis is
+82.8 mW, about 131 mA at 0.63 V. Of it, 65.7 mW is the fake RAMs' Liberty
+power plus the 1.5 mW for each SRAM and 0.3 mW for the monitor that the
+specification adds, so every figure in the table is an estimate.
 
 The chip's bump map is not fixed, so the feed points assume a staggered bump
 array with 16 um pads on a 50 um pitch in x and in y for each rail. Every M9
@@ -240,35 +409,40 @@ The block has one clock, ``clk``, on the west edge, used at 889 ps in mode
 and the port budgets count from the mean clock arrival at the block's
 registers. That mean arrival is the block's insertion delay. Port skew is the
 largest offset of a port register's clock arrival from it, and its limit is 5%
-of the period. The sign-off figures of run r04 are listed below.
+of the period. The sign-off figures of run r09 are listed below.
 
 ===============================================  ========  ========  ========  ==========
 Figure                                           SS        TT        FF        Limit
 ===============================================  ========  ========  ========  ==========
-Insertion delay, mean arrival at the registers   353.3 ps  250.8 ps  192.8 ps  none
-Port skew, ``func``, 411 port registers          27.1 ps   19.7 ps   16.1 ps   44.45 ps
-Port skew, ``shift``, 32 scan port registers     34.7 ps   23.1 ps   17.3 ps   250 ps
+Insertion delay, mean arrival at the registers   333.3 ps  235.8 ps  180.8 ps  none
+Port skew, ``func``, 411 port registers          9.6 ps    7.7 ps    7.1 ps    44.45 ps
+Port skew, ``shift``, 32 scan port registers     15.8 ps   12.7 ps   10.9 ps   250 ps
 ===============================================  ========  ========  ========  ==========
 
-The clock skew that sign-off reports is 70.4 ps, and the clock pin slew at TT
-is 59.3 ps against its limit of 60 ps. The ``clk`` pin loads the chip with
-2.2 fF in the SS model and 2.6 fF in the FF model.
+The clock skew that sign-off reports is 31.6 ps, and the clock pin slew at TT
+is 47.6 ps against its limit of 60 ps. The tree reaches the reference register
+of the port budgets through six buffers (BUFx12f, BUFx16f, BUFx16f, BUFx12f,
+BUFx16f and a BUFx8 leaf), and its wires account for 17% of that arrival at
+SS, 20% at TT and 24% at FF. The ``clk`` pin loads the chip with 2.2 fF in the
+SS model, 2.4 fF in the TT model and 2.6 fF in the FF model.
 
 The chip balances the block as one clock sink whose own insertion delay is the
 mean arrival above. Its tree must bring ``clk`` to the block's pin that much
-ahead of the chip registers that exchange data with the block, 353 ps at SS,
-251 ps at TT and 193 ps at FF, so that the external delays of Section 8 hold.
+ahead of the chip registers that exchange data with the block, 333 ps at SS,
+236 ps at TT and 181 ps at FF, so that the external delays of Section 8 hold.
 Where the chip's tree scales differently from the block's across corners, the
 difference at TT and FF comes out of the port budgets. The block's timing
-model of run r04 carries the tree as its clock tree path, 254.7 to 381.3 ps
-at SS and 145.1 to 208.8 ps at FF for a rising edge with no input slew. Its
-port arcs include the tree, so chip timing with the model needs no latency of
-its own on the pin.
+model of run r09 carries the tree as its clock tree path, 252.2 to 322.2 ps
+at SS, 179.7 to 231.8 ps at TT and 138.4 to 180.8 ps at FF for a rising edge
+with no input slew. Its port arcs include the tree, so chip timing with the
+model needs no latency of its own on the pin.
 
 The SRAM clock pins are clocked about 40 ps (SS) ahead of the registers that
 drive the RAM inputs, which covers the macros' input hold inside the block.
-In run r04 they came 27 to 86 ps ahead at SS and 9 to 45 ps at FF
-(estimate). This needs no action at the chip.
+Each RAM clock pin has a branch of two buffers, a driver at a tap of the tree
+and a buffer beside the pin. In run r09 the RAM clocks came 25.4 to 47.8 ps
+ahead at SS and 13.5 to 30.5 ps at FF (estimate). This needs no action at the
+chip.
 
 8 Constraints
 -------------
@@ -278,7 +452,8 @@ The constraints are ``constraints/cbs_func.sdc`` and
 Timing is signed off at SS (0.63 V, 100 C) with 5% OCV on cells and wires,
 10% on the fake RAMs, and hold also at FF. Every port is driven through a
 ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF in the constraints, so the chip
-must drive the inputs at least as strongly and load the outputs no more.
+must drive the inputs at least as strongly and load the outputs no more. The
+hold margin of ``in_data`` with a faster driver is given in Section 2.3.
 
 The external delays of each interface are listed below. They count from the
 block's insertion delay (Section 7), and the minimum is 0 at every port
@@ -310,19 +485,29 @@ Stream and monitor ports       shift     2.5 ns, no hold check, because they car
                                          ``shift``
 =============================  ========  =====================================================
 
-In run r04 every path met setup at SS (worst slack +24.9 ps in ``func`` and
-+66.9 ps in ``shift``) and hold at every corner (worst slack +8.9 ps, at FF).
+In run r09 every path met setup at SS (worst slack +24.0 ps in ``func`` and
++71.4 ps in ``shift``) and hold at every corner (worst slack +32.0 ps at SS,
++19.9 ps at TT and +11.0 ps at FF). The worst setup paths lie inside lane 1's
+column stage and the scorer's reciprocal, and the worst hold paths are scan
+links (estimate wherever a RAM path could set them, Section 11).
 
 9 Scan
 ------
 
 The block has full scan with 16 chains. ``scan_in[k]`` starts chain k and
-``scan_out[k]`` ends it through a buffer. The chains are stitched by placement
-after the first global placement, and their order is fixed in the routed
-netlist. No separate description of the chains is handed over, so the test
-tool traces them from the netlist. Each scan flip-flop passes its inverted
-output to the next, so a chain with an odd number of flip-flops inverts. The
-chains of run r04 are listed below, as traced in the routed netlist.
+``scan_out[k]`` ends it through a buffer. In chains 12 and 14 the last
+flip-flop's output also feeds logic, and the chain reaches its port through
+an inverter of its own ahead of the buffer. The polarities in the table
+below are traced from port to port. The chains are first stitched by
+placement after the first global placement. After the clock tree is built
+they are stitched again, each keeping its flip-flops but taking them leaf by
+leaf in falling clock arrival, with the flip-flops nearest its ``scan_in``
+and ``scan_out`` ports at its two ends. The re-stitch leaves every chain's
+length as it was, and the order is fixed in the routed netlist. No separate
+description of the chains is handed over, so the test tool traces them from
+the netlist. Each scan flip-flop passes its inverted output to the next, so a
+chain with an odd number of flip-flops inverts. The chains of run r09 are
+listed below, as traced in the routed netlist.
 
 ========================  =============  ==========================
 Chains                    Flip-flops     Between scan_in and scan_out
@@ -332,9 +517,9 @@ Chains                    Flip-flops     Between scan_in and scan_out
 All                       10,507         every scan flip-flop
 ========================  =============  ==========================
 
-The project's scan check simulated every chain of run r04 and found each to
-shift exactly its traced length. No chain ends on a synchronizer's first
-stage.
+The project's scan check simulated every chain of run r09 and found each to
+shift exactly its traced length, with no scan flip-flop left out of a chain.
+No chain ends on a synchronizer's first stage.
 
 The shift clock is ``clk`` at 5.0 ns (200 MHz), with the same uncertainties as
 in mode ``func``. ``scan_en`` = 1 selects shift and opens every clock gate.
@@ -342,18 +527,19 @@ With ``scan_en`` = 0 the capture cycles are timed by mode ``func``, at any
 period of 889 ps or more. ``scan_en`` must be 0 in functional operation.
 
 Each mode holds ``scan_en`` constant by case analysis, so its change is timed
-by neither. A separate analysis of the routed block of run r04, with its
-sign-off parasitics and derates, timed ``scan_en`` as an input against
-``clk`` with no input delay. It gives the window below for a change of
-``scan_en`` at the pin, in a 5.0 ns cycle. This analysis is not part of
-sign-off. A change at the falling edge of the shift clock lies well inside the
-window at every corner.
+by neither. A separate analysis, which is not part of sign-off, timed
+``scan_en`` as an input against ``clk`` with no input delay, on the routed
+block of run r04 with its sign-off parasitics and derates. It gives the
+window below for a change of ``scan_en`` at the pin, in a 5.0 ns cycle. It
+was not repeated on the layout of run r09, so its figures are run r04's. A
+change at the falling edge of the shift clock lay well inside the window at
+every corner.
 
 ========  ======================================  ==================================
 Corner    Earliest change after a rising edge     Latest change before the next one
 ========  ======================================  ==================================
-SS        269 ps                                  197 ps
-FF        142 ps                                  126 ps
+SS        269 ps (run r04)                        197 ps (run r04)
+FF        142 ps (run r04)                        126 ps (run r04)
 ========  ======================================  ==================================
 
 While the chains shift, every register takes chain data, the monitor's enable
@@ -394,6 +580,10 @@ and the monitor is disabled. The chip must send a table write to every lane
 it uses, which may have no payload when the tables were loaded before, and a
 monitor control packet that sets the enable.
 
+The project's four-state check simulated the RTL and the synthesized netlist
+from reset, and ``in_ready``, ``rpt_valid`` and ``mon_data`` were known in all
+205 cycles after it (run r09).
+
 11 Estimates
 ------------
 
@@ -401,10 +591,10 @@ The fake RAMs have typical timing views only, which sign-off derates by 10%,
 and their power is their Liberty power plus 1.5 mW each. The figures below
 rest on them and are therefore estimates.
 
-* every slack on a path to or from a RAM, and the worst slacks of Section 8
-  wherever such a path could set them,
-* the early SRAM clocks of Section 7, and the number of hold buffers
-  (3,857), which depends on the RAM inputs' hold,
+* every slack on a path to or from a RAM, and the worst slacks of Sections
+  2.3 and 8 wherever such a path could set them,
+* the early SRAM clocks of Section 7, and the number of hold buffers (768 in
+  run r09, 135 of them on RAM inputs), which depends on the RAM inputs' hold,
 * the block's power and every IR drop figure of Section 6.2,
 * the utilization of Section 3, which counts the RAMs' abstract areas.
 
@@ -418,12 +608,13 @@ assumptions until its owners confirm them.
 The block has the limits listed below.
 
 * The bump array of the IR analysis is assumed. The chip's bump map must
-  confirm it (Section 6.2).
-* The clock pin slew at TT (59.3 ps) has 0.7 ps of margin against 60 ps. It
-  moved with the placement between runs, so a change to the layout can take
-  it over its limit.
+  confirm it (Section 6.2). The VSS drop of run r09 (2.13%) leaves 0.87% of
+  the block's 3% share.
+* ``in_data`` has no hold margin at FF without the driving cell of the
+  constraints (Section 2.3).
 * The sign-off DRC deck runs on 92 of the die's 456 windows, as sign-off
   samples it. The other windows were not checked.
+* The ``scan_en`` window of Section 9 was measured on run r04's layout only.
 * A monitor sample whose strobe toggles within three cycles after the enable
   rises becomes the reference and is not reported. Samples are all reported
   only when successive strobe toggles are more than three ``clk`` periods

@@ -27,9 +27,9 @@ synthesis at the slow corner counts 43,473 cells with these 15 macros included
 off flat as one level, so its sign-off timing is the flat timing of the whole
 block, with the SRAMs and the monitor timed by their Liberty views.
 
-The three-lane netlist (commit d60d46e) has been placed, routed and written to
-GDS in run r04 (runs/r04_grid_halo.rst), with the flow of commit 696f5a3. Its
-whole sign-off run passed all 29 checks that apply (Section 12).
+The three-lane netlist of the frozen RTL has been placed, routed, passed
+through the ECO stage and written to GDS in run r09, with the flow of commit
+eb7513b. Its whole sign-off run passed all 28 checks that apply (Section 12).
 
 Figures in this document are requirements, derived values, results of a named
 run or planning estimates. A measured figure names the synthesis or simulation
@@ -308,8 +308,8 @@ Hold buffers        none                  added by the flow       1,000
 Total                                     45,781                  40,200
 ==================  ====================  ======================  ======================
 
-Hold repair in run r04 added 3,857 buffers, against the 1,000 of the plan
-(Section 8.5).
+The final database of run r09 holds 768 hold buffers, against the 1,000 of
+the plan (Section 8.5).
 
 3.2 Subband flow
 ~~~~~~~~~~~~~~~~
@@ -562,10 +562,10 @@ Because the toggle lies inside E1's window, E5 follows it by four periods plus
 that window and the port register's clock-to-output time, about 3.7 ns
 (estimate) against the 4,445 ps limit. When E1 catches the toggle, the port
 changes at E4. The testbench run test=monitor asserts the five-cycle limit.
-The project's own check simulates the RTL and the synthesized netlist of
-commit d60d46e (run r03, the netlist of run r04). It measured 4 edges from
-strobe to port, which with one more edge for a toggle that the first stage
-misses gives 5 edges against the limit of 5.
+The project's own latency check simulates the RTL. In run r09 it measured 4
+edges from strobe to port over 62 strobe toggles, which with one more edge
+for a toggle that the first stage misses gives 5 edges against the limit of
+5.
 
 7.4 Arrival spread
 ~~~~~~~~~~~~~~~~~~
@@ -587,10 +587,12 @@ high-precision and low-power TDC", Section 2.3 places the latch unit in the
 same region as the circuit that drives it, with routing made alike, because
 unequal path delays produce glitches at internal nodes.
 
-The thirteen first stages are therefore placed in one cluster just outside the
-keep-out below the macro's south edge, and their nets are routed alike. The
-spread is measured from the sign-off parasitics of the routed block. It is
-3.21 ps against the 30 ps limit (run r04).
+The thirteen first stages are therefore kept in one cluster below the macro,
+and their nets are routed alike. The flow does not fix their positions. In
+run r09 the placer put them at x = 82 to 86 um and y = 56 to 70 um, above
+the ``mon_data`` port register and about 33 um below the keep-out. The spread
+is measured from the sign-off parasitics of the routed block. It is 2.24 ps
+against the 30 ps limit (run r09, the larger of the SS and FF figures).
 
 8 Clocks, resets and test
 -------------------------
@@ -614,24 +616,25 @@ hold also at the fast corner (FF). SLVT cells may be at most 35% of the cells,
 and LVT is unrestricted.
 
 The clock tree is built for the registers alone, and the SRAM clock pins are
-joined to it afterwards (Section 8.5). The tree's sign-off figures from run r04
+joined to it afterwards (Section 8.5). The tree's sign-off figures from run r09
 are listed below. Port skew is the largest offset of a port register's clock
 arrival from the mean arrival of the port registers, and its limit is 5% of
-the period.
+the period. The table gives the largest of the three corners.
 
 ==============================  ==========  ==========
-Figure                          Run r04     Limit
+Figure                          Run r09     Limit
 ==============================  ==========  ==========
-Clock skew                      70.4 ps     none
-Port skew                       34.7 ps     44.45 ps
-Clock pin slew at typical       59.3 ps     60 ps
-Mean clock latency, SS          353 ps      none
+Clock skew                      31.6 ps     none
+Port skew, ``func``             9.6 ps      44.45 ps
+Port skew, ``shift``            15.8 ps     250 ps
+Clock pin slew at typical       47.6 ps     60 ps
+Mean clock latency, SS          333 ps      none
 ==============================  ==========  ==========
 
-The clock slew and the port skew have little margin, 0.7 ps and 9.75 ps. Both
-moved with the placement between runs r03 and r04 (slew 38.4 to 59.3 ps, port
-skew 27.3 to 34.7 ps), so a change to the placement can take either over its
-limit.
+The clock slew has 12.4 ps of margin and the port skew in mode ``func``
+34.9 ps. Both moved with the placement between runs (slew 59.3 ps and port
+skew 27.1 ps in mode ``func`` in run r04), so a change to the placement can
+move them again.
 
 8.2 Reset
 ~~~~~~~~~
@@ -682,15 +685,19 @@ specified in the interface specification, Section 11.
 The block has full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``,
 ``scan_en``), shifted at 5.0 ns in mode ``shift``. Scan flip-flops replace all
 others after the floorplan, and the chains are stitched by location after the
-first global placement, each with at most 1,300 flip-flops. At three lanes the
-10,507 registers of flat synthesis (commit e748a08) come to about 660 a chain.
-The RTL ties ``scan_out`` low, and the chains exist only in the netlist after
+first global placement, each with at most 1,300 flip-flops. After the clock
+tree is built they are stitched again, each keeping its flip-flops but taking
+them leaf by leaf in falling clock arrival, so that a shift link is rarely
+captured by a later clock than the one that launched it. The flip-flops
+nearest each chain's scan ports stand at its ends. At three lanes the 10,507
+registers of flat synthesis (commit e748a08) come to about 660 a chain. The
+RTL ties ``scan_out`` low, and the chains exist only in the netlist after
 stitching. No chain ends on a synchronizer's first stage, because the last
 flip-flop of a chain drives ``scan_out``, and a first stage that can go
 metastable must feed only its second stage.
 
 The project's scan check traced 16 chains of at most 657 flip-flops in the
-routed netlist of run r04, with no scan flip-flop left out. In its simulation
+routed netlist of run r09, with no scan flip-flop left out. In its simulation
 every chain shifted exactly its traced length.
 
 8.4 Clock gating
@@ -712,33 +719,35 @@ The SRAM clock pins are therefore clocked early.
 
 Each RAM clock pin is taken off the clock net before clock tree synthesis, so
 the tree serves the registers alone. Afterwards every RAM clock pin gets a
-buffer of its own, placed beside the pin just outside the macro. The buffer is
-fed from one tap of the ungated tree, which is a buffer output that reaches
-the clock port through buffers alone, with no clock gate on the way. The tap is
-the one whose arrival brings the RAM clock pin closest to 40 ps (SS) ahead of
-the mean clock arrival at the registers that drive the RAM's inputs. The
-inputs have several hundred picoseconds of setup slack to spare for it, and
-the read paths gain the same lead.
+branch of two buffers of its own, a driver placed at one tap of the ungated
+tree and a buffer beside the pin just outside the macro. A tap is a buffer
+output that reaches the clock port through buffers alone, with no clock gate
+on the way. The branch loads the tap with one buffer input instead of a long
+wire, so the registers below the tap keep their arrival. The tap is the one
+whose arrival brings the RAM clock pin closest to 40 ps (SS) ahead of the
+mean clock arrival at the registers that drive the RAM's inputs. The inputs
+have several hundred picoseconds of setup slack to spare for it, and the read
+paths gain the same lead.
 
-The measured lead and the hold repair of run r04 are listed below. The lead
+The measured lead and the hold buffers of run r09 are listed below. The lead
 is counted from the RAM clock pin to the mean arrival at its driving
-registers. The macro input hold rests on the fake RAM abstracts, whose timing
-is typical only, so every figure in the table is an estimate.
+registers. The hold buffers are counted on the final database by the class
+of endpoint that they feed. The macro input hold rests on the fake RAM
+abstracts, whose timing is typical only, so every figure in the table is an
+estimate.
 
 ========================================  ====================  ==========
-Figure                                    Run r04 (estimate)    Plan
+Figure                                    Run r09 (estimate)    Plan
 ========================================  ====================  ==========
-RAM clock lead, SS                        27 to 86 ps           40 ps
-RAM clock lead, FF                        9 to 45 ps            none
-Hold buffers after the clock tree         1,949
-Hold buffers added at global route        1,908
-Hold buffers in all                       3,857                 1,000
-Hold slack at FF, SRAM inputs included    +8.9 ps               0
+RAM clock lead, SS                        25.4 to 47.8 ps       40 ps
+RAM clock lead, FF                        13.5 to 30.5 ps       none
+Hold buffers on scan shift paths          264
+Hold buffers on RAM inputs                135
+Hold buffers on ports                     0
+Hold buffers on functional data paths     369
+Hold buffers in all                       768                   1,000
+Hold slack at FF, SRAM inputs included    +11.0 ps              0
 ========================================  ====================  ==========
-
-Hold repair added almost four times the planned buffers. The breakdown by
-endpoint was last counted in run r01 at four lanes, where 1,800 of 4,584 hold
-buffers drove a scan input and 227 a RAM input.
 
 9 Floorplan
 -----------
@@ -786,15 +795,15 @@ The floorplan script computes the outline again from every netlist. A later
 netlist keeps the frozen outline only when ``CBS_OUTLINE`` is set to
 "238.896 183.600".
 
-Utilization grows as the flow adds cells. The figures of run r04 are listed
+Utilization grows as the flow adds cells. The figures of run r09 are listed
 below.
 
 ===========================================  ===========
 Stage                                        Utilization
 ===========================================  ===========
 Floorplan, from the synthesized cell area    52.8%
-Placement                                    53.9%
-Sign-off, after clock tree and routing       54.9%
+Placement                                    53.8%
+Sign-off, after clock tree and routing       54.0%
 ===========================================  ===========
 
 The plan's estimate of 6,500 um2 of standard cells gave an outline of about
@@ -804,30 +813,44 @@ outline larger.
 9.2 Regions
 ~~~~~~~~~~~
 
-Placement follows the data flow from west to east. The regions of the frozen
-outline are listed below, as placed in run r04.
+The macros and pins are placed by the data flow from west to east, and the
+standard cells are placed without regions or fences. The regions of the
+frozen outline are listed below, as placed in run r09.
 
 ===============  ====================  ===================  ==========================================
 Region           x (um)                y (um)               Contents
 ===============  ====================  ===================  ==========================================
-North row        0 to 165.00           136.80 to 183.60     Gram banks 0 to 3 (carriers 0 and 1),
+North row        0 to 179.00           136.80 to 183.60     Gram banks 0 to 3 (carriers 0 and 1) at
+                                                            x = 0, 55.248, 90.480 and 145.728,
                                                             flush with the north edge
-South row        0 to 165.00           0 to 46.80           Gram banks 4 to 7 (carriers 2 and 3),
-                                                            mirrored, flush with the south edge
-Bank channels    15 um wide            in each row          between the two banks of one carrier,
-                                                            pins facing, holding that carrier's
-                                                            write data, address and 2:1 read mux
-Middle band      0 to 165.00           46.80 to 136.80      ingress, read register and lanes
-Lane tiles       west and east of the  middle band          lanes 0 and 1 west of the monitor, lane 2
-                 monitor                                    east of it, each with its table and list
-                                                            beside it, pins toward the lane
-East column      165.00 to 238.896     0 to 183.60          sorter, scorer and report
-Monitor          centre 83.624         centre 110.110       10 x 8 um macro, 4 um keep-out around it
+South row        0 to 179.00           0 to 46.82           Gram banks 4 to 7 (carriers 2 and 3) at
+                                                            the same x, mirrored, flush with the
+                                                            south edge
+Bank channels    33.25 to 55.25 and    in each row          22 um between the two banks of one
+                 123.73 to 145.73                           carrier, pins facing, with a soft
+                                                            placement blockage at the mouth
+Middle band      0 to 179.00           46.80 to 136.80      lane memories, monitor and standard cells
+West memories    3.98 to 33.09         46.94 to 88.94,      lane 0 (south) and lane 1 (north), each
+                                       94.68 to 136.68      list at the west edge behind its table
+Lane 2 memories  162.29 to 191.38      46.94 to 88.94       table at the east end of the bank rows,
+                                                            list behind it to the east
+East of rows     179.00 to 238.896     0 to 183.60          standard cells only
+Monitor          78.624 to 88.624      106.110 to 114.110   10 x 8 um macro, 4 um keep-out around it
 ===============  ====================  ===================  ==========================================
 
-Lanes 0 and 2 stand on the south half of the middle band, and lane 1 is
-mirrored on the north half. The north-east tile of the middle band holds no
-lane at three lanes and is left to the east column.
+Each table's pins face the middle band, and each list's pins face its table's
+back across a 4 um channel. The 4 um strip along the west edge beside the
+lists and the list channels hold no rows. The mouth blockages keep cells 5 um
+on either side of the row's edge and 3 um past the channel's sides outside the
+row. At three lanes no memory stands in the north-east of the middle band.
+
+Because no region holds the units, the placer spreads them, and they overlap
+(see the layout picture). In run r09 most of lanes 0 and 1 lie around the
+monitor between x = 50 and 127 um, and lane 2 and the scorer east of x = 120
+um, where lane 2 also takes much of carrier 1's channel. Most of the report
+lies in the south-east below y = 56 um, the ingress's input skid beside the
+west memories, and the sorter spreads across the middle band. Each bank
+channel holds its carrier's bank address and write enable registers.
 
 9.3 Macro orientation and tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -859,20 +882,22 @@ The chip's sensor grid fixes the monitor's centre at 35% of W and 60% of H
 from the southwest corner, which is (83.614, 110.160) um in the frozen outline.
 The macro's origin is rounded to the 0.048 um track grid in x and to a
 0.27 um row in y, so the macro spans 78.624 to 88.624 um in x and 106.110 to
-114.110 um in y (run r04). Its centre, (83.624, 110.110) um, lies 0.010 um and
+114.110 um in y (run r09). Its centre, (83.624, 110.110) um, lies 0.010 um and
 0.050 um from the grid point. Around it a 4 um keep-out holds a hard placement
 blockage and a routing blockage on M1 to M4, so the keep-out spans 74.624 to
 92.624 um in x and 102.110 to 118.110 um in y. The monitor's own obstructions
 block M1 to M7 over the macro itself.
 
-The keep-out lies across the direct route from lanes 0 and 1 to the sorter in
-the east column. These paths are registered at both ends and route over the
-keep-out on M5 to M7, around the macro body. The sorter's threshold path to
-the lanes may take several cycles (Section 3.3), so it can be pipelined there
-if needed. The ``mon_data`` port register sits at the south edge of the middle
-band, below the monitor, and its 16 wires cross the south bank row on M5 to the
-south pins. The fake RAM obstructions end at M4, so M5 is free over the banks
-except for the macro grid straps.
+The keep-out lies across the direct routes between lanes 0 and 1 and the units
+east of them, and in run r09 inside the area that lanes 0 and 1 are placed in
+(Section 9.2). These paths are registered at both ends and route over the
+keep-out on M5 to M7 or around it. In the final DEF of run r09, 193 signal
+nets cross the keep-out on M5 to M7 and none below M5. The sorter's threshold
+path to the lanes may take several cycles (Section 3.3), so it can be
+pipelined there if needed. The ``mon_data`` port register sits at the south
+edge of the middle band, below the monitor, and its 16 wires cross the south
+bank row on M5 to the south pins. The fake RAM obstructions end at M4, so M5
+is free over the banks except for the macro grid straps.
 
 9.5 Pin sides
 ~~~~~~~~~~~~~
@@ -915,17 +940,22 @@ its budget, so port registers are kept close to the mean. The minimum external
 delay is 0 at every port, against 8 ps of hold uncertainty. In mode ``shift``
 the scan ports have 1.0 ns input and output delays against the 5.0 ns period.
 
-The east budget is the tightest, because the encoder sits far away. The
-``rpt_`` skid buffer is therefore placed against the east edge in the east
-column, next to its pins.
+The east budget is the tightest, because the encoder sits far away, so the
+``rpt_`` skid buffer belongs near its pins. No region holds it there. In run
+r09 the placer put most of its registers at x = 188 to 202 um and y = 43 to
+51 um, level with the east pins (y = 47.8 to 54.1 um) and about 40 um inside
+the east edge. The east ports kept at least 94 ps of setup slack at SS
+(``rpt_ready``, read-back of the views of run r09).
 
 The constraints take the mean clock arrival at the port registers from the
-built tree, 353 ps at SS in run r04. The block is signed off flat, so the port
+built tree, 333 ps at SS in run r09. The block is signed off flat, so the port
 paths are timed with the rest of the block, and the sign-off timing of
-Section 12 is the flat timing of the whole block. In run r04 every path met
-setup at SS (worst slack +24.9 ps in mode ``func``, +66.9 ps in mode
-``shift``) and hold at FF (worst slack +8.9 ps). The port registers were
-within 34.7 ps of the mean arrival, against 44.45 ps (Section 8.1).
+Section 12 is the flat timing of the whole block. In run r09 every path met
+setup at SS (worst slack +24.0 ps in mode ``func``, +71.4 ps in mode
+``shift``) and hold at FF (worst slack +11.0 ps). The port registers were
+within 9.6 ps of the mean arrival in mode ``func`` against 44.45 ps, and the
+scan port registers within 15.8 ps in mode ``shift`` against 250 ps
+(Section 8.1).
 
 11 Power
 --------
@@ -990,16 +1020,18 @@ of the supply on each rail across the block, counted from the feed points,
 and within 2% at the monitor's pins. The project's own script measures the
 drop at the monitor's pins against the SS supply.
 
-The results of run r04 are listed below. The block's power is 83.4 mW, of
-which 65.8 mW is the fake RAMs' Liberty power plus the 1.5 mW for each SRAM
-that the limits add. The figures are therefore estimates.
+The results of run r09 are listed below. The block's power is 82.8 mW, of
+which 65.7 mW is the fake RAMs' Liberty power plus the 1.5 mW for each SRAM
+that the limits add. The figures are therefore estimates. The largest drops
+lie at the survivor lists, VDD at lane 2's list and VSS at lane 0's list by
+the west edge.
 
 ==================  ==================  ==========
 Rail                Drop (estimate)     Limit
 ==================  ==================  ==========
-VDD                 0.96%               3%
-VSS                 1.61%               3%
-Monitor pins        0.40%               2%
+VDD                 1.01%               3%
+VSS                 2.13%               3%
+Monitor pins        0.32%               2%
 ==================  ==================  ==========
 
 The chip's drop to the bumps and along its mesh adds to these figures.
@@ -1017,30 +1049,30 @@ timing of the whole block.
 12.1 Sign-off results
 ~~~~~~~~~~~~~~~~~~~~~
 
-The routed block of run r04 passed sign-off with 29 checks. The run that
-recorded the figures failed ``drc`` only on a pending entry for a marker of
-run r03 that no longer occurred. With that entry removed, ``drc`` passed alone,
-and a second whole run on the same layout passed every check. The sign-off
-figures of run r04 are listed below. Figures on RAM paths rest on the fake RAM
-abstracts and are estimates.
+The routed block of run r09 passed sign-off with 28 checks, and the run gave
+SIGNOFF PASS. The sign-off figures of run r09 are listed below. Figures on
+RAM paths rest on the fake RAM abstracts and are estimates.
 
 ==========================  ==================  ==========
-Figure                      Run r04             Limit
+Figure                      Run r09             Limit
 ==========================  ==================  ==========
-Setup slack, SS, ``func``   +24.9 ps            0
-Setup slack, SS, ``shift``  +66.9 ps            0
-Hold slack, FF              +8.9 ps             0
-IR drop, VDD and VSS        0.96% and 1.61%     3%
-Cell area, standard cells   8,207 um2           none
-Placed cells                51,807              none
+Setup slack, SS, ``func``   +24.0 ps            0
+Setup slack, SS, ``shift``  +71.4 ps            0
+Hold slack, FF              +11.0 ps            0
+IR drop, VDD and VSS        1.01% and 2.13%     3%
+Cell area, standard cells   7,869 um2           none
+Placed cells                47,925              none
 DRC markers beyond stock    0                   0
 ==========================  ==================  ==========
 
-LVS found the layout and the netlist to match. The DRC deck ran on 92 of the
-die's 456 windows, as sign-off samples it, so the other windows were not
-checked. The clock figures are given in Section 8.1 and the IR figures in
-Section 11.3. Five checks did not apply to this block, for the reasons listed
-below.
+ASAP7 has no LVS deck, so the LVS check traced the GDS's metal and vias to
+the cells' pins and extracted no device. It found no short and none of the
+52,949 nets open, with the fake RAMs and the monitor taken as black boxes by
+their LEF pins. The DRC deck ran on 92 of the die's 456 windows, as sign-off
+samples it, so the other windows were not checked. The 84,226 markers of the
+15 rules that stock blocks also break were not judged. The clock figures are
+given in Section 8.1 and the IR figures in Section 11.3. Six checks did not
+apply to this run, for the reasons listed below.
 
 ==========  ==================================================================
 Check       Reason it did not apply
@@ -1050,31 +1082,33 @@ antenna     ASAP7 has no antenna rules
 rebuilt     no committed view is named for comparison with a rebuilt one
 levels      the block has no hardened sub-block
 faults      no planted fault is named in the sign-off settings
+record      the run wrote its figures to the run table instead of comparing
+            them
 ==========  ==================================================================
 
 12.2 Project checks
 ~~~~~~~~~~~~~~~~~~~
 
 The project's own scripts measure the figures that sign-off does not. Their
-results are listed below. The strobe-to-port latency and the reset check
-simulate the RTL and the synthesized netlist of commit d60d46e, which run r03
-checked and run r04 laid out again unchanged. The other figures are from the
-routed block of run r04.
+results in run r09 are listed below. The strobe-to-port latency check
+simulates the RTL, and the reset check the RTL and the synthesized netlist.
+The outline and utilization are measured on the placed block, and the other
+figures on the routed block.
 
 =====================================  ============================  ===============
 Figure                                 Result                        Limit
 =====================================  ============================  ===============
 Outline W/H                            1.301                         1.3, within
                                                                      half a step
-Utilization, placed                    53.9%                         53% target
-Monitor arrival spread                 3.21 ps                       30 ps
-Monitor pin IR drop, SS                0.40% (estimate)              2%
-SLVT share                             4.55%                         35%
+Utilization, placed                    53.8%                         53% target
+Monitor arrival spread                 2.24 ps                       30 ps
+Monitor pin IR drop, SS                0.32% (estimate)              2%
+SLVT share                             6.36%                         35%
 Scan chains                            16, at most 657 flip-flops    1,300 each
 Scan shift length                      traced length in every chain  traced length
 Strobe to port                         4 edges, 5 with a late        5 edges
                                        first stage
-Unknown control outputs after reset    none                          none
+Unknown control outputs after reset    none in 205 cycles            none
 =====================================  ============================  ===============
 
 The README's target table reports the synthesized cell count against 47,000
