@@ -17,8 +17,7 @@ The frozen netlist, synthesized from the RTL of commit e748a08, was placed,
 routed, passed through the ECO stage and taken to GDS in run r09, with the
 flow of commit eb7513b. The whole sign-off of run r09 gave SIGNOFF PASS, with
 28 checks passed and six that did not apply. Every figure in these notes is
-from the layout of run r09 and names it, except the ``scan_en`` window of
-Section 9, which is run r04's. Figures that rest on the fake RAM
+from the layout of run r09 and names it. Figures that rest on the fake RAM
 abstracts, whose timing views are typical only, are marked as estimates
 (Section 11).
 
@@ -526,21 +525,10 @@ in mode ``func``. ``scan_en`` = 1 selects shift and opens every clock gate.
 With ``scan_en`` = 0 the capture cycles are timed by mode ``func``, at any
 period of 889 ps or more. ``scan_en`` must be 0 in functional operation.
 
-Each mode holds ``scan_en`` constant by case analysis, so its change is timed
-by neither. A separate analysis, which is not part of sign-off, timed
-``scan_en`` as an input against ``clk`` with no input delay, on the routed
-block of run r04 with its sign-off parasitics and derates. It gives the
-window below for a change of ``scan_en`` at the pin, in a 5.0 ns cycle. It
-was not repeated on the layout of run r09, so its figures are run r04's. A
-change at the falling edge of the shift clock lay well inside the window at
-every corner.
-
-========  ======================================  ==================================
-Corner    Earliest change after a rising edge     Latest change before the next one
-========  ======================================  ==================================
-SS        269 ps (run r04)                        197 ps (run r04)
-FF        142 ps (run r04)                        126 ps (run r04)
-========  ======================================  ==================================
+Each mode holds ``scan_en`` constant by case analysis, so sign-off times no
+change of it. The tester must therefore change ``scan_en`` only with the
+clock held, or one full shift cycle (5.0 ns) ahead of the next rising edge
+of ``clk``, and hold it for the whole shift or capture sequence.
 
 While the chains shift, every register takes chain data, the monitor's enable
 and trim registers included. The monitor can therefore run, and ``in_ready``,
@@ -614,7 +602,7 @@ The block has the limits listed below.
   constraints (Section 2.3).
 * The sign-off DRC deck runs on 92 of the die's 456 windows, as sign-off
   samples it. The other windows were not checked.
-* The ``scan_en`` window of Section 9 was measured on run r04's layout only.
+* No change of ``scan_en`` is timed by sign-off (Section 9).
 * A monitor sample whose strobe toggles within three cycles after the enable
   rises becomes the reference and is not reported. Samples are all reported
   only when successive strobe toggles are more than three ``clk`` periods
