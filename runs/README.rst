@@ -57,6 +57,7 @@ The records are:
 * ``r09_closure.rst``: the closing run, signed off, with the worst paths,
   the clock levels and the hold buffers by class.
 * ``mutants_26_99.rst``: the proofs of the two surviving mutants.
+* ``release_1.0.rst``: the clean-clone sign-off of release 1.0.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 
@@ -88,6 +89,9 @@ r07    FAIL: electrical (rpt_ready's buffer removed by repair), record
 r08    SIGNOFF PASS (28 checks, record written); not kept, because of the
        buffer at the clock root and one track of global route overflow
 r09    SIGNOFF PASS (28 checks, record written)
+v1.0   Rebuilt from a clean clone of commit 031e765 by ``make signoff``:
+       SIGNOFF PASS (29 checks), the figures of run r09, every own check
+       passed, views read back
 =====  ======================================================================
 
 3 IR feed points
