@@ -8,10 +8,12 @@
 import re
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
+source, target, top = sys.argv[1], sys.argv[2], sys.argv[3]
 text = open(source).read()
 
-header = re.search(r"module\s+cbs_top\s*\((.*?)\);", text, re.S)
+header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+if header is None:
+    sys.exit("drop_scan_out: no module " + top + " in " + source)
 ports = [port.strip() for port in header.group(1).split(",")]
 ports = [port for port in ports if port != "scan_out"]
 text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]

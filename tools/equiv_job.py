@@ -4,13 +4,13 @@
 
 import sys
 
-folder, threads, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
+folder, top, threads, libraries = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
 
 print("input_paths:")
 print("  - ['in/ref.v', 'in/ref.v.boxes']")
 print("  - ['in/placed.v', 'in/ref.v.boxes']")
-print("verilog_design1_top: 'cbs_top'")
-print("verilog_design2_top: 'cbs_top'")
+print("verilog_design1_top: '%s'" % top)
+print("verilog_design2_top: '%s'" % top)
 print("liberty_files: [" + ", ".join("'%s'" % library for library in libraries) + "]")
 print("mode: replace")
 print("golden_x: free")

@@ -1,14 +1,18 @@
 # ============================================================================
-# synth.tcl : gatesyn synthesis of cbs_top, flat, slow corner
+# synth.tcl : gatesyn synthesis of a level's top, flat, slow corner
 # ============================================================================
-# Run from the repository root:
-#   gatesyn tools/synth.tcl OUT_DIR MONITOR_VIEW_DIR RTL_FILES...
+# Run from the repository root, with the level's top module in CBS_TOP:
+#   CBS_TOP=cbs_top gatesyn tools/synth.tcl OUT_DIR MONITOR_VIEW_DIR RTL_FILES...
 # With CBS_UNITS=1 the units under the top stay modules, and only the cell
 # count of each is written (unit_cells.rpt), for the size plan.
 
 set out_dir      [lindex $argv 0]
 set monitor_dir  [lindex $argv 1]
 set rtl_files    [lrange $argv 2 end]
+if {![info exists ::env(CBS_TOP)] || $::env(CBS_TOP) eq ""} {
+  error "synth.tcl: CBS_TOP (the level's top module) is not set"
+}
+set top          $::env(CBS_TOP)
 set lib_dir      $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # ----------------------------------------------------------------------------
@@ -38,7 +42,7 @@ set_dont_use {*DFFHQx4* *SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 # Design
 # ----------------------------------------------------------------------------
 set_thread_count 8
-read_rtl -top cbs_top $rtl_files
+read_rtl -top $top $rtl_files
 
 set units [expr {[info exists ::env(CBS_UNITS)] && $::env(CBS_UNITS) eq "1"}]
 if {$units} {
@@ -64,5 +68,5 @@ if {$units} {
   report_results
   report_cell_usage -flat > $out_dir/synth_cells.rpt
   report_estimate > $out_dir/synth_estimate.rpt
-  write_netlist $out_dir/cbs_top.v
+  write_netlist $out_dir/$top.v
 }

@@ -1,8 +1,9 @@
 # ============================================================================
 # tools.mk : synthesis, layout and equivalence tool commands
 # ============================================================================
-# Included after flow/flow.mk, which sets CBS_BUILD, CBS_NETLIST, CBS_RTL,
-# CBS_VIEWS, CBS_THREADS and CBS_STAMPS, and calls the layout tool as PNR.
+# Included after flow/flow.mk, with the level setting (CBS_TOP, CBS_BUILD,
+# CBS_RTL) and flow.mk's CBS_NETLIST, CBS_VIEWS, CBS_THREADS and CBS_STAMPS;
+# flow.mk calls the layout tool as PNR.
 
 SYNTHESIS   := gatesyn
 PNR         := /usr/local/bin/laypnr
@@ -31,7 +32,7 @@ CBS_LIBS     = $(foreach vt,R L,$(foreach part,SEQ_$(vt)VT_SS_nldm_220123.lib \
 # Synthesis
 # ----------------------------------------------------------------------------
 $(CBS_STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$(CBS_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) $(CBS_VIEWS)/margin_monitor_ss.lib,$(CBS_RTL))
+	$(call content_stamp,$(CBS_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) $(CBS_VIEWS)/margin_monitor_ss.lib,$(CBS_TOP) $(CBS_RTL))
 
 $(CBS_NETLIST): $(CBS_STAMPS)/synth.sha
 	@mkdir -p $(@D)
@@ -61,12 +62,12 @@ $(CBS_STAMPS)/equiv.sha: $(CBS_BUILD)/placed.v $(CBS_NETLIST) FORCE
 
 $(CBS_BUILD)/equiv.pass: $(CBS_STAMPS)/equiv.sha
 	@rm -rf $(CBS_EQUIV) $@ && mkdir -p $(CBS_EQUIV)/in
-	@$(SYNTHESIS) ref --top cbs_top $(foreach lib,$(CBS_LIBS),--lib $(lib)) --remove-port scan_out \
+	@$(SYNTHESIS) ref --top $(CBS_TOP) $(foreach lib,$(CBS_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(CBS_EQUIV)/in/ref.findings -o $(CBS_EQUIV)/in/ref.v $(CBS_RTL) > $(CBS_EQUIV)/ref.log 2>&1 \
 	  || { tail -20 $(CBS_EQUIV)/ref.log; exit 1; }
-	@python3 tools/drop_scan_out.py $(CBS_BUILD)/placed.v $(CBS_EQUIV)/in/placed.v
+	@python3 tools/drop_scan_out.py $(CBS_BUILD)/placed.v $(CBS_EQUIV)/in/placed.v $(CBS_TOP)
 	@cp -r $(CBS_BUILD)/synth/stages $(CBS_EQUIV)/in/stages
-	@python3 tools/equiv_job.py $(CBS_EQUIV) $(CBS_THREADS) $(CBS_LIBS) > $(CBS_EQUIV)/job.yaml
+	@python3 tools/equiv_job.py $(CBS_EQUIV) $(CBS_TOP) $(CBS_THREADS) $(CBS_LIBS) > $(CBS_EQUIV)/job.yaml
 	@cd $$(realpath $(CBS_EQUIV)) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1 \
 	  || { tail -30 equiv.log; exit 1; }
 	@grep -h 'Verdict' $(CBS_EQUIV)/equiv.log | tail -1 | cut -c1-160
