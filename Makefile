@@ -5,18 +5,40 @@ SHELL         := /bin/bash
 .SHELLFLAGS   := -o pipefail -c
 .DEFAULT_GOAL := ci
 
-CONFIG        := signoff/cbs.toml
+# ----------------------------------------------------------------------------
+# Level setting
+# ----------------------------------------------------------------------------
+# Each level is one design taken to sign-off: cbs, the three-lane block of
+# release 1.0, and cbs4, the four-lane derivative. A target that works on one
+# level takes it from LEVEL (make LEVEL=cbs4 route); signoff, ci and record
+# run every level in turn.
+LEVELS        := cbs cbs4
+LEVEL         ?= cbs
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL '$(LEVEL)' is none of $(LEVELS))
+endif
+include levels/$(LEVEL).mk
+export CBS_LEVEL CBS_TOP CBS_PREFIX CBS_LANES CBS_OUTLINE CBS_BUILD CBS_CONFIG CBS_DESIGN
+
+CONFIG        := $(CBS_CONFIG)
 SIGNOFF_OUT   := build/signoff
 DOCS          := $(wildcard doc/*.rst) README.rst tools/README.rst
+# Runs a target for every level, one after the other
+each_level     = for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level $(1) || exit 1; done
 
 # ----------------------------------------------------------------------------
 # Stage fragments
 # ----------------------------------------------------------------------------
 include flow/flow.mk
+include flow/views.mk
 include tools/tools.mk
 
+CHECK_BUILD   := $(CBS_BUILD)/checks
 CHECK_SYNTH   := $(CBS_NETLIST)
 CHECK_PLACED  := $(CBS_BUILD)/placed.def
+CHECK_DEF     := $(CBS_BUILD)/final/$(CBS_TOP).def
+CHECK_NETLIST := $(CBS_BUILD)/final/$(CBS_TOP).v
+CHECK_SIGNOFF := $(SIGNOFF_OUT)/$(CBS_LEVEL)
 include scripts/checks.mk
 include scripts/mutants.mk
 include tools/checks.mk
@@ -49,16 +71,24 @@ docs-check:
 # Sign-off
 # ----------------------------------------------------------------------------
 front:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/front
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(CBS_LEVEL)_front
 
 signoff-full: final
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/cbs
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/$(CBS_LEVEL)
 
-# Writes the run's figures to runs/signoff.csv, to be committed
-record: final
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/cbs --record
+# Writes the level's figures to runs/signoff.csv, to be committed
+record-level: final
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/$(CBS_LEVEL) --record
 
-signoff: signoff-full views place check-own reports
+record:
+	$(call each_level,record-level)
+
+# One level, from its sources to its views, reports and own checks
+signoff-level: signoff-full views place check-own reports
+
+# Every level
+signoff:
+	$(call each_level,signoff-level)
 
 # Figures for the run records: hold buffers by class, worst paths by class
 # and the clock insertion by level
@@ -69,4 +99,8 @@ reports: views
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-check cases-check docs-check front mutant-proofs mutant-proofs-bad ci-flow flow-faults check-cases
+# What does not depend on the level runs once; the rest for every level.
+ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad check-cases
+	$(call each_level,ci-level)
+
+ci-level: front ci-flow flow-faults

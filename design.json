@@ -73,6 +73,9 @@
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2"
+    ],
+    "defines": [
+      "CBS_LEVEL_CBS"
     ]
   },
   "spec": "doc/specification.rst",

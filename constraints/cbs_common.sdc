@@ -35,6 +35,6 @@ set_false_path -hold -from [get_ports rst_n]
 # Bound the path from the macro pins to the first stages, which keeps those
 # wires short and alike for the 30 ps arrival spread. A hold check has no
 # meaning across the crossing.
-set monitor_outputs [get_pins {u_margin_monitor/code[*] u_margin_monitor/strobe}]
+set monitor_outputs [get_pins {*u_margin_monitor/code[*] *u_margin_monitor/strobe}]
 set_max_delay 100 -ignore_clock_latency -from $monitor_outputs
 set_false_path -hold -from $monitor_outputs

@@ -1,10 +1,11 @@
 # ============================================================================
-# config.mk : OpenROAD-flow-scripts settings for cbs_top
+# config.mk : OpenROAD-flow-scripts settings of every level
 # ============================================================================
-# CBS_ROOT, CBS_NETLIST and CBS_VIEWS come from flow.mk.
+# CBS_ROOT, CBS_NETLIST and CBS_VIEWS come from flow.mk, CBS_TOP and
+# CBS_LEVEL from the level setting.
 
-export DESIGN_NAME       = cbs_top
-export DESIGN_NICKNAME   = cbs
+export DESIGN_NAME       = $(CBS_TOP)
+export DESIGN_NICKNAME   = $(CBS_LEVEL)
 export PLATFORM          = asap7
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,17 @@
+# ============================================================================
+# cbs4.mk : level setting of cbs4, the four-lane derivative
+# ============================================================================
+# cbs_top at LANES = 4, held by the wrapper cbs4_top as instance u_cbs.
+
+CBS_LEVEL    := cbs4
+CBS_TOP      := cbs4_top
+CBS_PREFIX   := u_cbs.
+CBS_LANES    := 4
+# W H in um: the floorplan rule for the four-lane netlist (W = 1.3 H at 53%),
+# fixed for the derivative and held by the die-area goal of its limits
+CBS_OUTLINE  := 250.128 192.240
+CBS_BUILD    := build/cbs4
+CBS_CONFIG   := signoff/cbs4.toml
+CBS_DESIGN   := designs/cbs4.json
+CBS_RTL      := rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CBS_PICTURE  := doc/cbs4_layout.png
