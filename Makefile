@@ -40,6 +40,7 @@ CHECK_DEF     := $(CBS_BUILD)/final/$(CBS_TOP).def
 CHECK_NETLIST := $(CBS_BUILD)/final/$(CBS_TOP).v
 CHECK_SIGNOFF := $(SIGNOFF_OUT)/$(CBS_LEVEL)
 include scripts/checks.mk
+include scripts/layout.mk
 include scripts/mutants.mk
 include tools/checks.mk
 

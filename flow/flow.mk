@@ -191,36 +191,5 @@ equiv: $(CBS_BUILD)/equiv.pass
 signoff-early: $(CBS_BUILD)/placed.def
 	signoff run $(CBS_CONFIG) --early $(CBS_BUILD)/placed.def
 
-check-layout: $(CBS_BUILD)/placed.def
-	@CBS_PLACED_DEF=$(CBS_BUILD)/placed.def CBS_VIEWS=$(CBS_VIEWS) \
-	  openroad -no_splash -exit scripts/check_layout.tcl > $(CBS_BUILD)/check_layout.log 2>&1 \
-	  || { grep -h '^FAIL\|^Error\|^check_layout' $(CBS_BUILD)/check_layout.log; exit 1; }
-	@grep -h '^PASS\|^check_layout' $(CBS_BUILD)/check_layout.log
-
 ci-flow: place equiv signoff-early check-layout
-
-# ----------------------------------------------------------------------------
-# Planted faults
-# ----------------------------------------------------------------------------
-# The placed checks and the layout check must each fail on their planted
-# faults, and name every one of them.
-CBS_PLACED_FAULTS = 'has orientation R90' 'is not on a POWER net' 'in_spare.*matches nothing' \
-                    'unconstrained endpoint rpt_valid'
-CBS_LAYOUT_FAULTS = macro_orientation macro_pins_on_m4_tracks gram_banks keepout_cells pin_sides scan_chains \
-                    lane_memories
-
-flow-faults: $(CBS_BUILD)/placed.def
-	@mkdir -p $(CBS_BUILD)/faults
-	@! $(CBS_PLACED_RUN) RUN_LOG_NAME_STEM=placed_faults CBS_CONSTRAINTS=constraints/cbs_func.sdc \
-	  CBS_PLACED=$(abspath $(CBS_BUILD))/faults/placed CBS_PLACED_FAULTS=tests/cases/layout/placed_faults.tcl \
-	  run > $(CBS_BUILD)/faults/placed.log 2>&1
-	@for fault in $(CBS_PLACED_FAULTS); do \
-	  grep -q "^Placed fault: .*$$fault" $(CBS_BUILD)/faults/placed.log || { echo "placed check missed: $$fault"; exit 1; }; \
-	done
-	@! CBS_PLACED_DEF=$(CBS_BUILD)/placed.def CBS_VIEWS=$(CBS_VIEWS) CBS_LAYOUT_FAULTS=tests/cases/layout/check_layout_faults.tcl \
-	  openroad -no_splash -exit scripts/check_layout.tcl > $(CBS_BUILD)/faults/check_layout.log 2>&1
-	@for rule in $(CBS_LAYOUT_FAULTS); do \
-	  grep -q "^FAIL $$rule " $(CBS_BUILD)/faults/check_layout.log || { echo "layout check missed: $$rule"; exit 1; }; \
-	done
-	@echo "flow-faults: every planted fault was caught"
 
