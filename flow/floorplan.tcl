@@ -29,18 +29,18 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# CBS_OUTLINE, once set, fixes the outline ("W H" in um).
-if {[info exists ::env(CBS_OUTLINE)] && $::env(CBS_OUTLINE) ne ""} {
-  lassign $::env(CBS_OUTLINE) width height
-  set source "fixed by CBS_OUTLINE"
-} else {
-  set height_step 2.16
-  set width_step  0.432
-  set height_raw [expr {sqrt(($cell_area + $macro_area) / (0.53 * 1.3))}]
-  set height     [expr {round($height_raw / $height_step) * $height_step}]
-  set width      [expr {round(1.3 * $height / $width_step) * $width_step}]
-  set source "from the synthesized cell area"
+# The level setting fixes the outline ("W H" in um). The rule's own result
+# is printed beside it, and a difference is reported, not used.
+source [file join [file dirname [info script]] level.tcl]
+lassign [level outline] width height
+if {![string is double -strict $width] || ![string is double -strict $height]} {
+  error "floorplan: CBS_OUTLINE '[level outline]' is not W H in um"
 }
+
+set height_step 2.16
+set width_step  0.432
+set rule_height [expr {round(sqrt(($cell_area + $macro_area) / (0.53 * 1.3)) / $height_step) * $height_step}]
+set rule_width  [expr {round(1.3 * $rule_height / $width_step) * $width_step}]
 set width  [format %.3f $width]
 set height [format %.3f $height]
 
@@ -48,5 +48,9 @@ set ::env(DIE_AREA)  "0 0 $width $height"
 set ::env(CORE_AREA) "0 0 $width $height"
 
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
-puts [format "Outline %s: W %.3f um, H %.3f um (W/H %.3f)" $source $width $height [expr {$width / $height}]]
+puts [format "Outline fixed by the level setting: W %.3f um, H %.3f um (W/H %.3f)" $width $height [expr {$width / $height}]]
+puts [format "Outline rule: W %.3f um, H %.3f um" $rule_width $rule_height]
+if {abs($rule_width - $width) > 1e-3 || abs($rule_height - $height) > 1e-3} {
+  puts "Outline rule differs from the level setting, which is kept"
+}
 puts [format "Outline cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area $utilization]

@@ -14,6 +14,10 @@ set die_height [expr {[$die dy] / double($dbu)}]
 
 set track 0.048
 
+source [file join [file dirname [info script]] level.tcl]
+set prefix [level_prefix_re]
+set lanes  [level lanes]
+
 # Instances by name pattern. Flat names join levels with a dot and may
 # carry escapes before brackets, which the match leaves out.
 proc find_instance {pattern} {
@@ -97,10 +101,10 @@ proc cut_rows {box} {
 # routed clean.
 set channel 22.0
 set pair_gap 2.0
-lassign [macro_size [find_instance {u_gram_store\.gen_bank\[0\]\.u_bank\.u_ram}]] bank_width bank_height
+lassign [macro_size [find_instance "${prefix}u_gram_store\\.gen_bank\\\[0\\\]\\.u_bank\\.u_ram"]] bank_width bank_height
 
 for {set bank 0} {$bank < 8} {incr bank} {
-  set inst   [find_instance "u_gram_store\\.gen_bank\\\[$bank\\\]\\.u_bank\\.u_ram"]
+  set inst   [find_instance "${prefix}u_gram_store\\.gen_bank\\\[$bank\\\]\\.u_bank\\.u_ram"]
   set column [expr {$bank % 4}]
   set pair   [expr {$column / 2}]
   set x [expr {$pair * (2 * $bank_width + $channel + $pair_gap) + ($column % 2) * ($bank_width + $channel)}]
@@ -123,8 +127,8 @@ set bank_row_end [expr {2 * (2 * $bank_width + $channel) + $pair_gap}]
 set mouth      5.0
 set mouth_side 3.0
 for {set carrier 0} {$carrier < 4} {incr carrier} {
-  set west [[find_instance "u_gram_store\\.gen_bank\\\[[expr {2 * $carrier}]\\\]\\.u_bank\\.u_ram"] getBBox]
-  set east [[find_instance "u_gram_store\\.gen_bank\\\[[expr {2 * $carrier + 1}]\\\]\\.u_bank\\.u_ram"] getBBox]
+  set west [[find_instance "${prefix}u_gram_store\\.gen_bank\\\[[expr {2 * $carrier}]\\\]\\.u_bank\\.u_ram"] getBBox]
+  set east [[find_instance "${prefix}u_gram_store\\.gen_bank\\\[[expr {2 * $carrier + 1}]\\\]\\.u_bank\\.u_ram"] getBBox]
   set edge  [expr {$carrier < 2 ? [$west yMin] : [$west yMax]}]
   set depth [expr {round($mouth * $dbu)}]
   set side  [expr {round($mouth_side * $dbu)}]
@@ -143,7 +147,7 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
 # ----------------------------------------------------------------------------
 # The chip's sensor grid fixes its centre at 35% of W and 60% of H. Its
 # signal pins on M5 go on M5 tracks.
-set monitor [find_instance u_margin_monitor]
+set monitor [find_instance ${prefix}u_margin_monitor]
 lassign [macro_size $monitor] monitor_width monitor_height
 set monitor_x [expr {round((0.35 * $die_width - $monitor_width / 2) / $track) * $track}]
 set monitor_y [expr {round((0.60 * $die_height - $monitor_height / 2) / 0.27) * 0.27}]
@@ -169,22 +173,28 @@ cut_rows $keep_box
 # ----------------------------------------------------------------------------
 # Lane memories
 # ----------------------------------------------------------------------------
-# Lanes 0 and 1 lie west of the monitor, lanes 2 and 3 east of it; lanes 0
-# and 2 on the south half of the middle band, lanes 1 and 3 mirrored on the
-# north half. With three lanes the north-east tile is left to the east
-# column.
+# Lanes 0 and 1 lie west of the monitor, lane 0 on the south half of the
+# middle band and lane 1 mirrored on the north half. Each has its table and
+# list side by side at the west edge, the table's pins toward the tile and
+# the list behind the table, with its pins in a channel between the two. A
+# list on the other side of a tile stood in line with a bank and closed M2
+# and M4 over the whole height of the die, so that every wire across it took
+# M6, and global routing overflowed there. The west stack ends at the
+# carrier 0 and 2 banks' edge, which keeps the channels' mouths open.
 #
-# Each lane has its table and list side by side at the far end of its tile,
-# the table's pins toward the tile and the list behind the table, with its
-# pins in a channel between the two: at the west edge for lanes 0 and 1, at
-# the east end of the bank rows for lanes 2 and 3. A list on the other side
-# of a tile stood in line with a bank and closed M2 and M4 over the whole
-# height of the die (lanes 0 and 1) or the south half (lane 2), so that
-# every wire across it took M6, and global routing overflowed there. The
-# west stack ends at the carrier 0 and 2 banks' edge, which keeps the
-# channels' mouths open.
+# With three lanes, lane 2's table ends at the bank rows' east end and its
+# list stands behind it in the east column, on the south half of the middle
+# band; the north-east of the band stays free, which leaves M2 and M4 a
+# window of about 48 um between the band and the east column.
+#
+# With four lanes, lanes 2 and 3 stand east of the bank rows, out of line
+# with every bank column, where only their own memories block M2 and M4.
+# Lane 2's table faces west into the middle band, on its south half, with
+# its list behind it. Lane 3's stack lies below it, flush with the south
+# edge and mirrored, so that its table faces east into the east column.
 set port_strip   4.0
 set list_channel 4.0
+set east_gap     2.016
 
 # The memories stand three M4 tracks clear of the bank rows. With one track,
 # the mirrored banks' 0.024 um offset left 0.024 um between the two macros'
@@ -193,15 +203,18 @@ set clearance  [expr {3 * $track}]
 set band_south [expr {$bank_height + $clearance}]
 set band_north [expr {$die_height - $bank_height}]
 
-set lanes 0
-while {[count_instances "gen_lane\\\[$lanes\\\]\\.u_lane\\.u_table\\.u_ram"] == 1} {
-  incr lanes
+set found 0
+while {[count_instances "${prefix}gen_lane\\\[$found\\\]\\.u_lane\\.u_table\\.u_ram"] == 1} {
+  incr found
+}
+if {$found != $lanes} {
+  utl::error FLW 902 "the netlist has $found lane tables, the level setting $lanes lanes"
 }
 puts "Lanes $lanes"
 
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set table [find_instance "gen_lane\\\[$lane\\\]\\.u_lane\\.u_table\\.u_ram"]
-  set list  [find_instance "gen_lane\\\[$lane\\\]\\.u_lane\\.u_list\\.u_ram"]
+  set table [find_instance "${prefix}gen_lane\\\[$lane\\\]\\.u_lane\\.u_table\\.u_ram"]
+  set list  [find_instance "${prefix}gen_lane\\\[$lane\\\]\\.u_lane\\.u_list\\.u_ram"]
   lassign [macro_size $table] table_width table_height
   lassign [macro_size $list]  list_width  list_height
   set north [expr {$lane % 2}]
@@ -211,15 +224,35 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set table_x [expr {$list_x + $list_width + $list_channel}]
     set table_orient [expr {$north ? "R180" : "MY"}]
     set list_orient  [expr {$north ? "R180" : "MY"}]
-  } else {
+    set table_y [expr {$north ? $band_north - $table_height - $clearance : $band_south}]
+    set list_y  [expr {$north ? $band_north - $list_height - $clearance : $band_south}]
+    set channel_x [expr {$list_x + $list_width}]
+  } elseif {$lanes == 3} {
     set table_x [expr {$bank_row_end - $table_width}]
     set list_x  [expr {$bank_row_end + $list_channel}]
-    set table_orient [expr {$north ? "MX" : "R0"}]
-    set list_orient  [expr {$north ? "MX" : "R0"}]
+    set table_orient R0
+    set list_orient  R0
+    set table_y $band_south
+    set list_y  $band_south
+    set channel_x $bank_row_end
+  } elseif {$lane == 2} {
+    set table_x [expr {$bank_row_end + $east_gap}]
+    set list_x  [expr {$table_x + $table_width + $list_channel}]
+    set table_orient R0
+    set list_orient  R0
+    set table_y $band_south
+    set list_y  $band_south
+    set channel_x [expr {$table_x + $table_width}]
+  } else {
+    set list_x  [expr {$bank_row_end + $east_gap}]
+    set table_x [expr {$list_x + $list_width + $list_channel}]
+    set table_orient MY
+    set list_orient  MY
+    set table_y 0.0
+    set list_y  0.0
+    set channel_x [expr {$list_x + $list_width}]
   }
 
-  set table_y [expr {$north ? $band_north - $table_height - $clearance : $band_south}]
-  set list_y  [expr {$north ? $band_north - $list_height - $clearance : $band_south}]
   place_on_track $table $table_x $table_y $table_orient
   place_on_track $list  $list_x  $list_y  $list_orient
 
@@ -230,7 +263,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   if {$lane < 2} {
     cut_rows [list 0 $row_bottom [expr {round($table_x * $dbu)}] $row_top]
   } else {
-    cut_rows [list [expr {round($bank_row_end * $dbu)}] $row_bottom [expr {round($list_x * $dbu)}] $row_top]
+    cut_rows [list [expr {round($channel_x * $dbu)}] $row_bottom [expr {round(($channel_x + $list_channel) * $dbu)}] $row_top]
+  }
+  # Lane 3's stack and bank 7 leave a strip too narrow for taps between them
+  if {$lanes == 4 && $lane == 3} {
+    cut_rows [list [expr {round($bank_row_end * $dbu)}] 0 [expr {round($list_x * $dbu)}] [expr {round($bank_height * $dbu)}]]
   }
 }
 

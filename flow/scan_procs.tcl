@@ -2,6 +2,8 @@
 # scan_procs.tcl : netlist tracing shared by the scan stitch steps
 # ============================================================================
 
+source [file join [file dirname [info script]] level.tcl]
+
 # ----------------------------------------------------------------------------
 # Net tracing through buffers and inverters
 # ----------------------------------------------------------------------------
@@ -76,7 +78,10 @@ proc flops_behind {net pin} {
 # result maps each first stage's name to its second stage.
 proc synchronizer_stages {} {
   set block   [ord::get_db_block]
-  set monitor [$block findInst u_margin_monitor]
+  set monitor [$block findInst [level prefix]u_margin_monitor]
+  if {$monitor eq "NULL"} {
+    utl::error FLW 922 "no monitor instance [level prefix]u_margin_monitor"
+  }
   set async_nets [list [[$block findBTerm rst_n] getNet]]
   foreach iterm [$monitor getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend async_nets [$iterm getNet] }
