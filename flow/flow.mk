@@ -193,3 +193,24 @@ signoff-early: $(CBS_BUILD)/placed.def
 
 ci-flow: place equiv signoff-early check-layout
 
+
+# ----------------------------------------------------------------------------
+# Gram read bus at placement
+# ----------------------------------------------------------------------------
+.PHONY: gram-bus
+gram-bus: $(ORFS_RESULTS)/3_place.odb
+	@$(ORFS) RUN_SCRIPT=$(CBS_ROOT)/flow/gram_bus.tcl RUN_LOG_NAME_STEM=gram_bus run > $(CBS_BUILD)/gram_bus.log 2>&1 \
+	  || { grep -h 'ERROR\|Error' $(CBS_BUILD)/gram_bus.log | head -5; exit 1; }
+	@grep -h '^Gram bus' $(CBS_BUILD)/gram_bus.log
+
+# ----------------------------------------------------------------------------
+# Track usage map of the global route
+# ----------------------------------------------------------------------------
+# Drawn from the router's guides over the placed macros, and read over the
+# window between the middle band and the east column.
+CBS_USAGE_MAP ?= runs/$(CBS_LEVEL)_global_route.png
+
+.PHONY: usage-map
+usage-map: $(ORFS_RESULTS)/5_1_grt.odb $(CBS_BUILD)/placed.def
+	@$(PYTHON_EXE) scripts/usage_map.py $(CBS_BUILD)/placed.def $(ORFS_RESULTS)/route.guide $(CBS_USAGE_MAP) \
+	  "$(CBS_LEVEL) global route" 140 200
