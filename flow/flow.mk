@@ -191,7 +191,30 @@ equiv: $(CBS_BUILD)/equiv.pass
 signoff-early: $(CBS_BUILD)/placed.def
 	signoff run $(CBS_CONFIG) --early $(CBS_BUILD)/placed.def
 
-ci-flow: place equiv signoff-early check-layout
+ci-flow: place equiv signoff-early check-layout $(if $(filter cbs,$(CBS_LEVEL)),release-netlist release-netlist-bad)
+
+# ----------------------------------------------------------------------------
+# Release 1.0 netlist
+# ----------------------------------------------------------------------------
+# The three-lane netlist must stay byte for byte that of release 1.0 (commit
+# 031e765): that commit's sources are synthesized in a folder of their own
+# and the two netlists compared. CBS_RELEASE_CHECKED names the netlist
+# held to it, so that the check can be shown to fail on another.
+CBS_RELEASE_1_0     := 031e765
+CBS_RELEASE_SRC     := build/release_1.0/src
+CBS_RELEASE_CHECKED ?= $(CBS_NETLIST)
+
+.PHONY: release-netlist
+release-netlist: $(CBS_RELEASE_CHECKED)
+	@test "$(CBS_LEVEL)" = cbs || { echo "release-netlist: release 1.0 is the level cbs"; exit 1; }
+	@rm -rf $(CBS_RELEASE_SRC) && mkdir -p $(CBS_RELEASE_SRC)
+	@git archive $(CBS_RELEASE_1_0) | tar -x -C $(CBS_RELEASE_SRC)
+	@$(MAKE) --no-print-directory -C $(CBS_RELEASE_SRC) synth > build/release_1.0/synth.log 2>&1 \
+	  || { tail -20 build/release_1.0/synth.log; exit 1; }
+	@sha256sum $(CBS_RELEASE_CHECKED) $(CBS_RELEASE_SRC)/build/cbs/synth/cbs_top.v
+	@cmp -s $(CBS_RELEASE_CHECKED) $(CBS_RELEASE_SRC)/build/cbs/synth/cbs_top.v \
+	  || { echo "release-netlist: $(CBS_RELEASE_CHECKED) differs from release 1.0's netlist"; exit 1; }
+	@echo "release-netlist: $(CBS_RELEASE_CHECKED) equals release 1.0's netlist"
 
 
 # ----------------------------------------------------------------------------
@@ -214,3 +237,14 @@ CBS_USAGE_MAP ?= runs/$(CBS_LEVEL)_global_route.png
 usage-map: $(ORFS_RESULTS)/5_1_grt.odb $(CBS_BUILD)/placed.def
 	@$(PYTHON_EXE) scripts/usage_map.py $(CBS_BUILD)/placed.def $(ORFS_RESULTS)/route.guide $(CBS_USAGE_MAP) \
 	  "$(CBS_LEVEL) global route" 140 200
+
+# The check must fail on a netlist with one line added
+.PHONY: release-netlist-bad
+release-netlist-bad: $(CBS_NETLIST)
+	@mkdir -p build/release_1.0
+	@{ cat $(CBS_NETLIST); echo "// one line more"; } > build/release_1.0/changed.v
+	@if $(MAKE) --no-print-directory release-netlist CBS_RELEASE_CHECKED=build/release_1.0/changed.v \
+	     > build/release_1.0/bad.log 2>&1; then echo "release-netlist-bad: the check passed a changed netlist"; exit 1; fi
+	@grep -q 'differs from release 1.0' build/release_1.0/bad.log \
+	  || { echo "release-netlist-bad: the check failed without comparing"; cat build/release_1.0/bad.log; exit 1; }
+	@echo "release-netlist-bad: a changed netlist is rejected"
