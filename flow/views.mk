@@ -148,9 +148,9 @@ $(CBS_BUILD)/views.pass: $(CBS_HANDOFF)/$(CBS_TOP).lef $(CBS_SIGNOFF_REPORT) flo
 views: $(CBS_BUILD)/views.pass
 
 # The check must fail on each planted fault and name it: a truncated model,
-# the flow's own extraction in place of sign-off's, and a sourced file in an
-# SDC
-CBS_VIEWS_FAULTS := liberty spef sdc
+# the flow's own extraction in place of sign-off's, a sourced file in an SDC,
+# and an abstract with its width and height swapped
+CBS_VIEWS_FAULTS := liberty spef sdc outline
 
 views-faults: $(CBS_BUILD)/views.pass
 	@for fault in $(CBS_VIEWS_FAULTS); do \
@@ -163,6 +163,9 @@ views-faults: $(CBS_BUILD)/views.pass
 	             expect='$(CBS_TOP)_ss.spef differs' ;; \
 	    sdc)     echo 'source /opt/signoff/sdc.tcl' >> $$folder/handoff/$(CBS_TOP)_func.sdc; \
 	             expect="$(CBS_TOP)_func.sdc: 'source'" ;; \
+	    outline) sed -E 's/^(  SIZE )([0-9.]+) BY ([0-9.]+) ;/\1\3 BY \2 ;/' $(CBS_HANDOFF)/$(CBS_TOP).lef \
+	               > $$folder/handoff/$(CBS_TOP).lef; \
+	             expect='lef: size' ;; \
 	  esac; \
 	  if $(MAKE) --no-print-directory views-check CBS_CHECK_HANDOFF=$$folder/handoff CBS_CHECK_RECORDS=$$folder/records \
 	       > $$folder/check.log 2>&1; then echo "views-faults: the check passed with fault $$fault"; exit 1; fi; \

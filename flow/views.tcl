@@ -5,6 +5,8 @@
 # and the sign-off extraction of each, then writes the view named by
 # CBS_VIEW (lef, sdc or liberty).
 
+source [file join [file dirname [info script]] level.tcl]
+set top     [level top]
 set output  $::env(CBS_HANDOFF)
 set work    $::env(CBS_VIEWS_WORK)
 set view    $::env(CBS_VIEW)
@@ -32,6 +34,9 @@ if {[llength $corners] > 1} {
 }
 
 read_def $::env(CBS_DEF)
+if {[[ord::get_db_block] getName] ne $top} {
+  error "views: $::env(CBS_DEF) holds [[ord::get_db_block] getName], the level's top is $top"
+}
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -41,11 +46,11 @@ read_def $::env(CBS_DEF)
 # flow/views_lef.py, which opens M8 and M9 outside them and keeps only the
 # M9 straps as supply pins.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $work/cbs_top_abstract.lef
+  write_abstract_lef -bloat_occupied_layers $work/${top}_abstract.lef
 
   set block  [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
-  set straps [open $work/cbs_top_straps.txt w]
+  set straps [open $work/${top}_straps.txt w]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
@@ -99,15 +104,15 @@ if {$view eq "sdc"} {
   foreach corner $corners {
     puts "Mean clock arrival $mode $corner: [format %.2f [mean_clock_arrival clk $corner]] ps"
   }
-  write_sdc -no_timestamp -digits 6 $work/cbs_top_${mode}_written.sdc
+  write_sdc -no_timestamp -digits 6 $work/${top}_${mode}_written.sdc
 
   # The writer names the slow library in every driving cell, which no other
   # corner has, and loads the supply ports, which the netlist does not have.
   # Both are taken out, with the writer's stamp. The timing model gets a
   # copy without driving cells.
-  set written [open $work/cbs_top_${mode}_written.sdc]
-  set handoff [open $output/cbs_top_$mode.sdc w]
-  set model   [open $work/cbs_top_${mode}_model.sdc w]
+  set written [open $work/${top}_${mode}_written.sdc]
+  set handoff [open $output/${top}_$mode.sdc w]
+  set model   [open $work/${top}_${mode}_model.sdc w]
   while {[gets $written line] >= 0} {
     if {[regexp {^set_load .*\[get_ports \{(VDD|VSS)\}\]$} $line]} continue
     if {[string match "# generated-by*" $line]} continue
@@ -130,9 +135,9 @@ if {$view eq "sdc"} {
 # cells, which the model would count into every input arc.
 if {$view eq "liberty"} {
   set corner $corners
-  read_sdc $work/cbs_top_func_model.sdc
+  read_sdc $work/${top}_func_model.sdc
   read_spef $::env(CBS_SPEF_$corner)
-  set name cbs_top_[string tolower $corner]
+  set name ${top}_[string tolower $corner]
   write_timing_model -library_name $name $output/$name.lib
   exit
 }

@@ -18,6 +18,16 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from level import lanes, level, outline
+
+TOP = level("top")
+PREFIX = level("prefix")
+OUTLINE_UM = outline()
+OUTLINE_TOLERANCE_UM = 0.0005
+# The stream-out writes the die area on this layer of the kit's layer map
+GDS_DIE_LAYER = (235, 0)
+
 CORNERS = ["ss", "tt", "ff"]
 MODES = ["func", "shift"]
 PERIOD_PS = 889.0
@@ -25,7 +35,6 @@ SLACK_TOLERANCE_PS = 0.02 * PERIOD_PS
 # The model may be pessimistic against the netlist by up to this much
 MODEL_OPTIMISM_PS = 2.0
 MODEL_PESSIMISM_PS = 20.0
-OUTLINE_UM = (238.896, 183.6)
 PORT_LOAD_FF = 4.0
 MISSES_SHOWN = 50
 
@@ -47,13 +56,16 @@ BUDGETS = [
 ]
 UNCERTAINTY_PS = {"setup": 25.0, "hold": 8.0}
 
+# Eight Gram banks, a table and a list for each lane, and the monitor
+MACROS = {"fakeram7_64x256": 8, "fakeram_256x64": lanes(), "fakeram7_256x32": lanes(), "margin_monitor": 1}
+
 HANDOFF_FILES = (
-    ["cbs_top.gds", "cbs_top.lef", "cbs_top.v", "margin_monitor.lef", "margin_monitor.v",
+    [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", "margin_monitor.lef", "margin_monitor.v",
      "margin_monitor_stim_pkg.sv"]
-    + [f"cbs_top_{corner}.lib" for corner in CORNERS]
-    + [f"cbs_top_{corner}.spef" for corner in CORNERS]
+    + [f"{TOP}_{corner}.lib" for corner in CORNERS]
+    + [f"{TOP}_{corner}.spef" for corner in CORNERS]
     + [f"margin_monitor_{corner}.lib" for corner in CORNERS]
-    + [f"cbs_top_{mode}.sdc" for mode in MODES]
+    + [f"{TOP}_{mode}.sdc" for mode in MODES]
 )
 
 misses = []
@@ -166,7 +178,7 @@ def check_files(handoff, final, report_path, extraction, signoff):
             miss(f"{name}: missing or empty")
     inputs = signoff.get("inputs", {})
     report(f"sign-off run {report_path}: verdict {signoff.get('verdict')}")
-    for name, view in (("cbs_top.def", None), ("cbs_top.gds", "cbs_top.gds"), ("cbs_top.v", "cbs_top.v")):
+    for name, view in ((f"{TOP}.def", None), (f"{TOP}.gds", f"{TOP}.gds"), (f"{TOP}.v", f"{TOP}.v")):
         source = final / name
         keys = [key for key in inputs if key.endswith(f"final/{name}")]
         if keys:
@@ -177,7 +189,7 @@ def check_files(handoff, final, report_path, extraction, signoff):
         if view and (handoff / view).exists() and source.exists() and sha256(handoff / view) != sha256(source):
             miss(f"{view} differs from {source}")
     for corner in CORNERS:
-        view = handoff / f"cbs_top_{corner}.spef"
+        view = handoff / f"{TOP}_{corner}.spef"
         source = extraction / f"{corner.upper()}.spef"
         if view.exists() and source.exists() and sha256(view) != sha256(source):
             miss(f"{view.name} differs from the sign-off extraction {source}")
@@ -185,7 +197,7 @@ def check_files(handoff, final, report_path, extraction, signoff):
 
 def check_sdc(handoff):
     for mode in MODES:
-        path = handoff / f"cbs_top_{mode}.sdc"
+        path = handoff / f"{TOP}_{mode}.sdc"
         if not path.exists():
             continue
         text = path.read_text()
@@ -202,12 +214,50 @@ def check_sdc(handoff):
                 miss(f"{path.name}: no {command}")
         if not delays:
             miss(f"{path.name}: no port delays")
+        outside = sorted({name for name in re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", text)
+                          if not name.startswith(PREFIX)})
+        if outside:
+            miss(f"{path.name}: reference pin {outside[0]} lies outside the block's prefix '{PREFIX}'")
+
+
+def def_die(path):
+    """Die of the DEF in um, from its header."""
+    units = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(fields[3])
+            elif fields[:1] == ["DIEAREA"]:
+                corners = [float(value) for value in re.findall(r"-?\d+", line)]
+                if units is None or len(corners) != 4 or corners[:2] != [0, 0]:
+                    miss(f"def: {path.name} has no units or no die from the origin: {line.strip()}")
+                    return None
+                return corners[2] / units, corners[3] / units
+            elif fields[:1] == ["COMPONENTS"]:
+                break
+    miss(f"def: no DIEAREA in {path}")
+    return None
+
+
+def check_outline(records, gds, definition):
+    """The abstract's size against the GDS die, the DEF die and the level's outline."""
+    size = [line for line in records if line[0] == "size"]
+    lef = (float(size[0][1]), float(size[0][2])) if size else None
+    die = def_die(definition) if definition.exists() else None
+    if not definition.exists():
+        miss(f"def: no {definition}")
+    shown = lambda box: f"{box[0]:.3f} x {box[1]:.3f}" if box else "none"
+    report(f"outline {TOP}: level {shown(OUTLINE_UM)} um, lef {shown(lef)}, def {shown(die)}, gds {shown(gds)}")
+    for name, box in (("lef: size", lef), ("def: die", die), ("gds: die", gds)):
+        if box is None or any(abs(value - goal) > OUTLINE_TOLERANCE_UM for value, goal in zip(box, OUTLINE_UM)):
+            miss(f"{name} {shown(box)} um is not the level's outline {shown(OUTLINE_UM)} um")
+    for name, box in (("DEF die", die), ("GDS die", gds)):
+        if lef and box and any(abs(value - other) > OUTLINE_TOLERANCE_UM for value, other in zip(lef, box)):
+            miss(f"lef: size {shown(lef)} um differs from the {name} {shown(box)} um")
 
 
 def check_lef(records, ports):
-    size = [line for line in records if line[0] == "size"]
-    if not size or any(abs(float(value) - outline) > 0.001 for value, outline in zip(size[0][1:], OUTLINE_UM)):
-        miss(f"lef: size {size[0][1:] if size else '?'} is not the outline {OUTLINE_UM}")
     width, height = OUTLINE_UM
     pins = {}
     for line in records:
@@ -276,24 +326,24 @@ def check_models(records, ports, directions):
     outputs = [port for port in ports if directions[port] == "output"]
     for corner in CORNERS:
         counts = ", ".join(f"{len(pairs)} {role}" for role, pairs in sorted(arcs[corner].items()))
-        report(f"liberty cbs_top_{corner}: {len(model_ports[corner])} ports, {counts}")
+        report(f"liberty {TOP}_{corner}: {len(model_ports[corner])} ports, {counts}")
         for port in ports:
             if port not in model_ports[corner] and base_name(port) not in model_ports[corner]:
-                miss(f"cbs_top_{corner}.lib: no port {port}")
+                miss(f"{TOP}_{corner}.lib: no port {port}")
         setup = {target for _, target in arcs[corner].get("setup", set())}
         hold = {target for _, target in arcs[corner].get("hold", set())}
         launch = {target for _, target in arcs[corner].get("Reg_Clk_to_Q", set())}
         for port in inputs:
             if port not in setup:
-                miss(f"cbs_top_{corner}.lib: no setup arc at {port}")
+                miss(f"{TOP}_{corner}.lib: no setup arc at {port}")
         for port in inputs:
             if port not in hold and not re.match(r"^(rst_n|scan_in\[\d+\])$", port):
-                miss(f"cbs_top_{corner}.lib: no hold arc at {port}")
+                miss(f"{TOP}_{corner}.lib: no hold arc at {port}")
         for port in outputs:
             if port not in launch:
-                miss(f"cbs_top_{corner}.lib: no clock-to-output arc at {port}")
+                miss(f"{TOP}_{corner}.lib: no clock-to-output arc at {port}")
         if arcs[corner] != arcs[CORNERS[0]]:
-            miss(f"cbs_top_{corner}.lib: arcs differ from cbs_top_{CORNERS[0]}.lib")
+            miss(f"{TOP}_{corner}.lib: arcs differ from {TOP}_{CORNERS[0]}.lib")
     for role, pairs in sorted(arcs[CORNERS[0]].items()):
         for source, target in sorted(pairs)[:2]:
             report(f"liberty arc {role:12} {source} -> {target}")
@@ -303,7 +353,7 @@ def model_figures(handoff):
     """Per port and corner: worst setup, hold, latest and earliest output delay at zero slew."""
     figures = {}
     for corner in CORNERS:
-        path = handoff / f"cbs_top_{corner}.lib"
+        path = handoff / f"{TOP}_{corner}.lib"
         try:
             pins = parse_liberty(path)
         except (OSError, KeyError, AttributeError, ValueError, IndexError, TypeError) as error:
@@ -339,10 +389,11 @@ def check_budgets(handoff, records_folder):
     cells as the model was written.
     """
     figures = model_figures(handoff)
-    constraints = (handoff / "cbs_top_func.sdc").read_text() if (handoff / "cbs_top_func.sdc").exists() else ""
+    func = handoff / f"{TOP}_func.sdc"
+    constraints = func.read_text() if func.exists() else ""
     derates = dict(re.findall(r"^set_timing_derate -(early|late) ([0-9.]+)$", constraints, re.M))
     if set(derates) != {"early", "late"}:
-        miss("cbs_top_func.sdc: no early and late derate for the design")
+        miss(f"{func.name}: no early and late derate for the design")
         return
     early_derate, late_derate = float(derates["early"]), float(derates["late"])
     for corner in CORNERS:
@@ -351,6 +402,8 @@ def check_budgets(handoff, records_folder):
         if len(reference) != 1:
             miss(f"time_model_{corner}: {len(reference)} reference registers, one expected")
             continue
+        if not reference[0][1].startswith(PREFIX):
+            miss(f"time_model_{corner}: reference register {reference[0][1]} lies outside the prefix '{PREFIX}'")
         if "none" in reference[0][2:4]:
             miss(f"time_model_{corner}: no clock arrival at the reference register {reference[0][1]}")
             continue
@@ -370,7 +423,7 @@ def check_budgets(handoff, records_folder):
                 setup_arc = figures.get((corner, port, "setup"))
                 hold_arc = figures.get((corner, port, "hold"))
                 if setup_arc is None or hold_arc is None:
-                    miss(f"cbs_top_{corner}.lib: no setup or hold arc at {port}")
+                    miss(f"{TOP}_{corner}.lib: no setup or hold arc at {port}")
                     continue
                 model_setup = PERIOD_PS - UNCERTAINTY_PS["setup"] - budget - late - setup_arc
                 model_hold = early - UNCERTAINTY_PS["hold"] - hold_arc
@@ -379,14 +432,14 @@ def check_budgets(handoff, records_folder):
                 latest = figures.get((corner, port, "latest"))
                 earliest = figures.get((corner, port, "earliest"))
                 if latest is None or earliest is None:
-                    miss(f"cbs_top_{corner}.lib: no clock-to-output arc at {port}")
+                    miss(f"{TOP}_{corner}.lib: no clock-to-output arc at {port}")
                     continue
                 model_setup = PERIOD_PS - UNCERTAINTY_PS["setup"] - budget + late - late_derate * latest
                 model_hold = early_derate * earliest - early - UNCERTAINTY_PS["hold"]
                 arcs = (latest, earliest)
             for side, model, netlist in (("setup", model_setup, setup_slack), ("hold", model_hold, hold_slack)):
                 if not -MODEL_PESSIMISM_PS <= model - netlist <= MODEL_OPTIMISM_PS:
-                    miss(f"cbs_top_{corner}.lib {port} {side}: the model gives {model:.1f} ps of slack "
+                    miss(f"{TOP}_{corner}.lib {port} {side}: the model gives {model:.1f} ps of slack "
                          f"against the budget, the netlist {netlist:.1f} ps")
                 group = (base_name(port), direction, budget, side)
                 low, high = worst.get(group, (None, None, None, None, math.inf, -math.inf))[4:]
@@ -447,23 +500,32 @@ def check_timing(records_folder, signoff):
 
 
 def check_gds(handoff, netlist):
+    """Returns the die drawn in the GDS, (width, height) in um."""
     try:
         import klayout.db as db
     except ImportError:
         miss("gds: no klayout module to read the GDS")
-        return
-    path = handoff / "cbs_top.gds"
+        return None
+    path = handoff / f"{TOP}.gds"
     if not path.exists():
-        return
+        return None
     layout = db.Layout()
     layout.read(str(path))
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != ["cbs_top"]:
-        miss(f"gds: top cells {tops}, expected cbs_top alone")
-        return
+    if tops != [TOP]:
+        miss(f"gds: top cells {tops}, expected {TOP} alone")
+        return None
     top = layout.top_cells()[0]
     box = top.dbbox()
-    report(f"gds cbs_top: {box.width():.3f} x {box.height():.3f} um, {sum(1 for _ in top.each_child_cell())} cells")
+    report(f"gds {TOP}: {box.width():.3f} x {box.height():.3f} um, {sum(1 for _ in top.each_child_cell())} cells")
+    layer = layout.find_layer(*GDS_DIE_LAYER)
+    dies = [shape.dbbox() for shape in top.shapes(layer).each()] if layer is not None else []
+    die = None
+    if len(dies) != 1 or dies[0].left != 0 or dies[0].bottom != 0:
+        miss(f"gds: {len(dies)} die shapes on layer {GDS_DIE_LAYER[0]}/{GDS_DIE_LAYER[1]}, "
+             "one from the origin expected")
+    else:
+        die = (dies[0].width(), dies[0].height())
     counts = {}
     for instance in top.each_inst():
         cell = layout.cell(instance.cell_index)
@@ -477,11 +539,16 @@ def check_gds(handoff, netlist):
         if counts.get(name, 0) != instances:
             miss(f"gds: {name} is placed {counts.get(name, 0)} times as an empty reference, "
                  f"the netlist has {instances}")
+    for name, expected in sorted(MACROS.items()):
+        instances = len(re.findall(rf"^\s*{name}\s", text, re.M))
+        if instances != expected:
+            miss(f"netlist: {instances} instances of {name}, {expected} at {lanes()} lanes")
     unexpected = sorted(set(counts) - set(macros))
     if unexpected:
         miss(f"gds: cells without layout that are not macros: {' '.join(unexpected)}")
     if not macros:
         miss("gds: no macro references found")
+    return die
 
 
 def main():
@@ -511,7 +578,8 @@ def main():
     guarded(check_lef, read, ports)
     guarded(check_models, read, ports, directions)
     guarded(check_budgets, handoff, records_folder)
-    guarded(check_gds, handoff, handoff / "cbs_top.v")
+    gds = guarded(check_gds, handoff, handoff / f"{TOP}.v")
+    guarded(check_outline, read, gds, definition)
 
     if misses:
         if len(misses) > MISSES_SHOWN:

@@ -14,6 +14,10 @@ NET USE LAYER X1 Y1 X2 Y2 (microns).
 
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from level import level
 
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 PIN_LAYER = "M9"
@@ -47,6 +51,10 @@ def main():
         sys.exit(f"views_lef.py: no {PIN_LAYER} or {STRAP_LAYER} straps in {straps_path}")
 
     lines = open(abstract).read().splitlines()
+    top = level("top")
+    macros = [line.split()[1] for line in lines if re.match(r"MACRO \S+$", line.strip())]
+    if macros != [top]:
+        sys.exit(f"views_lef.py: {abstract} holds {' '.join(macros) or 'no macro'}, the level's top is {top}")
     result = []
     index = 0
     seen_pins = set()

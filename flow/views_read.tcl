@@ -5,6 +5,8 @@
 # record a line, for flow/views_check.py: pins with their layers and
 # rectangles, obstructions, and each model's ports and arcs.
 
+source [file join [file dirname [info script]] level.tcl]
+set top     [level top]
 set handoff $::env(CBS_HANDOFF)
 set records [open $::env(CBS_RECORDS) w]
 
@@ -12,11 +14,11 @@ set records [open $::env(CBS_RECORDS) w]
 # Abstract
 # ----------------------------------------------------------------------------
 read_lef $::env(CBS_TECH_LEF)
-read_lef $handoff/cbs_top.lef
+read_lef $handoff/$top.lef
 
-set master [[ord::get_db] findMaster cbs_top]
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
-  error "views_read: no cbs_top in $handoff/cbs_top.lef"
+  error "views_read: no $top in $handoff/$top.lef"
 }
 set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 proc microns {box} {
@@ -39,12 +41,13 @@ foreach shape [$master getObstructions] {
 # Timing models
 # ----------------------------------------------------------------------------
 foreach corner {ss tt ff} {
-  read_liberty $handoff/cbs_top_$corner.lib
-  set cell [lindex [get_lib_cells cbs_top_$corner/cbs_top] 0]
+  set library ${top}_$corner
+  read_liberty $handoff/$library.lib
+  set cell [lindex [get_lib_cells $library/$top] 0]
   if {$cell eq ""} {
-    error "views_read: no cell cbs_top in library cbs_top_$corner"
+    error "views_read: no cell $top in library $library"
   }
-  foreach port [get_lib_pins cbs_top_$corner/cbs_top/*] {
+  foreach port [get_lib_pins $library/$top/*] {
     puts $records "model_port $corner [get_name $port] [sta::liberty_port_direction $port]"
   }
   foreach arcs [$cell timing_arc_sets] {

@@ -5,13 +5,14 @@
 # netlist, that corner's libraries, one SDC and one SPEF, nothing else.
 # Writes one record a line to CBS_RECORDS for flow/views_check.py.
 
+source [file join [file dirname [info script]] level.tcl]
 set records [open $::env(CBS_RECORDS) w]
 
 foreach lib $::env(CBS_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(CBS_NETLIST)
-link_design cbs_top
+link_design [level top]
 read_sdc $::env(CBS_SDC)
 read_spef $::env(CBS_SPEF)
 
