@@ -5,11 +5,13 @@
 # register that the constraints take as the mean arrival (the reference pin
 # of the port budgets), with each pin's delay, and the tree's skew, for
 # scripts/clock_levels.py.
+source [file join [file dirname [info script]] level.tcl]
+
 foreach lib $::env(CBS_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(CBS_NETLIST)
-link_design cbs_top
+link_design [level top]
 read_sdc $::env(CBS_SDC)
 read_spef $::env(CBS_SPEF)
 

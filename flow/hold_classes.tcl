@@ -7,11 +7,33 @@
 # pin). A buffer whose endpoints fall in several classes counts once, in the
 # first class of that order that it reaches.
 
+source [file join [file dirname [info script]] level.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CBS_HOLD_DB).odb $::env(CBS_HOLD_DB).sdc
 
 set block [ord::get_db_block]
+if {[$block getName] ne [level top]} {
+  utl::error FLW 912 "hold classes: the database holds [$block getName], the level's top is [level top]"
+}
 set classes {scan_shift ram_input port functional}
+
+# RAMs by instance name: eight Gram banks, and a table and a list in each lane
+set ram_name "^[level_prefix_re]"
+append ram_name {(u_gram_store\.gen_bank\[\d+\]\.u_bank|gen_lane\[\d+\]\.u_lane\.u_(table|list))\.u_ram$}
+set rams {}
+set fake_rams 0
+foreach inst [$block getInsts] {
+  if {[regexp $ram_name [string map {\\ {}} [$inst getName]]]} {
+    dict set rams $inst 1
+  }
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    incr fake_rams
+  }
+}
+set expected [expr {8 + 2 * [level lanes]}]
+if {[dict size $rams] != $expected || $fake_rams != $expected} {
+  utl::error FLW 913 "hold classes: [dict size $rams] RAMs by name and $fake_rams by cell, $expected at [level lanes] lanes"
+}
 
 proc is_hold_buffer {inst} {
   return [string match hold* [$inst getName]]
@@ -33,7 +55,7 @@ proc reached {net depth} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set pin  [[$iterm getMTerm] getName]
-    if {[string match fakeram* [[$inst getMaster] getName]]} {
+    if {[dict exists $::rams $inst]} {
       dict set found ram_input 1
     } elseif {[is_register $inst]} {
       dict set found [expr {$pin eq "SI" ? "scan_shift" : "functional"}] 1

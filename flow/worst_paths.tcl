@@ -3,11 +3,13 @@
 # ============================================================================
 # Times the hand-off netlist with one SDC and one SPEF, and writes the worst
 # path to each endpoint, worst first: start, end and slack in ps.
+source [file join [file dirname [info script]] level.tcl]
+
 foreach lib $::env(CBS_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(CBS_NETLIST)
-link_design cbs_top
+link_design [level top]
 read_sdc $::env(CBS_SDC)
 read_spef $::env(CBS_SPEF)
 

@@ -9,6 +9,8 @@ the mean register: its buffer levels, buffer delay and wire delay."""
 import re
 import sys
 
+from level import level
+
 
 def main():
     if len(sys.argv) != 2:
@@ -18,6 +20,8 @@ def main():
     if not found:
         sys.exit('clock_levels: no clock path in the log')
     pin, body, skew = found.groups()
+    if not pin.startswith(level('prefix')):
+        sys.exit('clock_levels: the mean register %s lies outside the block (prefix %s)' % (pin, level('prefix')))
     capture = body.split('data arrival time', 1)
     if len(capture) != 2:
         sys.exit('clock_levels: no capture clock path for ' + pin)

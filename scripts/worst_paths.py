@@ -8,9 +8,15 @@ PATHS holds one path a line (start, end, slack in ps) from
 flow/worst_paths.tcl. Prints the COUNT worst as an rst table."""
 import sys
 
+from level import level
+
+PREFIX = level('prefix')
+
 
 def unit(name):
-    head = name.split('.')[0]
+    if not name.startswith(PREFIX):
+        return 'other'
+    head = name[len(PREFIX):].split('.')[0]
     if head.startswith('gen_lane'):
         return 'lane'
     return {'u_sorter': 'sorter', 'u_scorer': 'scorer', 'u_ingress': 'ingress',
