@@ -4,12 +4,19 @@
 # Run in OpenROAD with its GUI (QT_QPA_PLATFORM=offscreen), with CBS_LEFS,
 # CBS_LAYOUT_DEF and CBS_PICTURE set.
 
+source [file join [file dirname [info script]] level.tcl]
+set prefix [level prefix]
+set lanes  [level lanes]
+
 foreach lef $::env(CBS_LEFS) {
   read_lef $lef
 }
 read_def $::env(CBS_LAYOUT_DEF)
 
 set block [ord::get_db_block]
+if {[$block getName] ne [level top]} {
+  utl::error FLW 930 "picture: $::env(CBS_LAYOUT_DEF) holds [$block getName], the level's top is [level top]"
+}
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
 set die_width  [expr {[$die dx] / double($dbu)}]
@@ -21,20 +28,27 @@ set die_height [expr {[$die dy] / double($dbu)}]
 # Highlight group, legend colour and legend text of each unit. The GUI has
 # eight highlight groups with fixed colours, which the legend repeats. That
 # is one group for each unit at three lanes, so the cells of no unit stay
-# uncoloured.
-set units {
-  ingress {1 #ffff00 "ingress"}
-  gram    {5 #008000 "Gram store"}
-  lane0   {2 #00ffff "lane 0"}
-  lane1   {3 #ff00ff "lane 1"}
-  lane2   {4 #ff0000 "lane 2"}
-  sorter  {7 #0000ff "sorter"}
-  scorer  {0 #00ff00 "scorer"}
-  report  {6 #800080 "report"}
+# uncoloured. A fourth lane takes the report's purple, and the report then
+# shares the ingress yellow: the two lie at opposite ends of the die.
+set lane_groups {{2 #00ffff} {3 #ff00ff} {4 #ff0000} {6 #800080}}
+if {$lanes > [llength $lane_groups]} {
+  utl::error FLW 933 "picture: no colour for $lanes lanes"
 }
+set units [dict create ingress {1 #ffff00 "ingress"} gram {5 #008000 "Gram store"}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  dict set units lane$lane [concat [lindex $lane_groups $lane] [list "lane $lane"]]
+}
+dict set units sorter {7 #0000ff "sorter"}
+dict set units scorer {0 #00ff00 "scorer"}
+dict set units report [expr {$lanes > 3 ? {1 #ffff00 "report"} : {6 #800080 "report"}}]
 
+# Unit of a register or macro by its name, with the level's prefix taken off
 proc unit_of_name {name} {
   set name [string map {\\ {}} $name]
+  if {![string match "$::prefix*" $name]} {
+    return ""
+  }
+  set name [string range $name [string length $::prefix] end]
   if {[regexp {^gen_lane\[(\d+)\]\.} $name -> lane]} {
     return lane$lane
   }
@@ -115,6 +129,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Picture cells: $counts"
+foreach unit [dict keys $units] {
+  if {![dict exists $counts $unit]} {
+    utl::error FLW 936 "picture: no cell of unit $unit"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Display
@@ -151,20 +170,29 @@ proc label_macro {inst lines size} {
   }
 }
 
+set labelled 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {gen_bank\[(\d+)\]} $name -> bank]} {
+  if {![string match "$prefix*" $name]} {
+    utl::error FLW 935 "picture: macro $name lies outside the prefix '$prefix'"
+  }
+  set name [string range $name [string length $prefix] end]
+  if {[regexp {^u_gram_store\.gen_bank\[(\d+)\]\.u_bank\.u_ram$} $name -> bank]} {
     label_macro $inst [list "bank $bank" "carrier [expr {$bank / 2}]"] 13
-  } elseif {[regexp {gen_lane\[(\d+)\]\.u_lane\.u_table} $name -> lane]} {
+  } elseif {[regexp {^gen_lane\[(\d+)\]\.u_lane\.u_table\.u_ram$} $name -> lane] && $lane < $lanes} {
     label_macro $inst [list table "lane $lane"] 12
-  } elseif {[regexp {gen_lane\[(\d+)\]\.u_lane\.u_list} $name -> lane]} {
+  } elseif {[regexp {^gen_lane\[(\d+)\]\.u_lane\.u_list\.u_ram$} $name -> lane] && $lane < $lanes} {
     label_macro $inst [list list $lane] 12
   } elseif {$name eq "u_margin_monitor"} {
     label_macro $inst [list monitor] 12
   } else {
-    utl::error FLW 932 "picture: no label for macro $name"
+    utl::error FLW 932 "picture: no label for macro [$inst getName]"
   }
+  incr labelled
+}
+if {$labelled != 9 + 2 * $lanes} {
+  utl::error FLW 934 "picture: $labelled macros labelled, [expr {9 + 2 * $lanes}] at $lanes lanes"
 }
 
 # ----------------------------------------------------------------------------

@@ -232,7 +232,7 @@ $(CBS_STAMPS)/picture.sha: $(CBS_FINAL)/$(CBS_TOP).def FORCE
 $(CBS_PICTURE): $(CBS_STAMPS)/picture.sha
 	@rm -f $@
 	@CBS_LEFS="$(CBS_LEFS)" CBS_LAYOUT_DEF=$(CBS_FINAL)/$(CBS_TOP).def CBS_PICTURE=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl > $(CBS_BUILD)/picture.log 2>&1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads 1 -exit flow/picture.tcl > $(CBS_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(CBS_BUILD)/picture.log; exit 1; }
 	@! grep -h '^\[ERROR' $(CBS_BUILD)/picture.log
 	@test -s $@ || { echo "no picture written"; exit 1; }
