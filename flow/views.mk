@@ -237,3 +237,16 @@ $(CBS_PICTURE): $(CBS_STAMPS)/picture.sha
 	@! grep -h '^\[ERROR' $(CBS_BUILD)/picture.log
 	@test -s $@ || { echo "no picture written"; exit 1; }
 	@grep -h '^Picture cells' $(CBS_BUILD)/picture.log
+
+# ----------------------------------------------------------------------------
+# Pin table
+# ----------------------------------------------------------------------------
+# Generated from the final DEF for the integration notes. The three-lane
+# table keeps its released name.
+CBS_PIN_TABLE := $(if $(filter cbs,$(CBS_LEVEL)),doc/pins.rst,doc/pins_$(CBS_LEVEL).rst)
+
+.PHONY: pin-table
+pin-table: $(CBS_PIN_TABLE)
+
+$(CBS_PIN_TABLE): $(CBS_FINAL)/$(CBS_TOP).def scripts/pin_table.py
+	@python3 scripts/pin_table.py $< $@

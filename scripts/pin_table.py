@@ -8,6 +8,8 @@ import re
 import sys
 import textwrap
 
+from level import level, outline
+
 EDGES = ("west", "east", "south", "north")
 
 # Coordinate that runs along the edge, and the order of the table
@@ -139,6 +141,11 @@ def main():
     die = tuple(map(int, die.groups()))
     if die[:2] != (0, 0):
         fail(f"the outline of {args.def_file} does not start at the origin")
+    if design.group(1) != level("top"):
+        fail(f"{args.def_file} holds {design.group(1)}, the level's top is {level('top')}")
+    if any(abs(size / dbu - goal) > 0.0005 for size, goal in zip(die[2:], outline())):
+        fail(f"the die of {args.def_file} is {um(die[2], dbu)} x {um(die[3], dbu)} um, "
+             f"the level's outline {level('outline')}")
 
     pins = read_pins(text, args.def_file)
     signals = [signal_pin(pin, die, args.def_file) for pin in pins if pin["use"] not in ("POWER", "GROUND")]
