@@ -197,6 +197,33 @@ ci-flow: place equiv signoff-early check-layout $(if $(filter cbs,$(CBS_LEVEL)),
 # Release 1.0 netlist
 # ----------------------------------------------------------------------------
 # The three-lane netlist must stay byte for byte that of release 1.0 (commit
+# 031e765), whose synthesis gave the sha256 below. release-netlist holds the
+# netlist to it; release-netlist-rebuild synthesizes that commit's sources in
+# a folder of their own (it needs the repository's history, so CI does not
+# run it). CBS_RELEASE_CHECKED names the netlist held to it, so that the
+# check can be shown to fail on another.
+CBS_RELEASE_1_0     := 031e765
+CBS_RELEASE_SHA256  := 548ca818d3f6c9f643c5c2a98d21dcfdf9a276b3baee71c2df206ecf4c8e0d9a
+CBS_RELEASE_SRC     := build/release_1.0/src
+CBS_RELEASE_CHECKED ?= $(CBS_NETLIST)
+
+.PHONY: release-netlist release-netlist-rebuild
+release-netlist: $(CBS_RELEASE_CHECKED)
+	@test "$(CBS_LEVEL)" = cbs || { echo "release-netlist: release 1.0 is the level cbs"; exit 1; }
+	@sha256sum $(CBS_RELEASE_CHECKED)
+	@echo "$(CBS_RELEASE_SHA256)  $(CBS_RELEASE_CHECKED)" | sha256sum --check --status \
+	  || { echo "release-netlist: $(CBS_RELEASE_CHECKED) differs from release 1.0's netlist"; exit 1; }
+	@echo "release-netlist: $(CBS_RELEASE_CHECKED) equals release 1.0's netlist"
+
+release-netlist-rebuild:
+	@rm -rf $(CBS_RELEASE_SRC) && mkdir -p $(CBS_RELEASE_SRC)
+	@git archive $(CBS_RELEASE_1_0) | tar -x -C $(CBS_RELEASE_SRC)
+	@$(MAKE) --no-print-directory -C $(CBS_RELEASE_SRC) synth > build/release_1.0/synth.log 2>&1 \
+	  || { tail -20 build/release_1.0/synth.log; exit 1; }
+	@$(MAKE) --no-print-directory release-netlist CBS_RELEASE_CHECKED=$(CBS_RELEASE_SRC)/build/cbs/synth/cbs_top.v
+
+# ----------------------------------------------------------------------------
+# The three-lane netlist must stay byte for byte that of release 1.0 (commit
 # 031e765): that commit's sources are synthesized in a folder of their own
 # and the two netlists compared. CBS_RELEASE_CHECKED names the netlist
 # held to it, so that the check can be shown to fail on another.
