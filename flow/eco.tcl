@@ -1,22 +1,36 @@
 # ============================================================================
 # eco.tcl : timing and electrical ECO on the routed block
 # ============================================================================
-# Two steps, by CBS_ECO_STEP. "def" writes the routed, filled block as DEF
-# for the sign-off extraction. "repair" reads that extraction at SS and FF,
-# repairs what misses its margin, routes the changed nets and writes
-# 5_route.odb; with nothing to repair it writes the database unchanged.
+# Two steps, by CBS_ECO_STEP, on the database CBS_ECO_INPUT. "def" writes it
+# as DEF for the sign-off extraction. "repair" times it in one sign-off mode
+# (the constraints CBS_ECO_SDC) with that extraction at SS and FF, repairs
+# what misses its margin, routes the changed nets and writes CBS_ECO_OUTPUT;
+# with nothing to repair it writes the database unchanged. The flow's own
+# constraints merge the modes and bound the scan outputs more loosely than
+# mode func does, so the repair reads each mode's constraints in turn.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
 set step  $::env(CBS_ECO_STEP)
+set input $::env(CBS_ECO_INPUT)
 
 if {$step eq "def"} {
+  load_design $input 5_1_grt.sdc
   write_def $::env(CBS_ECO_DEF)
   exit
 }
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$input
+set block [ord::get_db_block]
+
+read_spef -corner slow $::env(CBS_ECO_SPEF_SS)
+read_spef -corner fast $::env(CBS_ECO_SPEF_FF)
+read_sdc $::env(CBS_ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+puts "ECO mode: $::env(CBS_ECO_SDC)"
 
 # ----------------------------------------------------------------------------
 # Margins
@@ -26,9 +40,6 @@ if {$step eq "def"} {
 # Slew and capacitance are held to Liberty's and the constraints' limits.
 set setup_margin 5.0
 set hold_margin  5.0
-
-read_spef -corner slow $::env(CBS_ECO_SPEF_SS)
-read_spef -corner fast $::env(CBS_ECO_SPEF_FF)
 
 proc report_state {label} {
   set setup [worst_slack -max]
@@ -53,7 +64,7 @@ proc masters {} {
 
 if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
   puts "ECO edits: 0 (every margin met)"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/$::env(CBS_ECO_OUTPUT)
   exit
 }
 
@@ -114,5 +125,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+report_state after
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(CBS_ECO_OUTPUT)

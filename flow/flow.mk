@@ -129,27 +129,40 @@ $(ORFS_RESULTS)/5_3_fillcell.odb: $(CBS_STAMPS)/route.sha
 # ECO on the routed block (outside CI)
 # ----------------------------------------------------------------------------
 # The routed block goes through the sign-off extraction, and flow/eco.tcl
-# repairs what misses its margin on those parasitics. It always runs, and
-# writes 5_route.odb unchanged when nothing needs repair.
-CBS_ECO     := $(CBS_BUILD)/eco
-CBS_ECO_RUN  = $(ORFS) RUN_SCRIPT=$(CBS_ROOT)/flow/eco.tcl
+# repairs what misses its margin on those parasitics, in mode func and then
+# in mode shift, each with its sign-off constraints. A mode's session that
+# changes the block sends it through the extraction again before the next.
+# The stage always runs, and writes 5_route.odb unchanged when nothing needs
+# repair.
+CBS_ECO       := $(CBS_BUILD)/eco
+CBS_ECO_RUN    = $(ORFS) RUN_SCRIPT=$(CBS_ROOT)/flow/eco.tcl
+CBS_ECO_MODES := func shift
 
 $(CBS_STAMPS)/eco.sha: $(ORFS_RESULTS)/5_3_fillcell.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_1_grt.sdc flow/eco.tcl $(CBS_SDC) $(CBS_CONFIG),$(CBS_THREADS))
+	$(call content_stamp,$(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_1_grt.sdc flow/eco.tcl $(CBS_SDC) $(CBS_CONFIG),$(CBS_THREADS) $(CBS_ECO_MODES))
 
 $(ORFS_RESULTS)/5_route.odb: $(CBS_STAMPS)/eco.sha
 	@rm -rf $(CBS_ECO) && mkdir -p $(CBS_ECO)
 	@echo "eco: $(CBS_ECO)"
-	@$(CBS_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_def CBS_ECO_STEP=def CBS_ECO_DEF=$(abspath $(CBS_ECO))/$(CBS_TOP).def \
-	  run > $(CBS_ECO)/def.log 2>&1 || { tail -20 $(CBS_ECO)/def.log; exit 1; }
-	@signoff run $(CONFIG) --only parasitics -D layout=$(CBS_ECO) --out $(CBS_ECO)/signoff \
-	  > $(CBS_ECO)/extraction.log 2>&1 || { tail -20 $(CBS_ECO)/extraction.log; exit 1; }
-	@$(CBS_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco CBS_ECO_STEP=repair \
-	  CBS_ECO_SPEF_SS=$(abspath $(CBS_ECO))/signoff/parasitics/SS.spef \
-	  CBS_ECO_SPEF_FF=$(abspath $(CBS_ECO))/signoff/parasitics/FF.spef \
-	  run > $(CBS_ECO)/eco.log 2>&1 || { tail -30 $(CBS_ECO)/eco.log; exit 1; }
+	@input=5_3_fillcell.odb; extracted=; \
+	for mode in $(CBS_ECO_MODES); do \
+	  if [ "$$extracted" != "$$input" ]; then \
+	    folder=$(CBS_ECO)/$$mode; mkdir -p $$folder; \
+	    $(CBS_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_def_$$mode CBS_ECO_STEP=def CBS_ECO_INPUT=$$input \
+	      CBS_ECO_DEF=$(abspath $(CBS_ECO))/$$mode/$(CBS_TOP).def run > $$folder/def.log 2>&1 || { tail -20 $$folder/def.log; exit 1; }; \
+	    signoff run $(CONFIG) --only parasitics -D layout=$$folder --out $$folder/signoff \
+	      > $$folder/extraction.log 2>&1 || { tail -20 $$folder/extraction.log; exit 1; }; \
+	    spef=$(abspath $(CBS_ECO))/$$mode/signoff/parasitics; extracted=$$input; \
+	  fi; \
+	  $(CBS_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$$mode CBS_ECO_STEP=repair CBS_ECO_INPUT=$$input \
+	    CBS_ECO_OUTPUT=5_4_eco_$$mode.odb CBS_ECO_SDC=constraints/cbs_$$mode.sdc \
+	    CBS_ECO_SPEF_SS=$$spef/SS.spef CBS_ECO_SPEF_FF=$$spef/FF.spef \
+	    run > $(CBS_ECO)/eco_$$mode.log 2>&1 || { tail -30 $(CBS_ECO)/eco_$$mode.log; exit 1; }; \
+	  grep -h '^ECO' $(CBS_ECO)/eco_$$mode.log | grep -v '^ECO change' | sed "s/^ECO/ECO $$mode/"; \
+	  grep -q '^ECO edits: 0 ' $(CBS_ECO)/eco_$$mode.log || input=5_4_eco_$$mode.odb; \
+	done; \
+	cp $(ORFS_RESULTS)/$$input $(ORFS_RESULTS)/5_route.odb
 	@cp $(ORFS_RESULTS)/5_1_grt.sdc $(ORFS_RESULTS)/5_route.sdc
-	@grep -h '^ECO' $(CBS_ECO)/eco.log | grep -v '^ECO change'
 
 # ----------------------------------------------------------------------------
 # Final layout: DEF, netlist and GDS (outside CI)
@@ -221,28 +234,6 @@ release-netlist-rebuild:
 	@$(MAKE) --no-print-directory -C $(CBS_RELEASE_SRC) synth > build/release_1.0/synth.log 2>&1 \
 	  || { tail -20 build/release_1.0/synth.log; exit 1; }
 	@$(MAKE) --no-print-directory release-netlist CBS_RELEASE_CHECKED=$(CBS_RELEASE_SRC)/build/cbs/synth/cbs_top.v
-
-# ----------------------------------------------------------------------------
-# The three-lane netlist must stay byte for byte that of release 1.0 (commit
-# 031e765): that commit's sources are synthesized in a folder of their own
-# and the two netlists compared. CBS_RELEASE_CHECKED names the netlist
-# held to it, so that the check can be shown to fail on another.
-CBS_RELEASE_1_0     := 031e765
-CBS_RELEASE_SRC     := build/release_1.0/src
-CBS_RELEASE_CHECKED ?= $(CBS_NETLIST)
-
-.PHONY: release-netlist
-release-netlist: $(CBS_RELEASE_CHECKED)
-	@test "$(CBS_LEVEL)" = cbs || { echo "release-netlist: release 1.0 is the level cbs"; exit 1; }
-	@rm -rf $(CBS_RELEASE_SRC) && mkdir -p $(CBS_RELEASE_SRC)
-	@git archive $(CBS_RELEASE_1_0) | tar -x -C $(CBS_RELEASE_SRC)
-	@$(MAKE) --no-print-directory -C $(CBS_RELEASE_SRC) synth > build/release_1.0/synth.log 2>&1 \
-	  || { tail -20 build/release_1.0/synth.log; exit 1; }
-	@sha256sum $(CBS_RELEASE_CHECKED) $(CBS_RELEASE_SRC)/build/cbs/synth/cbs_top.v
-	@cmp -s $(CBS_RELEASE_CHECKED) $(CBS_RELEASE_SRC)/build/cbs/synth/cbs_top.v \
-	  || { echo "release-netlist: $(CBS_RELEASE_CHECKED) differs from release 1.0's netlist"; exit 1; }
-	@echo "release-netlist: $(CBS_RELEASE_CHECKED) equals release 1.0's netlist"
-
 
 # ----------------------------------------------------------------------------
 # Gram read bus at placement

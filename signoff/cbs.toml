@@ -8,7 +8,7 @@ design  = "design.json"
 # Layout results
 # ----------------------------------------------------------------------------
 # The ECO stage extracts the routed block before the final stage with
-# -D layout=build/cbs/eco (make eco).
+# -D layout=build/cbs/eco/MODE (make eco).
 [vars]
 layout = "build/cbs/final"
 

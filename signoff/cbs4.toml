@@ -8,7 +8,7 @@ design  = "designs/cbs4.json"
 # Layout results
 # ----------------------------------------------------------------------------
 # The ECO stage extracts the routed block before the final stage with
-# -D layout=build/cbs4/eco (make eco).
+# -D layout=build/cbs4/eco/MODE (make eco).
 [vars]
 layout = "build/cbs4/final"
 
