@@ -29,7 +29,8 @@ set die_height [expr {[$die dy] / double($dbu)}]
 # eight highlight groups with fixed colours, which the legend repeats. That
 # is one group for each unit at three lanes, so the cells of no unit stay
 # uncoloured. A fourth lane takes the report's purple, and the report then
-# shares the ingress yellow: the two lie at opposite ends of the die.
+# shares the Gram store's green: of the units that could share a colour,
+# those two lie furthest apart in the four-lane layout.
 set lane_groups {{2 #00ffff} {3 #ff00ff} {4 #ff0000} {6 #800080}}
 if {$lanes > [llength $lane_groups]} {
   utl::error FLW 933 "picture: no colour for $lanes lanes"
@@ -40,7 +41,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 dict set units sorter {7 #0000ff "sorter"}
 dict set units scorer {0 #00ff00 "scorer"}
-dict set units report [expr {$lanes > 3 ? {1 #ffff00 "report"} : {6 #800080 "report"}}]
+dict set units report [expr {$lanes > 3 ? {5 #008000 "report"} : {6 #800080 "report"}}]
 
 # Unit of a register or macro by its name, with the level's prefix taken off
 proc unit_of_name {name} {
@@ -198,22 +199,26 @@ if {$labelled != 9 + 2 * $lanes} {
 # ----------------------------------------------------------------------------
 # Legend
 # ----------------------------------------------------------------------------
-# Two rows below the outline, a coloured square and the unit's name
-set column_width [expr {$width / 5 * $scale}]
-set row_height   [expr {22 * $scale}]
+# Rows of five below the outline, a coloured square and the unit's name. A
+# tenth entry would put the long last text in the fifth column, which has no
+# room for it, so a legend of ten or more takes rows of four.
 set legend [dict values $units]
 lappend legend {- #808080 "other, not coloured"}
+set columns [expr {[llength $legend] > 9 ? 4 : 5}]
+set rows    [expr {([llength $legend] + $columns - 1) / $columns}]
+set column_width [expr {$width / $columns * $scale}]
+set row_height   [expr {22 * $scale}]
 set index 0
 foreach entry $legend {
   lassign $entry group color text
-  set x [expr {2 * $margin + ($index % 5) * $column_width}]
-  set y [expr {-$margin - (1 + $index / 5) * $row_height}]
+  set x [expr {2 * $margin + ($index % $columns) * $column_width}]
+  set y [expr {-$margin - (1 + $index / $columns) * $row_height}]
   set mark [expr {$group eq "-" ? "\u25a1" : "\u25a0"}]
   gui::add_label $x $y $mark "left center" $color 16
   gui::add_label [expr {$x + 22 * $scale}] $y $text "left center" white 13
   incr index
 }
 
-set bottom [expr {-$margin - 2.7 * $row_height}]
+set bottom [expr {-$margin - ($rows + 0.7) * $row_height}]
 save_image -area [list -$margin $bottom [expr {$die_width + $margin}] [expr {$die_height + $margin}]] \
   -width $width $::env(CBS_PICTURE)
