@@ -8,7 +8,7 @@ The arithmetic functions reproduce every intermediate of the lanes and the
 exact scorer. search_subband() gives one subband's result word, and Block
 replays an in_ stream with resets and gives the report words it must send.
 
-    python3 model/cbs_model.py --selftest [--seed N --count N]
+    python3 model/cbs_model.py --selftest [--seed N --count N --lanes N]
     python3 model/cbs_model.py --example
 """
 
@@ -24,12 +24,14 @@ from dataclasses import dataclass, field
 # Constants
 # ----------------------------------------------------------------------------
 LANES_DEFAULT = 3
+LANE_COUNTS   = (3, 4)
 ENTRIES       = 256
 SUBBANDS      = 64
 BANKS         = 8
 CARRIERS      = 4
 MAX_PAYLOAD   = 128
 CANDIDATES    = 4
+SCORER_CYCLES = 340
 
 PKT_GRAM      = 1
 PKT_TABLE     = 2
@@ -586,6 +588,17 @@ def lane_column_terms(tables, active):
             for lane, (table, count) in enumerate(zip(tables, active))]
 
 
+def subband_cycles(tables, active):
+    """Cycles from one subband's result to the next in steady state.
+
+    Every lane computes one column term per cycle, so the longest table sets
+    the rate. Below SCORER_CYCLES the scorer's time, which this model does
+    not count, may set it instead, and None is returned.
+    """
+    longest = max(lane_column_terms(tables, active))
+    return longest if longest >= SCORER_CYCLES else None
+
+
 # ----------------------------------------------------------------------------
 # Monitor port
 # ----------------------------------------------------------------------------
@@ -937,12 +950,12 @@ def check_log2():
     return failures
 
 
-def check_search(rng, count):
+def check_search(rng, count, lanes):
     """Random subbands against a direct best-four and prune order."""
     failures = 0
     runs = [0] * (CANDIDATES + 1)
     for _ in range(count):
-        active = [rng.choice((0, 1, 3, 6, 12)) for _ in range(LANES_DEFAULT)]
+        active = [rng.choice((0, 1, 3, 6, 12)) for _ in range(lanes)]
         if not any(active):
             active[0] = 2
         tables = [[pack_entry(e.rank, e.precoder, e.columns)
@@ -995,9 +1008,12 @@ def check_prune_equal(rng, attempts=200):
     return 1
 
 
-def check_stream(rng):
-    """Directed stream with every error code and a reset in mid-packet."""
-    lanes = 4
+def check_stream(rng, lanes):
+    """Directed stream with every error code and a reset in mid-packet.
+
+    The short table write to lane 3 is a field error at three lanes, which
+    drops it whole, and a short packet at four, which keeps its first beat.
+    """
     entries = [[pack_entry(r, 100 * lane + r, random_entry(rng, r).columns) for r in (1, 2, 3, 4)]
                for lane in range(lanes)]
     grams = [random_gram(rng) for _ in range(3)]
@@ -1046,22 +1062,27 @@ def check_stream(rng):
     codes = [[unpack_error(w).code for w in segment.errors] for segment in block.segments]
     results = [[(unpack_result(w).carrier, unpack_result(w).subband, unpack_result(w).sequence)
                 for w in segment.results] for segment in block.segments]
-    expected_codes = [[ERR_COUNT, ERR_ORDER, ERR_TYPE, ERR_CUT, ERR_SHORT, ERR_LONG, ERR_LONG],
+    lane_three = ERR_SHORT if lanes > 3 else ERR_FIELD
+    expected_codes = [[ERR_COUNT, ERR_ORDER, ERR_TYPE, ERR_CUT, lane_three, ERR_LONG, ERR_LONG],
                       [ERR_EMPTY, ERR_COUNT, ERR_TYPE, ERR_FIELD, ERR_LONG, ERR_COUNT]]
     expected_results = [[(2, 0, 0), (2, 1, 1), (2, 2, 2)], [(0, 0, 0), (1, 0, 1)]]
+    if lanes > 3:
+        lane_three_entries = block.tables[3][4:8] == [marker, marker, None, None]
+    else:
+        lane_three_entries = len(block.tables) == 3
     checks = [
         codes == expected_codes,
         results == expected_results,
         [job.bank for job in block.jobs] == [4, 0, 2],
-        block.active == [0, 2, 0, 0],
-        block.tables[3][4:8] == [marker, marker, None, None],
+        block.active == [0, 2] + [0] * (lanes - 2),
+        lane_three_entries,
         block.tables[2][0:4] == [marker, marker] + entries[2][2:4],
         [(s.enable, s.trim) for s in block.monitor] == [(1, 0x5A), (0, 0), (0, 3)],
         [s.ended_by_reset for s in block.segments] == [True, False],
     ]
     for number, passed in enumerate(checks):
         if not passed:
-            print(f"FAIL stream check {number}")
+            print(f"FAIL stream check {number} at {lanes} lanes")
     return checks.count(False)
 
 
@@ -1078,7 +1099,7 @@ def check_monitor():
     return failures
 
 
-def selftest(seed, count):
+def selftest(seed, count, lane_counts):
     rng = random.Random(seed)
     failures = 0
     vectors = 0
@@ -1157,7 +1178,12 @@ def selftest(seed, count):
         failures += 1
         print(f"FAIL log2 rounding direction: {log2_failures} cases")
 
-    search_failures, runs = check_search(rng, max(1, count // 10))
+    search_failures = 0
+    runs = [0] * (CANDIDATES + 1)
+    for lanes in lane_counts:
+        lane_failures, lane_runs = check_search(rng, max(1, count // 10), lanes)
+        search_failures += lane_failures
+        runs = [a + b for a, b in zip(runs, lane_runs)]
     if search_failures:
         failures += 1
         print(f"FAIL subband search: {search_failures} subbands")
@@ -1167,7 +1193,7 @@ def selftest(seed, count):
         failures += 1
         print("FAIL next bound equal to the best exact score was pruned")
 
-    stream_failures = check_stream(rng)
+    stream_failures = sum(check_stream(rng, lanes) for lanes in lane_counts)
     if stream_failures:
         failures += 1
 
@@ -1187,6 +1213,7 @@ def selftest(seed, count):
           f"max {raw_high}, negative column terms {raw_negative}, "
           f"pivots raised to one {raw_clamps}, saturated U parts {raw_saturations}")
     print(f"log2 rounding, all 13-bit mantissas of 13 exponents: {log2_failures} failures")
+    print(f"lanes {' and '.join(str(n) for n in lane_counts)}")
     print(f"subband search, {sum(runs)} subbands: {search_failures} failures, "
           f"exact scores run 1/2/3/4: {runs[1]} {runs[2]} {runs[3]} {runs[4]}")
     print(f"next bound equal to best exact score: {equal_failures} failures")
@@ -1254,9 +1281,11 @@ def main(argv=None):
     mode.add_argument("--example", action="store_true")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=1000)
+    parser.add_argument("--lanes", type=int, choices=LANE_COUNTS,
+                        help="one lane count for the search and stream checks (default: each)")
     args = parser.parse_args(argv)
     if args.selftest:
-        return selftest(args.seed, args.count)
+        return selftest(args.seed, args.count, (args.lanes,) if args.lanes else LANE_COUNTS)
     return example()
 
 
