@@ -54,13 +54,17 @@ model-check:
 
 cases:
 	python3 tb/gen_cases.py
+	python3 tb/gen_cases.py --level cbs4
 
-# The committed cases must be exactly what the generator writes today.
+# The committed cases of both levels must be exactly what the generator
+# writes today. The four-lane folder must also hold no other file.
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases/committed
 	cp tests/cases/*.hex build/cases/committed
 	python3 tb/gen_cases.py
 	for file in tests/cases/*.hex; do cmp $$file build/cases/committed/$$(basename $$file) || exit 1; done
+	python3 tb/gen_cases.py --level cbs4 --out build/cases/cbs4
+	diff -rq build/cases/cbs4 tests/cases/cbs4
 
 # ----------------------------------------------------------------------------
 # Documents

@@ -2,11 +2,16 @@
 # ============================================================================
 # gen_cases.py : testbench stimulus and expected report words
 # ============================================================================
-"""Writes tests/cases/<run>_stim.hex, <run>_results.hex and <run>_errors.hex.
+"""Writes <run>_stim.hex, <run>_results.hex and <run>_errors.hex of one level.
 
-    python3 tb/gen_cases.py            (from the project root)
+    python3 tb/gen_cases.py                 (from the project root; tests/cases)
+    python3 tb/gen_cases.py --level cbs4    (tests/cases/cbs4)
+
+--out DIR writes the files to DIR instead, for a comparison with the
+committed set.
 """
 
+import argparse
 import os
 import random
 import sys
@@ -17,7 +22,11 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import cbs_model as model  # noqa: E402
 
-CASES = os.path.join(ROOT, "tests", "cases")
+# Lane count and case folder of each level
+LEVELS = {
+    "cbs":  (3, os.path.join(ROOT, "tests", "cases")),
+    "cbs4": (4, os.path.join(ROOT, "tests", "cases", "cbs4")),
+}
 
 # Subband searches repeat when a reset is moved over its beats
 _searches = {}
@@ -39,6 +48,19 @@ LANES = model.LANES_DEFAULT
 LAST_LANE = LANES - 1
 LANE_PAIRS = tuple(combinations(range(LANES), 2))
 DESCENDING = tuple(range(LAST_LANE, -1, -1))
+CASES = LEVELS["cbs"][1]
+
+
+def use_level(name, out=None):
+    """Lane count, case folder and header command of one level."""
+    global COMMAND, LANES, LAST_LANE, LANE_PAIRS, DESCENDING, CASES
+    LANES, CASES = LEVELS[name]
+    if out:
+        CASES = os.path.abspath(out)
+    LAST_LANE = LANES - 1
+    LANE_PAIRS = tuple(combinations(range(LANES), 2))
+    DESCENDING = tuple(range(LAST_LANE, -1, -1))
+    COMMAND = "python3 tb/gen_cases.py" + ("" if name == "cbs" else f" --level {name}")
 
 
 def per_lane(values):
@@ -71,6 +93,7 @@ WAIT_SEEN = 2
 
 CONFIG_WINDOW = 1
 CONFIG_WATCHDOG = 2
+CONFIG_SPREAD = 3
 
 FIGURE_COLUMN_RATE = 0
 FIGURE_SHORT_TABLE_RATE = 1
@@ -78,7 +101,7 @@ FIGURE_ONE_CARRIER_RATE = 2
 
 # Rate limits: the sign-off goal, and a subband in at most 340 scorer cycles
 GOAL_COLUMN_RATE = 99.0
-SCORER_CYCLES = 340
+SCORER_CYCLES = model.SCORER_CYCLES
 
 # Expected word lines: tag [67:64], word [63:0]
 TAG_WORD = 0
@@ -151,6 +174,9 @@ class Case:
 
     def watchdog(self, cycles):
         self.commands.append(("watchdog", cycles))
+
+    def spread(self, span, first, last, cycles, goal):
+        self.commands.append(("spread", span, first, last, cycles, goal))
 
     # Model stream
     def layout(self):
@@ -316,6 +342,11 @@ def encode(command, counts=(0, 0)):
         return (OP_CONFIG << 156) | data
     if kind == "watchdog":
         return (OP_CONFIG << 156) | CONFIG_WATCHDOG | (command[1] << 32)
+    if kind == "spread":
+        _, span, first, last, cycles, goal = command
+        data = (CONFIG_SPREAD | (span << 8) | (first << 16) | (last << 32) | (cycles << 48)
+                | (round(goal * 100) << 80))
+        return (OP_CONFIG << 156) | data
     raise CaseError(f"unknown command {kind}")
 
 
@@ -417,8 +448,17 @@ def header_table(lane, address=0, count=0, active=0, last=1):
 # ----------------------------------------------------------------------------
 # 1 Sustained workload
 # ----------------------------------------------------------------------------
+WORKLOAD_SEED = 101
+WORKLOAD_COLUMNS = 512
+
+
+def workload_tables(rng, lanes):
+    return [random_table(rng, columns=WORKLOAD_COLUMNS, weights=(2, 4, 2, 2))
+            for _ in range(lanes)]
+
+
 def case_workload():
-    case = Case("workload", 101)
+    case = Case("workload", WORKLOAD_SEED)
     rng = case.rng
     case.watchdog(200000)
     case.ready(READY_RANDOM, percent=80, seed=0x1234567)
@@ -427,8 +467,8 @@ def case_workload():
     case.wait_words()
     case.monitor(period_ps=23000, anchor=1)
 
-    columns = 512
-    tables = [random_table(rng, columns=columns, weights=(2, 4, 2, 2)) for _ in range(LANES)]
+    columns = WORKLOAD_COLUMNS
+    tables = workload_tables(rng, LANES)
     for lane, table in enumerate(tables):
         case.packet(table_beats(lane, table))
 
@@ -442,6 +482,61 @@ def case_workload():
             gram_period(case, carrier, grams, snr=rng.randrange(2000, 65536))
             total += len(grams)
     case.window(FIGURE_COLUMN_RATE, 0, total - 1, columns, GOAL_COLUMN_RATE)
+    return case
+
+
+# ----------------------------------------------------------------------------
+# 1a Three-lane workload spread over four tables (four lanes only)
+# ----------------------------------------------------------------------------
+def spread_tables(tables, lanes):
+    """The entries of tables dealt over lanes with equal column counts.
+
+    Higher ranks are dealt first, each to the lane with the fewest columns,
+    and every lane keeps the entries' original order.
+    """
+    entries = [(position, word) for position, word in enumerate(w for t in tables for w in t)]
+    rank = lambda word: model.unpack_entry(word).rank
+    dealt = [[] for _ in range(lanes)]
+    columns = [0] * lanes
+    for position, word in sorted(entries, key=lambda item: (-rank(item[1]), item[0])):
+        lane = columns.index(min(columns))
+        dealt[lane].append((position, word))
+        columns[lane] += rank(word)
+    return [[word for _, word in sorted(lane)] for lane in dealt]
+
+
+def case_spread():
+    case = Case("spread", 111)
+    rng = case.rng
+    case.watchdog(120000)
+    case.ready(READY_RANDOM, percent=80, seed=0x7654321)
+
+    # The three-lane workload's tables, drawn from its own seed
+    three = workload_tables(random.Random(WORKLOAD_SEED), 3)
+    four = spread_tables(three, LANES)
+    layouts = (three + [[]] * (LANES - 3), four)
+    terms = [model.lane_column_terms(t, [len(x) for x in t]) for t in layouts]
+    if sum(terms[0]) != sum(terms[1]) or min(terms[1]) < SCORER_CYCLES:
+        raise CaseError(f"spread: {terms[1]} columns per lane, the set has {sum(terms[0])}, "
+                        f"and each lane needs {SCORER_CYCLES}")
+
+    # Both layouts take the same Gram periods. A table write waits for every
+    # earlier job, so the two spans do not overlap.
+    case.gaps(1, 3, 0.1)
+    periods = [(carrier, [model.random_gram(rng) for _ in range(4)], rng.randrange(2000, 65536))
+               for carrier in range(4)]
+    count = sum(len(grams) for _, grams, _ in periods)
+    for span, tables in enumerate(layouts):
+        for lane, table in enumerate(tables):
+            if table:
+                case.packet(table_beats(lane, table))
+        for carrier, grams, snr in periods:
+            gram_period(case, carrier, grams, snr=snr)
+        cycles = model.subband_cycles(tables, [len(t) for t in tables])
+        if cycles is None:
+            raise CaseError(f"spread: the scorer may set the rate of layout {span}")
+        case.spread(span, span * count, span * count + count - 1, cycles * (count - 1),
+                    GOAL_COLUMN_RATE)
     return case
 
 
@@ -564,16 +659,20 @@ def tie_layouts(rng, gram_word, scales):
 
     # (held lane, new lane, new index, lanes with a strong entry at index 0,
     #  lanes with a strong entry at the new index); three strong entries in all,
-    #  so the two ties contend for the fourth candidate
+    #  so the two ties contend for the fourth candidate. Above three lanes, the
+    #  plans without the last lane repeat the three-lane sweep, and keep only
+    #  their first index to hold the run's length.
     plans = []
     for new in range(LANES):
+        sweep = LANES == 3 or new == LAST_LANE
         for ahead in range(min(new, 3) + 1):
             before = DESCENDING[:3 - ahead]
-            for bit in range(1, 8 if ahead else 6):
+            for bit in range(1, 8 if ahead else 6) if sweep else (1,):
                 plans.append((new, new, 1 << bit, before, tuple(range(ahead))))
     for held, new in LANE_PAIRS:
+        sweep = LANES == 3 or new == LAST_LANE
         for ahead in range(min(new, 3) + 1):
-            for index in (2, 9):
+            for index in (2, 9) if sweep else (2,):
                 plans.append((held, new, index, DESCENDING[:3 - ahead], tuple(range(ahead))))
     layouts = []
     for number, (held, new, index, before, same) in enumerate(plans):
@@ -590,6 +689,25 @@ def tie_layouts(rng, gram_word, scales):
                 table[index] = entry(0x6B00 + lane, strong[lane % 3])
             tables.append(table)
         layouts.append((tables, (held, 1)))
+
+    # Above three lanes, two equal keys of one lane at indices 0 and 1. The
+    # later one meets the earlier at its held place while it takes its new
+    # place among the keys read in one cycle, because the other lanes hold
+    # that many better keys at index 0 and at index 1.
+    if LANES > 3:
+        places = ((0, 0), (0, 1), (1, 0), (1, 1), (0, 2), (2, 0))
+        for number, (held_place, new_place) in enumerate(places):
+            for lane in range(LANES):
+                others = [(lane + k) % LANES for k in range(1, LANES)]
+                tables = [[] for _ in range(LANES)]
+                tables[lane] = [entry(0x6C00 + 16 * number + lane, twin),
+                                entry(0x6D00 + 16 * number + lane, twin)]
+                for k, other in enumerate(others[:max(held_place, new_place)]):
+                    first = strong[k] if k < held_place else low[k]
+                    tables[other] = [entry(0x6E00 + k, first)]
+                    if k < new_place:
+                        tables[other].append(entry(0x6F00 + k, strong[held_place + k]))
+                layouts.append((tables, (lane, 0)))
     return layouts
 
 
@@ -823,9 +941,13 @@ def case_survivors():
             case.packet(table_beats(lane, table, active=len(table)))
         gram_period(case, number % 4, [gram_word], snr=snr)
 
-    # Full lists in the other lanes
+    # Full lists in the other lanes, twice over lanes 1 and 2 at three lanes
+    # and once over lanes 1 to 3 above
     snr = 45000
-    for number, (ones, twos) in enumerate(((28, 53), (26, 55), (28, 45), (28, 53))):
+    rounds = ((28, 53), (26, 55), (28, 45), (28, 53))
+    if LANES > 3:
+        rounds = rounds[:LAST_LANE]
+    for number, (ones, twos) in enumerate(rounds):
         full = 1 + number % LAST_LANE
         gram_word, tables = full_list_tables(rng, snr, ones, twos, full)
         case.wait_words()
@@ -1472,11 +1594,18 @@ def random_bad_packet(rng, count):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
-def main():
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Testbench cases of one level")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="cbs")
+    parser.add_argument("--out", help="folder for the files (default: the level's own)")
+    args = parser.parse_args(argv)
+    use_level(args.level, args.out)
     os.makedirs(CASES, exist_ok=True)
     cases = [case_workload(), case_back_to_back(), case_survivors(), case_commits(),
              case_framing(), case_tables(), case_monitor(), case_reset(),
              case_random(1), case_random(2)]
+    if LANES > 3:
+        cases.append(case_spread())
     for case in cases:
         case.write()
     return 0
