@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/cbs4"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -73,7 +73,8 @@
       "+test=monitor",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=spread"
     ],
     "defines": [
       "CBS_LEVEL_CBS4"

@@ -1,7 +1,25 @@
 // ============================================================================
-// cbs_tb.sv : self-checking top-level testbench of cbs_top
+// cbs_tb.sv : self-checking top-level testbench of both levels
 // ============================================================================
 `timescale 1ns/1ps
+
+// ----------------------------------------------------------------------------
+// Level
+// ----------------------------------------------------------------------------
+// The design description sets exactly one level define. With neither or both
+// the build stops at an undefined macro, because no level is a safe default.
+`ifdef CBS_LEVEL_CBS4
+  `ifdef CBS_LEVEL_CBS
+    `cbs_tb_takes_only_one_of_CBS_LEVEL_CBS_and_CBS_LEVEL_CBS4
+  `endif
+  `define CBS_TB_TOP    cbs4_top
+  `define CBS_TB_CASES  "tests/cases/cbs4/"
+`elsif CBS_LEVEL_CBS
+  `define CBS_TB_TOP    cbs_top
+  `define CBS_TB_CASES  "tests/cases/"
+`else
+  `cbs_tb_needs_CBS_LEVEL_CBS_or_CBS_LEVEL_CBS4
+`endif
 
 module cbs_tb;
 
@@ -34,6 +52,7 @@ module cbs_tb;
 
   localparam logic [7:0] CONFIG_WINDOW   = 8'd1;
   localparam logic [7:0] CONFIG_WATCHDOG = 8'd2;
+  localparam logic [7:0] CONFIG_SPREAD   = 8'd3;
 
   localparam logic [3:0] TAG_WORD     = 4'd0;
   localparam logic [3:0] TAG_CUT      = 4'd1;
@@ -77,7 +96,7 @@ module cbs_tb;
   logic [15:0]  scan_in   = '0;
   logic [15:0]  scan_out;
 
-  cbs_top dut (
+  `CBS_TB_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
@@ -334,6 +353,56 @@ module cbs_tb;
                    windows[k].name, windows[k].first, windows[k].last, span, windows[k].columns);
         end
       end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Spread over four tables
+  // --------------------------------------------------------------------------
+  // Span 0 holds the three-lane count: the three-lane workload's set on lanes
+  // 0 to 2 with lane 3 empty. Span 1 holds the same set spread over four
+  // tables. The case gives the model's cycles of each span and the rate goal,
+  // and the measured ratio must lie within that goal of the model's ratio.
+  typedef struct {
+    logic   used;
+    int     first;
+    int     last;
+    longint model;
+  } span_t;
+
+  span_t   spans [0:1];
+  int      spread_goal = 0;
+
+  task automatic print_spread();
+    longint measured [0:1];
+    real    ratio;
+    real    expected;
+    real    low;
+    real    high;
+    if (!spans[0].used && !spans[1].used) begin
+      return;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (!spans[k].used || spans[k].model <= 0 || spans[k].last >= total_results
+          || spans[k].last <= spans[k].first || spread_goal <= 0) begin
+        fail($sformatf("spread: span %0d (results %0d to %0d, model %0d cycles) not measured, %0d results",
+                       k, spans[k].first, spans[k].last, spans[k].model, total_results));
+        return;
+      end
+      measured[k] = result_cycle[spans[k].last] - result_cycle[spans[k].first];
+    end
+    ratio    = real'(measured[1]) / real'(measured[0]);
+    expected = real'(spans[1].model) / real'(spans[0].model);
+    low      = expected * spread_goal / 10000.0;
+    high     = expected * 10000.0 / spread_goal;
+    $display("FIGURE spread_cycles %0d", measured[1]);
+    $display("spread over four tables: %0d cycles over results %0d to %0d (model %0d)",
+             measured[1], spans[1].first, spans[1].last, spans[1].model);
+    $display("three-lane count: %0d cycles over results %0d to %0d (model %0d), three quarters %0.1f",
+             measured[0], spans[0].first, spans[0].last, spans[0].model, 0.75 * measured[0]);
+    $display("ratio %0.4f, model %0.4f, limits %0.4f to %0.4f", ratio, expected, low, high);
+    if (ratio < low || ratio > high) begin
+      fail($sformatf("spread ratio %0.4f is outside %0.4f to %0.4f", ratio, low, high));
     end
   endtask
 
@@ -771,6 +840,12 @@ module cbs_tb;
             windows[data[15:8]].minimum = data[79:64];
           end else if (data[7:0] == CONFIG_WATCHDOG) begin
             watchdog_cycles = data[63:32];
+          end else if (data[7:0] == CONFIG_SPREAD && data[15:8] < 2) begin
+            spans[data[15:8]].used  = 1'b1;
+            spans[data[15:8]].first = data[31:16];
+            spans[data[15:8]].last  = data[47:32];
+            spans[data[15:8]].model = data[79:48];
+            spread_goal             = data[95:80];
           end
         end
         default: begin
@@ -823,7 +898,7 @@ module cbs_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       base = $sformatf("%s_seed%0d", test_name, seed);
     end
-    case_base = {"tests/cases/", base};
+    case_base = {`CBS_TB_CASES, base};
     foreach (stim[k]) begin
       stim[k] = {OP_EMPTY, 156'd0};
     end
@@ -841,6 +916,8 @@ module cbs_tb;
     windows[0] = '{1'b0, "column_rate_pct", 0, 0, 0, 0};
     windows[1] = '{1'b0, "short_table_rate_pct", 0, 0, 0, 0};
     windows[2] = '{1'b0, "one_carrier_rate_pct", 0, 0, 0, 0};
+    spans[0]   = '{1'b0, 0, 0, 0};
+    spans[1]   = '{1'b0, 0, 0, 0};
   endtask
 
   initial begin : main
@@ -883,6 +960,7 @@ module cbs_tb;
       fail($sformatf("end of run: %0d strobe toggles without a mon_data change", pending.size()));
     end
     print_figures();
+    print_spread();
     finish_run("");
   end
 
