@@ -131,6 +131,18 @@ A good packet has the effect described below.
   the carrier's other bank its fill bank. Every commit, good or malformed,
   clears the carrier's count.
 
+The lane field of a table write must lie from 0 to ``LANES`` - 1, and each
+level sets ``LANES`` as listed below. A higher lane is a field error (ERR_FIELD,
+Section 5), so a table write to lane 3 gives an error word at level ``cbs`` and
+is accepted at level ``cbs4``.
+
+=====  ============  =========  ===========
+Level  Top module    ``LANES``  Lane field
+=====  ============  =========  ===========
+cbs    ``cbs_top``   3          0 to 2
+cbs4   ``cbs4_top``  4          0 to 3
+=====  ============  =========  ===========
+
 4.4 Gram word
 ~~~~~~~~~~~~~
 
