@@ -1,11 +1,11 @@
 # ============================================================================
 # checks.mk : simulator runs of the project's own checks
 # ============================================================================
-# Included after scripts/checks.mk, whose file lists and bad-input rule these
-# targets use. Assertions are left to the testbench, so these runs judge only
-# the bench's own checks.
+# Included after scripts/checks.mk, whose file lists, level defines and
+# bad-input rule these targets use. Assertions are left to the testbench, so
+# these runs judge only the bench's own checks.
 
-CHECK_POPPY = poppy sim --threads 4 --no-assert --top checks_tb
+CHECK_POPPY = poppy sim --threads 4 --no-assert --top checks_tb $(addprefix -D ,$(CHECK_DEFINES))
 
 # $(1) is the file list, $(2) the test, $(3) the log and $(4) more options.
 define poppy_check
@@ -28,7 +28,7 @@ check-fourstate-rtl: $(CHECK_BUILD)/rtl.f
 	$(call poppy_check,$<,fourstate,$(CHECK_BUILD)/fourstate_rtl.log,)
 
 check-fourstate-netlist: $(CHECK_BUILD)/netlist.f
-	$(call poppy_check,$<,fourstate,$(CHECK_BUILD)/fourstate_netlist.log,-nospecify)
+	$(call poppy_check,$<,fourstate,$(CHECK_BUILD)/fourstate_netlist.log,-nospecify -D CHECKS_NETLIST)
 
 check-fourstate-bad: $(CHECK_CASES)/fourstate_unreset/rtl.f
 	$(call expect_fail,$(CHECK_POPPY) -f $< +test=fourstate,fourstate_unreset)
