@@ -5,12 +5,9 @@
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-CHECK_BUILD      ?= build/checks
-CHECK_SYNTH      ?= build/cbs/synth/cbs_top.v
-CHECK_PLACED     ?= build/cbs/place/cbs_top.def
-CHECK_DEF        ?= build/cbs/final/cbs_top.def
-CHECK_NETLIST    ?= build/cbs/final/cbs_top.v
-CHECK_SIGNOFF    ?= build/signoff/cbs
+# The top Makefile sets the inputs from the level setting
+$(foreach name,CHECK_BUILD CHECK_SYNTH CHECK_PLACED CHECK_DEF CHECK_NETLIST CHECK_SIGNOFF,\
+  $(if $(strip $($(name))),,$(error $(name) is not set: the top Makefile sets it from the level setting)))
 CHECK_SPEF_SLOW  ?= $(firstword $(wildcard $(addprefix $(CHECK_SIGNOFF)/parasitics/,SS.spef WC.spef slow.spef)))
 CHECK_SPEF_FAST  ?= $(firstword $(wildcard $(addprefix $(CHECK_SIGNOFF)/parasitics/,FF.spef BC.spef fast.spef)))
 CHECK_SLVT_INPUT ?= $(firstword $(wildcard $(CHECK_DEF) $(CHECK_PLACED)) $(CHECK_SYNTH))
@@ -21,6 +18,9 @@ CHECK_MACRO_MODELS = views/margin_monitor_stim_pkg.sv views/margin_monitor.v vie
 CHECK_GATE_MODELS = $(CHECK_KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                     $(CHECK_KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 CHECK_CASES = $(CHECK_BUILD)/cases
+
+# Testbench defines of the level, from its design description
+CHECK_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["defines"]))' $(CBS_DESIGN))
 
 .PHONY: check-own check-spread check-ir check-slvt check-outline check-scan
 .PHONY: check-cases check-spread-bad check-ir-bad check-slvt-bad check-outline-bad check-scan-bad
@@ -62,7 +62,7 @@ check-spread:
 	  echo "no routed design, placed design $(CHECK_PLACED)"; \
 	  CHECK_DEF=$(CHECK_PLACED) openroad -no_init -exit scripts/monitor_spread.tcl > $(CHECK_BUILD)/spread.log 2>&1; \
 	fi; status=$$?; \
-	grep -E '^(slow|fast|FIGURE|PASS|FAIL|ESTIMATE|parasitics)' $(CHECK_BUILD)/spread.log; \
+	grep -E '^(monitor|slow|fast|FIGURE|PASS|FAIL|ESTIMATE|parasitics)' $(CHECK_BUILD)/spread.log; \
 	grep -q '^PASS' $(CHECK_BUILD)/spread.log && [ $$status -eq 0 ]
 
 $(CHECK_CASES)/spread_small.def: tests/cases/checks_spread_small.tcl
@@ -82,15 +82,21 @@ check-spread-bad: $(CHECK_CASES)/spread_far.def
 # ----------------------------------------------------------------------------
 # Monitor IR drop
 # ----------------------------------------------------------------------------
-# The IR analysis runs at the corner of [power] in signoff/cbs.toml (SS), so
-# the drop is taken against that corner's supply
+# The IR analysis runs at the corner of [power] in the level's sign-off
+# configuration (SS), so the drop is taken against that corner's supply
 check-ir:
 	python3 scripts/monitor_ir.py --liberty views/margin_monitor_ss.lib \
 	  $(CHECK_SIGNOFF)/ir/VDD.voltage.csv $(CHECK_SIGNOFF)/ir/VSS.voltage.csv
 
+# The cases name the monitor without the prefix, which is added here
 check-ir-bad:
-	$(call expect_fail,python3 scripts/monitor_ir.py tests/cases/checks_ir_monitor_drop_VDD.voltage.csv \
-	  tests/cases/checks_ir_nominal_VSS.voltage.csv,ir_monitor_drop)
+	@mkdir -p $(CHECK_CASES)
+	@for rail in monitor_drop_VDD nominal_VSS; do \
+	  sed 's/^u_margin_monitor,/$(CBS_PREFIX)u_margin_monitor,/' tests/cases/checks_ir_$$rail.voltage.csv \
+	    > $(CHECK_CASES)/ir_$$rail.voltage.csv; \
+	done
+	$(call expect_fail,python3 scripts/monitor_ir.py $(CHECK_CASES)/ir_monitor_drop_VDD.voltage.csv \
+	  $(CHECK_CASES)/ir_nominal_VSS.voltage.csv,ir_monitor_drop)
 
 # ----------------------------------------------------------------------------
 # SLVT share
@@ -100,20 +106,21 @@ check-slvt:
 
 check-slvt-bad:
 	@mkdir -p $(CHECK_CASES)
-	@python3 tests/cases/checks_slvt_heavy.py $(CHECK_CASES)/slvt_heavy.v
+	@python3 tests/cases/checks_slvt_heavy.py --top $(CBS_TOP) $(CHECK_CASES)/slvt_heavy.v
 	$(call expect_fail,python3 scripts/slvt_share.py $(CHECK_CASES)/slvt_heavy.v,slvt_heavy)
 
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
+CHECK_OUTLINE_RUN = python3 scripts/outline.py --lef views/margin_monitor.lef
+
 check-outline:
-	python3 scripts/outline.py --lef views/margin_monitor.lef $(CHECK_PLACED)
+	$(CHECK_OUTLINE_RUN) $(CHECK_PLACED)
 
 check-outline-bad:
 	@mkdir -p $(CHECK_CASES)
 	@python3 tests/cases/checks_outline_square.py $(CHECK_CASES)/outline_square.def
-	$(call expect_fail,python3 scripts/outline.py --lef views/margin_monitor.lef \
-	  $(CHECK_CASES)/outline_square.def,outline_square)
+	$(call expect_fail,$(CHECK_OUTLINE_RUN) $(CHECK_CASES)/outline_square.def,outline_square)
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -125,9 +132,9 @@ check-scan:
 
 check-scan-bad:
 	@mkdir -p $(CHECK_CASES)
-	@python3 tests/cases/checks_scan_netlist.py --fault open_enable $(CHECK_CASES)/scan_open_enable.v
-	@python3 tests/cases/checks_scan_netlist.py --fault sync_end $(CHECK_CASES)/scan_sync_end.v
-	@python3 tests/cases/checks_scan_netlist.py --fault falling_edge $(CHECK_CASES)/scan_falling_edge.v
+	@python3 tests/cases/checks_scan_netlist.py --top $(CBS_TOP) --fault open_enable $(CHECK_CASES)/scan_open_enable.v
+	@python3 tests/cases/checks_scan_netlist.py --top $(CBS_TOP) --fault sync_end $(CHECK_CASES)/scan_sync_end.v
+	@python3 tests/cases/checks_scan_netlist.py --top $(CBS_TOP) --fault falling_edge $(CHECK_CASES)/scan_falling_edge.v
 	$(call expect_fail,python3 scripts/scan_chains.py $(CHECK_CASES)/scan_open_enable.v \
 	  --work $(CHECK_CASES)/scan_open_enable,scan_open_enable)
 	$(call expect_fail,python3 scripts/scan_chains.py $(CHECK_CASES)/scan_sync_end.v \

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import level
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
@@ -33,6 +35,16 @@ def run_guarded(main):
         raise
     except Exception as error:
         failed(f"cannot run: {type(error).__name__}: {error}")
+
+
+def level_setting(name):
+    """A value of the level setting; an unset one fails the check."""
+    try:
+        return level.level(name)
+    except SystemExit as stop:
+        if isinstance(stop.code, str):
+            failed(f"cannot run: {stop.code}")
+        raise
 
 
 def read_text(path):

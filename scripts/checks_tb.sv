@@ -1,7 +1,26 @@
 // ============================================================================
-// checks_tb.sv : reset-state and strobe-latency bench for cbs_top
+// checks_tb.sv : reset-state and strobe-latency bench of the level's top
 // ============================================================================
 `timescale 1ns/1ps
+
+// Level's top and monitor strobe
+// The level's design description defines CBS_LEVEL_CBS or CBS_LEVEL_CBS4.
+// A flat netlist (CHECKS_NETLIST) names the four-lane monitor by an escaped
+// name, which the trailing space ends.
+`ifdef CBS_LEVEL_CBS4
+  `define CHECKS_TOP cbs4_top
+  `ifdef CHECKS_NETLIST
+    `define CHECKS_STROBE dut.\u_cbs.u_margin_monitor .strobe
+  `else
+    `define CHECKS_STROBE dut.u_cbs.u_margin_monitor.strobe
+  `endif
+`elsif CBS_LEVEL_CBS
+  `define CHECKS_TOP cbs_top
+  `define CHECKS_STROBE dut.u_margin_monitor.strobe
+`else
+  `define CHECKS_TOP checks_tb_has_no_level_define
+  `define CHECKS_STROBE checks_tb_has_no_level_define
+`endif
 
 module checks_tb;
 
@@ -34,7 +53,7 @@ module checks_tb;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
 
-  cbs_top dut (
+  `CHECKS_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
@@ -96,7 +115,7 @@ module checks_tb;
     end
   endtask
 
-  always @(dut.u_margin_monitor.strobe) begin
+  always @(`CHECKS_STROBE) begin
     if (timing_strobe) begin
       toggles++;
       fork
@@ -156,7 +175,7 @@ module checks_tb;
       end
     end else begin
       // Skip the first sample, whose reference may not be settled yet
-      @(dut.u_margin_monitor.strobe);
+      @(`CHECKS_STROBE);
       timing_strobe = 1'b1;
       repeat (SAMPLES * SAMPLE_PERIOD_PS / 889 + 10) @(posedge clk);
       timing_strobe = 1'b0;

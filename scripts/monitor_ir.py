@@ -6,7 +6,7 @@ import argparse
 import csv
 import re
 
-from checks_common import failed, figure, passed, read_text, run_guarded
+from checks_common import failed, figure, level_setting, passed, read_text, run_guarded
 
 LIMIT_PCT = 2.0
 
@@ -50,7 +50,7 @@ def monitor_voltages(path, instance, box):
             if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
                 voltages.append(voltage)
     if not voltages:
-        failed(f"no node of {instance} in {path}")
+        failed(f"cannot run: no node of {instance} in {path}")
     return voltages
 
 
@@ -67,12 +67,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("vdd_csv", help="ir/VDD.voltage.csv of a sign-off run")
     parser.add_argument("vss_csv", help="ir/VSS.voltage.csv of a sign-off run")
-    parser.add_argument("--instance", default="u_margin_monitor")
+    parser.add_argument("--instance", help="the monitor, by default u_margin_monitor with the level's prefix")
     parser.add_argument("--liberty", default="views/margin_monitor_tt.lib",
                         help="Liberty of the IR analysis corner, for the supply")
     parser.add_argument("--supply", type=float, help="supply in volts, in place of the Liberty's")
     parser.add_argument("--box", help="x0,y0,x1,y1 in um of the monitor, where the files name no instance")
     args = parser.parse_args()
+    if args.instance is None:
+        args.instance = level_setting("prefix") + "u_margin_monitor"
 
     # Supply
     if args.supply is not None:

@@ -1,13 +1,12 @@
 # ============================================================================
 # monitor_spread.tcl : arrival spread of the monitor bits at the synchronizers
 # ============================================================================
-# Run in openroad. CHECK_DEF names the placed or routed DEF. With
-# CHECK_SPEF_SLOW and CHECK_SPEF_FAST the sign-off parasitics are read,
-# otherwise they are estimated from the placement.
+# Run in openroad with the level setting. CHECK_DEF names the placed or
+# routed DEF. With CHECK_SPEF_SLOW and CHECK_SPEF_FAST the sign-off
+# parasitics are read, otherwise they are estimated from the placement.
 
 set limit_ps 30.0
 set kit      $::env(FLOW_HOME)/platforms/asap7
-set monitor_pins {u_margin_monitor/code[*] u_margin_monitor/strobe}
 
 proc env_or_empty {name} {
   if {[info exists ::env($name)]} {
@@ -17,7 +16,11 @@ proc env_or_empty {name} {
 }
 
 proc measure {} {
-  global limit_ps kit monitor_pins
+  global limit_ps kit
+
+  source flow/level.tcl
+  set prefix [level prefix]
+  set monitor_pins [list ${prefix}u_margin_monitor/code\[*\] ${prefix}u_margin_monitor/strobe]
 
   # --------------------------------------------------------------------------
   # Inputs
@@ -63,6 +66,19 @@ proc measure {} {
   }
   read_def $def_file
 
+  # The chip's sensor grid sets the monitor's centre at 35% of W and 60% of H
+  set block [ord::get_db_block]
+  set monitor [$block findInst ${prefix}u_margin_monitor]
+  if {$monitor eq "NULL"} {
+    error "no instance ${prefix}u_margin_monitor in $def_file"
+  }
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  set box [$monitor getBBox]
+  puts [format "monitor centre %.3f, %.3f um, 35%% W and 60%% H at %.3f, %.3f um" \
+          [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+          [expr {0.35 * [$die dx] / $dbu}] [expr {0.60 * [$die dy] / $dbu}]]
+
   # --------------------------------------------------------------------------
   # Parasitics
   # --------------------------------------------------------------------------
@@ -96,8 +112,8 @@ proc measure {} {
     if {[llength $ends] != 1} {
       error "[get_full_name $source] reaches [llength $ends] endpoints: $names"
     }
-    if {![string match "u_monitor_if*" [lindex $names 0]]} {
-      error "[get_full_name $source] ends at $names, outside u_monitor_if"
+    if {![string match "${prefix}u_monitor_if*" [lindex $names 0]]} {
+      error "[get_full_name $source] ends at $names, outside ${prefix}u_monitor_if"
     }
     lappend stages $source [lindex $ends 0]
   }

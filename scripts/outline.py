@@ -4,7 +4,7 @@
 # ============================================================================
 import argparse
 
-from checks_common import (failed, figure, is_physical_only, kit_lefs, passed,
+from checks_common import (failed, figure, is_physical_only, kit_lefs, level_setting, passed,
                            read_def, read_lef_masters, run_guarded)
 
 ASPECT_RATIO = 1.3
@@ -24,6 +24,10 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro not in the kit")
     args = parser.parse_args()
 
+    outline = level_setting("outline").split()
+    if len(outline) != 2:
+        failed(f"cannot run: the level outline '{' '.join(outline)}' is not W H in um")
+    outline_width, outline_height = (float(value) for value in outline)
     design = read_def(args.def_file)
     masters, sites = read_lef_masters(kit_lefs() + args.lef)
     dbu = design["dbu"]
@@ -89,6 +93,9 @@ def main():
 
     # Limits
     misses = []
+    if (x1 - x0, y1 - y0) != (round(outline_width * dbu), round(outline_height * dbu)):
+        misses.append(f"die {width:.3f} x {height:.3f} um is not the level outline "
+                      f"{outline_width:.3f} x {outline_height:.3f} um")
     # The floorplan keeps the width on a common multiple of the site and the
     # vertical track pitch, so it may lie up to half that step from 1.3 H
     ratio_error = abs(width - ASPECT_RATIO * height)
@@ -102,8 +109,8 @@ def main():
                       f"{UTILIZATION_TARGET_PCT:.0f} +- {UTILIZATION_BAND_PCT:.0f}%")
     if misses:
         failed("; ".join(misses))
-    passed(f"ratio {ratio:.4f} within half a width step of {ASPECT_RATIO}, height {round(height_steps)} x "
-           f"{HEIGHT_STEP_UM} um, utilization {utilization:.2f}%")
+    passed(f"level outline, ratio {ratio:.4f} within half a width step of {ASPECT_RATIO}, height "
+           f"{round(height_steps)} x {HEIGHT_STEP_UM} um, utilization {utilization:.2f}%")
 
 
 run_guarded(main)

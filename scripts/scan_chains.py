@@ -7,7 +7,8 @@ import os
 import re
 import subprocess
 
-from checks_common import cell_models, failed, figure, passed, read_netlist, read_text, run_guarded
+from checks_common import (cell_models, failed, figure, level_setting, passed, read_netlist, read_text,
+                           run_guarded)
 
 CHAINS = 16
 MAX_CHAIN = 1300
@@ -262,11 +263,13 @@ def measured_delays(path, cycles):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="stitched structural Verilog netlist")
-    parser.add_argument("--top", default="cbs_top")
+    parser.add_argument("--top", help="top module, by default the level's")
     parser.add_argument("--model", action="append", default=[], help="macro simulation model")
     parser.add_argument("--work", required=True, help="scratch folder for the simulation")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
+    if args.top is None:
+        args.top = level_setting("top")
 
     netlist = Netlist(args.netlist, args.top)
     for port in ("clk", "rst_n", "scan_en", "scan_in", "scan_out"):

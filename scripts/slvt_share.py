@@ -4,7 +4,7 @@
 # ============================================================================
 import argparse
 
-from checks_common import (failed, figure, is_physical_only, is_standard_cell, passed,
+from checks_common import (failed, figure, is_physical_only, is_standard_cell, level_setting, passed,
                            read_def, read_netlist, run_guarded)
 
 LIMIT_PCT = 35.0
@@ -13,14 +13,15 @@ LIMIT_PCT = 35.0
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="placed or routed DEF, or a structural Verilog netlist")
-    parser.add_argument("--top", default="cbs_top")
+    parser.add_argument("--top", help="top module of a netlist, by default the level's")
     args = parser.parse_args()
 
     # Masters by instance
     if args.design.endswith(".def"):
         masters = [c["master"] for c in read_def(args.design)["components"]]
     else:
-        masters = [i["master"] for i in read_netlist(args.design, args.top)["instances"]]
+        netlist = read_netlist(args.design, args.top or level_setting("top"))
+        masters = [i["master"] for i in netlist["instances"]]
     if not masters:
         failed(f"cannot run: no instances in {args.design}")
 

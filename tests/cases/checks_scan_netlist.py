@@ -6,6 +6,7 @@ import argparse
 
 parser = argparse.ArgumentParser()
 parser.add_argument("output")
+parser.add_argument("--top", required=True, help="module name, the level's top")
 parser.add_argument("--fault", choices=["none", "open_enable", "sync_end", "falling_edge"],
                     default="open_enable",
                     help="open_enable ties one flop's SE low; sync_end ends chain 15 on a "
@@ -14,7 +15,7 @@ parser.add_argument("--fault", choices=["none", "open_enable", "sync_end", "fall
 args = parser.parse_args()
 
 flavours = ["R", "L", "SL"]
-lines = ["module cbs_top (clk, rst_n, scan_en, scan_in, scan_out, data_in, data_out);",
+lines = [f"module {args.top} (clk, rst_n, scan_en, scan_in, scan_out, data_in, data_out);",
          "  input clk;", "  input rst_n;", "  input scan_en;", "  input [15:0] scan_in;",
          "  output [15:0] scan_out;", "  input data_in;", "  output data_out;"]
 body = []

@@ -2,12 +2,17 @@
 # ============================================================================
 # checks_slvt_heavy.py : writes a small netlist with 40% SLVT cells
 # ============================================================================
-import sys
+import argparse
+
+parser = argparse.ArgumentParser()
+parser.add_argument("output")
+parser.add_argument("--top", required=True, help="module name, the level's top")
+args = parser.parse_args()
 
 # 60 cells, 24 of them SLVT, plus taps and fill that the count leaves out
 flavours = ["SL"] * 24 + ["L"] * 20 + ["R"] * 16
 
-lines = ["module cbs_top (a, y);", "  input a;", "  output y;"]
+lines = [f"module {args.top} (a, y);", "  input a;", "  output y;"]
 lines += [f"  wire n{i};" for i in range(len(flavours) + 1)]
 lines.append("  assign n0 = a;")
 for index, flavour in enumerate(flavours):
@@ -17,5 +22,5 @@ lines += [f"  FILLER_ASAP7_75t_R u_fill_{i} ();" for i in range(10)]
 lines.append(f"  assign y = n{len(flavours)};")
 lines.append("endmodule")
 
-with open(sys.argv[1], "w") as stream:
+with open(args.output, "w") as stream:
     stream.write("\n".join(lines) + "\n")

@@ -1,9 +1,9 @@
 # ============================================================================
 # checks_spread_far_flop.tcl : moves one monitor first stage to the die's edge
 # ============================================================================
-# Run in openroad with CHECK_DEF (a placed DEF) and CHECK_OUT set. Writes
-# spread_far.def there, with the first stage of code[5] moved to the far
-# side of the die.
+# Run in openroad with CHECK_DEF (a placed DEF), CHECK_OUT and the level
+# setting. Writes spread_far.def there, with the first stage of code[5]
+# moved to the far side of the die.
 
 set kit_lef $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $kit_lef/asap7_tech_1x_201209.lef
@@ -15,13 +15,14 @@ foreach ram {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
 }
 read_lef views/margin_monitor.lef
 read_def $::env(CHECK_DEF)
+source flow/level.tcl
 
 # ----------------------------------------------------------------------------
 # Trace code[5] to its register
 # ----------------------------------------------------------------------------
 # Follow the net through combinational cells until a cell with a clock pin.
 set block [ord::get_db_block]
-set net [[[$block findInst u_margin_monitor] findITerm code\[5\]] getNet]
+set net [[[$block findInst [level prefix]u_margin_monitor] findITerm code\[5\]] getNet]
 set stage ""
 while {$stage eq ""} {
   set next ""
