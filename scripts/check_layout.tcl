@@ -1,9 +1,10 @@
 # ============================================================================
 # check_layout.tcl : placed layout against floorplan and scan targets
 # ============================================================================
-# Run in OpenROAD from the repository root, with CBS_PLACED_DEF naming the
-# placed DEF and CBS_VIEWS the folder of the monitor's views. Each rule
-# prints PASS or FAIL; any FAIL, or an error on the way, ends with exit 1.
+# Run in OpenROAD from the repository root, with the level setting,
+# CBS_PLACED_DEF naming the placed DEF, CBS_SYNTH_NETLIST the synthesized
+# netlist and CBS_VIEWS the folder of the monitor's views. Each rule prints
+# PASS or FAIL; any FAIL, or an error on the way, ends with exit 1.
 # CBS_LAYOUT_FAULTS may name a script that edits the layout before the
 # rules run (tests/cases/layout/check_layout_faults.tcl).
 
@@ -28,8 +29,13 @@ set die   [$block getDieArea]
 set width  [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 
-if {[info exists ::env(CBS_LAYOUT_FAULTS)] && $::env(CBS_LAYOUT_FAULTS) ne ""} {
-  source $::env(CBS_LAYOUT_FAULTS)
+source flow/level.tcl
+set prefix_re [level_prefix_re]
+set lanes     [level lanes]
+if {![string is integer -strict $lanes]} { error "level setting CBS_LANES '$lanes' is not a lane count" }
+lassign [level outline] outline_width outline_height
+if {![string is double -strict $outline_width] || ![string is double -strict $outline_height]} {
+  error "level setting CBS_OUTLINE '[level outline]' is not W H in um"
 }
 
 set failures 0
@@ -46,37 +52,85 @@ proc plain_name {object} {
   string map {\\ {}} [$object getName]
 }
 
+# Macros whose plain name, after the level's prefix, matches a pattern
+proc find_macros {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    if {[regexp "^${::prefix_re}${pattern}\$" [plain_name $inst]]} { lappend found $inst }
+  }
+  return $found
+}
+
+proc find_macro {pattern} {
+  set found [find_macros $pattern]
+  if {[llength $found] != 1} { error "macro pattern $pattern matches [llength $found] macros" }
+  return [lindex $found 0]
+}
+
+if {[info exists ::env(CBS_LAYOUT_FAULTS)] && $::env(CBS_LAYOUT_FAULTS) ne ""} {
+  source $::env(CBS_LAYOUT_FAULTS)
+}
+
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
-# H a multiple of 2.16 um, W = 1.3 H to within one 0.432 um step, and cells
-# plus macros near 53% of the outline. The placed count holds the taps and
-# the repair buffers, so up to 60% passes.
+# The die must match the level's outline to the database unit, with H a
+# multiple of 2.16 um and W within one 0.432 um step of 1.3 H.
+rule outline [expr {[$die dx] == round($outline_width * $dbu) && [$die dy] == round($outline_height * $dbu)}] \
+  [format "die %.3f x %.3f um, level outline %.3f x %.3f um" $width $height $outline_width $outline_height]
+
 set height_steps [expr {$height / 2.16}]
 rule outline_height [expr {abs($height_steps - round($height_steps)) < 1e-6}] \
   [format "H %.3f um = %.3f x 2.16 um" $height $height_steps]
 rule outline_aspect [expr {abs($width - 1.3 * $height) <= 0.432}] \
   [format "W %.3f um, 1.3 H %.3f um" $width [expr {1.3 * $height}]]
 
-set cell_area 0.0
+# Area as the floorplan measures it: every instance of the synthesized
+# netlist, each flip-flop at its scan twin's area. Taps, fill and the
+# buffers of placement and repair come later and do not count.
+if {![info exists ::env(CBS_SYNTH_NETLIST)]} { error "CBS_SYNTH_NETLIST is not set" }
+set netlist_file $::env(CBS_SYNTH_NETLIST)
+set channel [open $netlist_file]
+set netlist_text [read $channel]
+close $channel
+set db [ord::get_db]
+set cell_area  0.0
 set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master getType] eq "BLOCK"} {
+set instances  0
+foreach {line master} [regexp -all -inline -line {^\s+([A-Za-z_][A-Za-z0-9_]*)\s+(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $netlist_text] {
+  if {$master in {module input output inout wire assign}} continue
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} { set master SDFHx${drive}_ASAP7_75t_$vt }
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} { error "no LEF for $master of $netlist_file" }
+  set area [expr {[microns [$cell getWidth]] * [microns [$cell getHeight]]}]
+  if {[$cell getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+  incr instances
 }
+if {$instances == 0} { error "no instances in $netlist_file" }
+
+# The rule takes H0 = sqrt(A / (0.53 x 1.3)) for the area A and rounds it
+# to the nearest 2.16 um step, so H0 lies within 1.08 um of H, and W is the
+# nearest 0.432 um step to 1.3 H. The utilization A / (W H) is then
+# 53% x 1.3 H / W x (H0 / H)^2, bounded by the die's own H and W: 52.33% to
+# 53.58% on 238.896 x 183.600 um and 52.36% to 53.55% on 250.128 x
+# 192.240 um. The width step alone moves the band by less than 0.05%.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
-rule utilization [expr {$utilization >= 50.0 && $utilization <= 60.0}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+set shape       [expr {53.0 * 1.3 * $height / $width}]
+set lowest      [expr {$shape * (($height - 1.08) / $height) ** 2}]
+set highest     [expr {$shape * (($height + 1.08) / $height) ** 2}]
+rule utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+  [format "%.1f%%, rounding band %.2f%% to %.2f%% (cells %.1f um2, macros %.1f um2 at the floorplan)" \
+     $utilization $lowest $highest $cell_area $macro_area]
 
 # ----------------------------------------------------------------------------
 # Monitor and keep-out
 # ----------------------------------------------------------------------------
-set monitor [$block findInst u_margin_monitor]
+set monitor [find_macro u_margin_monitor]
 set box [$monitor getBBox]
 set centre_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 set centre_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -157,10 +211,12 @@ foreach y [[$block findTrackGrid $m4] getGridY] { dict set m4_tracks $y 1 }
 set bad_orient {}
 set off_track {}
 set macro_count 0
+set kinds {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "BLOCK"} continue
   incr macro_count
+  dict incr kinds [$master getName]
   if {[$inst getOrient] ni {R0 MY MX R180}} { lappend bad_orient "[plain_name $inst] [$inst getOrient]" }
   if {[$master getName] ni $rams} continue
   set bottom [[$inst getBBox] yMin]
@@ -179,33 +235,38 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The lane count is the RTL's default of LANES, and each lane owns two RAMs
-set top_file [open rtl/cbs_top.sv]
-regexp {parameter int LANES\s*=\s*(\d+)} [read $top_file] -> lanes
-close $top_file
+
+# Eight Gram banks, and a table and a list for each lane of the level
 set expected_macros [expr {8 + 2 * $lanes + 1}]
-rule macro_count [expr {$macro_count == $expected_macros}] \
-  "$macro_count macros, [expr {$expected_macros - 1}] fake RAMs for $lanes lanes and the monitor expected"
+set expected_kinds [dict create fakeram7_64x256 8 fakeram_256x64 $lanes fakeram7_256x32 $lanes margin_monitor 1]
+set kind_faults {}
+dict for {kind count} $expected_kinds {
+  set found [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+  if {$found != $count} { lappend kind_faults "$found $kind" }
+}
+rule macro_count [expr {$macro_count == $expected_macros && [llength $kind_faults] == 0}] \
+  "$macro_count macros, [expr {$expected_macros - 1}] fake RAMs for $lanes lanes and the monitor expected [lrange $kind_faults 0 3]"
 rule macro_orientation [expr {[llength $bad_orient] == 0}] "only R0, MY, MX and R180; found [lrange $bad_orient 0 3]"
 rule macro_pins_on_m4_tracks [expr {[llength $off_track] == 0}] "[llength $off_track] pins off track [lrange $off_track 0 3]"
 
-# Gram banks: flush rows, carriers' banks 15 um apart with pins facing
+# Gram banks: flush rows, a carrier's two banks 22 um apart, pins facing
 proc bank {index} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^u_gram_store\\.gen_bank\\\[$index\\\]\\." [plain_name $inst]] && [[$inst getMaster] getType] eq "BLOCK"} {
-      return $inst
-    }
-  }
-  error "no Gram bank $index"
+  find_macro "u_gram_store\\.gen_bank\\\[$index\\\]\\..*"
 }
 
 set bank_faults {}
+set bank_row_end 0
+set south_row_top 0
+set north_row_bottom [$die yMax]
 for {set index 0} {$index < 8} {incr index} {
   set bank_box [[bank $index] getBBox]
+  set bank_row_end [expr {max($bank_row_end, [$bank_box xMax])}]
   if {$index < 4} {
     set edge [microns [expr {[$die yMax] - [$bank_box yMax]}]]
+    set north_row_bottom [expr {min($north_row_bottom, [$bank_box yMin])}]
   } else {
     set edge [microns [expr {[$bank_box yMin] - [$die yMin]}]]
+    set south_row_top [expr {max($south_row_top, [$bank_box yMax])}]
   }
   if {$edge > 0.05} { lappend bank_faults "bank $index is $edge um off its edge" }
 }
@@ -220,40 +281,130 @@ foreach carrier {0 1 2 3} {
 }
 rule gram_banks [expr {[llength $bank_faults] == 0}] "rows flush, carriers 22 um apart and facing [lrange $bank_faults 0 2]"
 
-# Lane memories: table and list side by side at the far end of the tile,
-# the list behind the table and both facing the tile; lanes 0 and 1 at the
-# west edge, lanes 2 and 3 east of the monitor.
+# Lane memories: each lane's table and list side by side, the list behind
+# the table and both with their pins toward the lane. Lanes 0 and 1 stand
+# at the west edge. With three lanes, lane 2 stands east of the monitor with
+# its pins west. With four, lanes 2 and 3 stand east of the bank rows, out
+# of line with every bank column: lane 2 on the south half of the middle
+# band with its pins west, and lane 3 directly below it, flush with the
+# south edge, with its pins east.
+set pins_west {R0 MX}
+set pins_east {MY R180}
+set band_middle [expr {($south_row_top + $north_row_bottom) / 2}]
 set lane_faults {}
+set stacks {}
+if {$lanes ni {3 4}} { lappend lane_faults "no memory floorplan for $lanes lanes" }
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set table ""
-  set list ""
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_table\\." [plain_name $inst]]} { set table $inst }
-    if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_list\\." [plain_name $inst]]} { set list $inst }
-  }
-  if {$table eq "" || $list eq ""} {
+  set table [find_macros "gen_lane\\\[$lane\\\]\\.u_lane\\.u_table\\..*"]
+  set list  [find_macros "gen_lane\\\[$lane\\\]\\.u_lane\\.u_list\\..*"]
+  if {[llength $table] != 1 || [llength $list] != 1} {
     lappend lane_faults "lane $lane lacks a memory"
     continue
   }
   set table_box [$table getBBox]
   set list_box  [$list getBBox]
-  if {$lane < 2} {
-    set facing {MY R180}
+  dict set stacks $lane [list [expr {min([$table_box xMin], [$list_box xMin])}] \
+                              [expr {min([$table_box yMin], [$list_box yMin])}] \
+                              [expr {max([$table_box xMax], [$list_box xMax])}] \
+                              [expr {max([$table_box yMax], [$list_box yMax])}]]
+  if {$lane < 2 || $lane == 3} {
+    set facing $pins_east
     set behind [expr {[$list_box xMax] <= [$table_box xMin]}]
-    set side   [expr {[$table_box xMax] <= [$box xMin]}]
   } else {
-    set facing {R0 MX}
+    set facing $pins_west
     set behind [expr {[$list_box xMin] >= [$table_box xMax]}]
-    set side   [expr {[$table_box xMin] >= [$box xMax]}]
+  }
+  if {$lane < 2} {
+    set side [expr {[$table_box xMax] <= [$box xMin]}]
+  } elseif {$lanes == 3} {
+    set side [expr {[$table_box xMin] >= [$box xMax]}]
+  } else {
+    set side [expr {[$table_box xMin] >= $bank_row_end && [$list_box xMin] >= $bank_row_end}]
   }
   if {[$table getOrient] ni $facing || [$list getOrient] ni $facing} {
     lappend lane_faults "lane $lane memories do not face the tile"
   }
   if {!$behind} { lappend lane_faults "lane $lane list is not behind its table" }
-  if {!$side} { lappend lane_faults "lane $lane on the wrong side of the monitor" }
+  if {!$side} { lappend lane_faults "lane $lane on the wrong side of the [expr {$lane < 2 || $lanes == 3 ? "monitor" : "bank rows"}]" }
+}
+if {$lanes == 4 && [dict exists $stacks 2] && [dict exists $stacks 3]} {
+  lassign [dict get $stacks 2] west_2 bottom_2 east_2 top_2
+  lassign [dict get $stacks 3] west_3 bottom_3 east_3 top_3
+  if {$bottom_2 < $south_row_top || $top_2 > $band_middle} {
+    lappend lane_faults "lane 2 is not on the south half of the middle band"
+  }
+  if {[microns [expr {$bottom_3 - [$die yMin]}]] > 0.05} { lappend lane_faults "lane 3 is not flush with the south edge" }
+  if {$top_3 > $bottom_2 || [microns [expr {abs($west_3 - $west_2)}]] > 0.05 || [microns [expr {abs($east_3 - $east_2)}]] > 0.05} {
+    lappend lane_faults "lane 3 is not directly below lane 2"
+  }
 }
 rule lane_memories [expr {[llength $lane_faults] == 0}] "tables and lists at the ends of their tiles [lrange $lane_faults 0 2]"
+
+# ----------------------------------------------------------------------------
+# M2 and M4 window
+# ----------------------------------------------------------------------------
+# Wires between the middle band and the east column cross every x east of
+# the monitor on M2 and M4 wherever no macro or routing obstruction stands.
+# At every x from the monitor's east side to the east edge, the longest span
+# in y that nothing blocks must be at least 44 um. The span is taken between
+# the blockers' own edges, as the router sees them, with no placement halo.
+set window_limit 44.0
+set blockers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set shape [$inst getBBox]
+  lappend blockers [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+}
+foreach obstruction [$block getObstructions] {
+  set shape [$obstruction getBBox]
+  if {[[$shape getTechLayer] getName] ni {M2 M4}} continue
+  lappend blockers [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+}
+
+# Blockers change only at their edges, so one x between two neighbouring
+# edges stands for the whole strip.
+set window_west [$box xMax]
+set window_east [$die xMax]
+set edges [list $window_west $window_east]
+foreach blocker $blockers {
+  foreach x [list [lindex $blocker 0] [lindex $blocker 2]] {
+    if {$x > $window_west && $x < $window_east} { lappend edges $x }
+  }
+}
+set edges [lsort -integer -unique $edges]
+
+set narrowest ""
+set narrowest_strips {}
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+  set x [expr {($left + $right) / 2.0}]
+  set spans {}
+  foreach blocker $blockers {
+    lassign $blocker x1 y1 x2 y2
+    if {$x1 < $x && $x2 > $x} { lappend spans [list $y1 $y2] }
+  }
+  set free 0
+  set reach [$die yMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span y1 y2
+    set free  [expr {max($free, $y1 - $reach)}]
+    set reach [expr {max($reach, $y2)}]
+  }
+  set free [expr {max($free, [$die yMax] - $reach)}]
+  if {$narrowest eq "" || $free < $narrowest} {
+    set narrowest $free
+    set narrowest_strips [list [list $left $right]]
+  } elseif {$free == $narrowest} {
+    lappend narrowest_strips [list $left $right]
+  }
+}
+set strip [lindex $narrowest_strips 0]
+foreach next [lrange $narrowest_strips 1 end] {
+  if {[lindex $next 0] != [lindex $strip 1]} break
+  lset strip 1 [lindex $next 1]
+}
+rule m2_m4_window [expr {[microns $narrowest] >= $window_limit}] \
+  [format "narrowest free span %.1f um at x = %.1f to %.1f um, at least %.0f um east of the monitor" \
+     [microns $narrowest] [microns [lindex $strip 0]] [microns [lindex $strip 1]] $window_limit]
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -378,6 +529,7 @@ set widest 0
 set nets [list [[$block findBTerm scan_en] getNet]]
 while {[llength $nets] > 0} {
   set nets [lassign $nets net]
+  if {$net eq "NULL"} continue
   set loads 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -412,8 +564,9 @@ proc setting {file pattern} {
   if {![regexp -line $pattern $text -> value]} { error "no match for $pattern in $file" }
   return $value
 }
-set top_layer  [setting signoff/cbs.limits.toml {^top_layer\s*=\s*"(\w+)"}]
-set top_supply [setting signoff/cbs.limits.toml {^top_supply_layer\s*=\s*"(\w+)"}]
+set limits     [setting [level config] {^include\s*=\s*"([^"]+)"}]
+set top_layer  [setting $limits {^top_layer\s*=\s*"(\w+)"}]
+set top_supply [setting $limits {^top_supply_layer\s*=\s*"(\w+)"}]
 set flow_top   [setting flow/config.mk {^export MAX_ROUTING_LAYER\s*=\s*(\w+)}]
 rule routing_top_layer [expr {$flow_top eq $top_layer}] "the flow routes up to $flow_top, the specification $top_layer"
 
@@ -436,9 +589,9 @@ foreach net [$block getNets] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} continue
       set layer [$wire getTechLayer]
-      set level [$layer getRoutingLevel]
-      if {$supply && $level > $top_supply_level} { lappend high_supply [$net getName] }
-      if {!$supply && $level > $top_level} { lappend low_mesh [$net getName] }
+      set routing_level [$layer getRoutingLevel]
+      if {$supply && $routing_level > $top_supply_level} { lappend high_supply [$net getName] }
+      if {!$supply && $routing_level > $top_level} { lappend low_mesh [$net getName] }
     }
   }
 }

@@ -4,9 +4,12 @@
 
 .PHONY: check-layout flow-faults
 
+# $(1) is the DEF, $(2) the log and $(3) more settings
+layout_check = CBS_PLACED_DEF=$(1) CBS_SYNTH_NETLIST=$(CBS_NETLIST) CBS_VIEWS=$(CBS_VIEWS) $(3) \
+               openroad -no_splash -exit scripts/check_layout.tcl > $(2) 2>&1
+
 check-layout: $(CBS_BUILD)/placed.def
-	@CBS_PLACED_DEF=$(CBS_BUILD)/placed.def CBS_VIEWS=$(CBS_VIEWS) \
-	  openroad -no_splash -exit scripts/check_layout.tcl > $(CBS_BUILD)/check_layout.log 2>&1 \
+	@$(call layout_check,$(CBS_BUILD)/placed.def,$(CBS_BUILD)/check_layout.log,) \
 	  || { grep -h '^FAIL\|^Error\|^check_layout' $(CBS_BUILD)/check_layout.log; exit 1; }
 	@grep -h '^PASS\|^check_layout' $(CBS_BUILD)/check_layout.log
 
@@ -18,7 +21,8 @@ check-layout: $(CBS_BUILD)/placed.def
 CBS_PLACED_FAULTS = 'has orientation R90' 'is not on a POWER net' 'in_spare.*matches nothing' \
                     'unconstrained endpoint rpt_valid'
 CBS_LAYOUT_FAULTS = macro_orientation macro_pins_on_m4_tracks gram_banks keepout_cells pin_sides scan_chains \
-                    lane_memories
+                    lane_memories m2_m4_window
+CBS_LAYOUT_FAULT_SCRIPT = CBS_LAYOUT_FAULTS=tests/cases/layout/check_layout_faults.tcl
 
 flow-faults: $(CBS_BUILD)/placed.def
 	@mkdir -p $(CBS_BUILD)/faults
@@ -28,10 +32,8 @@ flow-faults: $(CBS_BUILD)/placed.def
 	@for fault in $(CBS_PLACED_FAULTS); do \
 	  grep -q "^Placed fault: .*$$fault" $(CBS_BUILD)/faults/placed.log || { echo "placed check missed: $$fault"; exit 1; }; \
 	done
-	@! CBS_PLACED_DEF=$(CBS_BUILD)/placed.def CBS_VIEWS=$(CBS_VIEWS) CBS_LAYOUT_FAULTS=tests/cases/layout/check_layout_faults.tcl \
-	  openroad -no_splash -exit scripts/check_layout.tcl > $(CBS_BUILD)/faults/check_layout.log 2>&1
+	@! $(call layout_check,$(CBS_BUILD)/placed.def,$(CBS_BUILD)/faults/check_layout.log,$(CBS_LAYOUT_FAULT_SCRIPT))
 	@for rule in $(CBS_LAYOUT_FAULTS); do \
 	  grep -q "^FAIL $$rule " $(CBS_BUILD)/faults/check_layout.log || { echo "layout check missed: $$rule"; exit 1; }; \
 	done
 	@echo "flow-faults: every planted fault was caught"
-

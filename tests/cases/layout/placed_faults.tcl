@@ -10,7 +10,12 @@
 
 set faults_block [ord::get_db_block]
 
-set faults_monitor [$faults_block findInst u_margin_monitor]
+source [file join [file dirname [info script]] .. .. .. flow level.tcl]
+set faults_monitor ""
+foreach inst [$faults_block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] eq "[level prefix]u_margin_monitor"} { set faults_monitor $inst }
+}
+if {$faults_monitor eq ""} { error "placed faults: no [level prefix]u_margin_monitor" }
 $faults_monitor setPlacementStatus PLACED
 $faults_monitor setOrient R90
 $faults_monitor setPlacementStatus LOCKED
