@@ -2,7 +2,7 @@
 # layout.mk : layout check of the placed block and its planted faults
 # ============================================================================
 
-.PHONY: check-layout flow-faults
+.PHONY: check-layout flow-faults flow-fault-outline
 
 # $(1) is the DEF, $(2) the log and $(3) more settings
 layout_check = CBS_PLACED_DEF=$(1) CBS_SYNTH_NETLIST=$(CBS_NETLIST) CBS_VIEWS=$(CBS_VIEWS) $(3) \
@@ -12,6 +12,7 @@ check-layout: $(CBS_BUILD)/placed.def
 	@$(call layout_check,$(CBS_BUILD)/placed.def,$(CBS_BUILD)/check_layout.log,) \
 	  || { grep -h '^FAIL\|^Error\|^check_layout' $(CBS_BUILD)/check_layout.log; exit 1; }
 	@grep -h '^PASS\|^check_layout' $(CBS_BUILD)/check_layout.log
+	$(CHECK_OUTLINE_RUN) $(CBS_BUILD)/placed.def
 
 # ----------------------------------------------------------------------------
 # Planted faults
@@ -24,7 +25,7 @@ CBS_LAYOUT_FAULTS = macro_orientation macro_pins_on_m4_tracks gram_banks keepout
                     lane_memories m2_m4_window
 CBS_LAYOUT_FAULT_SCRIPT = CBS_LAYOUT_FAULTS=tests/cases/layout/check_layout_faults.tcl
 
-flow-faults: $(CBS_BUILD)/placed.def
+flow-faults: $(CBS_BUILD)/placed.def flow-fault-outline
 	@mkdir -p $(CBS_BUILD)/faults
 	@! $(CBS_PLACED_RUN) RUN_LOG_NAME_STEM=placed_faults CBS_CONSTRAINTS=constraints/cbs_func.sdc \
 	  CBS_PLACED=$(abspath $(CBS_BUILD))/faults/placed CBS_PLACED_FAULTS=tests/cases/layout/placed_faults.tcl \
@@ -37,3 +38,35 @@ flow-faults: $(CBS_BUILD)/placed.def
 	  grep -q "^FAIL $$rule " $(CBS_BUILD)/faults/check_layout.log || { echo "layout check missed: $$rule"; exit 1; }; \
 	done
 	@echo "flow-faults: every planted fault was caught"
+
+# ----------------------------------------------------------------------------
+# Planted fault: the other level's outline
+# ----------------------------------------------------------------------------
+# The level is floorplanned in a folder of its own with the outline of the
+# other level (the derivative with the three-lane outline comes to 58.5%),
+# and the layout check with the level's own setting must fail its outline
+# and utilization rules. The copied netlist and synthesis stamp keep the
+# floorplan from synthesizing again. The sub-make's line makes its folder
+# itself, because make -n runs that line too.
+CBS_FAULT_LEVEL   := $(firstword $(filter-out $(CBS_LEVEL),$(LEVELS)))
+CBS_FAULT_OUTLINE := $(shell sed -n 's/^CBS_OUTLINE *:= *//p' levels/$(CBS_FAULT_LEVEL).mk)
+CBS_FAULT_BUILD   := $(CBS_BUILD)_fault_outline
+CBS_FAULT_RULES   := outline utilization
+
+flow-fault-outline: $(CBS_NETLIST)
+	@[ $(words $(CBS_FAULT_OUTLINE)) -eq 2 ] || { echo "flow-fault-outline: no outline in levels/$(CBS_FAULT_LEVEL).mk"; exit 1; }
+	@mkdir -p $(CBS_FAULT_BUILD)/synth $(CBS_FAULT_BUILD)/stamps
+	@cp -p $(CBS_STAMPS)/synth.sha $(CBS_FAULT_BUILD)/stamps/synth.sha
+	@cp -p $(CBS_NETLIST) $(CBS_FAULT_BUILD)/synth/
+	@mkdir -p $(CBS_FAULT_BUILD) && \
+	  $(MAKE) --no-print-directory LEVEL=$(CBS_LEVEL) CBS_BUILD=$(CBS_FAULT_BUILD) CBS_OUTLINE='$(CBS_FAULT_OUTLINE)' floorplan \
+	  > $(CBS_FAULT_BUILD)/make.log 2>&1 || { tail -20 $(CBS_FAULT_BUILD)/make.log; exit 1; }
+	@CBS_FLOORPLAN_DB=$(abspath $(CBS_FAULT_BUILD))/orfs/results/asap7/$(CBS_LEVEL)/base/2_floorplan.odb \
+	  CBS_FLOORPLAN_DEF=$(CBS_FAULT_BUILD)/floorplan.def \
+	  $(PNR) -no_splash -exit tests/cases/layout/floorplan_def.tcl > $(CBS_FAULT_BUILD)/floorplan_def.log 2>&1 \
+	  || { tail -20 $(CBS_FAULT_BUILD)/floorplan_def.log; exit 1; }
+	@! $(call layout_check,$(CBS_FAULT_BUILD)/floorplan.def,$(CBS_FAULT_BUILD)/check_layout.log,)
+	@for rule in $(CBS_FAULT_RULES); do \
+	  grep -q "^FAIL $$rule " $(CBS_FAULT_BUILD)/check_layout.log || { echo "layout check missed: $$rule on $(CBS_FAULT_OUTLINE)"; exit 1; }; \
+	done
+	@grep -h '^FAIL outline \|^FAIL utilization ' $(CBS_FAULT_BUILD)/check_layout.log
