@@ -27,6 +27,10 @@ set block [ord::get_db_block]
 
 read_spef -corner slow $::env(CBS_ECO_SPEF_SS)
 read_spef -corner fast $::env(CBS_ECO_SPEF_FF)
+
+# The port budgets follow the registers' mean clock arrival only once the
+# tree counts as built
+set ::clock_tree_built 1
 read_sdc $::env(CBS_ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -71,16 +75,18 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0}
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The repairs may resize and buffer any cell: a locked cell is left as it
+# is, and with every cell locked the repair made no edit
 set before [masters]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # Only new and resized cells move in legalization
 set after [masters]
@@ -95,16 +101,22 @@ foreach name [dict keys $after] {
   }
 }
 foreach name [dict keys $before] {
-  if {![dict exists $after $name]} { puts "ECO change: removed $name ([dict get $before $name])" }
+  if {![dict exists $after $name] && ![regexp {^(DECAP|FILLER)} [dict get $before $name]]} {
+    puts "ECO change: removed $name ([dict get $before $name])"
+  }
 }
 puts "ECO edits: [llength $changed] cells added or resized"
 
-foreach name $changed {
-  [$block findInst $name] setPlacementStatus PLACED
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
 # Nets whose pins changed or moved are routed again
