@@ -791,9 +791,10 @@ a multiple of 0.432 um, the least common multiple of the 0.054 um placement
 site and the 0.048 um M5 pitch. 1.3 H lies exactly halfway between two such
 multiples and is rounded up, so W/H is 1.301.
 
-The floorplan script computes the outline again from every netlist. A later
-netlist keeps the frozen outline only when ``CBS_OUTLINE`` is set to
-"238.896 183.600".
+The outline of each level is fixed in its level setting (``levels/cbs.mk``,
+``levels/cbs4.mk``), and the floorplan script takes it from there alone. The
+script also computes what the rule gives for the netlist at hand and prints
+it beside the fixed outline. A difference is reported, not used.
 
 Utilization grows as the flow adds cells. The figures of run r09 are listed
 below.
@@ -1114,7 +1115,105 @@ Unknown control outputs after reset    none in 205 cycles            none
 The README's target table reports the synthesized cell count against 47,000
 and every measured figure with the run that made it.
 
-13 References
+13 Four-lane configuration
+--------------------------
+
+13.1 Purpose and names
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four-lane configuration ``cbs4`` is the same design at ``LANES`` = 4. It
+screens four column terms per cycle instead of three. Its top module
+``cbs4_top`` (``rtl/cbs4_top.sv``) holds ``cbs_top`` with ``LANES`` = 4 as
+instance ``u_cbs`` and has the same ports, so every flat instance name of the
+configuration carries the prefix ``u_cbs.``. The three-lane block is built
+and signed off beside it, unchanged. The two levels are listed below.
+
+==========================  ======================  ======================
+Item                        cbs                     cbs4
+==========================  ======================  ======================
+Top module                  ``cbs_top``             ``cbs4_top``
+Lanes                       3                       4
+Macros                      15                      17
+Synthesized cells           43,473                  52,553
+Registers                   10,507                  12,497
+Outline                     238.896 x 183.600 um    250.128 x 192.240 um
+Sign-off configuration      ``signoff/cbs.toml``    ``signoff/cbs4.toml``
+==========================  ======================  ======================
+
+The configuration takes a table write to lanes 0 to 3, where the three-lane
+block answers lane 3 with an error word (doc/interface.rst). Everything else
+in Sections 1 to 12 holds for both levels. Section 3.1's size rule had chosen
+three lanes, and the four-lane configuration is the one that the customer's
+47,000-cell estimate was stated for.
+
+13.2 Size and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of Section 9.1 for the four-lane netlist. The
+derivation is shown below. The macro area rests on the fake RAM abstracts, so
+the utilization figures are estimates.
+
+=================================================  ======================
+Quantity                                           Value
+=================================================  ======================
+Gram banks, 8 x 33.25 x 46.80 um                   12,448.80 um2
+Hypothesis tables, 4 x 16.72 x 42.00 um            2,808.96 um2
+Survivor lists, 4 x 8.36 x 42.00 um                1,404.48 um2
+Monitor, 10 x 8 um                                 80.00 um2
+Macro area                                         16,742.2 um2
+Standard-cell area, flip-flops as scan cells       8,909.3 um2
+Core area, (16,742.2 + 8,909.3) / 0.53             48,399 um2
+H = sqrt(48,399 / 1.3)                             192.95 um
+H at the nearest multiple, 89 x 2.16 um            192.240 um
+1.3 H                                              249.912 um
+W, 249.912 / 0.432 = 578.5, rounded up to 579      250.128 um
+Utilization at the floorplan, 25,651.5 / 48,084.6  53.3%
+=================================================  ======================
+
+The die area of 48,084.6 um2 is held as a goal of at most 48,085 um2 in the
+configuration's locked limits. The monitor's centre lies at 35% of W and 60%
+of H, at (87.545, 115.344) um.
+
+13.3 Floorplan
+~~~~~~~~~~~~~~
+
+The Gram banks, their 22 um channels and the soft blockages at the channel
+mouths are those of the three-lane block (Section 9), and so are lanes 0 and
+1 at the west end. Lanes 2 and 3 stand east of the bank rows' east end at x =
+179 um, where no bank column lies. Lane 2's table faces west into the
+south half of the middle band, with its list behind it. Lane 3's stack lies
+directly below, flush with the south edge and mirrored, so that its table
+faces east into the east column. No lane memory therefore stands in line
+with a bank, and M2 and M4 keep a window of at least 56 um between the
+middle band and the east column. A lane memory under bank 3 and another
+above bank 7 would leave 14 um there. The sorter, scorer and report are
+placed east of the lane 2 and 3 stacks. The memory positions are listed
+below.
+
+=================  ====================  ===============  ==============
+Macro              Corner (um)           Orientation      Pins face
+=================  ====================  ===============  ==============
+Lane 2 table       (181.008, 46.944)     R0               west
+Lane 2 list        (201.744, 46.944)     R0               west
+Lane 3 list        (181.008, 0.000)      MY               east
+Lane 3 table       (193.392, 0.000)      MY               east
+=================  ====================  ===============  ==============
+
+The Gram read register's 256-bit bus reaches both ends of the die, from
+lane 0 at the west edge to lane 3 in the south-east corner.
+
+13.4 Throughput
+~~~~~~~~~~~~~~~
+
+With four lanes a subband's hypotheses can be spread over four tables, and
+screening then takes three quarters of the three-lane cycles, as long as
+every lane keeps at least 340 columns per subband (1,360 per subband at four
+lanes). Below that the scorer's 340-cycle budget sets the subband rate at
+either lane count (Section 6). With 1,000 columns per subband, for example,
+three lanes take 333 cycles and four lanes 295, a ratio of 0.885 instead of
+0.75.
+
+14 References
 -------------
 
 The monitor interface cites the two documents below by title and section.
