@@ -105,7 +105,7 @@ reports: views
 # Continuous integration
 # ----------------------------------------------------------------------------
 # What does not depend on the level runs once; the rest for every level.
-ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad check-cases
+ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad
 	$(call each_level,ci-level)
 
-ci-level: front ci-flow flow-faults
+ci-level: front ci-flow flow-faults check-cases
