@@ -198,7 +198,6 @@ grt: $(ORFS_RESULTS)/5_1_grt.odb
 route: $(ORFS_RESULTS)/5_3_fillcell.odb
 eco: $(ORFS_RESULTS)/5_route.odb
 final: $(CBS_FINAL)/$(CBS_TOP).def
-views: $(CBS_HANDOFF)/$(CBS_TOP).lef
 equiv: $(CBS_BUILD)/equiv.pass
 
 signoff-early: $(CBS_BUILD)/placed.def
