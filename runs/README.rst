@@ -30,12 +30,18 @@ r05    d60d46e, 3 lanes, 43,473   sign-off   +9.1      0         +12.9     0    
 r06    d60d46e, 3 lanes, 43,473   sign-off   -6.7      -6.7      +11.8     0               n/a        0       7,901.4
 r07    d60d46e, 3 lanes, 43,473   sign-off   +23.2     0         +10.1     0               n/a        0       7,913.5
 r09    d60d46e, 3 lanes, 43,473   PASS       +24.0     0         +11.0     0               768        0       7,869.2
+r10    d60d46e, 3 lanes, 43,473   PASS       +24.0     0         +11.0     0               768        0       7,869.2
+r11    ddd2c8d, 4 lanes, 52,553   PASS       +17.9     0         +10.3     0 (h)           1,043      0       9,433.1
 =====  =========================  =========  ========  ========  ========  ==============  =========  ======  =========
 
 Run r08 passed sign-off but was not kept (runs/r09_closure.rst, Section
 1). Cell areas marked (s) are from synthesis and (f) from the flow; hold
 buffers marked (g) were counted at global route, the others on the final
-database.
+database. Run r10 is the three-lane block rebuilt with the levelled flow,
+byte for byte as released, and run r11 the four-lane level ``cbs4``. The
+(h) marks one gcell edge a track over its derated capacity, with physical
+tracks free, after the repairs at global route (runs/r11_cbs4_closure.rst,
+Section 3).
 
 The records are:
 
@@ -58,6 +64,13 @@ The records are:
   the clock levels and the hold buffers by class.
 * ``mutants_26_99.rst``: the proofs of the two surviving mutants.
 * ``release_1.0.rst``: the clean-clone sign-off of release 1.0.
+* ``r10_levels.rst``: the two levels, the three-lane netlist and layout
+  kept as released, and the first synthesis of ``cbs4``.
+* ``r11_cbs4_closure.rst``: the four-lane level from the floorplan to
+  sign-off, with the Gram read bus, the global route and its usage map
+  (``cbs4_global_route.png``, and ``cbs_global_route.png`` for the
+  three-lane block), hold buffers by class, the ECO stage per mode, the
+  worst paths and the views.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 
@@ -92,6 +105,10 @@ r09    SIGNOFF PASS (28 checks, record written)
 v1.0   Rebuilt from a clean clone of commit 031e765 by ``make signoff``:
        SIGNOFF PASS (29 checks), the figures of run r09, every own check
        passed, views read back
+r10    SIGNOFF PASS (29 checks, record 18 of 18), on the levelled flow
+r11    FAIL: slack (scan_out[1] by 83.7 ps in func, before the ECO stage
+       read each mode's constraints); 27 checks pass. After the ECO stage:
+       SIGNOFF PASS (28 checks, record written)
 =====  ======================================================================
 
 3 IR feed points
@@ -109,8 +126,10 @@ its length would understate it, because the chip's own drop between the
 bumps would then count as zero.
 
 The bump centres are listed below in um from the block's southwest corner,
-for the 238.896 x 183.600 um outline. ``flow/ir_sources.py`` writes the feed
-points from the final DEF into ``signoff/cbs.toml``.
+for the 238.896 x 183.600 um outline of ``cbs`` and the 250.128 x 192.240 um
+outline of ``cbs4``, which lays the same array over its larger die.
+``flow/ir_sources.py`` writes the feed points from the final DEF into
+``signoff/cbs.toml`` and ``signoff/cbs4.toml``.
 
 =====  ======================  ==========================  =====  ============
 Rail   x                       y                           Bumps  Feed points
@@ -118,6 +137,9 @@ Rail   x                       y                           Bumps  Feed points
 VDD    12.5 + 50 i, i = 0..4   21.12 + 50 j, j = 0..3      20     180
 VSS    37.5 + 50 i, i = 0..4   46.12 + 50 j, j = 0..2      15     120
 =====  ======================  ==========================  =====  ============
+
+At ``cbs4`` the same bumps give 180 VDD and 135 VSS feed points, since the
+wider die puts more VSS straps under the east pads.
 
 The analysis runs at SS (0.63 V, 100 C), the corner of the targets, in mode
 ``func`` with the testbench's workload. The 3% limit per rail counts from
