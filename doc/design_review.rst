@@ -228,3 +228,98 @@ listed below with their fixes.
        in flight.
      - test=tables
      - passed in the bench check of run r09
+
+3 Four-lane derivative review
+-----------------------------
+
+The plan of the four-lane configuration ``cbs4`` (specification Section 13)
+was reviewed in the same way, by a reader who had only the requirements,
+the plan and the released project. The findings are listed below with
+their fixes and the tests or runs that cover them. The status column gives
+the state from runs r10 and r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - ``cbs_top`` declares ``LANES`` = 3 with no macro, and neither the
+       synthesis script, the equivalence reference, the testbench nor the
+       case generator passes one, so a "four-lane" build is the three-lane
+       netlist. The layout check read ``LANES`` from ``cbs_top.sv``, and
+       the outline, build folder and configuration were fixed to ``cbs``.
+     - serious
+     - The wrapper ``rtl/cbs4_top.sv`` holds ``cbs_top`` at ``LANES`` = 4.
+       Every script takes its prefix, lane count, outline, build folder and
+       configuration from one level setting (``levels/*.mk``).
+     - four-lane synthesis log, layout check's macro count,
+       ``make release-netlist``
+     - 52,553 cells and 17 macros (run r10); the layout check counts 17
+       macros at four lanes; the three-lane netlist's sha256 equals a build
+       of commit 031e765
+   * - D2
+     - Extending the three-lane placement puts lane 3's table under bank 3
+       and lane 2's above bank 7, which blocks M2 and M4 over 178 of 192 um
+       along x = 162 to 179 um and leaves a 14 um window for more than 700
+       nets.
+     - serious
+     - Lanes 2 and 3 stand east of the bank rows, out of line with every
+       bank column (specification Section 13.3).
+     - first global route of ``cbs4`` and its usage map read over x = 140
+       to 200 um; the layout check's ``m2_m4_window`` rule
+     - no overflow at the first global route, no bin above 46% over x = 140
+       to 200 um (run r11); narrowest window 60.4 um, and the planted D2
+       placement fails at 14.3 um
+   * - D3
+     - With no die-area goal and the flow's default outline, a four-lane
+       floorplan would be 238.896 x 183.600 um at 58.6%, and the layout
+       check's utilization band of 50 to 60% would pass it.
+     - serious
+     - The outline is fixed at 250.128 x 192.240 um by the floorplan rule,
+       locked as a goal of at most 48,085 um2, and set in the level
+       setting. The utilization band is narrowed to the rule's rounding, and
+       the outline check runs in CI.
+     - ``cbs4`` floorplan log, goals check, planted fault of
+       ``flow-faults`` (the derivative on the three-lane outline)
+     - the rule gives the setting's outline (53.3%); die area 48,085 um2
+       within the goal; the planted fault fails at 58.5% in CI
+   * - D4
+     - Two levels with one top cell would hand over two different
+       ``cbs_top`` GDS and LEF views that can be mixed, and the README's
+       "signed off" would no longer hold while the derivative is open.
+     - serious
+     - The derivative's top cell is ``cbs4_top``, its views go to their own
+       folder under its names, and the README gives each level's status.
+     - views check of each level (LEF outline against the GDS and the DEF),
+       README's table per level
+     - both levels' views read back with the outline matched (run r11,
+       release 1.1)
+   * - D5
+     - With 1,000 columns per subband, three lanes take 333 cycles and four
+       lanes 295, because the scorer's budget then sets the rate, so the
+       gain is 0.885 and not 0.75.
+     - serious
+     - The specification states the condition: at least 340 columns per
+       lane, 1,360 per subband (Section 13.4).
+     - test=spread of the four-lane bench
+     - 5,758 cycles against three quarters of 7,679 (ratio 0.7498, model
+       0.7500); with 1,000 columns and a model that leaves out the scorer's
+       budget, the check failed as it must
+   * - D6
+     - The monitor's arrival spread and strobe-to-port latency, the lane
+       range of a table write, the four-lane case folder and the bench time
+       were left to the three-lane block's checks.
+     - lesser
+     - The own checks run on ``build/cbs4`` at the monitor's new position,
+       ``doc/interface.rst`` gives the lane range at each level, the
+       four-lane cases have their own folder, and the four-lane cases are
+       kept short.
+     - ``make LEVEL=cbs4 check-own``, ``make cases-check``, bench check
+     - spread 3.53 ps, latency 4 edges plus 1 (run r11); the three-lane
+       cases unchanged; the four-lane bench within its 40 s
