@@ -6,7 +6,10 @@ Ubeda-CBS integration notes
 -------
 
 Ubeda-CBS is the CSI codebook search engine of the handset modem, delivered as
-one hard block (``cbs_top``) in ASAP7 for a 1.125 GHz clock. It serves up to
+one hard block in ASAP7 for a 1.125 GHz clock. Two configurations are
+signed off: the three-lane block ``cbs_top`` (level ``cbs``), which Sections
+1 to 12 describe, and the four-lane block ``cbs4_top`` (level ``cbs4``),
+whose differences Section 13 gives. The chip uses one of them. It serves up to
 four component carriers, and the modem carries one such block. The block is
 implemented and signed off flat, with three screening lanes, 14 fake RAM
 macros and the timing-margin monitor ``margin_monitor`` (instance
@@ -266,8 +269,8 @@ unit and the macros labelled. It is made by ``make picture``.
 
 Every signal pin is a 0.084 um stub on the block's edge, on M4 at the west
 and east edges and on M5 at the south and north edges. The tables below are
-generated from the final DEF by ``scripts/pin_table.py`` (``python3
-scripts/pin_table.py build/cbs/final/cbs_top.def doc/pins.rst``) and list
+generated from the final DEF by ``scripts/pin_table.py`` (``make
+pin-table``, or ``make LEVEL=cbs4 pin-table`` for doc/pins_cbs4.rst) and list
 every pin with its layer and the centre of its shape. The generated
 coordinates were compared with the abstract of run r09 and agree for all 249
 signal pins.
@@ -613,3 +616,106 @@ The block has the limits listed below.
 * ``in_ready`` can stay low for as long as ``rpt_ready`` is low, because banks
   are released only when their results have been queued.
 * The sequence fields of the report words wrap at 128.
+
+13 Four-lane configuration
+--------------------------
+
+13.1 Views and cell names
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-lane block has the top cell ``cbs4_top``, the same ports and pin
+edges as ``cbs_top``, and its flat instance names carry the prefix
+``u_cbs.``. ``make LEVEL=cbs4 views`` writes its views into
+``build/cbs4/handoff`` under its own names, so that they cannot be mixed
+with the three-lane block's. The table below shows which views belong to
+which top cell.
+
+==========================================  ==========================================
+``cbs_top`` (build/cbs/handoff)             ``cbs4_top`` (build/cbs4/handoff)
+==========================================  ==========================================
+``cbs_top.gds``, ``cbs_top.lef``            ``cbs4_top.gds``, ``cbs4_top.lef``
+``cbs_top.v``                               ``cbs4_top.v``
+``cbs_top_{ss,tt,ff}.lib``                  ``cbs4_top_{ss,tt,ff}.lib``
+``cbs_top_{ss,tt,ff}.spef``                 ``cbs4_top_{ss,tt,ff}.spef``
+``cbs_top_{func,shift}.sdc``                ``cbs4_top_{func,shift}.sdc``
+monitor views, the same files               monitor views, the same files
+==========================================  ==========================================
+
+The four-lane views of run r11 were read back in fresh sessions like the
+three-lane ones, and every mode and corner came within 0.01 ps of sign-off.
+The abstract is 250.128 x 192.240 um, with 29 VDD and 29 VSS straps on M9
+across the full height, M1 to M7 blocked over the whole block and M8 at the
+block's straps and over the monitor (48 rectangles, 37.5%). Each timing
+model holds 254 ports with 149 setup, 132 hold and 98 clock-to-output arcs.
+The GDS holds 8, 4 and 4 references to the three fake RAMs and one to the
+monitor, without layout.
+
+13.2 Outline, pins and monitor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 250.128 x 192.240 um (48,084.6 um2). The pins keep their
+edges, layers and order, with the spans of the larger die, and are listed in
+doc/pins_cbs4.rst, generated from the final DEF of run r11 (sha256
+eb88eb17). The monitor's grid point lies at 35% of W and 60% of H. With the
+block's origin at (X, Y) in chip coordinates and the block in orientation N,
+the monitor and its keep-out lie at the positions below (final DEF of run
+r11).
+
+==================================  ====================================  ==================================================
+Item                                In the block (um)                     In the chip (um)
+==================================  ====================================  ==================================================
+Sensor grid point                   (87.545, 115.344)                     (X + 87.545, Y + 115.344)
+Macro origin, orientation N         (82.560, 111.240)                     (X + 82.560, Y + 111.240)
+Macro                               82.560 to 92.560, 111.240 to 119.240  X + 82.560 to X + 92.560, Y + 111.240 to Y + 119.240
+Macro centre                        (87.560, 115.240)                     (X + 87.560, Y + 115.240)
+Keep-out, 4 um around the macro     78.560 to 96.560, 107.240 to 123.240  X + 78.560 to X + 96.560, Y + 107.240 to Y + 123.240
+==================================  ====================================  ==================================================
+
+The rules of Section 5 for the keep-out hold unchanged.
+
+13.3 Power, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of Section 6 on the larger outline. The IR analysis uses
+the bump array of Section 6.2 laid over the new die, which gives 180 VDD
+and 135 VSS feed points. The block's split and figures of run r11 are below,
+on 96.1 mW for the workload (about 153 mA at 0.63 V), all estimates.
+
+==========================================  ============================  ==================
+Level, from and to                          Limit                         Run r11 (estimate)
+==========================================  ============================  ==================
+Block, M9 feed points to the cells, VDD     3%                            1.17% (7.39 mV)
+Block, M9 feed points to the cells, VSS     3%                            2.20% (13.8 mV)
+Block, M9 feed points to the monitor pins   2%                            0.48%
+Chip, bumps to the block's M9 feed points   the chip's limit less 3%      not computed
+==========================================  ============================  ==================
+
+The largest drops lie at the survivor lists, VDD at lane 3's list (185.188,
+21.168) and VSS at lane 1's list (8.164, 124.536). The clock figures of
+run r11 are listed below. The tree reaches the reference register through
+seven buffers, one more than at three lanes, and the chip balances the
+block with these insertion delays as in Section 7.
+
+===============================================  ========  ========  ========  ==========
+Figure                                           SS        TT        FF        Limit
+===============================================  ========  ========  ========  ==========
+Insertion delay, mean arrival at the registers   352.2 ps  248.6 ps  190.0 ps  none
+Port skew, ``func``, 411 port registers          11.8 ps   8.5 ps    6.7 ps    44.45 ps
+Port skew, ``shift``, 32 scan port registers     20.7 ps   15.2 ps   14.8 ps   250 ps
+===============================================  ========  ========  ========  ==========
+
+The clock skew that sign-off reports is 30.3 ps, and the clock pin slew at
+TT is 38.9 ps against 60 ps. The 16 chains hold 12,497 flip-flops, as
+traced in the routed netlist of run r11 below. The rules of Sections 9 and
+10 for scan and reset hold unchanged.
+
+========================  =============  ==========================
+Chains                    Flip-flops     Between scan_in and scan_out
+========================  =============  ==========================
+0 to 14                   782 each       not inverted
+15                        767            inverted
+All                       12,497         every scan flip-flop
+========================  =============  ==========================
+
+A table write to lane 3 is accepted by ``cbs4_top`` and answered with an
+error word by ``cbs_top`` (interface specification).

@@ -1040,7 +1040,9 @@ The chip's drop to the bumps and along its mesh adds to these figures.
 12 Sign-off
 -----------
 
-The block is signed off as the level ``cbs``. Its limits hold the clock
+Each level is signed off on its own: the three-lane block as ``cbs`` with
+``signoff/cbs.toml``, the four-lane configuration as ``cbs4`` with
+``signoff/cbs4.toml`` (Section 13.5). The limits hold the clock
 periods and uncertainties by mode, the port budgets, a size ceiling of twice
 the 47,000-cell estimate, the 3% IR limit, M7 as the top signal layer and M9
 as the top supply layer, the macro powers and the goal of at least 99% on the
@@ -1093,15 +1095,22 @@ record      the run wrote its figures to the run table instead of comparing
 The project's own scripts measure the figures that sign-off does not. Their
 results in run r09 are listed below. The strobe-to-port latency check
 simulates the RTL, and the reset check the RTL and the synthesized netlist.
-The outline and utilization are measured on the placed block, and the other
-figures on the routed block.
+The outline and utilization are measured on the placed block, the
+utilization as the floorplan counts it (cells present at the floorplan,
+flip-flops at their scan twins' area), within the band that rounding H to
+the nearest 2.16 um step allows around 53%. The window is the longest span
+in y free of macros at every x east of the monitor. The other figures are
+measured on the routed block. The figures above are those of run r09,
+repeated by run r10.
 
 =====================================  ============================  ===============
 Figure                                 Result                        Limit
 =====================================  ============================  ===============
 Outline W/H                            1.301                         1.3, within
                                                                      half a step
-Utilization, placed                    53.8%                         53% target
+Utilization, floorplan measure         52.8%                         52.33 to 53.58%
+Utilization, placed                    53.8%                         none
+M2/M4 window east of the monitor       47.9 um                       44 um
 Monitor arrival spread                 2.24 ps                       30 ps
 Monitor pin IR drop, SS                0.32% (estimate)              2%
 SLVT share                             6.36%                         35%
@@ -1212,6 +1221,35 @@ lanes). Below that the scorer's 340-cycle budget sets the subband rate at
 either lane count (Section 6). With 1,000 columns per subband, for example,
 three lanes take 333 cycles and four lanes 295, a ratio of 0.885 instead of
 0.75.
+
+13.5 Sign-off results
+~~~~~~~~~~~~~~~~~~~~~
+
+The configuration passed sign-off in run r11 with 28 checks and SIGNOFF
+PASS, and the project's checks passed on its routed block. The figures are
+listed below. Figures on RAM paths and the IR drop rest on the fake RAM
+abstracts and are estimates.
+
+=====================================  ============================  ===============
+Figure                                 Run r11                       Limit
+=====================================  ============================  ===============
+Setup slack, SS, ``func``              +17.9 ps                      0
+Setup slack, SS, ``shift``             +64.1 ps                      0
+Hold slack, FF                         +10.3 ps                      0
+IR drop, VDD and VSS                   1.17% and 2.20%               3%
+Cell area, standard cells              9,433 um2                     none
+Die area                               48,084.6 um2                  48,085 um2
+Utilization, floorplan measure         53.3%                         52.36 to 53.55%
+M2/M4 window east of the monitor       60.4 um                       44 um
+Monitor arrival spread                 3.53 ps                       30 ps
+Monitor pin IR drop, SS                0.48% (estimate)              2%
+SLVT share                             4.71%                         35%
+Scan chains                            16, at most 782 flip-flops    1,300 each
+Strobe to port                         4 edges, 5 with a late        5 edges
+                                       first stage
+Unknown control outputs after reset    none in 205 cycles            none
+Spread run, ratio to three lanes      0.7498 (5,758 cycles)         0.7425 to 0.7576
+=====================================  ============================  ===============
 
 14 References
 -------------

@@ -10,7 +10,7 @@ Release 1.0
 1 Commit and run
 ================
 
-Release 1.0 is commit 031e765, tagged ``v1.0``. A clean clone of that commit
+Release 1.0 is commit 031e765. A clean clone of that commit
 (``git clone``, with ``build`` linked to an empty folder) ran ``make
 signoff``: synthesis, the floorplan, placement, the clock tree, global and
 detailed routing, the ECO stage, the final stage and GDS, then the whole
