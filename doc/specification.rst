@@ -1230,9 +1230,9 @@ PASS, and the project's checks passed on its routed block. The figures are
 listed below. Figures on RAM paths and the IR drop rest on the fake RAM
 abstracts and are estimates.
 
-=====================================  ============================  ===============
+=====================================  ============================  ==================
 Figure                                 Run r11                       Limit
-=====================================  ============================  ===============
+=====================================  ============================  ==================
 Setup slack, SS, ``func``              +17.9 ps                      0
 Setup slack, SS, ``shift``             +64.1 ps                      0
 Hold slack, FF                         +10.3 ps                      0
@@ -1248,8 +1248,8 @@ Scan chains                            16, at most 782 flip-flops    1,300 each
 Strobe to port                         4 edges, 5 with a late        5 edges
                                        first stage
 Unknown control outputs after reset    none in 205 cycles            none
-Spread run, ratio to three lanes      0.7498 (5,758 cycles)         0.7425 to 0.7576
-=====================================  ============================  ===============
+Spread run, ratio to three lanes       0.7498 (5,758 cycles)         0.7425 to 0.7576
+=====================================  ============================  ==================
 
 14 References
 -------------
