@@ -3,12 +3,13 @@
 # ============================================================================
 # Every RAM input needs 55 ps of hold after derating, more than a register
 # gives at FF. Each RAM clock pin therefore gets a buffer of its own, fed
-# from the point of the tree that brings the pin about 40 ps (SS) ahead of
-# the registers that drive the RAM's inputs.
+# from the point of the tree that brings the pin the level's lead (at SS)
+# ahead of the registers that drive the RAM's inputs.
 
+source [file join [file dirname [info script]] level.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-set lead       40.0
+set lead       [level ram_lead]
 set ram_buffer BUFx4f_ASAP7_75t_R
 
 # Delay of a branch's feed wire at SS, from the rounds below: branches fed

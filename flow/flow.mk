@@ -8,7 +8,7 @@
 # hash changes.
 
 CBS_ROOT     := $(abspath .)
-$(foreach name,CBS_LEVEL CBS_TOP CBS_LANES CBS_BUILD CBS_CONFIG CBS_DESIGN CBS_RTL CBS_PICTURE,\
+$(foreach name,CBS_LEVEL CBS_TOP CBS_LANES CBS_BUILD CBS_CONFIG CBS_DESIGN CBS_RTL CBS_PICTURE CBS_RAM_LEAD,\
   $(if $(strip $($(name))),,$(error $(name) is not set: the level setting levels/LEVEL.mk gives it)))
 ifneq ($(words $(CBS_OUTLINE)),2)
 $(error CBS_OUTLINE is '$(CBS_OUTLINE)': the level setting must give the outline as W H in um)
@@ -97,7 +97,7 @@ $(CBS_BUILD)/placed.def $(CBS_BUILD)/placed.v &: $(CBS_STAMPS)/placed.sha
 # Clock tree and repair (outside CI)
 # ----------------------------------------------------------------------------
 $(CBS_STAMPS)/cts.sha: $(ORFS_RESULTS)/3_place.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CBS_SDC) tools/tools.mk,$(CBS_THREADS))
+	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CBS_SDC) tools/tools.mk,$(CBS_THREADS) $(CBS_RAM_LEAD))
 
 $(ORFS_RESULTS)/4_cts.odb: $(CBS_STAMPS)/cts.sha
 	@echo "clock tree: $(CBS_BUILD)/cts.log"

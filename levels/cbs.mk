@@ -18,3 +18,6 @@ CBS_CONFIG   := signoff/cbs.toml
 CBS_DESIGN   := design.json
 CBS_RTL      := rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv rtl/cbs4_top.sv,$(sort $(wildcard rtl/*.sv)))
 CBS_PICTURE  := doc/cbs_layout.png
+# RAM clock pins lead the registers that drive their inputs by this much at
+# SS, in ps
+CBS_RAM_LEAD := 40

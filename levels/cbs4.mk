@@ -15,3 +15,9 @@ CBS_CONFIG   := signoff/cbs4.toml
 CBS_DESIGN   := designs/cbs4.json
 CBS_RTL      := rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CBS_PICTURE  := doc/cbs4_layout.png
+# RAM clock lead at SS, in ps. At 40 ps the leads at FF came out at 5.9 to
+# 33 ps, short of the fake RAMs' input hold, and 242 hold buffers went to
+# the RAM inputs. A longer lead moves hold buffers onto the RAM outputs'
+# paths instead: 40, 55, 70 and 85 ps gave 1,043, 939, 942 and 958 in all
+# (run r12), and RAM input setup had 135 ps to spare at SS.
+CBS_RAM_LEAD := 55

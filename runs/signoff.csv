@@ -19,16 +19,16 @@ cbs4,bench_column_rate_pct,100.12
 cbs4,bench_one_carrier_rate_pct,100.05
 cbs4,bench_short_table_rate_pct,85.33
 cbs4,bench_spread_cycles,5758
-cbs4,cell_area_um2,9433.06
+cbs4,cell_area_um2,9401.42
 cbs4,core_area_um2,48084.6
 cbs4,die_area_um2,48084.6
 cbs4,excepted_endpoints,1072
 cbs4,exceptions,14
-cbs4,hold_slack_ns,0.010316
+cbs4,hold_slack_ns,0.010466
 cbs4,max_delays_ns,3.044
 cbs4,period_ns,0.889
-cbs4,power_mw,96.1168
-cbs4,setup_slack_ns,0.017943
+cbs4,power_mw,96.3456
+cbs4,setup_slack_ns,0.033697
 cbs4,synth_cells,52536
 cbs4,timed_endpoints,55252
-cbs4,wire_length_um,650594
+cbs4,wire_length_um,649919
