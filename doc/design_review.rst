@@ -166,7 +166,8 @@ final netlist from four start states (gate-level check).
        shift 264, RAM inputs 135, ports 0, functional data 369, counted by
        class on the final database). The RAM clocks lead their drivers by
        25.4 to 47.8 ps at SS and 13.5 to 30.5 ps at FF, and hold at FF is met
-       with +11.0 ps, SRAM inputs included (estimate)
+       with +11.0 ps, SRAM inputs included (estimate). At ``cbs4`` the lead
+       is 55 ps: 939 hold buffers, 112 of them on RAM inputs (run r12)
    * - R14
      - Bank rows flush with the outline put every M4 pin half a pitch off
        track.
@@ -236,7 +237,7 @@ The plan of the four-lane configuration ``cbs4`` (specification Section 13)
 was reviewed in the same way, by a reader who had only the requirements,
 the plan and the released project. The findings are listed below with
 their fixes and the tests or runs that cover them. The status column gives
-the state from runs r10 and r11.
+the state from runs r10, r11 and r12.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +299,8 @@ the state from runs r10 and r11.
        folder under its names, and the README gives each level's status.
      - views check of each level (LEF outline against the GDS and the DEF),
        README's table per level
-     - both levels' views read back with the outline matched (run r11,
-       release 1.1)
+     - both levels' views read back with the outline matched (runs r11
+       and r12)
    * - D5
      - With 1,000 columns per subband, three lanes take 333 cycles and four
        lanes 295, because the scorer's budget then sets the rate, so the
@@ -321,5 +322,5 @@ the state from runs r10 and r11.
        four-lane cases have their own folder, and the four-lane cases are
        kept short.
      - ``make LEVEL=cbs4 check-own``, ``make cases-check``, bench check
-     - spread 3.53 ps, latency 4 edges plus 1 (run r11); the three-lane
+     - spread 4.24 ps, latency 4 edges plus 1 (run r12); the three-lane
        cases unchanged; the four-lane bench within its 40 s

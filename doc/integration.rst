@@ -641,7 +641,7 @@ which top cell.
 monitor views, the same files               monitor views, the same files
 ==========================================  ==========================================
 
-The four-lane views of run r11 were read back in fresh sessions like the
+The four-lane views of run r12 were read back in fresh sessions like the
 three-lane ones, and every mode and corner came within 0.01 ps of sign-off.
 The abstract is 250.128 x 192.240 um, with 29 VDD and 29 VSS straps on M9
 across the full height, M1 to M7 blocked over the whole block and M8 at the
@@ -655,11 +655,11 @@ monitor, without layout.
 
 The outline is 250.128 x 192.240 um (48,084.6 um2). The pins keep their
 edges, layers and order, with the spans of the larger die, and are listed in
-doc/pins_cbs4.rst, generated from the final DEF of run r11 (sha256
-eb88eb17). The monitor's grid point lies at 35% of W and 60% of H. With the
+doc/pins_cbs4.rst, generated from the final DEF of run r12 (sha256
+fbf62110). The monitor's grid point lies at 35% of W and 60% of H. With the
 block's origin at (X, Y) in chip coordinates and the block in orientation N,
 the monitor and its keep-out lie at the positions below (final DEF of run
-r11).
+r12).
 
 ==================================  ====================================  ==================================================
 Item                                In the block (um)                     In the chip (um)
@@ -678,11 +678,11 @@ The rules of Section 5 for the keep-out hold unchanged.
 
 The grid is that of Section 6 on the larger outline. The IR analysis uses
 the bump array of Section 6.2 laid over the new die, which gives 180 VDD
-and 135 VSS feed points. The block's split and figures of run r11 are below,
-on 96.1 mW for the workload (about 153 mA at 0.63 V), all estimates.
+and 135 VSS feed points. The block's split and figures of run r12 are below,
+on 96.3 mW for the workload (about 153 mA at 0.63 V), all estimates.
 
 ==========================================  ============================  ==================
-Level, from and to                          Limit                         Run r11 (estimate)
+Level, from and to                          Limit                         Run r12 (estimate)
 ==========================================  ============================  ==================
 Block, M9 feed points to the cells, VDD     3%                            1.17% (7.39 mV)
 Block, M9 feed points to the cells, VSS     3%                            2.20% (13.8 mV)
@@ -692,21 +692,21 @@ Chip, bumps to the block's M9 feed points   the chip's limit less 3%      not co
 
 The largest drops lie at the survivor lists, VDD at lane 3's list (185.188,
 21.168) and VSS at lane 1's list (8.164, 124.536). The clock figures of
-run r11 are listed below. The tree reaches the reference register through
+run r12 are listed below. The tree reaches the reference register through
 seven buffers, one more than at three lanes, and the chip balances the
 block with these insertion delays as in Section 7.
 
 ===============================================  ========  ========  ========  ==========
 Figure                                           SS        TT        FF        Limit
 ===============================================  ========  ========  ========  ==========
-Insertion delay, mean arrival at the registers   352.2 ps  248.6 ps  190.0 ps  none
-Port skew, ``func``, 411 port registers          11.8 ps   8.5 ps    6.7 ps    44.45 ps
-Port skew, ``shift``, 32 scan port registers     20.7 ps   15.2 ps   14.8 ps   250 ps
+Insertion delay, mean arrival at the registers   353.7 ps  249.3 ps  190.4 ps  none
+Port skew, ``func``, 411 port registers          14.3 ps   9.7 ps    7.4 ps    44.45 ps
+Port skew, ``shift``, 32 scan port registers     21.4 ps   15.7 ps   15.1 ps   250 ps
 ===============================================  ========  ========  ========  ==========
 
-The clock skew that sign-off reports is 30.3 ps, and the clock pin slew at
-TT is 38.9 ps against 60 ps. The 16 chains hold 12,497 flip-flops, as
-traced in the routed netlist of run r11 below. The rules of Sections 9 and
+The clock skew that sign-off reports is 33.3 ps, and the clock pin slew at
+TT is 38.8 ps against 60 ps. The 16 chains hold 12,497 flip-flops, as
+traced in the routed netlist of run r12 below. The rules of Sections 9 and
 10 for scan and reset hold unchanged.
 
 ========================  =============  ==========================

@@ -724,8 +724,10 @@ tree and a buffer beside the pin just outside the macro. A tap is a buffer
 output that reaches the clock port through buffers alone, with no clock gate
 on the way. The branch loads the tap with one buffer input instead of a long
 wire, so the registers below the tap keep their arrival. The tap is the one
-whose arrival brings the RAM clock pin closest to 40 ps (SS) ahead of the
-mean clock arrival at the registers that drive the RAM's inputs. The inputs
+whose arrival brings the RAM clock pin closest to the level's lead ahead of
+the mean clock arrival at the registers that drive the RAM's inputs. The
+lead is 40 ps at SS for ``cbs`` and 55 ps for ``cbs4``, whose RAM inputs
+took 242 hold buffers at 40 ps and 112 at 55 ps (run r12). The inputs
 have several hundred picoseconds of setup slack to spare for it, and the read
 paths gain the same lead.
 
@@ -1225,25 +1227,25 @@ three lanes take 333 cycles and four lanes 295, a ratio of 0.885 instead of
 13.5 Sign-off results
 ~~~~~~~~~~~~~~~~~~~~~
 
-The configuration passed sign-off in run r11 with 28 checks and SIGNOFF
+The configuration passed sign-off in run r12 with 29 checks and SIGNOFF
 PASS, and the project's checks passed on its routed block. The figures are
 listed below. Figures on RAM paths and the IR drop rest on the fake RAM
 abstracts and are estimates.
 
 =====================================  ============================  ==================
-Figure                                 Run r11                       Limit
+Figure                                 Run r12                       Limit
 =====================================  ============================  ==================
-Setup slack, SS, ``func``              +17.9 ps                      0
+Setup slack, SS, ``func``              +33.7 ps                      0
 Setup slack, SS, ``shift``             +64.1 ps                      0
-Hold slack, FF                         +10.3 ps                      0
+Hold slack, FF                         +10.5 ps                      0
 IR drop, VDD and VSS                   1.17% and 2.20%               3%
-Cell area, standard cells              9,433 um2                     none
+Cell area, standard cells              9,401 um2                     none
 Die area                               48,084.6 um2                  48,085 um2
 Utilization, floorplan measure         53.3%                         52.36 to 53.55%
 M2/M4 window east of the monitor       60.4 um                       44 um
-Monitor arrival spread                 3.53 ps                       30 ps
+Monitor arrival spread                 4.24 ps                       30 ps
 Monitor pin IR drop, SS                0.48% (estimate)              2%
-SLVT share                             4.71%                         35%
+SLVT share                             7.35%                         35%
 Scan chains                            16, at most 782 flip-flops    1,300 each
 Strobe to port                         4 edges, 5 with a late        5 edges
                                        first stage

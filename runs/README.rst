@@ -32,13 +32,15 @@ r07    d60d46e, 3 lanes, 43,473   sign-off   +23.2     0         +10.1     0    
 r09    d60d46e, 3 lanes, 43,473   PASS       +24.0     0         +11.0     0               768        0       7,869.2
 r10    d60d46e, 3 lanes, 43,473   PASS       +24.0     0         +11.0     0               768        0       7,869.2
 r11    ddd2c8d, 4 lanes, 52,553   PASS       +17.9     0         +10.3     0 (h)           1,043      0       9,433.1
+r12    ddd2c8d, 4 lanes, 52,553   PASS       +33.7     0         +10.5     0 (h)           939        0       9,401.4
 =====  =========================  =========  ========  ========  ========  ==============  =========  ======  =========
 
 Run r08 passed sign-off but was not kept (runs/r09_closure.rst, Section
 1). Cell areas marked (s) are from synthesis and (f) from the flow; hold
 buffers marked (g) were counted at global route, the others on the final
 database. Run r10 is the three-lane block rebuilt with the levelled flow,
-byte for byte as released, and run r11 the four-lane level ``cbs4``. The
+byte for byte as released, run r11 the four-lane level ``cbs4``, and run
+r12 ``cbs4`` again with a longer RAM clock lead from the clock tree on. The
 (h) marks one gcell edge a track over its derated capacity, with physical
 tracks free, after the repairs at global route (runs/r11_cbs4_closure.rst,
 Section 3).
@@ -71,6 +73,10 @@ The records are:
   (``cbs4_global_route.png``, and ``cbs_global_route.png`` for the
   three-lane block), hold buffers by class, the ECO stage per mode, the
   worst paths and the views.
+* ``r12_ram_lead.rst``: the closing run of ``cbs4``, with the RAM clock lead
+  raised to 55 ps, the hold buffers by class, the own checks, the ECO stage,
+  the worst paths and the views, and both levels rebuilt from an empty build
+  folder.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 
@@ -109,6 +115,8 @@ r10    SIGNOFF PASS (29 checks, record 18 of 18), on the levelled flow
 r11    FAIL: slack (scan_out[1] by 83.7 ps in func, before the ECO stage
        read each mode's constraints); 27 checks pass. After the ECO stage:
        SIGNOFF PASS (28 checks, record written)
+r12    SIGNOFF PASS (29 checks, record written, then 19 of 19 held in a
+       rebuild from an empty build folder)
 =====  ======================================================================
 
 3 IR feed points
