@@ -74,7 +74,8 @@
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=spread"
+      "+test=spread",
+      "+test=drop_header"
     ],
     "defines": [
       "CBS_LEVEL_CBS4"

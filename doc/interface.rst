@@ -67,8 +67,32 @@ Both streams follow the same valid/ready rules.
 
 Each stream has a two-entry skid buffer at its pins. ``in_ready`` is high
 while the input skid buffer holds fewer than two beats, so the stream carries
-one beat per cycle while the decoder is not waiting. ``rpt_valid`` is high
-while the output skid buffer holds a word.
+one beat per cycle while the decoder takes one beat per cycle. ``rpt_valid`` is
+high while the output skid buffer holds a word.
+
+The packet decoder reads the oldest beat in the input skid buffer, from the
+cycle after that beat is transferred. A beat that the decoder does not take
+stays in the buffer. The decoder takes beats as follows:
+
+* Outside a packet, and while a malformed packet is being dropped (Section 5),
+  it takes one beat per cycle.
+* A header beat is decoded in the cycle after it is taken, and no beat is taken
+  in that cycle. A packet that waits at its header (Section 7) is decoded in
+  the cycle in which its wait ends.
+* Gram payload beats are taken one per cycle. Table write payload beats are
+  taken one per two cycles, each in the second cycle in which it is read.
+* From the cycle after a packet is found malformed up to the cycle in which the
+  error queue accepts its error word, no beat is taken. This is one cycle when
+  the error queue has room.
+* A beat with ``in_first`` = 1 that ends a drop is taken one cycle later than a
+  dropped beat would be. One that cuts a packet (ERR_CUT) is taken in the cycle
+  after the error queue accepts the error word.
+
+While ``in_valid`` is held high, ``in_ready`` is low in exactly the cycles that
+follow a cycle in which the input skid buffer held a beat that the decoder did
+not take. A good packet that does not wait then occupies the stream for four
+cycles if it is a Gram packet, 2 + 2n cycles if it is a table write with n
+payload beats, and two cycles if it has no payload.
 
 4 Packets
 ---------

@@ -36,6 +36,7 @@ module cbs_tb;
   localparam logic [3:0] OP_MONITOR = 4'd4;
   localparam logic [3:0] OP_WAIT    = 4'd5;
   localparam logic [3:0] OP_CONFIG  = 4'd6;
+  localparam logic [3:0] OP_SPACING = 4'd7;
   localparam logic [3:0] OP_EMPTY   = 4'hF;
 
   localparam logic [3:0] TRIGGER_BEAT  = 4'd0;
@@ -690,6 +691,10 @@ module cbs_tb;
   // --------------------------------------------------------------------------
   // Stimulus driver
   // --------------------------------------------------------------------------
+  // Cycles from the last transfer to the next one, or -1 when not checked
+  int     expected_spacing = -1;
+  longint last_transfer    = 0;
+
   task automatic take_beat(input logic first, input logic last, input logic [127:0] data,
                            input int gap);
     longint limit;
@@ -711,6 +716,12 @@ module cbs_tb;
     end
 
     // Taken at the coming rising edge
+    if (expected_spacing >= 0 && cycle - last_transfer != expected_spacing) begin
+      fail($sformatf("beat %0d transferred %0d cycles after the beat before it, expected %0d",
+                     beats_taken, cycle - last_transfer, expected_spacing));
+    end
+    expected_spacing = -1;
+    last_transfer    = cycle;
     beats_taken++;
     if (first && last && data[3:0] == 4'd4) begin
       monitor_packet(data);
@@ -783,7 +794,8 @@ module cbs_tb;
     forever begin
       record = stim[index];
       data   = record[127:0];
-      if (record[159:156] != OP_BEAT) begin
+      // A spacing record leaves in_valid high between two beats
+      if (record[159:156] != OP_BEAT && record[159:156] != OP_SPACING) begin
         in_valid = 1'b0;
         while (reset_busy) begin
           @(negedge clk);
@@ -830,6 +842,9 @@ module cbs_tb;
           end else begin
             repeat (data[47:16]) @(negedge clk);
           end
+        end
+        OP_SPACING: begin
+          expected_spacing = int'(data[15:0]);
         end
         OP_CONFIG: begin
           if (data[7:0] == CONFIG_WINDOW && data[15:8] < 3) begin

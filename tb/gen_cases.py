@@ -78,6 +78,7 @@ OP_READY = 3
 OP_MONITOR = 4
 OP_WAIT = 5
 OP_CONFIG = 6
+OP_SPACING = 7
 
 TRIGGER_BEAT = 0
 TRIGGER_WORDS = 1
@@ -171,6 +172,9 @@ class Case:
 
     def window(self, figure, first, last, columns, minimum):
         self.commands.append(("window", figure, first, last, columns, minimum))
+
+    def spacing(self, cycles):
+        self.commands.append(("spacing", cycles))
 
     def watchdog(self, cycles):
         self.commands.append(("watchdog", cycles))
@@ -340,6 +344,8 @@ def encode(command, counts=(0, 0)):
         data = (CONFIG_WINDOW | (figure << 8) | (first << 16) | (last << 32) | (columns << 48)
                 | (round(minimum * 100) << 64))
         return (OP_CONFIG << 156) | data
+    if kind == "spacing":
+        return (OP_SPACING << 156) | command[1]
     if kind == "watchdog":
         return (OP_CONFIG << 156) | CONFIG_WATCHDOG | (command[1] << 32)
     if kind == "spread":
@@ -1592,6 +1598,131 @@ def random_bad_packet(rng, count):
 
 
 # ----------------------------------------------------------------------------
+# 11 Input timing around dropped packets (four lanes only)
+# ----------------------------------------------------------------------------
+def decoder_costs(beats):
+    """Cycles each beat waits once seen, and idle cycles after it is taken.
+
+    Only the packets of case_drop_header are covered: Gram packets in order
+    with a free bank, table writes with good fields and no job outstanding,
+    SNR packets and unknown types, all with room in the error queue.
+    """
+    costs = []
+    state, left = "outside", 0
+
+    def header(beat, wait):
+        _, last, data = beat
+        kind = data & 0xF
+        if kind == model.PKT_SNR:
+            return (wait, 1 if last else 2), "outside" if last else "drop", 0
+        if kind == model.PKT_GRAM and not last:
+            return (wait, 1), "gram_low", 0
+        if kind == model.PKT_TABLE and not last and (data >> 24) & 0xFF:
+            return (wait, 1), "table", (data >> 24) & 0xFF
+        if kind in (0, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15):
+            return (wait, 2), "outside" if last else "drop", 0
+        raise CaseError(f"drop_header: no timing rule for header {data:x}")
+
+    for beat in beats:
+        first, last, _ = beat
+        if first:
+            wait = {"outside": 0, "drop": 1}.get(state, 2)
+            cost, state, left = header(beat, wait)
+        elif state == "outside":
+            cost = (0, 0)
+        elif state == "drop":
+            cost = (0, 0)
+            state = "outside" if last else "drop"
+        elif state == "gram_low":
+            cost = (0, 1) if last else (0, 0)
+            state = "outside" if last else "gram_high"
+        elif state == "gram_high":
+            cost = (0, 0) if last else (0, 1)
+            state = "outside" if last else "drop"
+        else:
+            left -= 1
+            good = last == (left == 0)
+            cost = (1, 0 if good else 1)
+            state = "table" if not (last or left == 0) else ("drop" if not last else "outside")
+        costs.append(cost)
+    return costs
+
+
+def transfer_cycles(beats):
+    """Cycle of each beat's transfer, counted from the first, with in_valid held high.
+
+    The input skid buffer holds two beats and in_ready is high while it holds
+    fewer. The decoder sees the oldest held beat from the cycle after its
+    transfer and takes it by the rules of decoder_costs.
+    """
+    costs = decoder_costs(beats)
+    transfers = []
+    held = 0
+    taken = 0
+    seen = None
+    free_from = 0
+    cycle = 0
+    while taken < len(beats):
+        take = False
+        if held and cycle >= free_from:
+            if seen is None:
+                seen = cycle
+            if cycle >= seen + costs[taken][0]:
+                take = True
+        transfer = held < 2 and len(transfers) < len(beats)
+        if transfer:
+            transfers.append(cycle)
+        if take:
+            free_from = cycle + 1 + costs[taken][1]
+            taken += 1
+            held -= 1
+            seen = None
+        held += transfer
+        cycle += 1
+    return transfers
+
+
+def case_drop_header():
+    case = Case("drop_header", 1111)
+    rng = case.rng
+    word = model.random_gram(rng)
+    low, high = model.gram_beats(word)
+    snr = model.snr_packet(1, 900)[0]
+    gram = model.gram_packet(2, 0, word)
+    payload = lambda: (0, 0, rng.getrandbits(128))
+    stream = [
+        snr,
+
+        # Unknown type with two dropped beats, then with none
+        (1, 0, 9 | (1 << 4)), payload(), payload(), snr,
+        (1, 0, 12 | (3 << 4)), snr,
+
+        # Gram packet one beat long, then a drop of two beats
+        (1, 0, model.PKT_GRAM | (2 << 4)), (0, 0, low), (0, 0, high), payload(), payload(),
+        gram[0], gram[1], gram[2],
+
+        # Table write one beat long, then a drop of one beat
+        header_table(1, 0, 1, 2, last=0), payload(), payload(), snr,
+
+        # SNR packet with payload, then a drop of three beats
+        (1, 0, model.PKT_SNR | (3 << 4)), payload(), payload(), payload(), gram[0], gram[1],
+        gram[2],
+
+        # Drop ended by in_last, and a Gram packet cut by a header
+        (1, 0, 15), payload(), (0, 1, 5), snr,
+        (1, 0, model.PKT_GRAM | (2 << 4)), (0, 0, low), snr,
+        snr,
+    ]
+    for number, cycle in enumerate(transfer_cycles(stream)):
+        if number:
+            case.spacing(cycle - previous)
+        case.beats([stream[number]], gap=0)
+        previous = cycle
+    case.wait_words()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main(argv=None):
@@ -1606,6 +1737,7 @@ def main(argv=None):
              case_random(1), case_random(2)]
     if LANES > 3:
         cases.append(case_spread())
+        cases.append(case_drop_header())
     for case in cases:
         case.write()
     return 0
