@@ -65,7 +65,11 @@ The records are:
 * ``r09_closure.rst``: the closing run, signed off, with the worst paths,
   the clock levels and the hold buffers by class.
 * ``mutants_26_99.rst``: the proofs of the two surviving mutants.
+* ``mutants_cbs4.rst``: the survivors of the four-lane draw, the run that
+  catches mutant 1 and the proofs of mutants 27 and 92.
 * ``release_1.0.rst``: the clean-clone sign-off of release 1.0.
+* ``release_1.1.rst``: the clean-clone sign-off of release 1.1, both
+  levels.
 * ``r10_levels.rst``: the two levels, the three-lane netlist and layout
   kept as released, and the first synthesis of ``cbs4``.
 * ``r11_cbs4_closure.rst``: the four-lane level from the floorplan to
@@ -117,6 +121,9 @@ r11    FAIL: slack (scan_out[1] by 83.7 ps in func, before the ECO stage
        SIGNOFF PASS (28 checks, record written)
 r12    SIGNOFF PASS (29 checks, record written, then 19 of 19 held in a
        rebuild from an empty build folder)
+v1.1   Rebuilt from a clean clone of commit ab3b7a7 by ``make signoff``:
+       SIGNOFF PASS at cbs (29 checks, record 18 of 18) and cbs4 (29
+       checks, record 19 of 19), every own check passed, views read back
 =====  ======================================================================
 
 3 IR feed points
