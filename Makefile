@@ -9,16 +9,17 @@ SHELL         := /bin/bash
 # Level setting
 # ----------------------------------------------------------------------------
 # Each level is one design taken to sign-off: cbs, the three-lane block of
-# release 1.0, and cbs4, the four-lane derivative. A target that works on one
-# level takes it from LEVEL (make LEVEL=cbs4 route); signoff, ci and record
-# run every level in turn.
-LEVELS        := cbs cbs4
+# release 1.0, cbs4, the four-lane derivative of release 1.1, and cbs4_fast,
+# its 1.25 GHz grade. A target that works on one level takes it from LEVEL
+# (make LEVEL=cbs4 route); signoff, ci and record run every level in turn.
+LEVELS        := cbs cbs4 cbs4_fast
 LEVEL         ?= cbs
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL '$(LEVEL)' is none of $(LEVELS))
 endif
 include levels/$(LEVEL).mk
 export CBS_LEVEL CBS_TOP CBS_PREFIX CBS_LANES CBS_OUTLINE CBS_BUILD CBS_CONFIG CBS_DESIGN CBS_RAM_LEAD
+export CBS_PERIOD CBS_SYNTH_PERIOD CBS_SCAN_OUT_BOUND CBS_PLACE_REPAIR CBS_PORT_SIZING
 
 CONFIG        := $(CBS_CONFIG)
 SIGNOFF_OUT   := build/signoff
@@ -44,7 +45,7 @@ include scripts/layout.mk
 include scripts/mutants.mk
 include tools/checks.mk
 
-.PHONY: ci model-check cases cases-check docs-check front signoff-full record signoff reports
+.PHONY: ci model-check cases cases-check docs-check front lock signoff-full record signoff reports
 
 # ----------------------------------------------------------------------------
 # Reference model and test cases
@@ -104,8 +105,14 @@ reports: views
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# What does not depend on the level runs once; the rest for every level.
+# What does not depend on the level runs once; the rest for every level. A
+# speed grade (CBS_NETLIST_OF set) has the RTL and bench of its base level,
+# whose CI run covers the bench, coverage, mutants and the own checks' bad
+# inputs; the grade adds its lock check and its own flow through placement.
 ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad
 	$(call each_level,ci-level)
 
-ci-level: front ci-flow flow-faults check-cases
+ci-level: $(if $(CBS_NETLIST_OF),lock ci-flow,front ci-flow flow-faults check-cases)
+
+lock:
+	signoff run $(CONFIG) --only lock --out $(SIGNOFF_OUT)/$(CBS_LEVEL)_lock

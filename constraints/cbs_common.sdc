@@ -19,12 +19,23 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------------
+# Half a functional cycle
+# ----------------------------------------------------------------------------
+# Bound of the asynchronous inputs in every mode, in whole ps: 444 at 889 ps,
+# 400 at 800 ps. The shift mode takes the functional period from the level
+# setting too.
+if {![info exists ::env(CBS_PERIOD)]} {
+  error "cbs_common.sdc: CBS_PERIOD, the level's functional period in ps, is not set"
+}
+set half_period [expr {$::env(CBS_PERIOD) / 2}]
+
+# ----------------------------------------------------------------------------
 # Asynchronous reset
 # ----------------------------------------------------------------------------
 # rst_n has no clock and enters the reset synchronizer u_reset_sync. Bound its
 # wire to the first stage to half a cycle, so that the synchronizer alone
 # resolves the release. A hold check has no meaning on an asynchronous input.
-set_max_delay 444 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $half_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------

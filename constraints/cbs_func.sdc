@@ -5,7 +5,13 @@
 # ----------------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 889 [get_ports clk]
+# The level setting gives the period in ps (CBS_PERIOD): the flow's
+# environment and the sign-off's mode variables both carry it.
+if {![info exists ::env(CBS_PERIOD)]} {
+  error "cbs_func.sdc: CBS_PERIOD, the level's functional period in ps, is not set"
+}
+set period $::env(CBS_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -47,7 +53,7 @@ set_output_delay {*}$outside -min 0   [get_ports {mon_data[*]}]
 # The specification budgets the scan ports in shift mode only. In functional
 # mode they carry nothing that is read, so they are bounded like asynchronous
 # ports: half a cycle, and no hold check.
-set_max_delay 444 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $half_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 444 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $half_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

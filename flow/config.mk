@@ -59,6 +59,12 @@ export MACRO_PLACE_HALO    = 2 2
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CBS_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY       = 0.60
+
+# Setup repair with SLVT right after detailed placement, where the level asks
+# for it (CBS_PLACE_REPAIR)
+ifeq ($(CBS_PLACE_REPAIR),1)
+export POST_DETAIL_PLACE_TCL = $(CBS_ROOT)/flow/place_repair.tcl
+endif
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,7 @@
 # ahead of the registers that drive the RAM's inputs.
 
 source [file join [file dirname [info script]] level.tcl]
+source [file join [file dirname [info script]] path_dump.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set lead       [level ram_lead]
@@ -223,6 +224,45 @@ set ::clock_tree_built 1
 read_sdc $::env(CBS_FLOW_SDC)
 
 # ----------------------------------------------------------------------------
+# Port buffers sized for their fan-out
+# ----------------------------------------------------------------------------
+# The kept buffer at a port that feeds a wide enable tree (rpt_ready to the
+# report skid register's enables) is too weak for a short period, and repair
+# may not touch it. At the ports that the level names (CBS_PORT_SIZING), each
+# candidate is tried on the kept buffer, and the one with the best setup
+# slack from the port stays.
+set sized_ports [level port_sizing]
+if {$sized_ports ne "none"} {
+  set candidates {}
+  foreach vt {L SL} {
+    foreach size {3 4f 6f 8 12f 16f} { lappend candidates BUFx${size}_ASAP7_75t_$vt }
+  }
+  foreach port_name $sized_ports {
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} { utl::error FLW 941 "port $port_name of CBS_PORT_SIZING does not exist" }
+    set buffer NULL
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "NULL"} { utl::error FLW 942 "port $port_name has no kept buffer to size" }
+    $buffer setDoNotTouch 0
+    set first [[$buffer getMaster] getName]
+    set best {}
+    foreach candidate $candidates {
+      $buffer swapMaster [[ord::get_db] findMaster $candidate]
+      set path [lindex [find_timing_paths -from [get_ports $port_name] -path_delay max] 0]
+      set slack [get_property $path slack]
+      if {$best eq "" || $slack > [lindex $best 1]} { set best [list $candidate $slack] }
+      if {$candidate eq $first} { set first_slack $slack }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    $buffer setDoNotTouch 1
+    puts [format "Clock tree: port buffer at %s %s, %.1f ps from the port (%s: %.1f ps)" \
+      $port_name [lindex $best 0] [lindex $best 1] $first $first_slack]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 repair_timing_helper
@@ -232,3 +272,5 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+dump_paths $::env(LOG_DIR)/4_1_paths.txt 0
+slvt_share "Clock tree"

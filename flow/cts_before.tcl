@@ -18,9 +18,12 @@ puts "Clock tree: [llength $::sram_clocks] RAM clock pins held back"
 # ----------------------------------------------------------------------------
 # Libraries and wires of the tree
 # ----------------------------------------------------------------------------
-# SLVT cells become available to the repairs from here on. Their Liberty
-# cells were barred while they had no layout, which the read lifts.
-read_lef $::env(CBS_SLVT_LEF)
+# SLVT cells become available to the repairs from here on, unless the
+# placement repair has read them already. Their Liberty cells were barred
+# while they had no layout, which the read lifts.
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+  read_lef $::env(CBS_SLVT_LEF)
+}
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
 # The tree is routed on M4 and above. The platform's clock wire value

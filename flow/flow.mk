@@ -8,7 +8,8 @@
 # hash changes.
 
 CBS_ROOT     := $(abspath .)
-$(foreach name,CBS_LEVEL CBS_TOP CBS_LANES CBS_BUILD CBS_CONFIG CBS_DESIGN CBS_RTL CBS_PICTURE CBS_RAM_LEAD,\
+$(foreach name,CBS_LEVEL CBS_TOP CBS_LANES CBS_BUILD CBS_CONFIG CBS_DESIGN CBS_RTL CBS_PICTURE CBS_RAM_LEAD \
+  CBS_PERIOD CBS_SYNTH_PERIOD CBS_SCAN_OUT_BOUND CBS_PLACE_REPAIR CBS_PORT_SIZING,\
   $(if $(strip $($(name))),,$(error $(name) is not set: the level setting levels/LEVEL.mk gives it)))
 ifneq ($(words $(CBS_OUTLINE)),2)
 $(error CBS_OUTLINE is '$(CBS_OUTLINE)': the level setting must give the outline as W H in um)
@@ -54,7 +55,7 @@ CBS_FLOORPLAN_INPUTS = $(CBS_NETLIST) $(CBS_SDC) flow/config.mk flow/floorplan.t
                        $(CBS_VIEWS)/margin_monitor.lef $(CBS_VIEWS)/margin_monitor_ss.lib
 
 $(CBS_STAMPS)/floorplan.sha: $(CBS_NETLIST) FORCE
-	$(call content_stamp,$(CBS_FLOORPLAN_INPUTS),$(CBS_OUTLINE) $(CBS_THREADS))
+	$(call content_stamp,$(CBS_FLOORPLAN_INPUTS),$(CBS_OUTLINE) $(CBS_THREADS) $(CBS_PERIOD) $(CBS_SCAN_OUT_BOUND))
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(CBS_STAMPS)/floorplan.sha
 	@mkdir -p $(ORFS_RESULTS)
@@ -67,20 +68,23 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(CBS_STAMPS)/floorplan.sha
 # ----------------------------------------------------------------------------
 # Placement: global placement, scan stitching, pins, placement, repair
 # ----------------------------------------------------------------------------
+CBS_PLACE_FILES := $(if $(filter 1,$(CBS_PLACE_REPAIR)),flow/place_repair.tcl flow/path_dump.tcl flow/level.tcl)
+
 $(CBS_STAMPS)/place.sha: $(ORFS_RESULTS)/2_floorplan.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/scan_procs.tcl,$(CBS_THREADS))
+	$(call content_stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/scan_procs.tcl $(CBS_PLACE_FILES),$(CBS_THREADS) $(CBS_PLACE_REPAIR))
 
 $(ORFS_RESULTS)/3_place.odb: $(CBS_STAMPS)/place.sha
 	@echo "placement: $(CBS_BUILD)/place.log"
 	@$(ORFS) do-place > $(CBS_BUILD)/place.log 2>&1 || { tail -30 $(CBS_BUILD)/place.log; exit 1; }
 	@grep -h '^Scan stitch\|^Scan chain' $(ORFS_LOGS)/3_1_place_gp_skip_io.log
+	@grep -h -A2 '^Placement repair' $(ORFS_LOGS)/3_5_place_dp.log | grep -v '^--' || true
 
 # Placed layout as DEF and netlist, held to the flow's own checks in each
 # mode, one session a mode
 CBS_PLACED_RUN = $(ORFS) RUN_SCRIPT=$(CBS_ROOT)/flow/placed.tcl
 
 $(CBS_STAMPS)/placed.sha: $(ORFS_RESULTS)/3_place.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/placed.tcl $(CBS_SDC),)
+	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/placed.tcl $(CBS_SDC),$(CBS_PERIOD) $(CBS_SCAN_OUT_BOUND))
 
 $(CBS_BUILD)/placed.def $(CBS_BUILD)/placed.v &: $(CBS_STAMPS)/placed.sha
 	@for mode in shift func; do \
@@ -97,7 +101,7 @@ $(CBS_BUILD)/placed.def $(CBS_BUILD)/placed.v &: $(CBS_STAMPS)/placed.sha
 # Clock tree and repair (outside CI)
 # ----------------------------------------------------------------------------
 $(CBS_STAMPS)/cts.sha: $(ORFS_RESULTS)/3_place.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CBS_SDC) tools/tools.mk,$(CBS_THREADS) $(CBS_RAM_LEAD))
+	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl flow/path_dump.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CBS_SDC) tools/tools.mk,$(CBS_THREADS) $(CBS_RAM_LEAD) $(CBS_PERIOD) $(CBS_SCAN_OUT_BOUND) $(CBS_PORT_SIZING))
 
 $(ORFS_RESULTS)/4_cts.odb: $(CBS_STAMPS)/cts.sha
 	@echo "clock tree: $(CBS_BUILD)/cts.log"
@@ -203,36 +207,98 @@ equiv: $(CBS_BUILD)/equiv.pass
 signoff-early: $(CBS_BUILD)/placed.def
 	signoff run $(CBS_CONFIG) --early $(CBS_BUILD)/placed.def
 
-ci-flow: place equiv signoff-early check-layout $(if $(filter cbs,$(CBS_LEVEL)),release-netlist release-netlist-bad)
 
 # ----------------------------------------------------------------------------
-# Release 1.0 netlist
+# Released netlists
 # ----------------------------------------------------------------------------
-# The three-lane netlist must stay byte for byte that of release 1.0 (commit
-# 031e765), whose synthesis gave the sha256 below. release-netlist holds the
-# netlist to it; release-netlist-rebuild synthesizes that commit's sources in
-# a folder of their own (it needs the repository's history, so CI does not
-# run it). CBS_RELEASE_CHECKED names the netlist held to it, so that the
-# check can be shown to fail on another.
-CBS_RELEASE_1_0     := 031e765
-CBS_RELEASE_SHA256  := 548ca818d3f6c9f643c5c2a98d21dcfdf9a276b3baee71c2df206ecf4c8e0d9a
-CBS_RELEASE_SRC     := build/release_1.0/src
-CBS_RELEASE_CHECKED ?= $(CBS_NETLIST)
+# The netlists of the released levels must stay byte for byte those of their
+# releases: cbs of release 1.0 (commit 031e765) and cbs4 of release 1.1
+# (commit ab3b7a7), whose synthesis gave the sha256 below. release-netlist
+# holds the level's netlist to it; release-netlist-rebuild synthesizes the
+# release commit's sources in a folder of their own (it needs the
+# repository's history, so CI does not run it). CBS_RELEASE_CHECKED names
+# the netlist held to it, so that the check can be shown to fail on another.
+CBS_RELEASE_cbs          := 1.0 031e765 548ca818d3f6c9f643c5c2a98d21dcfdf9a276b3baee71c2df206ecf4c8e0d9a
+CBS_RELEASE_cbs4         := 1.1 ab3b7a7 9b3122e11c10a78c12f8c3762d78dc24230794f2622582bef39040916094a5bb
+CBS_RELEASE              := $(word 1,$(CBS_RELEASE_$(CBS_LEVEL)))
+CBS_RELEASE_COMMIT       := $(word 2,$(CBS_RELEASE_$(CBS_LEVEL)))
+CBS_RELEASE_SHA256       := $(word 3,$(CBS_RELEASE_$(CBS_LEVEL)))
+CBS_RELEASE_FOLDER       := build/release_$(CBS_RELEASE)/$(CBS_LEVEL)
+CBS_RELEASE_CHECKED      ?= $(CBS_NETLIST)
 
-.PHONY: release-netlist release-netlist-rebuild
+.PHONY: release-netlist release-netlist-rebuild release-netlist-bad
 release-netlist: $(CBS_RELEASE_CHECKED)
-	@test "$(CBS_LEVEL)" = cbs || { echo "release-netlist: release 1.0 is the level cbs"; exit 1; }
+	@test -n "$(CBS_RELEASE)" || { echo "release-netlist: level $(CBS_LEVEL) has no release"; exit 1; }
 	@sha256sum $(CBS_RELEASE_CHECKED)
 	@echo "$(CBS_RELEASE_SHA256)  $(CBS_RELEASE_CHECKED)" | sha256sum --check --status \
-	  || { echo "release-netlist: $(CBS_RELEASE_CHECKED) differs from release 1.0's netlist"; exit 1; }
-	@echo "release-netlist: $(CBS_RELEASE_CHECKED) equals release 1.0's netlist"
+	  || { echo "release-netlist: $(CBS_RELEASE_CHECKED) differs from release $(CBS_RELEASE)'s netlist"; exit 1; }
+	@echo "release-netlist: $(CBS_RELEASE_CHECKED) equals release $(CBS_RELEASE)'s netlist"
 
 release-netlist-rebuild:
-	@rm -rf $(CBS_RELEASE_SRC) && mkdir -p $(CBS_RELEASE_SRC)
-	@git archive $(CBS_RELEASE_1_0) | tar -x -C $(CBS_RELEASE_SRC)
-	@$(MAKE) --no-print-directory -C $(CBS_RELEASE_SRC) synth > build/release_1.0/synth.log 2>&1 \
-	  || { tail -20 build/release_1.0/synth.log; exit 1; }
-	@$(MAKE) --no-print-directory release-netlist CBS_RELEASE_CHECKED=$(CBS_RELEASE_SRC)/build/cbs/synth/cbs_top.v
+	@test -n "$(CBS_RELEASE)" || { echo "release-netlist-rebuild: level $(CBS_LEVEL) has no release"; exit 1; }
+	@rm -rf $(CBS_RELEASE_FOLDER) && mkdir -p $(CBS_RELEASE_FOLDER)/src
+	@git archive $(CBS_RELEASE_COMMIT) | tar -x -C $(CBS_RELEASE_FOLDER)/src
+	@$(MAKE) --no-print-directory -C $(CBS_RELEASE_FOLDER)/src LEVEL=$(CBS_LEVEL) synth > $(CBS_RELEASE_FOLDER)/synth.log 2>&1 \
+	  || { tail -20 $(CBS_RELEASE_FOLDER)/synth.log; exit 1; }
+	@$(MAKE) --no-print-directory release-netlist CBS_RELEASE_CHECKED=$(CBS_RELEASE_FOLDER)/src/$(CBS_NETLIST)
+
+# The check must fail on a netlist with one line added
+release-netlist-bad: $(CBS_NETLIST)
+	@mkdir -p $(CBS_RELEASE_FOLDER)
+	@{ cat $(CBS_NETLIST); echo "// one line more"; } > $(CBS_RELEASE_FOLDER)/changed.v
+	@if $(MAKE) --no-print-directory release-netlist CBS_RELEASE_CHECKED=$(CBS_RELEASE_FOLDER)/changed.v \
+	     > $(CBS_RELEASE_FOLDER)/bad.log 2>&1; then echo "release-netlist-bad: the check passed a changed netlist"; exit 1; fi
+	@grep -q "differs from release $(CBS_RELEASE)" $(CBS_RELEASE_FOLDER)/bad.log \
+	  || { echo "release-netlist-bad: the check failed without comparing"; cat $(CBS_RELEASE_FOLDER)/bad.log; exit 1; }
+	@echo "release-netlist-bad: a changed netlist is rejected"
+
+# ----------------------------------------------------------------------------
+# Netlist of a grade
+# ----------------------------------------------------------------------------
+# A speed grade (CBS_NETLIST_OF names its base level) must synthesize to the
+# base level's netlist apart from the top module's name, so that it keeps the
+# base level's outline. The grade's netlist, with its module line renamed,
+# must equal the base level's byte for byte. CBS_GRADE_CHECKED names the
+# netlist held to it, so that the check can be shown to fail on another.
+CBS_BASE_NETLIST  = $(shell $(MAKE) --no-print-directory -s LEVEL=$(CBS_NETLIST_OF) print-netlist)
+CBS_GRADE_CHECKED ?= $(CBS_NETLIST)
+CBS_GRADE_FOLDER  := $(CBS_BUILD)/grade_netlist
+
+.PHONY: print-netlist grade-netlist grade-netlist-bad
+print-netlist:
+	@echo $(CBS_NETLIST)
+
+grade-netlist: $(CBS_GRADE_CHECKED)
+	@test -n "$(CBS_NETLIST_OF)" || { echo "grade-netlist: level $(CBS_LEVEL) is no grade of another level"; exit 1; }
+	@$(MAKE) --no-print-directory LEVEL=$(CBS_NETLIST_OF) synth
+	@mkdir -p $(CBS_GRADE_FOLDER)
+	@base_top=$$(sed -n 's/^module \([A-Za-z0-9_]*\)(.*/\1/p' $(CBS_BASE_NETLIST) | tail -1); \
+	sed 's/^module $(CBS_TOP)(/module '$$base_top'(/' $(CBS_GRADE_CHECKED) > $(CBS_GRADE_FOLDER)/renamed.v; \
+	if ! grep -q "^module $$base_top(" $(CBS_GRADE_FOLDER)/renamed.v; then \
+	  echo "grade-netlist: no module $(CBS_TOP) in $(CBS_GRADE_CHECKED)"; exit 1; fi; \
+	if cmp -s $(CBS_GRADE_FOLDER)/renamed.v $(CBS_BASE_NETLIST); then \
+	  echo "grade-netlist: $(CBS_GRADE_CHECKED) equals $(CBS_BASE_NETLIST) apart from the top module's name"; \
+	else \
+	  echo "grade-netlist: $(CBS_GRADE_CHECKED) differs from $(CBS_BASE_NETLIST) beyond the top module's name"; \
+	  diff $(CBS_GRADE_FOLDER)/renamed.v $(CBS_BASE_NETLIST) | head -10; exit 1; \
+	fi
+
+# The check must fail on a netlist with one gate changed
+grade-netlist-bad: $(CBS_NETLIST)
+	@mkdir -p $(CBS_GRADE_FOLDER)
+	@sed '0,/BUFx2_ASAP7_75t_R /s//BUFx3_ASAP7_75t_R /' $(CBS_NETLIST) > $(CBS_GRADE_FOLDER)/changed.v
+	@! cmp -s $(CBS_NETLIST) $(CBS_GRADE_FOLDER)/changed.v || { echo "grade-netlist-bad: no gate was changed"; exit 1; }
+	@if $(MAKE) --no-print-directory grade-netlist CBS_GRADE_CHECKED=$(CBS_GRADE_FOLDER)/changed.v \
+	     > $(CBS_GRADE_FOLDER)/bad.log 2>&1; then echo "grade-netlist-bad: the check passed a changed netlist"; exit 1; fi
+	@grep -q "differs from .* beyond the top module's name" $(CBS_GRADE_FOLDER)/bad.log \
+	  || { echo "grade-netlist-bad: the check failed without comparing"; cat $(CBS_GRADE_FOLDER)/bad.log; exit 1; }
+	@echo "grade-netlist-bad: a netlist with one gate changed is rejected"
+
+# ----------------------------------------------------------------------------
+# Flow in CI
+# ----------------------------------------------------------------------------
+ci-flow: place equiv signoff-early check-layout $(if $(CBS_RELEASE),release-netlist release-netlist-bad) \
+         $(if $(CBS_NETLIST_OF),grade-netlist grade-netlist-bad)
 
 # ----------------------------------------------------------------------------
 # Gram read bus at placement
@@ -254,14 +320,3 @@ CBS_USAGE_MAP ?= runs/$(CBS_LEVEL)_global_route.png
 usage-map: $(ORFS_RESULTS)/5_1_grt.odb $(CBS_BUILD)/placed.def
 	@$(PYTHON_EXE) scripts/usage_map.py $(CBS_BUILD)/placed.def $(ORFS_RESULTS)/route.guide $(CBS_USAGE_MAP) \
 	  "$(CBS_LEVEL) global route" 140 200
-
-# The check must fail on a netlist with one line added
-.PHONY: release-netlist-bad
-release-netlist-bad: $(CBS_NETLIST)
-	@mkdir -p build/release_1.0
-	@{ cat $(CBS_NETLIST); echo "// one line more"; } > build/release_1.0/changed.v
-	@if $(MAKE) --no-print-directory release-netlist CBS_RELEASE_CHECKED=build/release_1.0/changed.v \
-	     > build/release_1.0/bad.log 2>&1; then echo "release-netlist-bad: the check passed a changed netlist"; exit 1; fi
-	@grep -q 'differs from release 1.0' build/release_1.0/bad.log \
-	  || { echo "release-netlist-bad: the check failed without comparing"; cat build/release_1.0/bad.log; exit 1; }
-	@echo "release-netlist-bad: a changed netlist is rejected"

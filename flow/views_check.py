@@ -30,7 +30,7 @@ GDS_DIE_LAYER = (235, 0)
 
 CORNERS = ["ss", "tt", "ff"]
 MODES = ["func", "shift"]
-PERIOD_PS = 889.0
+PERIOD_PS = float(level("period"))
 SLACK_TOLERANCE_PS = 0.02 * PERIOD_PS
 # The model may be pessimistic against the netlist by up to this much
 MODEL_OPTIMISM_PS = 2.0

@@ -3,28 +3,34 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-// Level's top and monitor strobe
-// The level's design description defines CBS_LEVEL_CBS or CBS_LEVEL_CBS4.
-// A flat netlist (CHECKS_NETLIST) names the four-lane monitor by an escaped
-// name, which the trailing space ends.
+// Level's top, period and monitor strobe
+// make passes the level's top (CHECKS_TOP) and functional period in ps
+// (CHECKS_PERIOD_PS). The level's design description defines CBS_LEVEL_CBS
+// or CBS_LEVEL_CBS4, which places the monitor. A flat netlist
+// (CHECKS_NETLIST) names the four-lane monitor by an escaped name, which the
+// trailing space ends.
+`ifndef CHECKS_TOP
+  `checks_tb_needs_CHECKS_TOP
+`endif
+`ifndef CHECKS_PERIOD_PS
+  `checks_tb_needs_CHECKS_PERIOD_PS
+`endif
 `ifdef CBS_LEVEL_CBS4
-  `define CHECKS_TOP cbs4_top
   `ifdef CHECKS_NETLIST
     `define CHECKS_STROBE dut.\u_cbs.u_margin_monitor .strobe
   `else
     `define CHECKS_STROBE dut.u_cbs.u_margin_monitor.strobe
   `endif
 `elsif CBS_LEVEL_CBS
-  `define CHECKS_TOP cbs_top
   `define CHECKS_STROBE dut.u_margin_monitor.strobe
 `else
-  `define CHECKS_TOP checks_tb_has_no_level_define
   `define CHECKS_STROBE checks_tb_has_no_level_define
 `endif
 
 module checks_tb;
 
-  localparam real HALF_PERIOD_NS = 0.4445;
+  localparam int  PERIOD_PS      = `CHECKS_PERIOD_PS;
+  localparam real HALF_PERIOD_NS = PERIOD_PS / 2000.0;
   localparam int  RESET_CYCLES   = 8;
   localparam int  WATCH_CYCLES   = 200;
   localparam int  LATENCY_LIMIT  = 5;
@@ -34,8 +40,8 @@ module checks_tb;
   localparam int  LATE_RESOLUTION_EDGES = 1;
 
   // The sample period steps the strobe 37 ps later against the clock at
-  // every sample, so 24 samples cover one clock period.
-  localparam int  SAMPLE_PERIOD_PS = 5 * 889 + 37;
+  // every sample, so 22 to 24 samples cover one clock period.
+  localparam int  SAMPLE_PERIOD_PS = 5 * PERIOD_PS + 37;
   localparam int  SAMPLES          = 60;
 
   logic         clk = 1'b0;
@@ -177,7 +183,7 @@ module checks_tb;
       // Skip the first sample, whose reference may not be settled yet
       @(`CHECKS_STROBE);
       timing_strobe = 1'b1;
-      repeat (SAMPLES * SAMPLE_PERIOD_PS / 889 + 10) @(posedge clk);
+      repeat (SAMPLES * SAMPLE_PERIOD_PS / PERIOD_PS + 10) @(posedge clk);
       timing_strobe = 1'b0;
       repeat (4 * LATENCY_LIMIT) @(posedge clk);
       $display("strobe toggles %0d, without a port change %0d, unknown cycles %0d",

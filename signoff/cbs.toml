@@ -114,10 +114,12 @@ sources.VSS = [
 [[mode]]
 name = "func"
 sdc  = ["constraints/cbs_func.sdc"]
+vars = { CBS_PERIOD = "889" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/cbs_shift.sdc"]
+vars = { CBS_PERIOD = "889" }
 
 # ----------------------------------------------------------------------------
 # Macros
