@@ -5,7 +5,8 @@
 # bad-input rule these targets use. Assertions are left to the testbench, so
 # these runs judge only the bench's own checks.
 
-CHECK_POPPY = poppy sim --threads 4 --no-assert --top checks_tb $(addprefix -D ,$(CHECK_DEFINES))
+CHECK_POPPY = poppy sim --threads 4 --no-assert --top checks_tb $(addprefix -D ,$(CHECK_DEFINES)) \
+              -D CHECKS_TOP=$(CBS_TOP) -D CHECKS_PERIOD_PS=$(CBS_PERIOD)
 
 # $(1) is the file list, $(2) the test, $(3) the log and $(4) more options.
 define poppy_check

@@ -32,19 +32,19 @@ CBS_LIBS     = $(foreach vt,R L,$(foreach part,SEQ_$(vt)VT_SS_nldm_220123.lib \
 # Synthesis
 # ----------------------------------------------------------------------------
 $(CBS_STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$(CBS_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) $(CBS_VIEWS)/margin_monitor_ss.lib,$(CBS_TOP) $(CBS_RTL))
+	$(call content_stamp,$(CBS_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) $(CBS_VIEWS)/margin_monitor_ss.lib,$(CBS_TOP) $(CBS_RTL) $(CBS_SYNTH_PERIOD))
 
 $(CBS_NETLIST): $(CBS_STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	@echo "synthesis: $(@D)/synth.log"
-	@$(SYNTHESIS) tools/synth.tcl $(@D) $(CBS_VIEWS) $(CBS_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@CBS_PERIOD=$(CBS_SYNTH_PERIOD) $(SYNTHESIS) tools/synth.tcl $(@D) $(CBS_VIEWS) $(CBS_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|^cells|^area' $(@D)/synth.log
 
 # Cell count of each unit, from a build that keeps the units as modules
 .PHONY: synth-units
 synth-units: $(CBS_STAMPS)/synth.sha
 	@mkdir -p $(CBS_BUILD)/synth_units
-	@CBS_UNITS=1 $(SYNTHESIS) tools/synth.tcl $(CBS_BUILD)/synth_units $(CBS_VIEWS) $(CBS_RTL) \
+	@CBS_UNITS=1 CBS_PERIOD=$(CBS_SYNTH_PERIOD) $(SYNTHESIS) tools/synth.tcl $(CBS_BUILD)/synth_units $(CBS_VIEWS) $(CBS_RTL) \
 	  > $(CBS_BUILD)/synth_units/synth.log 2>&1 || { tail -20 $(CBS_BUILD)/synth_units/synth.log; exit 1; }
 	@awk '/^=== / { unit = $$2 } / cells$$/ && unit != "" { printf "%-24s %7d cells %10.1f um2\n", unit, $$1, $$2; unit = "" }' \
 	  $(CBS_BUILD)/synth_units/unit_cells.rpt
