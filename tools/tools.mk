@@ -22,7 +22,7 @@ CBS_CTS_BUFFERS  := BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUF
 CBS_PNR_SETTINGS  = CTS_ARGS='-buf_list {$(CBS_CTS_BUFFERS)} -max_skew 30 -max_slew 60'
 
 CBS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-CBS_LIBS     = $(foreach vt,R L,$(foreach part,SEQ_$(vt)VT_SS_nldm_220123.lib \
+CBS_LIBS     = $(foreach vt,R L SL,$(foreach part,SEQ_$(vt)VT_SS_nldm_220123.lib \
                  INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
                  AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz,$(CBS_LIB_DIR)/asap7sc7p5t_$(part))) \
                $(foreach ram,fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(CBS_LIB_DIR)/$(ram).lib) \
