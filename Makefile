@@ -93,8 +93,14 @@ record:
 signoff-level: signoff-full views place check-own reports
 
 # Every level
+# Every level, SIGNOFF_JOBS levels side by side. Each level has its own build
+# and sign-off folders, and each one's output is printed when it ends.
+SIGNOFF_JOBS  ?= 3
 signoff:
-	$(call each_level,signoff-level)
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) --output-sync=recurse $(addprefix signoff-level-,$(LEVELS))
+
+signoff-level-%:
+	$(MAKE) --no-print-directory LEVEL=$* signoff-level
 
 # Figures for the run records: hold buffers by class, worst paths by class
 # and the clock insertion by level

@@ -324,3 +324,97 @@ the state from runs r10, r11 and r12.
      - ``make LEVEL=cbs4 check-own``, ``make cases-check``, bench check
      - spread 4.24 ps, latency 4 edges plus 1 (run r12); the three-lane
        cases unchanged; the four-lane bench within its 40 s
+
+4 Speed grade review
+--------------------
+
+The plan of the 1.25 GHz grade ``cbs4_fast`` (specification Section 14) was
+reviewed in the same way, by a reader who had only the requirements, the
+plan, the locked limits and the released project, and who worked its
+budgets through. The findings are listed below with their fixes and the
+tests or runs that cover them. The status column gives the state from the
+grade's first placement, run r13, and from its sign-off run. The reader also
+worked through RAM input setup (43 ps at 800 ps on the routed block of
+``cbs4``), the IR drop, the SLVT cap and the strobe-to-port latency, and
+found them met with margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The synthesis script reads the functional constraints, so a level
+       period of 800 ps would map the grade at 800 ps and rebuild every path
+       of ``cbs4`` with less than 89 ps of slack. The outline rule's next
+       height step gives 252.72 x 194.40 um (49,129 um2), which misses the
+       die-area goal of 48,085 um2. The margin to that step is 98 um2 of
+       scan-swapped cell area (specification Section 14.4), and one added
+       128-bit stage in each lane alone is 187 um2.
+     - serious
+     - Each level setting carries a synthesis period, 889 ps at all three
+       levels, and the grade's netlist is that of ``cbs4`` apart from the
+       top module's name. A later RTL or synthesis change that would pass
+       the margin is planned and reviewed again as a change of slot.
+     - ``make LEVEL=cbs4_fast grade-netlist`` in CI, with
+       ``grade-netlist-bad``, and the floorplan log's outline and
+       utilization
+     - in run r13 the netlist equals that of ``cbs4`` apart from the top
+       module's name, and the floorplan log gives the rule's outline,
+       250.128 x 192.240 um at 53.3%. At sign-off RUNFIGURE
+   * - S2
+     - From the mean clock arrival, 800 - 489 = 311 ps, less 25 ps of setup
+       uncertainty and about 30 ps of SDFHx1 setup at SS, leaves about
+       255 ps for the ``rpt_ready`` port buffer, the ``out_free`` gate, the
+       tree to 128 enables and each enable mux, less the capture register's
+       early arrival. On the routed block of ``cbs4`` (run r12) the path
+       misses by 39.4 ps at 800 ps. The port buffer is placed by the clock
+       tree step and kept from repair, so it can be neither upsized nor
+       swapped.
+     - serious
+     - The specification gives every port's share, computed this way
+       (Section 14.3). The clock tree step sizes the kept buffers at
+       ``rpt_ready`` and ``in_valid`` by trying BUFx3 to BUFx16f in LVT and
+       SLVT and keeping the best slack.
+     - every port path's slack at placement (run r13) and at sign-off
+     - after the repair at placement in run r13, ``rpt_ready`` +22.2 ps,
+       ``in_valid`` +107.7 ps, ``in_data`` +101.9 ps, ``rpt_valid`` and
+       ``rpt_data`` +52.7 ps, ``in_ready`` +126.5 ps and ``mon_data``
+       +119.1 ps, before the buffers are sized. At sign-off RUNFIGURE
+   * - S3
+     - The first probe of the gap took the three-lane layout, and the
+       plan's closure covered only the lane column stages and the scorer
+       loop. Timed with the grade's constraints, the routed block of
+       ``cbs4`` (run r12) fails at 530 endpoints (-9.63 ns), and the
+       ingress partial sums (-47.8 ps), the lanes' log2 (-44.9 ps) and SNR
+       (-43.3 ps) stages and the sorter merge (-27.0 ps) fail as well.
+     - serious
+     - The probe was repeated on ``cbs4`` with the 800 ps period and the
+       400 ps bounds, and the closure covers every failing class. Setup
+       repair with SLVT follows detailed placement and acts on every
+       endpoint, whatever its class.
+     - the worst paths by class at the grade's first placement (run r13),
+       against the classes of the probe
+     - before the repair in run r13, 845 endpoints failed in ten classes,
+       the worst at -134.7 ps in lane 3's issue stage, a class the probe
+       did not show. After it the worst slack was +13.6 ps with SLVT at
+       9.54% (specification Section 14.5). At sign-off RUNFIGURE
+   * - S4
+     - ``scan_out[11]`` has 33.7 ps against 444 ps in run r12, and so fails
+       the 400 ps functional bound by 10.3 ps. The layout's constraints
+       replace that bound with an output delay of 20% of 889 ps (178 ps),
+       which at 800 ps allows 597 ps, so placement and tree repair never see
+       the bound.
+     - lesser
+     - The layout's scan port delays follow the level's period, and at
+       ``cbs4_fast`` the scan outputs are timed against the functional
+       half-cycle bound from placement on. The released levels keep the 20%
+       share.
+     - the scan outputs' slack in mode ``func`` at placement and at
+       sign-off
+     - +121.1 ps at placement in run r13. At sign-off RUNFIGURE

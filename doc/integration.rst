@@ -6,15 +6,16 @@ Ubeda-CBS integration notes
 -------
 
 Ubeda-CBS is the CSI codebook search engine of the handset modem, delivered as
-one hard block in ASAP7 for a 1.125 GHz clock. Two configurations are
-signed off: the three-lane block ``cbs_top`` (level ``cbs``), which Sections
-1 to 12 describe, and the four-lane block ``cbs4_top`` (level ``cbs4``),
-whose differences Section 13 gives. The chip uses one of them. It serves up to
-four component carriers, and the modem carries one such block. The block is
-implemented and signed off flat, with three screening lanes, 14 fake RAM
-macros and the timing-margin monitor ``margin_monitor`` (instance
-``u_margin_monitor``). Its function is given in the specification and its
-ports in the interface specification.
+one hard block in ASAP7 for a 1.125 GHz clock. Two configurations are signed
+off: the three-lane block ``cbs_top`` (level ``cbs``), which Sections 1 to 12
+describe, and the four-lane block ``cbs4_top`` (level ``cbs4``), whose
+differences Section 13 gives. Section 14 adds a 1.25 GHz grade of the
+four-lane block, ``cbs4_fast_top`` (level ``cbs4_fast``). The chip uses one of
+them. It serves up to four component carriers, and the modem carries one such
+block. The block is implemented and signed off flat, with three screening
+lanes, 14 fake RAM macros and the timing-margin monitor ``margin_monitor``
+(instance ``u_margin_monitor``). Its function is given in the specification
+and its ports in the interface specification.
 
 The frozen netlist, synthesized from the RTL of commit e748a08, was placed,
 routed, passed through the ECO stage and taken to GDS in run r09, with the
@@ -719,3 +720,106 @@ All                       12,497         every scan flip-flop
 
 A table write to lane 3 is accepted by ``cbs4_top`` and answered with an
 error word by ``cbs_top`` (interface specification).
+
+14 1.25 GHz grade
+-----------------
+
+14.1 Choice of grade
+~~~~~~~~~~~~~~~~~~~~
+
+The four-lane block comes in two speed grades. ``cbs4_top`` is for a clock
+of up to 1.125 GHz, and ``cbs4_fast_top`` (level ``cbs4_fast``,
+specification Section 14) for a clock of up to 1.25 GHz. Both have the same
+RTL and synthesized netlist, the same ports and pins, and the same outline,
+macros, monitor position, power grid and bump array, so either grade fits
+the same slot in the chip. A chip clocked at 889 ps may take either. The
+grades are compared below.
+
+==============================  ==============================  ==============================
+Item                            ``cbs4_top``                    ``cbs4_fast_top``
+==============================  ==============================  ==============================
+Level                           ``cbs4``                        ``cbs4_fast``
+Clock period, ``func``          889 ps or more                  800 ps or more
+Clock period, ``shift``         5.0 ns                          5.0 ns
+Outline                         250.128 x 192.240 um            250.128 x 192.240 um
+Monitor and keep-out            Section 13.2                    Section 13.2
+Outside delays                  356, 489 and 400 ps             356, 489 and 400 ps
+Hand-off folder                 ``build/cbs4/handoff``          ``build/cbs4_fast/handoff``
+Sign-off                        SIGNOFF PASS, run r12           RUNFIGURE
+==============================  ==============================  ==============================
+
+The rules of Sections 4 to 13 hold for the grade. The exceptions are the
+clock period and the figures of the grade's layout, which are given in
+Section 14.4. With ``scan_en`` = 0 the capture cycles are timed by mode
+``func``, at any period of 800 ps or more.
+
+14.2 Views
+~~~~~~~~~~
+
+``make LEVEL=cbs4_fast views`` writes the grade's views into
+``build/cbs4_fast/handoff`` under the cell name ``cbs4_fast_top``, so that
+they cannot be mixed with those of ``cbs4_top``. The set is that of
+Section 2. Each timing model is written in a session of its own, from its
+corner's sign-off extraction and the constraints of mode ``func`` at
+800 ps. The views of the two grades are listed below.
+
+==========================================  ==============================================
+``cbs4_top`` (build/cbs4/handoff)           ``cbs4_fast_top`` (build/cbs4_fast/handoff)
+==========================================  ==============================================
+``cbs4_top.gds``, ``cbs4_top.lef``          ``cbs4_fast_top.gds``, ``cbs4_fast_top.lef``
+``cbs4_top.v``                              ``cbs4_fast_top.v``
+``cbs4_top_{ss,tt,ff}.lib``                 ``cbs4_fast_top_{ss,tt,ff}.lib``
+``cbs4_top_{ss,tt,ff}.spef``                ``cbs4_fast_top_{ss,tt,ff}.spef``
+``cbs4_top_{func,shift}.sdc``               ``cbs4_fast_top_{func,shift}.sdc``
+monitor views, the same files               monitor views, the same files
+==========================================  ==============================================
+
+The grade's abstract, models and netlist describe its own layout. Its
+netlist starts from the synthesized netlist of ``cbs4_top`` but goes
+through a placement, clock tree and repair of its own, so its cells, scan
+chain order and insertion delay differ from those of ``cbs4_top``. The test
+tool must therefore trace the chains from the grade's netlist.
+
+14.3 Port timing
+~~~~~~~~~~~~~~~~
+
+The outside delays of the grade are those of ``cbs4_top``. They are 356 ps
+on the west edge, 489 ps on the east edge and 400 ps on ``mon_data``,
+counted from the block's insertion delay, and the minimum is 0 at every
+port. An outside delay holds the chip's whole part of the path, which is
+the chip register's clock-to-output or setup time and the wiring and
+repeaters to the pin. The chip must fit that part into the same outside
+delays at 800 ps as at 889 ps, although its period is 89 ps shorter.
+
+The block keeps the rest of each path. Its shares at 800 ps are derived in
+the specification, Section 14.3, and the tightest is the ``rpt_ready``
+path, with about 255 ps inside the block.
+
+14.4 Layout figures
+~~~~~~~~~~~~~~~~~~~
+
+The figures of the grade's layout that the chip needs are listed below
+beside those of ``cbs4_top``. The IR drop and the power rest on the fake
+RAM abstracts and are estimates.
+
+=============================================  ==================  ====================  ============
+Figure                                         ``cbs4_fast_top``,  ``cbs4_top``,         Limit
+                                               run RUNFIGURE       run r12
+=============================================  ==================  ====================  ============
+Insertion delay, SS                            RUNFIGURE           353.7 ps              none
+Insertion delay, TT                            RUNFIGURE           249.3 ps              none
+Insertion delay, FF                            RUNFIGURE           190.4 ps              none
+Port skew, ``func``, largest corner            RUNFIGURE           14.3 ps               40 ps
+IR drop, VDD and VSS                           RUNFIGURE           1.17% and 2.20%       3%
+IR drop at the monitor pins                    RUNFIGURE           0.48%                 2%
+Power, test=workload                           RUNFIGURE           96.3 mW               none
+Scan chains                                    RUNFIGURE           16, at most 782 FFs   1,300 each
+Pin positions in the final DEF                 RUNFIGURE           doc/pins_cbs4.rst     none
+Views read back against sign-off               RUNFIGURE           within 0.01 ps        2% of period
+=============================================  ==================  ====================  ============
+
+The port skew limit is 5% of the period, 40 ps at 800 ps against 44.45 ps
+for ``cbs4_top``. The chip balances the grade with the grade's insertion
+delays, as in Section 7. Power rises with the clock, and the chip's supply
+plan must use the grade's figure. The chip's bump map must confirm the bump
+array of Section 6.2 laid over this outline.

@@ -25,7 +25,9 @@ corner (SS, 0.63 V, 100 C). It contains 14 SRAM macros and the monitor. Flat
 synthesis at the slow corner counts 43,473 cells with these 15 macros included
 (commit e748a08), against a planned size of about 47,000. The block is signed
 off flat as one level, so its sign-off timing is the flat timing of the whole
-block, with the SRAMs and the monitor timed by their Liberty views.
+block, with the SRAMs and the monitor timed by their Liberty views. The
+four-lane configuration is given in Section 13, and its 1.25 GHz (800 ps)
+grade in Section 14.
 
 The three-lane netlist of the frozen RTL has been placed, routed, passed
 through the ECO stage and written to GDS in run r09, with the flow of commit
@@ -794,9 +796,10 @@ site and the 0.048 um M5 pitch. 1.3 H lies exactly halfway between two such
 multiples and is rounded up, so W/H is 1.301.
 
 The outline of each level is fixed in its level setting (``levels/cbs.mk``,
-``levels/cbs4.mk``), and the floorplan script takes it from there alone. The
-script also computes what the rule gives for the netlist at hand and prints
-it beside the fixed outline. A difference is reported, not used.
+``levels/cbs4.mk``, ``levels/cbs4_fast.mk``), and the floorplan script takes
+it from there alone. The script also computes what the rule gives for the
+netlist at hand and prints it beside the fixed outline. A difference is
+reported, not used.
 
 Utilization grows as the flow adds cells. The figures of run r09 are listed
 below.
@@ -1044,7 +1047,8 @@ The chip's drop to the bumps and along its mesh adds to these figures.
 
 Each level is signed off on its own: the three-lane block as ``cbs`` with
 ``signoff/cbs.toml``, the four-lane configuration as ``cbs4`` with
-``signoff/cbs4.toml`` (Section 13.5). The limits hold the clock
+``signoff/cbs4.toml`` (Section 13.5) and its 1.25 GHz grade as ``cbs4_fast``
+with ``signoff/cbs4_fast.toml`` (Section 14). The limits hold the clock
 periods and uncertainties by mode, the port budgets, a size ceiling of twice
 the 47,000-cell estimate, the 3% IR limit, M7 as the top signal layer and M9
 as the top supply layer, the macro powers and the goal of at least 99% on the
@@ -1137,7 +1141,8 @@ screens four column terms per cycle instead of three. Its top module
 ``cbs4_top`` (``rtl/cbs4_top.sv``) holds ``cbs_top`` with ``LANES`` = 4 as
 instance ``u_cbs`` and has the same ports, so every flat instance name of the
 configuration carries the prefix ``u_cbs.``. The three-lane block is built
-and signed off beside it, unchanged. The two levels are listed below.
+and signed off beside it, unchanged. The two configurations are listed
+below, and Section 14 adds a faster grade of the four-lane one.
 
 ==========================  ======================  ======================
 Item                        cbs                     cbs4
@@ -1153,9 +1158,9 @@ Sign-off configuration      ``signoff/cbs.toml``    ``signoff/cbs4.toml``
 
 The configuration takes a table write to lanes 0 to 3, where the three-lane
 block answers lane 3 with an error word (doc/interface.rst). Everything else
-in Sections 1 to 12 holds for both levels. Section 3.1's size rule had chosen
-three lanes, and the four-lane configuration is the one that the customer's
-47,000-cell estimate was stated for.
+in Sections 1 to 12 holds for both configurations. Section 3.1's size rule
+had chosen three lanes, and the four-lane configuration is the one that the
+customer's 47,000-cell estimate was stated for.
 
 13.2 Size and outline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1253,7 +1258,269 @@ Unknown control outputs after reset    none in 205 cycles            none
 Spread run, ratio to three lanes       0.7498 (5,758 cycles)         0.7425 to 0.7576
 =====================================  ============================  ==================
 
-14 References
+14 1.25 GHz grade
+-----------------
+
+14.1 Purpose and names
+~~~~~~~~~~~~~~~~~~~~~~
+
+The level ``cbs4_fast`` is the four-lane block of Section 13 closed at
+800 ps (1.25 GHz) in mode ``func``, at which it screens 11% more column
+terms per second. It has the RTL, macros, outline, pins, power grid and bump
+array of ``cbs4``, and its synthesized netlist differs only in the top
+module's name, so a chip can take either grade into the same slot. Scan
+shift stays at 5.0 ns (200 MHz). The top module ``cbs4_fast_top``
+(``rtl/cbs4_fast_top.sv``) holds ``cbs_top`` with ``LANES`` = 4 as
+instance ``u_cbs`` and has the ports of ``cbs4_top``. The separate cell
+name keeps the grade's views apart from those of ``cbs4_top``. The three
+levels are listed below.
+
+==========================  ======================  ======================  ==========================
+Item                        cbs                     cbs4                    cbs4_fast
+==========================  ======================  ======================  ==========================
+Top module                  ``cbs_top``             ``cbs4_top``            ``cbs4_fast_top``
+Lanes                       3                       4                       4
+Period, ``func``            889 ps                  889 ps                  800 ps
+Synthesis period            889 ps                  889 ps                  889 ps
+Period, ``shift``           5.0 ns                  5.0 ns                  5.0 ns
+Outline                     238.896 x 183.600 um    250.128 x 192.240 um    250.128 x 192.240 um
+Level setting               ``levels/cbs.mk``       ``levels/cbs4.mk``      ``levels/cbs4_fast.mk``
+Sign-off configuration      ``signoff/cbs.toml``    ``signoff/cbs4.toml``   ``signoff/cbs4_fast.toml``
+Release                     1.0, commit 031e765     1.1, commit ab3b7a7     none
+==========================  ======================  ======================  ==========================
+
+The released levels keep their RTL, constraints and flow settings, and
+their netlists and final DEFs must stay byte for byte those of their
+releases. CI holds the synthesized netlist of each released level to its
+release's sha256 with ``make release-netlist`` (9b3122e1 for ``cbs4``).
+
+14.2 Constraints
+~~~~~~~~~~~~~~~~
+
+Every level setting carries the functional period (``CBS_PERIOD``) and the
+synthesis period (``CBS_SYNTH_PERIOD``). The constraints read the period
+from the environment variable ``CBS_PERIOD``, which make exports from the
+level setting and which the sign-off configuration sets in the variables of
+each mode. Synthesis runs with it set to the synthesis period. No copy of
+the constraints holds a typed functional period, and they stop with an error
+when the variable is missing.
+
+The outside delays at the ports belong to the chip's wiring to the channel
+estimator, the encoder and the voltage controller, which does not get faster
+with the block's clock. They keep their values, and so do the
+uncertainties, the 5% OCV (10% on the fake RAMs) and the 100 ps bound of
+the monitor crossing, which serves the 30 ps arrival spread and not the
+period. The bounds that were half a cycle follow the period, as the period
+over two rounded down to whole picoseconds. The values at both periods are
+listed below.
+
+=============================================  ===============  ===============
+Constraint                                     889 ps levels    ``cbs4_fast``
+=============================================  ===============  ===============
+Setup and hold uncertainty                     25 ps, 8 ps      25 ps, 8 ps
+Outside delay, west edge (``in_*``)            356 ps           356 ps
+Outside delay, east edge (``rpt_*``)           489 ps           489 ps
+Outside delay, ``mon_data``                    400 ps           400 ps
+``rst_n`` to its synchronizer, both modes      444 ps           400 ps
+``scan_in`` and ``scan_out`` in ``func``       444 ps           400 ps
+Monitor code and strobe to the first stages    100 ps           100 ps
+Scan port delays in ``shift`` (5.0 ns)         1.0 ns           1.0 ns
+=============================================  ===============  ===============
+
+The layout constraints (``constraints/cbs_flow.sdc``) leave ``scan_en``
+free, so that the shift paths are repaired together with the functional
+ones, and give the scan inputs an input delay of 20% of the period (178 ps
+at 889 ps, 160 ps at 800 ps). At ``cbs4_fast``
+(``CBS_SCAN_OUT_BOUND`` = ``func``) the scan outputs are timed against the
+functional half-cycle bound from placement on. The 20% share would allow
+them about 615 ps at 800 ps, and placement and clock tree repair would never
+see the 400 ps bound. The released levels keep the 20% share, so that their
+layouts stay as released.
+
+14.3 Port shares
+~~~~~~~~~~~~~~~~
+
+The block's share of a port path is the period less the outside delay and
+the 25 ps setup uncertainty. An input path must also leave the capture
+register's setup time, about 30 ps for SDFHx1 at SS, and an output path
+holds the launching register's clock-to-output time. Both are counted from
+the registers' mean clock arrival, so a capture register that is clocked
+early loses its skew as well. For ``rpt_ready`` this leaves
+800 - 489 - 25 - 30 = 256 ps, about 255 ps, for the port buffer, the
+``out_free`` gate, the tree to the report skid register's 128 enables and
+each enable mux. The shares at 800 ps are listed below.
+
+============================  ===================================  ========  ================================
+Ports                         Path                                 Outside   Share inside the block
+============================  ===================================  ========  ================================
+``rpt_ready``                 to the report skid register's        489 ps    about 255 ps, less the capture
+                              128 enables                                    register's early arrival
+``in_*`` inputs               to the ingress skid register         356 ps    about 390 ps
+``rpt_valid``, ``rpt_data``   from their registers                 489 ps    286 ps, less clock-to-output
+``in_ready``                  from its register                    356 ps    419 ps, less clock-to-output
+``mon_data``                  from its register                    400 ps    375 ps, less clock-to-output
+============================  ===================================  ========  ================================
+
+Timed at 800 ps, the routed block of ``cbs4`` (run r12) misses the
+``rpt_ready`` path by 39.4 ps. Its port buffer is placed by the clock tree
+step and then kept from repair, so it must be sized in that step
+(Section 14.5).
+
+14.4 Netlist and outline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis reads the functional constraints, so at 800 ps it would rebuild
+every path of ``cbs4`` with less than 89 ps of slack. The grade is therefore
+synthesized at 889 ps, and its netlist is that of ``cbs4`` apart from the
+top module's name. In CI, ``make LEVEL=cbs4_fast grade-netlist`` gives the
+grade's netlist the top module name of ``cbs4`` and compares it byte for
+byte with ``cbs4``'s, and ``grade-netlist-bad`` shows that a netlist with
+one gate changed fails. The floorplan rule of Section 9.1 then gives the
+outline of ``cbs4``, held by the die-area goal of at most 48,085 um2.
+
+The margin to the rule's next height step is derived below.
+
+========================================================  =======================
+Quantity                                                  Value
+========================================================  =======================
+Macro and standard-cell area of ``cbs4``, Section 13.2    25,651.5 um2
+H at which the rule rounds up to 90 x 2.16 um             89.5 x 2.16 = 193.32 um
+Area at that H, 0.53 x 1.3 x 193.32 x 193.32              25,749.7 um2
+Margin, 25,749.7 - 25,651.5                               98.2 um2
+Next outline, W = 1.3 x 194.40 um                         252.720 x 194.400 um
+Die area of the next outline                              49,128.8 um2
+========================================================  =======================
+
+The next outline misses the die-area goal, so a netlist that grows by more
+than about 98 um2 of scan-swapped cell area (about 270 SDFHx1 of
+0.3645 um2) no longer fits the slot. A change for the grade is held to at
+most 49 um2, half of that margin. One added 128-bit register stage in
+each lane alone is 187 um2. The speed therefore comes from the layout. A
+change of RTL or synthesis settings is made only when a report shows a path
+that placement, sizing, buffering and threshold voltage cannot close. It
+must keep the one-cycle prune decision, the five-cycle monitor latency and
+the netlists of ``cbs`` and ``cbs4``, and a change larger than the margin is
+a change of outline and slot.
+
+14.5 Closure
+~~~~~~~~~~~~
+
+The floorplan is that of ``cbs4`` (Section 13.3), found by the same scripts
+at the same outline, and the standard cells are placed without regions. The
+levers below are set in the level setting, used at the grade alone, and
+applied in this order.
+
+1. Setup repair with SLVT cells follows detailed placement
+   (``CBS_PLACE_REPAIR`` = 1), on placement parasitics with ideal clocks.
+   The released levels first use SLVT at the clock tree. The SLVT share is
+   reported after each repair, against the 35% cap.
+2. The kept port buffers at ``rpt_ready`` and ``in_valid`` are sized in the
+   clock tree step (``CBS_PORT_SIZING``). BUFx3, BUFx4f, BUFx6f, BUFx8,
+   BUFx12f and BUFx16f, in LVT and in SLVT, are each tried in place of the
+   buffer, and the one with the best setup slack from the port is kept.
+3. The scan outputs are timed against the functional bound from placement
+   on (Section 14.2).
+4. Hold at FF is repaired after the clock tree as at ``cbs4``, with the RAM
+   clock lead of 55 ps.
+
+The first placement of the grade, run r13 (commit 9092607), was timed
+at SS with ideal clocks and placement parasitics. Before the repair, 845
+endpoints failed, with a worst slack of -134.7 ps and a total of -24.0 ns.
+They are listed below by class.
+
+======================================================  =========  ===========
+Class                                                   Endpoints  Worst slack
+======================================================  =========  ===========
+Report skid register, from ``rpt_ready``                69         -81.5 ps
+Ingress partial sums                                    7          -67.2 ps
+Lane column stages                                      269        -78.7 ps
+Lane SNR stage                                          74         -67.6 ps
+Lane log2                                               11         -89.3 ps
+Lane, other (worst at lane 3's issue ``slot_valid``)    3          -134.7 ps
+Scorer core                                             394        -116.7 ps
+Scorer, other                                           7          -38.8 ps
+Sorter merge                                            10         -13.3 ps
+Other                                                   1          -22.0 ps
+All                                                     845        -134.7 ps
+======================================================  =========  ===========
+
+After the repair the worst slack was +13.6 ps, no endpoint failed, and
+5,400 of the 56,612 cells (9.54%) were SLVT. The port paths at that point,
+before the port buffers are sized in the clock tree step, are listed below
+with the constraints of the layout.
+
+=============================  ==========================================  ==========
+Ports                          Timed against                               Slack
+=============================  ==========================================  ==========
+``rpt_ready``                  489 ps outside delay                        +22.2 ps
+``in_valid``                   356 ps outside delay                        +107.7 ps
+``in_data``                    356 ps outside delay                        +101.9 ps
+``rpt_valid``, ``rpt_data``    489 ps outside delay                        +52.7 ps
+``in_ready``                   356 ps outside delay                        +126.5 ps
+``mon_data``                   400 ps outside delay                        +119.1 ps
+``rst_n``                      400 ps bound to the synchronizer            +215.5 ps
+``scan_in``                    160 ps input delay                          +55.4 ps
+``scan_out``                   400 ps functional bound                     +121.1 ps
+=============================  ==========================================  ==========
+
+Slacks on paths to and from the RAMs rest on the fake RAM abstracts and are
+estimates.
+
+14.6 Verification
+~~~~~~~~~~~~~~~~~
+
+The testbench is locked as released, and it instantiates ``cbs4_top``. The
+grade's bench list therefore adds ``tb/cbs4_fast_dut.sv``, a module named
+``cbs4_top`` that holds ``cbs4_fast_top`` unchanged, and the sign-off
+tests the grade where it stands, as instance ``dut.u_grade``. Every run
+takes the grade's period from the design description (``+period_ns=0.8``). The four-lane bench and cases then run at the
+grade's period on the RTL and on both netlists. The RTL is that of
+``cbs4``, whose CI run covers the bench, coverage and mutants. For the
+grade, CI runs the lock check, the flow through placement with the early
+sign-off, the layout check, the equivalence check and the netlist comparison
+of Section 14.4. ``make signoff`` runs the whole sign-off at all three
+levels.
+
+14.7 Sign-off results
+~~~~~~~~~~~~~~~~~~~~~
+
+Every target of Sections 1 to 13 applies to the grade apart from the clock.
+At 800 ps the port skew limit is 40 ps (5% of the period), and five cycles
+from strobe to port are 4,000 ps. The worst case of Section 7.3, four
+periods plus the first stage's window and the port register's
+clock-to-output time, is about 3.35 ns (estimate). Power rises with the
+clock and with the SLVT share, so the IR drop is measured again rather than
+scaled. If all of the 96.3 mW of ``cbs4`` scaled with the clock, the VSS
+drop would be about 2.44%.
+
+The sign-off figures of the grade are listed below beside those of ``cbs4``
+(Section 13.5). Figures on RAM paths, the IR drop and the power rest on the
+fake RAM abstracts and are estimates.
+
+=====================================  ==================  ============================  ==================
+Figure                                 cbs4_fast, run      cbs4, run r12                 Limit
+                                       RUNFIGURE
+=====================================  ==================  ============================  ==================
+Sign-off result                        RUNFIGURE           SIGNOFF PASS, 29 checks       SIGNOFF PASS
+Setup slack, SS, ``func``              RUNFIGURE           +33.7 ps at 889 ps            0
+Setup slack, SS, ``shift``             RUNFIGURE           +64.1 ps                      0
+Hold slack, FF                         RUNFIGURE           +10.5 ps                      0
+Port skew, ``func``                    RUNFIGURE           14.3 ps                       40 ps
+IR drop, VDD and VSS                   RUNFIGURE           1.17% and 2.20%               3%
+Cell area, standard cells              RUNFIGURE           9,401 um2                     none
+Die area                               RUNFIGURE           48,084.6 um2                  48,085 um2
+Utilization, floorplan measure         RUNFIGURE           53.3%                         52.36 to 53.55%
+Monitor arrival spread                 RUNFIGURE           4.24 ps                       30 ps
+Monitor pin IR drop, SS                RUNFIGURE           0.48%                         2%
+SLVT share                             RUNFIGURE           7.35%                         35%
+Scan chains                            RUNFIGURE           16, at most 782 flip-flops    1,300 each
+Strobe to port                         RUNFIGURE           4 edges, 5 with a late        5 edges
+                                                           first stage
+Power, test=workload                   RUNFIGURE           96.3 mW                       none
+Hold buffers                           RUNFIGURE           939                           none
+=====================================  ==================  ============================  ==================
+
+15 References
 -------------
 
 The monitor interface cites the two documents below by title and section.

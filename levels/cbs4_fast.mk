@@ -15,8 +15,9 @@ CBS_CONFIG         := signoff/cbs4_fast.toml
 CBS_DESIGN         := designs/cbs4_fast.json
 CBS_RTL            := rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv rtl/cbs4_top.sv,$(sort $(wildcard rtl/*.sv)))
 # Functional period and the period that synthesis maps for, in ps. Synthesis
-# stays at 889 ps: mapped at 800 ps, the netlist grows past the outline's
-# next height step, about 49 um2 of scan flip-flop area above cbs4's.
+# stays at 889 ps: mapped at 800 ps, the netlist would grow past the
+# outline's next height step, about 98 um2 of scan-swapped cell area above
+# cbs4's, and miss the slot.
 CBS_PERIOD         := 800
 CBS_SYNTH_PERIOD   := 889
 # The level whose synthesized netlist this one must equal, top name aside
