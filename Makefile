@@ -45,7 +45,7 @@ include scripts/layout.mk
 include scripts/mutants.mk
 include tools/checks.mk
 
-.PHONY: ci model-check cases cases-check docs-check front lock signoff-full record signoff reports
+.PHONY: ci ci-level ci-after model-check cases cases-check docs-check front lock signoff-full record signoff reports
 
 # ----------------------------------------------------------------------------
 # Reference model and test cases
@@ -102,23 +102,34 @@ signoff:
 signoff-level-%:
 	$(MAKE) --no-print-directory LEVEL=$* signoff-level
 
-# Figures for the run records: hold buffers by class, worst paths by class
-# and the clock insertion by level
+# Figures for the run records: hold buffers by class, worst paths by class,
+# endpoints by class of the closure plan and the clock insertion by level
 .PHONY: reports
 reports: views
-	$(MAKE) --no-print-directory hold-classes worst-paths clock-levels
+	$(MAKE) --no-print-directory hold-classes worst-paths class-paths clock-levels
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# What does not depend on the level runs once; the rest for every level. A
-# speed grade (CBS_NETLIST_OF set) has the RTL and bench of its base level,
-# whose CI run covers the bench, coverage, mutants and the own checks' bad
-# inputs; the grade adds its lock check and its own flow through placement.
+# What does not depend on the level runs once; the rest for every level, the
+# levels side by side (CI_JOBS). A speed grade (CBS_NETLIST_OF set) has the
+# RTL and bench of its base level, whose CI run covers the bench, coverage,
+# mutants and the own checks' bad inputs; the grade adds its lock check and
+# its own flow through placement. The grade's netlist is compared with its
+# base level's once every level's run has ended, because it reads that
+# level's netlist.
+CI_JOBS       ?= 3
 ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad
-	$(call each_level,ci-level)
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=recurse $(addprefix ci-level-,$(LEVELS))
+	$(call each_level,ci-after)
+
+ci-level-%:
+	$(MAKE) --no-print-directory LEVEL=$* ci-level
 
 ci-level: $(if $(CBS_NETLIST_OF),lock ci-flow,front ci-flow flow-faults check-cases)
+
+ci-after: $(if $(CBS_NETLIST_OF),grade-netlist grade-netlist-bad)
+	@echo "ci-after: $(CBS_LEVEL) done"
 
 lock:
 	signoff run $(CONFIG) --only lock --out $(SIGNOFF_OUT)/$(CBS_LEVEL)_lock

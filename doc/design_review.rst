@@ -366,7 +366,8 @@ found them met with margin.
        utilization
      - in run r13 the netlist equals that of ``cbs4`` apart from the top
        module's name, and the floorplan log gives the rule's outline,
-       250.128 x 192.240 um at 53.3%. At sign-off RUNFIGURE
+       250.128 x 192.240 um at 53.3%. Run r14 signed off that outline, die area
+       48,084.6 um2, with the die-area goal met. Closed
    * - S2
      - From the mean clock arrival, 800 - 489 = 311 ps, less 25 ps of setup
        uncertainty and about 30 ps of SDFHx1 setup at SS, leaves about
@@ -385,7 +386,10 @@ found them met with margin.
      - after the repair at placement in run r13, ``rpt_ready`` +22.2 ps,
        ``in_valid`` +107.7 ps, ``in_data`` +101.9 ps, ``rpt_valid`` and
        ``rpt_data`` +52.7 ps, ``in_ready`` +126.5 ps and ``mon_data``
-       +119.1 ps, before the buffers are sized. At sign-off RUNFIGURE
+       +119.1 ps, before the buffers are sized. At sign-off in run r14,
+       ``rpt_ready`` +23.2 ps (buffer BUFx6f SLVT), ``in_valid`` +36.9 ps,
+       ``in_data`` +71.2 ps, ``rpt_valid`` and ``rpt_data`` +93.6 ps,
+       ``in_ready`` +168.0 ps and ``mon_data`` +109.3 ps. Closed
    * - S3
      - The first probe of the gap took the three-lane layout, and the
        plan's closure covered only the lane column stages and the scorer
@@ -403,7 +407,9 @@ found them met with margin.
      - before the repair in run r13, 845 endpoints failed in ten classes,
        the worst at -134.7 ps in lane 3's issue stage, a class the probe
        did not show. After it the worst slack was +13.6 ps with SLVT at
-       9.54% (specification Section 14.5). At sign-off RUNFIGURE
+       9.54% (specification Section 14.5). At sign-off in run r14 no class
+       fails, the worst being the lane column (+19.2 ps) and the scorer core
+       (+19.4 ps). Closed
    * - S4
      - ``scan_out[11]`` has 33.7 ps against 444 ps in run r12, and so fails
        the 400 ps functional bound by 10.3 ps. The layout's constraints
@@ -417,4 +423,5 @@ found them met with margin.
        share.
      - the scan outputs' slack in mode ``func`` at placement and at
        sign-off
-     - +121.1 ps at placement in run r13. At sign-off RUNFIGURE
+     - +121.1 ps at placement in run r13 and +91.0 ps at sign-off in run
+       r14. Closed

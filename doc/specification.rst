@@ -1499,25 +1499,25 @@ fake RAM abstracts and are estimates.
 
 =====================================  ==================  ============================  ==================
 Figure                                 cbs4_fast, run      cbs4, run r12                 Limit
-                                       RUNFIGURE
+                                       r14
 =====================================  ==================  ============================  ==================
-Sign-off result                        RUNFIGURE           SIGNOFF PASS, 29 checks       SIGNOFF PASS
-Setup slack, SS, ``func``              RUNFIGURE           +33.7 ps at 889 ps            0
-Setup slack, SS, ``shift``             RUNFIGURE           +64.1 ps                      0
-Hold slack, FF                         RUNFIGURE           +10.5 ps                      0
-Port skew, ``func``                    RUNFIGURE           14.3 ps                       40 ps
-IR drop, VDD and VSS                   RUNFIGURE           1.17% and 2.20%               3%
-Cell area, standard cells              RUNFIGURE           9,401 um2                     none
-Die area                               RUNFIGURE           48,084.6 um2                  48,085 um2
-Utilization, floorplan measure         RUNFIGURE           53.3%                         52.36 to 53.55%
-Monitor arrival spread                 RUNFIGURE           4.24 ps                       30 ps
-Monitor pin IR drop, SS                RUNFIGURE           0.48%                         2%
-SLVT share                             RUNFIGURE           7.35%                         35%
-Scan chains                            RUNFIGURE           16, at most 782 flip-flops    1,300 each
-Strobe to port                         RUNFIGURE           4 edges, 5 with a late        5 edges
-                                                           first stage
-Power, test=workload                   RUNFIGURE           96.3 mW                       none
-Hold buffers                           RUNFIGURE           939                           none
+Sign-off result                        PASS, 28 checks     SIGNOFF PASS, 29 checks       SIGNOFF PASS
+Setup slack, SS, ``func``              +19.2 ps            +33.7 ps at 889 ps            0
+Setup slack, SS, ``shift``             +59.5 ps            +64.1 ps                      0
+Hold slack, FF                         +9.8 ps             +10.5 ps                      0
+Port skew, ``func``                    8.3 ps (FF)         14.3 ps                       40 ps
+IR drop, VDD and VSS                   1.26%, 2.36%        1.17% and 2.20%               3%
+Cell area, standard cells              9,168 um2           9,401 um2                     none
+Die area                               48,084.6 um2        48,084.6 um2                  48,085 um2
+Utilization, floorplan measure         53.3%               53.3%                         52.36 to 53.55%
+Monitor arrival spread                 6.17 ps             4.24 ps                       30 ps
+Monitor pin IR drop, SS                0.50%               0.48%                         2%
+SLVT share                             12.71%              7.35%                         35%
+Scan chains                            16, at most 782     16, at most 782 flip-flops    1,300 each
+Strobe to port                         4 edges, 5 with     4 edges, 5 with a late        5 edges
+                                       a late first stage  first stage
+Power, test=workload                   104.1 mW            96.3 mW                       none
+Hold buffers                           867                 939                           none
 =====================================  ==================  ============================  ==================
 
 15 References

@@ -195,6 +195,20 @@ worst-paths: $(CBS_HANDOFF)/$(CBS_TOP).lef
 	done
 	@cat $(CBS_PATHS)/*.rst
 
+# Setup paths at SS in func by class of the closure plan: every endpoint
+# under 60 ps and every port path, from the views and the sign-off parasitics
+.PHONY: class-paths
+class-paths: $(CBS_HANDOFF)/$(CBS_TOP).lef
+	@mkdir -p $(CBS_PATHS)
+	@CBS_PATHS=$(CBS_PATHS)/class_func_ss.txt CBS_SLACK_MAX=60 \
+	  CBS_NETLIST=$(CBS_HANDOFF)/$(CBS_TOP).v CBS_SDC=$(CBS_HANDOFF)/$(CBS_TOP)_func.sdc CBS_SPEF=$(CBS_HANDOFF)/$(CBS_TOP)_ss.spef \
+	  CBS_LIBS='$(call cbs_corner_libs,SS,$(CBS_VIEWS_LIBS))' \
+	  sta -no_splash -threads 1 -exit flow/class_paths.tcl > $(CBS_PATHS)/class_func_ss.log 2>&1 \
+	  || { tail -5 $(CBS_PATHS)/class_func_ss.log; exit 1; }
+	@python3 scripts/path_classes.py $(CBS_PATHS)/class_func_ss.txt "func ss, endpoints under 60 ps" \
+	  > $(CBS_PATHS)/class_func_ss.rst
+	@cat $(CBS_PATHS)/class_func_ss.rst
+
 # Clock insertion by level at each corner, in mode func
 .PHONY: clock-levels
 clock-levels: $(CBS_HANDOFF)/$(CBS_TOP).lef

@@ -32,3 +32,20 @@ cbs4,setup_slack_ns,0.033697
 cbs4,synth_cells,52536
 cbs4,timed_endpoints,55252
 cbs4,wire_length_um,649919
+cbs4_fast,bench_column_rate_pct,100.12
+cbs4_fast,bench_one_carrier_rate_pct,100.05
+cbs4_fast,bench_short_table_rate_pct,85.33
+cbs4_fast,bench_spread_cycles,5758
+cbs4_fast,cell_area_um2,9168.15
+cbs4_fast,core_area_um2,48084.6
+cbs4_fast,die_area_um2,48084.6
+cbs4_fast,excepted_endpoints,1072
+cbs4_fast,exceptions,14
+cbs4_fast,hold_slack_ns,0.009783
+cbs4_fast,max_delays_ns,3
+cbs4_fast,period_ns,0.8
+cbs4_fast,power_mw,104.085
+cbs4_fast,setup_slack_ns,0.019232
+cbs4_fast,synth_cells,52536
+cbs4_fast,timed_endpoints,55252
+cbs4_fast,wire_length_um,658859

@@ -6,8 +6,8 @@
 
 PATHS holds lines of flow/path_dump.tcl ('endpoint START END SLACK' and
 'port START END SLACK', slack in ps) or of flow/worst_paths.tcl ('START END
-SLACK'). Prints two rst tables: the failing endpoints of each class of the
-closure plan, and the worst slack of every port path."""
+SLACK'). Prints two rst tables: the worst slack and the failing endpoints of
+each class of the closure plan, and the worst slack of every port path."""
 import re
 import sys
 
@@ -71,28 +71,27 @@ def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     endpoints, ports = read(sys.argv[1])
-    failing = {}
+    classes = {}
     for slack, start, end in endpoints:
-        if slack >= 0:
-            continue
         name = next(name for name, matches in CLASSES if matches(start, end))
-        failing.setdefault(name, []).append((slack, end))
+        classes.setdefault(name, []).append((slack, end))
 
     print(sys.argv[2])
     print()
-    print('Failing endpoints by class:')
+    print('Endpoints by class, failing ones counted, worst first:')
     print()
     rule = '=' * 28 + '  ' + '=' * 9 + '  ' + '=' * 7 + '  ' + '=' * 64
     print(rule)
-    print('%-28s  %9s  %7s  %s' % ('Class', 'Endpoints', 'Worst', 'Worst endpoint'))
+    print('%-28s  %9s  %7s  %s' % ('Class', 'Failing', 'Worst', 'Worst endpoint'))
     print(rule)
     total = 0
     for name, _ in CLASSES:
-        if name not in failing:
+        if name not in classes:
             continue
-        rows = sorted(failing[name])
-        total += len(rows)
-        print('%-28s  %9d  %7.1f  %s' % (name, len(rows), rows[0][0], rows[0][1][:64]))
+        rows = sorted(classes[name])
+        failing = sum(1 for row in rows if row[0] < 0)
+        total += failing
+        print('%-28s  %9d  %7.1f  %s' % (name, failing, rows[0][0], rows[0][1][:64]))
     print('%-28s  %9d  %7s  %s' % ('all', total, '', ''))
     print(rule)
     print()
