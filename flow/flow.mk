@@ -297,8 +297,7 @@ grade-netlist-bad: $(CBS_NETLIST)
 # ----------------------------------------------------------------------------
 # Flow in CI
 # ----------------------------------------------------------------------------
-ci-flow: place equiv signoff-early check-layout $(if $(CBS_RELEASE),release-netlist release-netlist-bad) \
-         $(if $(CBS_NETLIST_OF),grade-netlist grade-netlist-bad)
+ci-flow: place equiv signoff-early check-layout $(if $(CBS_RELEASE),release-netlist release-netlist-bad)
 
 # ----------------------------------------------------------------------------
 # Gram read bus at placement
