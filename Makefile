@@ -99,8 +99,10 @@ SIGNOFF_JOBS  ?= 3
 signoff:
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) --output-sync=recurse $(addprefix signoff-level-,$(LEVELS))
 
+# Each level takes its own steps one after the other (-j1), so that a
+# level's steps never run beside each other.
 signoff-level-%:
-	$(MAKE) --no-print-directory LEVEL=$* signoff-level
+	$(MAKE) --no-print-directory -j1 LEVEL=$* signoff-level
 
 # Figures for the run records: hold buffers by class, worst paths by class,
 # endpoints by class of the closure plan and the clock insertion by level
@@ -124,7 +126,7 @@ ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad
 	$(call each_level,ci-after)
 
 ci-level-%:
-	$(MAKE) --no-print-directory LEVEL=$* ci-level
+	$(MAKE) --no-print-directory -j1 LEVEL=$* ci-level
 
 ci-level: $(if $(CBS_NETLIST_OF),lock ci-flow,front ci-flow flow-faults check-cases)
 

@@ -33,6 +33,8 @@ r09    d60d46e, 3 lanes, 43,473   PASS       +24.0     0         +11.0     0    
 r10    d60d46e, 3 lanes, 43,473   PASS       +24.0     0         +11.0     0               768        0       7,869.2
 r11    ddd2c8d, 4 lanes, 52,553   PASS       +17.9     0         +10.3     0 (h)           1,043      0       9,433.1
 r12    ddd2c8d, 4 lanes, 52,553   PASS       +33.7     0         +10.5     0 (h)           939        0       9,401.4
+r13    9092607, 4 lanes, 52,553   placement  +13.6     0         n/a       n/a             n/a        n/a     n/a
+r14    afc0974, 4 lanes, 52,553   PASS       +19.2     0         +9.8      0 (h)           867        0       9,168.2
 =====  =========================  =========  ========  ========  ========  ==============  =========  ======  =========
 
 Run r08 passed sign-off but was not kept (runs/r09_closure.rst, Section
@@ -40,7 +42,10 @@ Run r08 passed sign-off but was not kept (runs/r09_closure.rst, Section
 buffers marked (g) were counted at global route, the others on the final
 database. Run r10 is the three-lane block rebuilt with the levelled flow,
 byte for byte as released, run r11 the four-lane level ``cbs4``, and run
-r12 ``cbs4`` again with a longer RAM clock lead from the clock tree on. The
+r12 ``cbs4`` again with a longer RAM clock lead from the clock tree on. Runs
+r13 and r14 are the 1.25 GHz grade ``cbs4_fast``, timed at 800 ps: r13
+stops after the SLVT setup repair at placement (-134.7 ps and a total of
+-24.0 ns before it, with ideal clocks), and r14 takes it to sign-off. The
 (h) marks one gcell edge a track over its derated capacity, with physical
 tracks free, after the repairs at global route (runs/r11_cbs4_closure.rst,
 Section 3).
@@ -81,6 +86,12 @@ The records are:
   raised to 55 ps, the hold buffers by class, the own checks, the ECO stage,
   the worst paths and the views, and both levels rebuilt from an empty build
   folder.
+* ``r13_trial_placement.rst``: the first placement of ``cbs4_fast`` at
+  800 ps, its failing endpoints by class and port paths before and after
+  the SLVT setup repair.
+* ``r14_grade_closure.rst``: ``cbs4_fast`` from placement to sign-off, the
+  port buffer sizing, hold buffers by class against ``cbs4``, and the worst
+  paths by class at sign-off.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 
@@ -124,6 +135,8 @@ r12    SIGNOFF PASS (29 checks, record written, then 19 of 19 held in a
 v1.1   Rebuilt from a clean clone of commit ab3b7a7 by ``make signoff``:
        SIGNOFF PASS at cbs (29 checks, record 18 of 18) and cbs4 (29
        checks, record 19 of 19), every own check passed, views read back
+r14    SIGNOFF PASS (28 checks, record written), after a first run whose
+       only failure was the record without rows for the new level
 =====  ======================================================================
 
 3 IR feed points
