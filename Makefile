@@ -94,8 +94,10 @@ signoff-level: signoff-full views place check-own reports
 
 # Every level
 # Every level, SIGNOFF_JOBS levels side by side. Each level has its own build
-# and sign-off folders, and each one's output is printed when it ends.
-SIGNOFF_JOBS  ?= 3
+# and sign-off folders, and each one's output is printed when it ends. The
+# levels run one at a time unless asked: three full sign-offs at once needed
+# more than the 47 GB of the release machine, which stopped one of them.
+SIGNOFF_JOBS  ?= 1
 signoff:
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) --output-sync=recurse $(addprefix signoff-level-,$(LEVELS))
 

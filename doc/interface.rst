@@ -27,7 +27,8 @@ another mode is named. Every minimum external delay is 0.
 ===============  ====  =====  =====  =============================================
 Port             Dir   Width  Edge   Budget
 ===============  ====  =====  =====  =============================================
-``clk``          in    1      west   889 ps (``func``), 5.0 ns (``shift``),
+``clk``          in    1      west   889 ps (``func``; 800 ps for
+                                     ``cbs4_fast_top``), 5.0 ns (``shift``),
                                      25 ps setup and 8 ps hold uncertainty
 ``rst_n``        in    1      west   asynchronous, active low, synchronized
 ``in_valid``     in    1      west   356 ps input delay

@@ -75,6 +75,8 @@ The records are:
 * ``release_1.0.rst``: the clean-clone sign-off of release 1.0.
 * ``release_1.1.rst``: the clean-clone sign-off of release 1.1, both
   levels.
+* ``release_1.2.rst``: the clean-clone sign-off of release 1.2, three
+  levels.
 * ``r10_levels.rst``: the two levels, the three-lane netlist and layout
   kept as released, and the first synthesis of ``cbs4``.
 * ``r11_cbs4_closure.rst``: the four-lane level from the floorplan to
@@ -137,6 +139,11 @@ v1.1   Rebuilt from a clean clone of commit ab3b7a7 by ``make signoff``:
        checks, record 19 of 19), every own check passed, views read back
 r14    SIGNOFF PASS (28 checks, record written), after a first run whose
        only failure was the record without rows for the new level
+v1.2   Rebuilt from a clean clone of commit 2e1593d by ``make signoff``:
+       SIGNOFF PASS at cbs (29 checks, record 18 of 18), cbs4 (29, 19 of 19)
+       and cbs4_fast (29, 19 of 19), every own check passed, views read
+       back; cbs4's sign-off and both four-lane scan checks run again in
+       the same clone (runs/release_1.2.rst)
 =====  ======================================================================
 
 3 IR feed points
