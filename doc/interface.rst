@@ -590,3 +590,102 @@ Enable rises                               reference valid, 3 edges
 The latency from a commit to its result words is not fixed. It depends on the
 table sizes and on the jobs queued ahead, so the testbench checks the content
 and order of the result words and the rate of Section 12.1, not their cycle.
+
+13 Revision cbs4_rank_eco
+-------------------------
+
+The revision ``cbs4_rank_eco`` of ``cbs4_top`` adds a rank restriction
+packet (specification, Section 15). Only that revision has it. In ``cbs`` and
+``cbs4``, and in the grade ``cbs4_fast``, type 6 is malformed (ERR_TYPE). The
+revision keeps every port, every other packet and the meaning of every other
+header bit, so a sender that is legal for ``cbs4`` gets the same words from the
+revision.
+
+13.1 Rank restriction packet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packet is added to the table of Section 4.2 as listed below.
+
+====  ================  ==========================================  ======================  ==========
+Type  Packet            Header fields                               Payload                 Length
+====  ================  ==========================================  ======================  ==========
+6     Rank restriction  exclusion [19:16], bit r - 1 excludes       none                    1 beat
+                        rank r
+====  ================  ==========================================  ======================  ==========
+
+The carrier field [5:4] is used, and other header bits are ignored. A good
+packet stores the exclusion for the carrier, and the carrier's next good
+commit gives it to its job. Jobs already queued keep the exclusion they were
+given. The packet never waits.
+
+13.2 Malformed packets
+~~~~~~~~~~~~~~~~~~~~~~
+
+ERR_TYPE is given when the type is not 1 to 6. A restriction packet whose
+header beat has no ``in_last`` is ERR_LONG and is not applied, as an SNR
+packet. No other check applies to it.
+
+13.3 Register state
+~~~~~~~~~~~~~~~~~~~
+
+Each carrier c has the register below in addition to those of Section 6.1.
+
+==============  ======  ==============  ===========================================
+Register        Bits    Reset           Changed by
+==============  ======  ==============  ===========================================
+exclusion       4       0               rank restriction packet of carrier c
+==============  ======  ==============  ===========================================
+
+Every queued and running job holds the exclusion it was given at its commit.
+
+13.4 Screening with an exclusion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entries whose rank is excluded for the job are screened in the same cycles as
+the others, so the timing of a job does not depend on its exclusion. They
+never become candidates, and the result word reports the best remaining
+hypothesis by the rules of the specification, Section 2.8.
+
+When no hypothesis of a subband remains, its result word is sent in its place
+in subband order with the fields below, and the job retires as usual. An
+exclusion of 4'b1111 gives such a word for every subband.
+
+=========  =====  ===============================================================
+Bits       Width  Field, subband without a remaining hypothesis
+=========  =====  ===============================================================
+[63]       1      0
+[62:61]    2      carrier
+[60:55]    6      subband
+[54:21]    34     0 (rank, precoder index and exact score)
+[20:18]    3      exact scores run, 0
+[17:7]     11     0 (lane and entry index)
+[6:0]      7      result sequence
+=========  =====  ===============================================================
+
+13.5 Shared resources
+~~~~~~~~~~~~~~~~~~~~~
+
+The rows below are added to the table of Section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - A restriction packet and a commit of the same carrier
+     - They take effect in arrival order. The exclusion applies to commits
+       that arrive after it.
+   * - A restriction packet and an SNR packet of the same carrier
+     - They are independent. The next good commit takes both values.
+   * - A restriction packet during searches
+     - The packet takes effect when decoded. Queued and running jobs keep
+       their exclusions, and their result words are not affected.
+
+13.6 Resets
+~~~~~~~~~~~
+
+A core reset clears every carrier's exclusion to 0 and discards the
+exclusions of queued and running jobs together with the jobs. The first
+commit after a reset therefore searches every rank unless a restriction
+packet for its carrier came before it.

@@ -1520,7 +1520,190 @@ Power, test=workload                   104.1 mW            96.3 mW              
 Hold buffers                           867                 939                           none
 =====================================  ==================  ============================  ==================
 
-15 References
+15 Rank restriction revision
+----------------------------
+
+15.1 Purpose and names
+~~~~~~~~~~~~~~~~~~~~~~
+
+The revision ``cbs4_rank_eco`` of the four-lane block lets each carrier
+exclude ranks from its search. The hypothesis tables are shared by the four
+carriers, but each carrier's CSI report configuration can restrict the ranks
+it may report. In ``cbs4`` a restriction needs a table write, which waits
+until every job has retired and so stalls every carrier. In the revision a
+carrier's exclusion travels with each of its jobs, so one set of tables
+serves carriers with different restrictions back to back.
+
+The revision is a functional ECO on the signed-off database of ``cbs4``.
+It has the cell name, ports, pins, outline, modes and clocks of ``cbs4``
+and takes the same slot. Only this revision has the rank restriction.
+``cbs``, ``cbs4`` and ``cbs4_fast`` keep the behaviour of Sections 1 to 14,
+in which packet type 6 is malformed. The names are listed below.
+
+================================  ================================================
+Item                              Name
+================================  ================================================
+Level                             ``cbs4_rank_eco``
+Top module and cell               ``cbs4_top``, as ``cbs4``
+Level setting                     ``levels/cbs4_rank_eco.mk``
+Sign-off configuration            ``signoff/cbs4_rank_eco.toml``, with the limits
+                                  of ``cbs4`` unchanged
+Patches                           ``eco/rank_restriction/``
+Build folder                      ``build/cbs4_rank_eco/``
+Start database                    the final database of ``cbs4`` in
+                                  ``build/cbs4/``
+Hand-off views                    ``build/cbs4_rank_eco/handoff/``
+================================  ================================================
+
+15.2 Function
+~~~~~~~~~~~~~
+
+A rank restriction packet (type 6) is one beat long. It carries the carrier
+in bits [5:4] and the exclusion in bits [19:16], in which bit r - 1 set
+excludes rank r. Other header bits are ignored. It is framed and checked like
+an SNR packet, so a header beat without ``in_last`` is ERR_LONG and the
+packet is not applied, and it never waits. The packet formats and the
+register tables of the revision are given in the interface specification,
+Section 13.
+
+Each carrier has a 4-bit exclusion register, reset to 0 (no rank excluded).
+A good restriction packet loads it, and the carrier's next good commit takes
+its value into the job, exactly as the commit takes the scales computed from
+``snr``. Jobs already queued keep the exclusion they were given. A malformed
+commit queues nothing.
+
+The exclusion travels with the job's scales through the job queue and the
+Gram store into each lane's issue slot. Jobs of different carriers with
+different exclusions are therefore queued and screened back to back, with no
+table write and no wait between them.
+
+A lane decides at issue whether an entry is excluded, because the entry's
+rank (``head_entry[1:0]``) and the slot's exclusion are both at hand there.
+An excluded entry is issued with the marker bit set. It is screened in the
+same cycles as any other entry, never survives and never tightens the lane's
+or the sorter's threshold. When a subband's last entry is excluded, the
+existing marker path writes the subband's end marker. The survival decision,
+11 register stages after issue, is unchanged. It must not read the
+exclusion, because by then the slot may already hold the next subband's
+exclusion.
+
+When every lane ends a subband without a survivor, the sorter passes a
+count of 0, the scorer scores nothing, and the report sends the subband's
+result word with "exact scores run" = 0 and the rank, precoder, score, lane
+and entry fields all 0, in its place in subband order. The job retires as
+usual. An exclusion of 4'b1111 is legal and gives such a word for every
+subband.
+
+The winner rule, the prune rule of Section 2.8 and the one-cycle prune
+decision are unchanged for the candidates that remain. The bound C <= B of
+Section 2.9 holds for every remaining candidate, because excluding a
+hypothesis only removes it from the set.
+
+A core reset clears every carrier's exclusion to 0 and discards the
+exclusions of queued and running jobs together with the jobs.
+
+15.3 Patches and build
+~~~~~~~~~~~~~~~~~~~~~~
+
+The released RTL, testbench, constraints and scripts are not edited, so
+``make`` still rebuilds release 1.1's database of ``cbs4`` byte for byte.
+The change is held in two patches for ``patch -p1`` in
+``eco/rank_restriction/``. The RTL patch changes ``rtl/``. The test patch
+changes the reference model, the testbench and the case generator. ``make``
+copies the project into ``build/cbs4_rank_eco/src/``, applies both
+patches there, writes the revision's cases, and synthesizes the patched RTL
+with the settings of ``cbs4`` at 889 ps. That netlist is the reference of
+the equivalence check and the ``files.synth`` of the sign-off.
+
+15.4 ECO method
+~~~~~~~~~~~~~~~
+
+The ECO is a scripted stage on the final database of ``cbs4``, as ``make``
+rebuilds it. The steps are listed below.
+
+1. The changed registers' fan-in cones and the new registers are copied from
+   the patched netlist into the start database. Registers are found by name,
+   which synthesis keeps; gates and nets are matched by function, not by
+   name. New registers are scan flip-flops. Gates that no longer drive
+   anything are removed.
+2. New cells are placed in free sites beside their fan-in and fan-out. Every
+   start cell is locked during legalization, so no start cell moves.
+3. Each new register takes the clock net that the patched netlist gives it,
+   which is the clock gate of its slot or unit wherever the register has one.
+   The tree is not rebuilt.
+4. New registers are stitched into the nearest chains of their unit. Each
+   chain stays at most 1,300 flip-flops long, and no new register is a
+   chain's last element, whose path to ``scan_out`` is already the block's
+   worst functional path.
+5. The wires of every net whose pins changed or moved are removed, and those
+   nets are routed incrementally.
+6. Setup and hold are repaired in both modes on the sign-off extraction.
+   During the repair the start cells are ``dont_touch``, so the repair sizes
+   only new cells and buffers only changed nets. Where a path through start
+   cells still misses, the only edit allowed on a start cell is a swap to
+   another threshold voltage of the same footprint, which is counted in
+   ``cells_resized``.
+7. Fill, the final database and the GDS follow as for ``cbs4``.
+
+The sign-off compares the ECO's layout with its start database. The
+``[frozen]`` table keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+``placement`` and ``clock_tree``. Each cell that the patch removes and each
+sink that it adds to the tree is listed there under ``except``.
+
+15.5 Budgets
+~~~~~~~~~~~~
+
+The patch is small. The planned register count is listed below.
+
+==============================================  ==============
+Registers                                       Flip-flops
+==============================================  ==============
+Exclusion per carrier, ingress                  16
+Exclusion in the eight job queue entries        32
+Ingress and Gram store job registers            8
+Both issue slots of each of the four lanes      32
+Total (estimate)                                about 90
+==============================================  ==============
+
+Gates are added for the type-6 decode, the marker gate at each lane's issue
+and the count-0 path through the sorter, scorer and report, about 150 in all
+(estimate), under 0.5% of the 52,553 cells of ``cbs4``. Utilization rises by
+about 0.2% from 53.3%, inside the same outline and the die-area goal of at
+most 48,085 um2. The new registers are spread over the chains of their units,
+so the longest chain grows by a few tens of flip-flops above 782 at most.
+
+Two new paths pass near known risks. The exclusion leaves the Gram store for
+the four lanes beside the scales, on the wide fan-out that holds the worst
+datapath of ``cbs4`` (+40.9 ps at 889 ps), and the count-0 case enters the
+scorer's control, which must not lengthen the one-cycle prune decision. Every target of Sections 1 to 13
+applies with the limits of ``cbs4``.
+
+15.6 Verification
+~~~~~~~~~~~~~~~~~
+
+The released testbench stays locked and still passes on ``cbs4``. The
+patched testbench and cases are generated from the patched model and add the
+tests below.
+
+* Each single excluded rank, mixed exclusions, and exclusion 4'b1111.
+* Lanes whose active entries are all excluded.
+* Jobs of two carriers with different exclusions queued back to back, with
+  subbands of one or two entries per lane, so that a lane's slot changes while
+  the last decisions of the previous subband are in flight.
+* A restriction packet between a carrier's commits, and beside an SNR packet.
+* A core reset in the middle of an excluding job, and the first commit after
+  that reset.
+* The released cases, whose malformed type-6 packets are moved to other
+  malformed types, with every other packet and header bit unchanged.
+* The sustained workload with an exclusion set, which must still give a
+  column rate of at least 99%.
+
+Mutants and coverage run on the patched RTL. The revision is signed off with
+the ``frozen`` check applied, the equivalence of the ECO netlist to the
+patched synthesized netlist, the own checks of Section 12.2 and the hand-off
+views read back.
+
+16 References
 -------------
 
 The monitor interface cites the two documents below by title and section.
