@@ -12,14 +12,16 @@ SHELL         := /bin/bash
 # release 1.0, cbs4, the four-lane derivative of release 1.1, and cbs4_fast,
 # its 1.25 GHz grade. A target that works on one level takes it from LEVEL
 # (make LEVEL=cbs4 route); signoff, ci and record run every level in turn.
-LEVELS        := cbs cbs4 cbs4_fast
+LEVELS        := cbs cbs4 cbs4_fast cbs4_rank_eco
 LEVEL         ?= cbs
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL '$(LEVEL)' is none of $(LEVELS))
 endif
+# Set only by a level made as an ECO on another level's database
+CBS_ECO_BASE  :=
 include levels/$(LEVEL).mk
 export CBS_LEVEL CBS_TOP CBS_PREFIX CBS_LANES CBS_OUTLINE CBS_BUILD CBS_CONFIG CBS_DESIGN CBS_RAM_LEAD
-export CBS_PERIOD CBS_SYNTH_PERIOD CBS_SCAN_OUT_BOUND CBS_PLACE_REPAIR CBS_PORT_SIZING
+export CBS_PERIOD CBS_SYNTH_PERIOD CBS_SCAN_OUT_BOUND CBS_PLACE_REPAIR CBS_PORT_SIZING CBS_ECO_BASE
 
 CONFIG        := $(CBS_CONFIG)
 SIGNOFF_OUT   := build/signoff
@@ -130,7 +132,7 @@ ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad
 ci-level-%:
 	$(MAKE) --no-print-directory -j1 LEVEL=$* ci-level
 
-ci-level: $(if $(CBS_NETLIST_OF),lock ci-flow,front ci-flow flow-faults check-cases)
+ci-level: $(if $(CBS_ECO_BASE),eco-ci,$(if $(CBS_NETLIST_OF),lock ci-flow,front ci-flow flow-faults check-cases))
 
 ci-after: $(if $(CBS_NETLIST_OF),grade-netlist grade-netlist-bad)
 	@echo "ci-after: $(CBS_LEVEL) done"

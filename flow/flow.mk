@@ -47,6 +47,10 @@ CBS_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                 $(foreach ram,fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef) \
                 $(CBS_VIEWS)/margin_monitor.lef
 
+# A level made as an ECO on another level's database has its own steps up to
+# the routed database (flow/rank_eco.mk)
+ifeq ($(CBS_ECO_BASE),)
+
 # ----------------------------------------------------------------------------
 # Floorplan: outline, scan swap, macros, taps, supply grid
 # ----------------------------------------------------------------------------
@@ -168,6 +172,10 @@ $(ORFS_RESULTS)/5_route.odb: $(CBS_STAMPS)/eco.sha
 	cp $(ORFS_RESULTS)/$$input $(ORFS_RESULTS)/5_route.odb
 	@cp $(ORFS_RESULTS)/5_1_grt.sdc $(ORFS_RESULTS)/5_route.sdc
 
+else
+include flow/rank_eco.mk
+endif
+
 # ----------------------------------------------------------------------------
 # Final layout: DEF, netlist and GDS (outside CI)
 # ----------------------------------------------------------------------------
@@ -204,8 +212,10 @@ eco: $(ORFS_RESULTS)/5_route.odb
 final: $(CBS_FINAL)/$(CBS_TOP).def
 equiv: $(CBS_BUILD)/equiv.pass
 
-signoff-early: $(CBS_BUILD)/placed.def
-	signoff run $(CBS_CONFIG) --early $(CBS_BUILD)/placed.def
+# The early sign-off reads the placed DEF, or at an ECO level the netlist
+CBS_EARLY ?= $(CBS_BUILD)/placed.def
+signoff-early: $(CBS_EARLY)
+	signoff run $(CBS_CONFIG) --early $(CBS_EARLY)
 
 
 # ----------------------------------------------------------------------------

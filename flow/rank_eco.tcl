@@ -1,0 +1,571 @@
+# ============================================================================
+# rank_eco.tcl : functional ECO on the routed four-lane block
+# ============================================================================
+# Three steps, by CBS_ECO_STEP. "patch" reads the start database
+# CBS_ECO_INPUT and the patch CBS_ECO_PATCH (a Tcl dict written by
+# scripts/eco_patch.py), adds the new cells, reconnects the changed
+# endpoints, removes dead gates, places, clocks and stitches the new cells,
+# routes the changed nets and writes CBS_ECO_OUTPUT. "def" writes a database as DEF for the sign-off
+# extraction. "repair" times one mode on that extraction and repairs it with
+# every start cell held (CBS_ECO_NEW lists the cells the patch added).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set step  $::env(CBS_ECO_STEP)
+set input $::env(CBS_ECO_INPUT)
+
+if {$step eq "def"} {
+  load_design $input 5_1_grt.sdc
+  write_def $::env(CBS_ECO_DEF)
+  exit
+}
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$input
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Shared procedures
+# ----------------------------------------------------------------------------
+proc is_fill {inst} {
+  regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]
+}
+
+proc is_storage {inst} {
+  set master [$inst getMaster]
+  expr {[regexp {^(SDF|DFF|ICG|DLL|DHL)} [$master getName]] || [$master getType] eq "BLOCK"}
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc loads_of {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# Nets whose pins change are routed again
+set ::dirty {}
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set ::dirty [$net getName] 1 }
+}
+
+# ----------------------------------------------------------------------------
+# Repair step
+# ----------------------------------------------------------------------------
+if {$step eq "repair"} {
+  read_spef -corner slow $::env(CBS_ECO_SPEF_SS)
+  read_spef -corner fast $::env(CBS_ECO_SPEF_FF)
+  set ::clock_tree_built 1
+  read_sdc $::env(CBS_ECO_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  puts "ECO mode: $::env(CBS_ECO_SDC)"
+
+  set added {}
+  foreach name [split [string trim [read [open $::env(CBS_ECO_NEW)]]] "\n"] {
+    dict set added $name 1
+  }
+  set changed_nets {}
+  foreach name [split [string trim [read [open $::env(CBS_ECO_NETS)]]] "\n"] {
+    dict set changed_nets $name 1
+  }
+
+  # Setup is held to 5 ps at SS and hold to 5 ps at FF, as in the stage
+  # that closed the start block
+  set setup_margin 5.0
+  set hold_margin  5.0
+  proc report_state {label} {
+    set state [list [worst_slack -max] [worst_slack -min] \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $label {*}$state]
+    return $state
+  }
+  lassign [report_state before] setup hold slew cap
+
+  # Start cells and the nets between them are held, so that the repair sizes
+  # only new cells and buffers only changed nets
+  set held_cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && ![is_fill $inst]} {
+      set_dont_touch [sta::find_instance [$inst getName]] true
+      incr held_cells
+    }
+  }
+  set held_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+      set sta_net [sta::find_net [$net getName]]
+      if {$sta_net ne "NULL"} {
+        set_dont_touch $sta_net true
+        incr held_nets
+      }
+    }
+  }
+  puts "ECO held: $held_cells start cells, $held_nets unchanged nets"
+
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+  if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
+    puts "ECO edits: 0 (every margin met)"
+    orfs_write_db $::env(RESULTS_DIR)/$::env(CBS_ECO_OUTPUT)
+    exit
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+  if {$hold < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
+
+  # A start cell may only change its threshold voltage, to the same footprint
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_fill $inst]} continue
+    if {![dict exists $before $name]} {
+      puts "ECO change: added [$inst getName] ([[$inst getMaster] getName])"
+      lappend moved $inst
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      if {![dict exists $added $name]} {
+        utl::error FLW 951 "start cell $name was resized from [dict get $before $name]"
+      }
+      puts "ECO change: resized $name to [[$inst getMaster] getName]"
+      lappend moved $inst
+    }
+  }
+  puts "ECO edits: [llength $moved] cells added or resized"
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+  foreach name [dict keys $::dirty] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "ECO nets routed again: [dict size $::dirty]"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_rank_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  report_state after
+  orfs_write_db $::env(RESULTS_DIR)/$::env(CBS_ECO_OUTPUT)
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Patch step: read the patch
+# ----------------------------------------------------------------------------
+set patch [string trim [read [open $::env(CBS_ECO_PATCH)]]]
+set start_cells {}
+foreach inst [$block getInsts] { dict set start_cells [$inst getName] 1 }
+set new_cells {}
+
+# Fill comes out before the edits, and the global router follows them
+remove_fillers
+global_route -start_incremental
+
+# Names in the database keep the escaped brackets of the netlist's escaped
+# identifiers, and a net's name holds only word characters
+proc db_name {name} {
+  string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+
+proc net_name {text} {
+  regsub -all {[^A-Za-z0-9_]} $text _
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} { utl::error FLW 952 "no instance $name in the block" }
+  return $inst
+}
+
+# The net that a patch reference names
+proc net_of {reference} {
+  set block [ord::get_db_block]
+  switch [dict get $reference kind] {
+    port {
+      set bterm [$block findBTerm [dict get $reference name]]
+      if {$bterm eq "NULL"} { utl::error FLW 953 "no port [dict get $reference name]" }
+      return [$bterm getNet]
+    }
+    pin - gate - new_register {
+      set inst  [find_inst [dict get $reference inst]]
+      set iterm [$inst findITerm [dict get $reference pin]]
+      set net   [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [net_name "eco_rank_net_[dict get $reference inst]_[dict get $reference pin]"]]
+        $iterm connect $net
+      }
+      return $net
+    }
+    default {
+      utl::error FLW 954 "patch reference of kind [dict get $reference kind] is not handled"
+    }
+  }
+}
+
+proc master_of {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { utl::error FLW 955 "no cell $name in the libraries" }
+  return $master
+}
+
+# ----------------------------------------------------------------------------
+# New registers, as scan flip-flops of the same threshold voltage
+# ----------------------------------------------------------------------------
+foreach register [dict get $patch registers_added] {
+  set name [dict get $register name]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [dict get $register master] -> drive vt]} {
+    utl::error FLW 956 "new register $name is a [dict get $register master], which has no scan twin here"
+  }
+  set inst [odb::dbInst_create $block [master_of SDFHx${drive}_ASAP7_75t_$vt] [db_name $name]]
+  set net  [odb::dbNet_create $block [net_name "eco_rank_q_$name"]]
+  [$inst findITerm QN] connect $net
+  dict set new_cells [db_name $name] register
+}
+
+# ----------------------------------------------------------------------------
+# New gates, each after the gates it reads
+# ----------------------------------------------------------------------------
+foreach gate [dict get $patch gates_added] {
+  set name [dict get $gate name]
+  set inst [odb::dbInst_create $block [master_of [dict get $gate master]] $name]
+  [$inst findITerm [dict get $gate output]] connect [odb::dbNet_create $block "${name}_[dict get $gate output]"]
+  dict set new_cells $name gate
+}
+foreach gate [dict get $patch gates_added] {
+  set inst [find_inst [dict get $gate name]]
+  dict for {pin reference} [dict get $gate inputs] {
+    set net [net_of $reference]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+}
+foreach register [dict get $patch registers_added] {
+  set inst [find_inst [dict get $register name]]
+  dict for {pin reference} [dict get $register inputs] {
+    set net [net_of $reference]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+}
+puts "ECO patch: [llength [dict get $patch registers_added]] registers added"
+puts "ECO patch: [llength [dict get $patch gates_added]] gates added"
+
+# ----------------------------------------------------------------------------
+# Changed endpoints
+# ----------------------------------------------------------------------------
+set released {}
+foreach item [dict get $patch reconnect] {
+  set inst_name [dict get $item inst]
+  if {$inst_name eq "port"} {
+    utl::error FLW 957 "output port [dict get $item pin] changed; the patch step does not reconnect ports"
+  }
+  set iterm [[find_inst $inst_name] findITerm [dict get $item pin]]
+  set old_net [$iterm getNet]
+  set new_net [net_of [dict get $item driver]]
+  if {$old_net ne "NULL"} {
+    $iterm disconnect
+    touch $old_net
+    lappend released $old_net
+  }
+  $iterm connect $new_net
+  touch $new_net
+}
+puts "ECO patch: [llength [dict get $patch reconnect]] endpoints reconnected"
+
+# ----------------------------------------------------------------------------
+# Dead gates
+# ----------------------------------------------------------------------------
+# A gate none of whose outputs drives a load is removed, and then its input
+# nets are looked at in turn. Registers, macros and the clock tree stay.
+set removed {}
+set names {}
+foreach net $released { lappend names [$net getName] }
+while {[llength $names] > 0} {
+  set names [lassign $names name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [loads_of $net] > 0} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    if {[llength [$net getBTerms]] == 0} {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      dict unset ::dirty $name
+      odb::dbNet_destroy $net
+    }
+    continue
+  }
+  set inst [$driver getInst]
+  if {[is_storage $inst]} continue
+  set busy 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads_of [$iterm getNet]] > 0} { set busy 1 }
+  }
+  if {$busy} continue
+  foreach iterm [$inst getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || [$other isSpecial]} continue
+    $iterm disconnect
+    touch $other
+    lappend names [$other getName]
+  }
+  lappend removed "[$inst getName] [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+}
+set removed_kinds {}
+foreach item $removed {
+  regsub {x[0-9p]+f?_ASAP7.*} [lindex $item 1] {} kind
+  dict incr removed_kinds $kind
+}
+puts "ECO patch: [llength $removed] dead gates removed ($removed_kinds)"
+set removed_file [open $::env(CBS_ECO_REMOVED) w]
+foreach item $removed { puts $removed_file [lindex $item 0] }
+close $removed_file
+
+# ----------------------------------------------------------------------------
+# Placement beside fan-in and fan-out
+# ----------------------------------------------------------------------------
+# Each new cell starts at the mean of the placed cells it connects to. Cells
+# that touch only other new cells take their neighbours' mean in a later
+# pass. Legalization then moves only new cells.
+set pending [dict keys $new_cells]
+for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
+  set left {}
+  foreach name $pending {
+    set inst [$block findInst $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] eq "CLOCK"} continue
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+        if {[dict exists $new_cells [$peer getName]] && [lsearch -exact $pending [$peer getName]] >= 0} continue
+        lassign [center $peer] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+          set box [$pin getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      lappend left $name
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set pending $left
+}
+if {[llength $pending] > 0} {
+  utl::error FLW 958 "[llength $pending] new cells have no placed neighbour, such as [lindex $pending 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+# A new register takes the nearest leaf net of the tree below the clock
+# source that the patched netlist gives it: the clock gate's output, or the
+# clock port.
+proc leaf_nets {root} {
+  set leaves {}
+  set nets [list $root]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_repeater $inst] || [regexp {^(CKINV|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } elseif {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+set clock_count {}
+foreach register [dict get $patch registers_added] {
+  set inst  [find_inst [dict get $register name]]
+  set clock [dict get $register clock]
+  if {[dict get $clock kind] eq "port"} {
+    set root [[$block findBTerm [dict get $clock name]] getNet]
+    set source [dict get $clock name]
+  } else {
+    set root [[[find_inst [dict get $clock inst]] findITerm [dict get $clock pin]] getNet]
+    set source [dict get $clock inst]
+  }
+  set best NULL
+  set best_distance 0
+  foreach leaf [leaf_nets $root] {
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL"} continue
+    set gap [distance [center [$driver getInst]] [center $inst]]
+    if {$best eq "NULL" || $gap < $best_distance} {
+      set best $leaf
+      set best_distance $gap
+    }
+  }
+  if {$best eq "NULL"} { utl::error FLW 959 "no clock leaf below $source for [$inst getName]" }
+  [$inst findITerm CLK] connect $best
+  touch $best
+  dict incr clock_count $source
+}
+dict for {source count} $clock_count {
+  puts "ECO clock: $count new registers on the tree of $source"
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Each new register is stitched in after the nearest flip-flop of its unit
+# that has a successor in its chain, so that no new register ends a chain.
+# The successor's scan input then reads the new register.
+proc unit_of {name} {
+  regexp {^([^.]+\.[^.]+)} $name -> unit
+  return $unit
+}
+
+proc successor {flop} {
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $new_cells [$inst getName]]} {
+    dict lappend candidates [unit_of [$inst getName]] $inst
+  }
+}
+set used {}
+foreach register [dict get $patch registers_added] {
+  set inst [find_inst [dict get $register name]]
+  set here [center $inst]
+  set unit [unit_of [$inst getName]]
+  set pool [expr {[dict exists $candidates $unit] ? [dict get $candidates $unit] : {}}]
+  set best NULL
+  foreach flop [lsort -command [list apply {{here a b} {
+      expr {[distance [center $a] $here] - [distance [center $b] $here]}}} $here] $pool] {
+    if {[dict exists $used [$flop getName]]} continue
+    set next [successor $flop]
+    if {$next ne "NULL"} {
+      set best $flop
+      break
+    }
+  }
+  if {$best eq "NULL"} { utl::error FLW 960 "no chain of unit $unit to take [$inst getName]" }
+  dict set used [$best getName] 1
+  set scan_net [$next getNet]
+  set enable [[$best findITerm SE] getNet]
+  [$inst findITerm SI] connect $scan_net
+  [$inst findITerm SE] connect $enable
+  $next disconnect
+  $next connect [[$inst findITerm QN] getNet]
+  foreach net [list $scan_net $enable [[$inst findITerm QN] getNet]] { touch $net }
+  puts "ECO scan: [$inst getName] after [$best getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Legalization with the start cells locked
+# ----------------------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+dict for {name kind} $new_cells {
+  foreach iterm [[$block findInst $name] getITerms] { touch [$iterm getNet] }
+}
+puts "ECO place: [dict size $new_cells] new cells legalized, [llength $locked] start cells locked"
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+foreach name [dict keys $::dirty] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO route: [dict size $::dirty] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_rank_patch_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set new_file [open $::env(CBS_ECO_NEW) w]
+foreach name [dict keys $new_cells] { puts $new_file $name }
+close $new_file
+set nets_file [open $::env(CBS_ECO_NETS) w]
+foreach name [dict keys $::dirty] { puts $nets_file $name }
+close $nets_file
+orfs_write_db $::env(RESULTS_DIR)/$::env(CBS_ECO_OUTPUT)
