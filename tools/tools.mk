@@ -56,19 +56,42 @@ synth-units: $(CBS_STAMPS)/synth.sha
 # the real build folder with its inputs one level down. Scan is compared in
 # functional mode: scan_en held low, scan_out off both designs.
 CBS_EQUIV := $(abspath $(CBS_BUILD))/equiv
+# An ECO level proves its synthesized netlist, as it has no placement of its own
+CBS_EQUIV_NETLIST ?= $(CBS_BUILD)/placed.v
 
-$(CBS_STAMPS)/equiv.sha: $(CBS_BUILD)/placed.v $(CBS_NETLIST) FORCE
-	$(call content_stamp,$(CBS_BUILD)/placed.v $(CBS_RTL) $(CBS_LIBS) tools/drop_scan_out.py tools/equiv_job.py,$(CBS_THREADS))
+$(CBS_STAMPS)/equiv.sha: $(CBS_EQUIV_NETLIST) $(CBS_NETLIST) FORCE
+	$(call content_stamp,$(CBS_EQUIV_NETLIST) $(CBS_RTL) $(CBS_LIBS) tools/drop_scan_out.py tools/equiv_job.py,$(CBS_THREADS))
 
 $(CBS_BUILD)/equiv.pass: $(CBS_STAMPS)/equiv.sha
 	@rm -rf $(CBS_EQUIV) $@ && mkdir -p $(CBS_EQUIV)/in
 	@$(SYNTHESIS) ref --top $(CBS_TOP) $(foreach lib,$(CBS_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(CBS_EQUIV)/in/ref.findings -o $(CBS_EQUIV)/in/ref.v $(CBS_RTL) > $(CBS_EQUIV)/ref.log 2>&1 \
 	  || { tail -20 $(CBS_EQUIV)/ref.log; exit 1; }
-	@python3 tools/drop_scan_out.py $(CBS_BUILD)/placed.v $(CBS_EQUIV)/in/placed.v $(CBS_TOP)
+	@python3 tools/drop_scan_out.py $(CBS_EQUIV_NETLIST) $(CBS_EQUIV)/in/placed.v $(CBS_TOP)
 	@cp -r $(CBS_BUILD)/synth/stages $(CBS_EQUIV)/in/stages
 	@python3 tools/equiv_job.py $(CBS_EQUIV) $(CBS_TOP) $(CBS_THREADS) $(CBS_LIBS) > $(CBS_EQUIV)/job.yaml
 	@cd $$(realpath $(CBS_EQUIV)) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1 \
 	  || { tail -30 equiv.log; exit 1; }
 	@grep -h 'Verdict' $(CBS_EQUIV)/equiv.log | tail -1 | cut -c1-160
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Functional difference of an ECO level's netlist from its start level's
+# ----------------------------------------------------------------------------
+# The patched netlist (golden) and the start level's synthesized netlist
+# (candidate) are compared register by register. The endpoints that differ
+# are written by tools/eco_points.py for the patch step. Exit 1 (not
+# equivalent) is the expected answer; 2 and above fail.
+ifneq ($(CBS_ECO_BASE),)
+CBS_ECO_DIFF := $(abspath $(CBS_BUILD))/eco_diff
+
+$(CBS_ECO_POINTS): $(CBS_NETLIST) eco-start tools/eco_points.py tools/eco_diff_job.py
+	@rm -rf $(CBS_ECO_DIFF) && mkdir -p $(CBS_ECO_DIFF)/in
+	@cp $(CBS_NETLIST) $(CBS_ECO_DIFF)/in/patched.v
+	@cp $(CBS_ECO_START_SYNTH) $(CBS_ECO_DIFF)/in/start.v
+	@python3 tools/eco_diff_job.py $(CBS_TOP) $(CBS_THREADS) $(CBS_LIBS) > $(CBS_ECO_DIFF)/job.yaml
+	@cd $$(realpath $(CBS_ECO_DIFF)) && { $(EQUIVALENCE) --config job.yaml > diff.out 2>&1; status=$$?; \
+	  [ $$status -le 1 ] || { tail -20 diff.out; exit 1; }; }
+	@python3 tools/eco_points.py $(CBS_ECO_DIFF)/report.json $@ > $(CBS_ECO_DIFF)/points.log || { tail -5 $(CBS_ECO_DIFF)/points.log; exit 1; }
+	@tail -1 $(CBS_ECO_DIFF)/points.log
+endif
