@@ -73,19 +73,20 @@ $(CBS_ECO_START_ODB) $(CBS_ECO_START_DEF): eco-start
 # ----------------------------------------------------------------------------
 CBS_ECO_RUN = $(ORFS) RUN_SCRIPT=$(CBS_ROOT)/flow/rank_eco.tcl CBS_ECO_PATCH=$(abspath $(CBS_ECO_WORK))/patch.tcl \
               CBS_ECO_NEW=$(abspath $(CBS_ECO_WORK))/new_cells.txt CBS_ECO_NETS=$(abspath $(CBS_ECO_WORK))/changed_nets.txt \
-              CBS_ECO_REMOVED=$(abspath $(CBS_ECO_WORK))/removed_cells.txt
+              CBS_ECO_REMOVED=$(abspath $(CBS_ECO_WORK))/removed_cells.txt \
+              CBS_ECO_NETLIST=$(abspath $(CBS_ECO_WORK))/patched.v
 
 # The endpoints whose function differs come from the equivalence check of
 # the two synthesized netlists (tools/tools.mk)
 CBS_ECO_POINTS := $(CBS_BUILD)/eco_diff/points.txt
 
 $(CBS_STAMPS)/patch.sha: $(CBS_ECO_POINTS) eco-start FORCE
-	$(call content_stamp,$(CBS_ECO_POINTS) $(CBS_NETLIST) $(CBS_ECO_START_SYNTH) $(CBS_ECO_START_ODB) scripts/eco_patch.py flow/rank_eco.tcl flow/config.mk tools/tools.mk,$(CBS_THREADS))
+	$(call content_stamp,$(CBS_ECO_POINTS) $(CBS_NETLIST) $(CBS_ECO_START_SYNTH) $(CBS_ECO_START_ODB) scripts/eco_patch.py scripts/eco_screen.py flow/rank_eco.tcl flow/config.mk tools/tools.mk,$(CBS_THREADS))
 
 $(ORFS_RESULTS)/5_3_patch.odb: $(CBS_STAMPS)/patch.sha
 	@rm -rf $(CBS_ECO_WORK) $(ORFS_RESULTS) && mkdir -p $(CBS_ECO_WORK) $(ORFS_RESULTS)
 	@python3 scripts/eco_patch.py $(CBS_ECO_START_SYNTH) $(CBS_NETLIST) $(CBS_ECO_START)/final/$(CBS_TOP).v \
-	  --points $(CBS_ECO_POINTS) --lef $(CBS_LEFS) --out $(CBS_ECO_WORK)/patch.tcl \
+	  --points $(CBS_ECO_POINTS) --lef $(CBS_LEFS) --lib $(filter-out %margin_monitor_ss.lib,$(CBS_LIBS)) --out $(CBS_ECO_WORK)/patch.tcl \
 	  > $(CBS_ECO_WORK)/patch.log || { tail -5 $(CBS_ECO_WORK)/patch.log; exit 1; }
 	@grep -v '^eco_patch:   ' $(CBS_ECO_WORK)/patch.log
 	@cp $(CBS_ECO_START_ODB) $(ORFS_RESULTS)/5_0_start.odb
@@ -95,6 +96,10 @@ $(ORFS_RESULTS)/5_3_patch.odb: $(CBS_STAMPS)/patch.sha
 	  CBS_ECO_OUTPUT=5_3_patch.odb run > $(CBS_ECO_WORK)/patch_step.log 2>&1 \
 	  || { tail -30 $(CBS_ECO_WORK)/patch_step.log; exit 1; }
 	@grep -h '^ECO' $(CBS_ECO_WORK)/patch_step.log | grep -v '^ECO scan:'
+	@python3 scripts/eco_screen.py $(CBS_NETLIST) $(CBS_ECO_WORK)/patched.v --lef $(CBS_LEFS) \
+	  --lib $(filter-out %margin_monitor_ss.lib,$(CBS_LIBS)) > $(CBS_ECO_WORK)/screen.log \
+	  || { cat $(CBS_ECO_WORK)/screen.log; exit 1; }
+	@grep -v '^eco_screen:   ' $(CBS_ECO_WORK)/screen.log
 
 eco-patch: $(ORFS_RESULTS)/5_3_patch.odb
 

@@ -104,26 +104,30 @@ if {$step eq "repair"} {
     return $state
   }
   lassign [report_state before] setup hold slew cap
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+    > $::env(REPORTS_DIR)/rank_eco_[file rootname [file tail $::env(CBS_ECO_SDC)]]_setup.rpt
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1 \
+    >> $::env(REPORTS_DIR)/rank_eco_[file rootname [file tail $::env(CBS_ECO_SDC)]]_setup.rpt
 
   # Start cells and the nets between them are held, so that the repair sizes
   # only new cells and buffers only changed nets
-  set held_cells 0
+  set held_cells {}
   foreach inst [$block getInsts] {
     if {![dict exists $added [$inst getName]] && ![is_fill $inst]} {
-      set_dont_touch [sta::find_instance [$inst getName]] true
-      incr held_cells
+      lappend held_cells [sta::find_instance [$inst getName]]
     }
   }
-  set held_nets 0
+  set_dont_touch $held_cells
+  set held_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
       set sta_net [sta::find_net [$net getName]]
-      if {$sta_net ne "NULL"} {
-        set_dont_touch $sta_net true
-        incr held_nets
-      }
+      if {$sta_net ne "NULL"} { lappend held_nets $sta_net }
     }
   }
+  set_dont_touch $held_nets
+  set held_cells [llength $held_cells]
+  set held_nets [llength $held_nets]
   puts "ECO held: $held_cells start cells, $held_nets unchanged nets"
 
   set before {}
@@ -562,6 +566,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+write_verilog $::env(CBS_ECO_NETLIST)
 set new_file [open $::env(CBS_ECO_NEW) w]
 foreach name [dict keys $new_cells] { puts $new_file $name }
 close $new_file

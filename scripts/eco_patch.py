@@ -10,9 +10,9 @@ endpoints whose function differs (input pins of registers and macros, and
 output ports) come from an equivalence check of the two netlists, and each
 one's fan-in cone in the new netlist is copied into the block, down to
 registers, macros and ports. New registers are added with their cones. A
-gate of a cone is reused where the old netlist has a gate with the same
-structural key (cell type and the keys of its inputs, down to ports and
-sequential cells) that is still in the block.
+net of a cone is taken from the block instead where a net of the block has
+the same value under random states of the registers and ports, so only new
+logic is added.
 
 Writes the patch as a Tcl dict for flow/rank_eco.tcl and prints a summary by kind.
 """
@@ -131,8 +131,32 @@ def read_directions(lef_paths):
     return masters
 
 
+def read_functions(lib_paths):
+    """Returns {master: {output pin: Python expression}} from Liberty files."""
+    import gzip
+    functions = {}
+    for path in lib_paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as lib:
+            for line in lib:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions.setdefault(cell, {})[pin] = text
+    return functions
+
+
 # ----------------------------------------------------------------------------
-# Structural keys
+# Structural keys and signatures
 # ----------------------------------------------------------------------------
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|fakeram|margin_monitor)")
 
@@ -207,6 +231,51 @@ class Design:
                 stack.pop()
         return self.key[net]
 
+    def simulate(self, functions, leaf_value, mask):
+        """Value of every net under random leaf values, as bit-parallel integers."""
+        value = {}
+        order = []
+        state = {}
+        for net in list(self.driver) + [n for n in self.loads if n not in self.driver]:
+            if net in state:
+                continue
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if state.get(current) == 2:
+                    stack.pop()
+                    continue
+                driver = self.driver.get(current)
+                if driver is None or driver[0] == "port" or self.sequential(driver[0]):
+                    state[current] = 2
+                    order.append(current)
+                    stack.pop()
+                    continue
+                pending = [n for _, n in self.inputs(driver[0]) if state.get(n) != 2]
+                if pending and state.get(current) != 1:
+                    state[current] = 1
+                    stack.extend(pending)
+                    continue
+                state[current] = 2
+                order.append(current)
+                stack.pop()
+        for net in order:
+            driver = self.driver.get(net)
+            if re.fullmatch(r"\d+'b[01]", net):
+                value[net] = mask if net.endswith("1") else 0
+            elif driver is None:
+                value[net] = 0
+            elif driver[0] == "port" or self.sequential(driver[0]):
+                value[net] = leaf_value(driver)
+            else:
+                master = self.instances[driver[0]][0]
+                function = functions.get(master, {}).get(driver[1])
+                if function is None:
+                    raise SystemExit(f"eco_patch: no Liberty function for {master}/{driver[1]}")
+                names = {pin: value[n] for pin, n in self.inputs(driver[0])}
+                value[net] = mask if function.strip() == "1" else eval(function, {}, names) & mask
+        return value
+
     def endpoints(self):
         """Input pins of sequential cells and macros, and output ports: {endpoint: net}."""
         found = {}
@@ -260,22 +329,57 @@ def main():
     parser.add_argument("--points", required=True,
                         help="endpoints whose function differs between the two netlists")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", required=True, help="Liberty files, for the cells' functions")
     parser.add_argument("--out", required=True, help="patch, as a Tcl dict")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
     old = Design(args.old, directions)
     new = Design(args.new, directions)
-    _, block = read_netlist(args.block)
+    start = Design(args.block, directions)
+    block = start.instances
 
-    # Old gates by key; only those still in the block can be reused
-    reusable = {}
-    for net, driver in old.driver.items():
-        if driver[0] == "port" or old.sequential(driver[0]):
-            continue
-        key = old.net_key(net)
-        if driver[0] in block and key not in reusable:
-            reusable[key] = {"kind": "pin", "inst": driver[0], "pin": driver[1]}
+    # Functional reuse: a net of the new netlist whose value under 16,384
+    # random states of the registers, macros and ports equals that of a net
+    # of the start block is taken from the block. The block is simulated
+    # itself, with scan_en low, because its repairs reuse gate and net names
+    # for other functions (an inverter of synthesis can end up as the second
+    # half of an inverter pair). A net that is 0 or 1 in nearly every state
+    # (a decode of several fields, say) looks like a constant or like any
+    # other rare decode, so it is never matched and its gates are copied.
+    # The equivalence check of the result with the new netlist stands
+    # behind every match.
+    functions = read_functions(args.lib)
+    width = 16384
+    rare = width // 256
+    mask = (1 << width) - 1
+    seeds = {}
+
+    def leaf_value(driver):
+        if driver == ("port", "scan_en"):
+            return 0
+        key = f"{driver[0]}/{driver[1]}"
+        if key not in seeds:
+            digest = b""
+            counter = 0
+            while len(digest) * 8 < width:
+                digest += hashlib.sha256(f"{key}:{counter}".encode()).digest()
+                counter += 1
+            seeds[key] = int.from_bytes(digest[:width // 8], "little")
+        return seeds[key]
+
+    start_value = start.simulate(functions, leaf_value, mask)
+    new_value = new.simulate(functions, leaf_value, mask)
+
+    # Gates first, buffers and inverters only where no gate has the value
+    by_value = {}
+    for repeaters in (False, True):
+        for net, driver in start.driver.items():
+            if driver[0] == "port" or start.sequential(driver[0]):
+                continue
+            if bool(re.match(r"(BUF|HB|INV)", start.instances[driver[0]][0])) != repeaters:
+                continue
+            by_value.setdefault(start_value[net], {"kind": "pin", "inst": driver[0], "pin": driver[1]})
 
     new_sequential = sorted(n for n in new.instances if new.sequential(n))
     added = [n for n in new_sequential if n not in block]
@@ -297,7 +401,7 @@ def main():
         changed.append((endpoint, new_endpoints[endpoint]))
 
     # New cones, gate by gate, in an order in which inputs come first
-    gates, net_ref = [], {}
+    gates, net_ref, matched = [], {}, set()
 
     def reference(net):
         stack = [net]
@@ -319,8 +423,9 @@ def main():
                 if kind == "pin" and driver[0] not in block:
                     raise SystemExit(f"eco_patch: {driver[0]} is read by new logic but is not in the block")
                 net_ref[current] = {"kind": kind, "inst": driver[0], "pin": driver[1]}
-            elif key in reusable:
-                net_ref[current] = reusable[key]
+            elif new_value[current] in by_value and rare <= bin(new_value[current]).count("1") <= width - rare:
+                net_ref[current] = by_value[new_value[current]]
+                matched.add(current)
             elif new.instances[driver[0]][0].startswith("BUF"):
                 # Buffers of synthesis are left out, as the layout flow removes them
                 source = new.inputs(driver[0])[0][1]
@@ -375,9 +480,9 @@ def main():
         print(f"eco_patch:   {item['inst']}/{item['pin']}")
     masters = collections.Counter(re.sub(r"x[0-9p]+f?_ASAP7.*", "", g["master"]) for g in gates)
     reused = {(ref["inst"], ref["pin"]) for ref in net_ref.values()
-              if ref["kind"] == "pin" and ref["inst"] in old.instances and not old.sequential(ref["inst"])}
+              if ref["kind"] == "pin" and not start.sequential(ref["inst"])}
     print(f"eco_patch: gates added {len(gates)} ({', '.join(f'{m} {c}' for m, c in sorted(masters.items()))})")
-    print(f"eco_patch: gates of the start block reused {len(reused)}")
+    print(f"eco_patch: nets of the start block reused {len(reused)}")
 
 
 if __name__ == "__main__":
