@@ -3,21 +3,32 @@
 # scan_chains.py : traces and shifts every scan chain of a netlist
 # ============================================================================
 import argparse
+import hashlib
 import os
 import re
+import signal
 import subprocess
+import time
 
-from checks_common import (cell_models, failed, figure, level_setting, passed, read_netlist, read_text,
+from checks_common import (IDENT, cell_models, failed, figure, level_setting, passed, read_netlist, read_text,
                            run_guarded)
 
 CHAINS = 16
 MAX_CHAIN = 1300
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC|ICG)")
+FLOP = re.compile(r"^(SDF|DFF|ASYNC)")
 BUFFER = re.compile(r"^(BUFx|HB\d)")
 INVERTER = re.compile(r"^INVx")
 MONITOR_OUTPUTS = ("code", "strobe")
 CLOCK_TO_OUTPUT_NS = 0.005
+
+# On the release 1.2 netlist of cbs4 the build took 171 s alone and 337 s with
+# its four jobs sharing one core, and the shift took 8 s. The limits allow
+# over four times the shared build and fifteen times the shift, for runs
+# beside other levels' sign-offs.
+BUILD_LIMIT_S = 1500
+SHIFT_LIMIT_S = 120
 
 
 # ----------------------------------------------------------------------------
@@ -159,22 +170,71 @@ def synchronizer_first_stages(netlist):
 # ----------------------------------------------------------------------------
 # Clock-to-output delay
 # ----------------------------------------------------------------------------
-# The kit's flop models switch their output in zero time. A flop that drives
-# a clock gate enable is then evaluated with the clock logic, ahead of the
-# other flops, and the next flop in its chain samples the new value, so the
-# chain shifts short. Every scan flop is wrapped with a 5 ps output delay,
-# far below half the shift period, to remove the race.
-def delayed_flops(path, netlist, work):
-    pins = {}
+# The kit's flop models switch their output in zero time. A flop whose output
+# reaches a clock through logic (a clock gate enable, for example) is then
+# evaluated with the clock logic, ahead of the other flops, and the next flop
+# in its chain samples the new value, so the chain shifts short. These flops
+# are wrapped with a 5 ps output delay, far below half the shift period, to
+# remove the race. The simulator settles the clock logic before it updates
+# any other flop, so the rest keep the kit model. Wrapping every flop gave
+# the same shift lengths at cbs4 and cbs4_fast, but made the build 2.5 times
+# and the shift 18 times longer.
+def clock_cone_flops(netlist):
+    """Scan flops whose output reaches a clock, set or reset pin through logic."""
+    queue = []
     for instance in netlist.instances.values():
-        if SCAN_FLOP.match(instance["master"]):
-            pins.setdefault(instance["master"], set()).update(instance["pins"])
+        master = instance["master"]
+        if master.startswith("ICG"):
+            controls = [p for p in instance["pins"] if p != "GCLK"]
+        elif REGISTER.match(master):
+            controls = [p for p in instance["pins"] if p not in ("D", "SI", "SE", "Q", "QN")]
+        elif master.startswith("fakeram") or master == "margin_monitor":
+            controls = [p for p in instance["pins"] if p.lower() == "clk"]
+        else:
+            continue
+        for pin in controls:
+            queue += [netlist.net(bit) for bit in instance["pins"][pin]]
+
+    cone = set()
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        source = netlist.driver.get(net)
+        if source is None:
+            continue
+        name, output = source
+        master = netlist.instances[name]["master"]
+        if SCAN_FLOP.match(master):
+            cone.add(name)
+        if FLOP.match(master) or master.startswith("fakeram") or master == "margin_monitor":
+            continue
+        for pin, bits in netlist.instances[name]["pins"].items():
+            if pin != output and len(bits) == 1:
+                queue.append(netlist.net(bits[0]))
+    return cone
+
+
+def delayed_flops(path, netlist, cone, work):
+    pins = {}
+    for name in cone:
+        instance = netlist.instances[name]
+        pins.setdefault(instance["master"], set()).update(instance["pins"])
+
+    renamed = []
+
+    def rename(match):
+        if match.group(4).lstrip("\\") not in cone:
+            return match.group(0)
+        renamed.append(match.group(4))
+        return f"{match.group(1)}{match.group(2)}_delayed{match.group(3)}{match.group(4)}"
 
     text = read_text(path)
-    text, renamed = re.subn(r"^(\s*)(SDF[HL]x\d+_ASAP7_75t_\w+)(?=\s)", r"\1\2_delayed", text, flags=re.M)
-    flops = sum(1 for i in netlist.instances.values() if SCAN_FLOP.match(i["master"]))
-    if renamed != flops:
-        failed(f"cannot run: renamed {renamed} scan flop instances of {flops} in {path}")
+    text = re.sub(r"^(\s*)(SDF[HL]x\d+_ASAP7_75t_\w+)(\s+)(" + IDENT + ")", rename, text, flags=re.M)
+    if len(renamed) != len(cone):
+        failed(f"cannot run: renamed {len(renamed)} scan flop instances of {len(cone)} in {path}")
     netlist_copy = os.path.join(work, "delayed_netlist.v")
     with open(netlist_copy, "w") as stream:
         stream.write(text)
@@ -257,6 +317,34 @@ def measured_delays(path, cycles):
     return result
 
 
+def build_stamp(command, sources):
+    """Digest of the build command, the simulator version and every source."""
+    digest = hashlib.sha256()
+    version = subprocess.run(["verilator", "--version"], capture_output=True, text=True)
+    digest.update(" ".join(command).encode())
+    digest.update(version.stdout.encode())
+    for source in sources:
+        with open(source, "rb") as stream:
+            digest.update(stream.read())
+    return digest.hexdigest()
+
+
+def run_limited(command, log_path, limit, step):
+    """Run a step in its own process group, and fail when it ends badly or late."""
+    start = time.monotonic()
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            status = process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            failed(f"cannot run: the {step} passed its {limit} s limit, see {log_path}")
+    if status != 0:
+        failed(f"cannot run: the {step} failed (exit {status}), see {log_path}")
+    return time.monotonic() - start
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -303,24 +391,39 @@ def main():
     cycles = longest + 200
     bench = write_bench(netlist, args.top, cycles, args.work)
     masters = {i["master"] for i in netlist.instances.values()}
-    netlist_copy, wrapper_file = delayed_flops(args.netlist, netlist, args.work)
+    cone = clock_cone_flops(netlist)
+    print(f"scan flops with a clock-to-output delay: {len(cone)}")
+    netlist_copy, wrapper_file = delayed_flops(args.netlist, netlist, cone, args.work)
     sources = [bench, netlist_copy, wrapper_file] + args.model + cell_models(masters, args.work)
 
+    # Build
     # C++ without optimization, because the build dominates the run time
+    objects = os.path.join(args.work, "obj")
     build = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "scan_bench",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
              "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-             "--Mdir", os.path.join(args.work, "obj"), "-o", "scan_bench"] + sources
-    with open(os.path.join(args.work, "build.log"), "w") as log:
-        status = subprocess.run(build, stdout=log, stderr=subprocess.STDOUT, timeout=1500).returncode
-    if status != 0:
-        failed(f"cannot run: Verilator build failed, see {args.work}/build.log")
-    run = [os.path.join(args.work, "obj", "scan_bench"), "+verilator+rand+reset+2", "+verilator+seed+7"]
-    with open(os.path.join(args.work, "run.log"), "w") as log:
-        status = subprocess.run(run, stdout=log, stderr=subprocess.STDOUT, timeout=600).returncode
-    if status != 0:
-        failed(f"cannot run: the simulation failed, see {args.work}/run.log")
-    delays = measured_delays(os.path.join(args.work, "shift.txt"), cycles)
+             "--Mdir", objects, "-o", "scan_bench"] + sources
+    stamp = build_stamp(build, sources)
+    stamp_file = os.path.join(objects, "sources.sha256")
+    binary = os.path.join(objects, "scan_bench")
+    if os.path.isfile(binary) and os.path.isfile(stamp_file) and read_text(stamp_file).strip() == stamp:
+        print(f"simulator build: skipped, sources unchanged (sha256 {stamp[:12]})")
+    else:
+        if os.path.isfile(stamp_file):
+            os.remove(stamp_file)
+        seconds = run_limited(build, os.path.join(args.work, "build.log"), BUILD_LIMIT_S, "simulator build")
+        print(f"simulator build: {seconds:.0f} s")
+        with open(stamp_file, "w") as stream:
+            stream.write(stamp + "\n")
+
+    # Run
+    shift_log = os.path.join(args.work, "shift.txt")
+    if os.path.isfile(shift_log):
+        os.remove(shift_log)
+    run = [binary, "+verilator+rand+reset+2", "+verilator+seed+7"]
+    seconds = run_limited(run, os.path.join(args.work, "run.log"), SHIFT_LIMIT_S, "shift simulation")
+    print(f"shift simulation: {cycles} cycles, {seconds:.0f} s")
+    delays = measured_delays(shift_log, cycles)
 
     # Judge
     for index, (flops, parity) in chains.items():
