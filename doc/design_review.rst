@@ -425,3 +425,102 @@ found them met with margin.
        sign-off
      - +121.1 ps at placement in run r13 and +91.0 ps at sign-off in run
        r14. Closed
+
+5 Rank restriction revision review
+----------------------------------
+
+The plan of the revision ``cbs4_rank_eco`` (specification Section 15) was
+reviewed by a reader who had only the requirements, the plan and the
+released project, and who worked its cases through the RTL and the case
+generator. The findings are listed below with their fixes and the tests or
+runs that cover them. The status column gives the state from run r15, the
+revision's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The exclusion first took commit header bits [19:16], which the
+       released block ignores. The released generator fills ignored bits
+       at random, and 150 of the 161 noisy commits of the four-lane cases
+       have those bits set, one of them to 4'b1111. A sender that is legal
+       for ``cbs4`` would then get zero result words from a block of the
+       same cell name.
+     - serious
+     - The restriction arrives in packet type 6, which is malformed in the
+       released block, and is stored per carrier like ``snr``. No other
+       header bit changes its meaning (interface specification,
+       Section 13).
+     - the released four-lane cases run on the revision with their 89
+       type-6 packets moved to type 14, compared with the released cases
+       beat by beat at every generation (five bad inputs fail the
+       comparison), and ``test=rank_packets`` with restriction packets
+       between commits, beside SNR packets and in noisy headers
+     - bench 15 of 15 on the patched RTL, and the sign-off of run r15.
+       Closed
+   * - E2
+     - A gate at the survival decision in ``cbs_lane_rank`` sees neither
+       the entry's rank nor its subband's exclusion, 11 stages after issue,
+       when the issue slot may already hold the next subband. With one or
+       two entries per lane, a job with no exclusion followed by one that
+       excludes rank 1 would have its last subband judged by the second
+       job's exclusion.
+     - serious
+     - The decision is made at issue, where ``head_entry[1:0]`` and the
+       slot's exclusion are both at hand, by setting the marker bit of an
+       excluded entry. The survival decision is unchanged.
+     - ``test=rank_jobs``: eight jobs of one or two subbands per burst, of
+       four carriers with changing exclusions, lanes of one and two
+       entries; each subband's word changes under the exclusion of the
+       subbands one or two places from it
+     - a probe on the patched RTL saw 98 slot reloads within 11 cycles
+       between subbands whose words differ under each other's exclusion;
+       the bench passes. Closed
+   * - E3
+     - The released ECO stage edits the routed ``cbs4`` (two cells on a
+       scan-output path), and a new flop at a chain's end could lengthen
+       ``scan_out``, already the worst functional path. With every start
+       cell locked the repair edits nothing; with the repair free, an
+       upsized start cell moves and fails ``[frozen] placement``.
+     - serious
+     - Start cells are ``dont_touch`` during the repair and locked for
+       legalization. The repair sizes new cells and buffers changed nets,
+       and a start cell may only take SLVT in the same footprint, counted
+       in ``cells_resized``. No new flop ends a chain.
+     - the frozen figures of run r15 and the ``scan_out`` slack in
+       ``func`` before and after the ECO
+     - FILLED-E3
+   * - E4
+     - Cells of the routed start block are found by the names of its
+       synthesis, but the layout's repairs reuse names for other
+       functions. In the first ECO, an inverter of synthesis that the
+       repair had made the second half of an inverter pair was reused as
+       an inverter, and 23 registers of the ECO netlist differed from the
+       patched netlist (sign-off equivalence, gate-level simulation).
+     - serious
+     - The patch takes a start net only where the start block's own
+       netlist, simulated under 16,384 random states, gives the same value
+       as the patched netlist, and never for a nearly constant net. A
+       second random-state screen follows the patch step, and the sign-off
+       proves the result.
+     - ``scripts/eco_screen.py`` after every patch step (it fails the
+       first ECO netlist at 7 endpoints), and the sign-off's ``equiv`` and
+       ``gatesim``
+     - FILLED-E4
+
+The review's lesser notes are covered as follows. CI proves the patched
+synthesized netlist equal to the patched RTL (``make
+LEVEL=cbs4_rank_eco equiv``) and its CI time was measured alone. Each new
+register takes the clock net that the patched netlist gives it: the 32
+exclusion bits of the lanes' slots sit on their slots' clock gates, and the
+56 others on the ungated tree, as their neighbours. The new registers are
+stitched after the nearest flip-flop of their own unit. The scan shift
+check, which stopped at its 600 s limit in the release 1.2 run, now builds
+in 171 s and shifts in 8 s at ``cbs4`` (commit 9583be0).

@@ -71,7 +71,7 @@ $(CBS_ECO_START_ODB) $(CBS_ECO_START_DEF): eco-start
 # ----------------------------------------------------------------------------
 # Patch: new logic, placement, clock, scan and routing
 # ----------------------------------------------------------------------------
-CBS_ECO_RUN = $(ORFS) RUN_SCRIPT=$(CBS_ROOT)/flow/rank_eco.tcl CBS_ECO_PATCH=$(abspath $(CBS_ECO_WORK))/patch.tcl \
+CBS_ECO_RUN = $(ORFS) CBS_ECO_PATCH=$(abspath $(CBS_ECO_WORK))/patch.tcl \
               CBS_ECO_NEW=$(abspath $(CBS_ECO_WORK))/new_cells.txt CBS_ECO_NETS=$(abspath $(CBS_ECO_WORK))/changed_nets.txt \
               CBS_ECO_REMOVED=$(abspath $(CBS_ECO_WORK))/removed_cells.txt \
               CBS_ECO_NETLIST=$(abspath $(CBS_ECO_WORK))/patched.v
@@ -81,7 +81,7 @@ CBS_ECO_RUN = $(ORFS) RUN_SCRIPT=$(CBS_ROOT)/flow/rank_eco.tcl CBS_ECO_PATCH=$(a
 CBS_ECO_POINTS := $(CBS_BUILD)/eco_diff/points.txt
 
 $(CBS_STAMPS)/patch.sha: $(CBS_ECO_POINTS) eco-start FORCE
-	$(call content_stamp,$(CBS_ECO_POINTS) $(CBS_NETLIST) $(CBS_ECO_START_SYNTH) $(CBS_ECO_START_ODB) scripts/eco_patch.py scripts/eco_screen.py flow/rank_eco.tcl flow/config.mk tools/tools.mk,$(CBS_THREADS))
+	$(call content_stamp,$(CBS_ECO_POINTS) $(CBS_NETLIST) $(CBS_ECO_START_SYNTH) $(CBS_ECO_START_ODB) scripts/eco_patch.py scripts/eco_screen.py flow/rank_eco.tcl flow/rank_eco_procs.tcl flow/config.mk tools/tools.mk,$(CBS_THREADS))
 
 $(ORFS_RESULTS)/5_3_patch.odb: $(CBS_STAMPS)/patch.sha
 	@rm -rf $(CBS_ECO_WORK) $(ORFS_RESULTS) && mkdir -p $(CBS_ECO_WORK) $(ORFS_RESULTS)
@@ -92,7 +92,7 @@ $(ORFS_RESULTS)/5_3_patch.odb: $(CBS_STAMPS)/patch.sha
 	@cp $(CBS_ECO_START_ODB) $(ORFS_RESULTS)/5_0_start.odb
 	@cp $(dir $(CBS_ECO_START_ODB))/*.sdc $(ORFS_RESULTS)/
 	@echo "eco patch: $(CBS_ECO_WORK)/patch_step.log"
-	@$(CBS_ECO_RUN) RUN_LOG_NAME_STEM=5_3_patch CBS_ECO_STEP=patch CBS_ECO_INPUT=5_0_start.odb \
+	@$(CBS_ECO_RUN) RUN_SCRIPT=$(CBS_ROOT)/flow/rank_eco.tcl RUN_LOG_NAME_STEM=5_3_patch CBS_ECO_STEP=patch CBS_ECO_INPUT=5_0_start.odb \
 	  CBS_ECO_OUTPUT=5_3_patch.odb run > $(CBS_ECO_WORK)/patch_step.log 2>&1 \
 	  || { tail -30 $(CBS_ECO_WORK)/patch_step.log; exit 1; }
 	@grep -h '^ECO' $(CBS_ECO_WORK)/patch_step.log | grep -v '^ECO scan:'
@@ -106,10 +106,12 @@ eco-patch: $(ORFS_RESULTS)/5_3_patch.odb
 # ----------------------------------------------------------------------------
 # Repair on the sign-off extraction, mode func and then mode shift
 # ----------------------------------------------------------------------------
+# The extraction reads the configuration's corners and files; its frozen
+# table, which follows the patch step, does not count.
 CBS_ECO_MODES := func shift
 
 $(CBS_STAMPS)/eco.sha: $(ORFS_RESULTS)/5_3_patch.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/5_3_patch.odb flow/rank_eco.tcl $(CBS_SDC) $(CBS_CONFIG),$(CBS_THREADS) $(CBS_ECO_MODES))
+	$(call content_stamp,$(ORFS_RESULTS)/5_3_patch.odb flow/rank_eco_repair.tcl flow/rank_eco_procs.tcl $(CBS_SDC) $(CBS_DESIGN) signoff/$(CBS_LEVEL).limits.toml,$(CBS_THREADS) $(CBS_ECO_MODES))
 
 $(ORFS_RESULTS)/5_route.odb: $(CBS_STAMPS)/eco.sha
 	@rm -rf $(CBS_ECO_WORK)/func $(CBS_ECO_WORK)/shift
@@ -117,13 +119,13 @@ $(ORFS_RESULTS)/5_route.odb: $(CBS_STAMPS)/eco.sha
 	for mode in $(CBS_ECO_MODES); do \
 	  folder=$(CBS_ECO_WORK)/$$mode; mkdir -p $$folder; \
 	  if [ "$$extracted" != "$$input" ]; then \
-	    $(CBS_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_def_$$mode CBS_ECO_STEP=def CBS_ECO_INPUT=$$input \
+	    $(CBS_ECO_RUN) RUN_SCRIPT=$(CBS_ROOT)/flow/rank_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_def_$$mode CBS_ECO_STEP=def CBS_ECO_INPUT=$$input \
 	      CBS_ECO_DEF=$(abspath $(CBS_ECO_WORK))/$$mode/$(CBS_TOP).def run > $$folder/def.log 2>&1 || { tail -20 $$folder/def.log; exit 1; }; \
 	    signoff run $(CONFIG) --only parasitics -D layout=$$folder --out $$folder/signoff \
 	      > $$folder/extraction.log 2>&1 || { tail -20 $$folder/extraction.log; exit 1; }; \
 	    spef=$(abspath $(CBS_ECO_WORK))/$$mode/signoff/parasitics; extracted=$$input; \
 	  fi; \
-	  $(CBS_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$$mode CBS_ECO_STEP=repair CBS_ECO_INPUT=$$input \
+	  $(CBS_ECO_RUN) RUN_SCRIPT=$(CBS_ROOT)/flow/rank_eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode CBS_ECO_INPUT=$$input \
 	    CBS_ECO_OUTPUT=5_4_eco_$$mode.odb CBS_ECO_SDC=constraints/cbs_$$mode.sdc \
 	    CBS_ECO_SPEF_SS=$$spef/SS.spef CBS_ECO_SPEF_FF=$$spef/FF.spef \
 	    run > $(CBS_ECO_WORK)/eco_$$mode.log 2>&1 || { tail -30 $(CBS_ECO_WORK)/eco_$$mode.log; exit 1; }; \
@@ -156,3 +158,8 @@ eco-ci: eco-source eco-front equiv signoff-early
 
 # The sign-off reads the revision's bench and cases from the patched copy
 signoff-full record-level front: eco-source
+
+# The frozen table's exceptions follow the patch step's lists
+.PHONY: eco-frozen
+eco-frozen: $(ORFS_RESULTS)/5_3_patch.odb
+	python3 scripts/eco_frozen.py $(CBS_CONFIG) --new $(CBS_ECO_WORK)/new_cells.txt --removed $(CBS_ECO_WORK)/removed_cells.txt

@@ -1,13 +1,13 @@
 # ============================================================================
 # rank_eco.tcl : functional ECO on the routed four-lane block
 # ============================================================================
-# Three steps, by CBS_ECO_STEP. "patch" reads the start database
+# Two steps, by CBS_ECO_STEP. "patch" reads the start database
 # CBS_ECO_INPUT and the patch CBS_ECO_PATCH (a Tcl dict written by
 # scripts/eco_patch.py), adds the new cells, reconnects the changed
 # endpoints, removes dead gates, places, clocks and stitches the new cells,
-# routes the changed nets and writes CBS_ECO_OUTPUT. "def" writes a database as DEF for the sign-off
-# extraction. "repair" times one mode on that extraction and repairs it with
-# every start cell held (CBS_ECO_NEW lists the cells the patch added).
+# routes the changed nets and writes CBS_ECO_OUTPUT. "def" writes a database
+# as DEF for the sign-off extraction. flow/rank_eco_repair.tcl repairs the
+# result on that extraction.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -26,169 +26,7 @@ read_db $::env(RESULTS_DIR)/$input
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# ----------------------------------------------------------------------------
-# Shared procedures
-# ----------------------------------------------------------------------------
-proc is_fill {inst} {
-  regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]
-}
-
-proc is_storage {inst} {
-  set master [$inst getMaster]
-  expr {[regexp {^(SDF|DFF|ICG|DLL|DHL)} [$master getName]] || [$master getType] eq "BLOCK"}
-}
-
-proc is_repeater {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-proc loads_of {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr count }
-  }
-  return $count
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-
-# Nets whose pins change are routed again
-set ::dirty {}
-proc touch {net} {
-  if {$net ne "NULL" && ![$net isSpecial]} { dict set ::dirty [$net getName] 1 }
-}
-
-# ----------------------------------------------------------------------------
-# Repair step
-# ----------------------------------------------------------------------------
-if {$step eq "repair"} {
-  read_spef -corner slow $::env(CBS_ECO_SPEF_SS)
-  read_spef -corner fast $::env(CBS_ECO_SPEF_FF)
-  set ::clock_tree_built 1
-  read_sdc $::env(CBS_ECO_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_propagated_clock [all_clocks]
-  puts "ECO mode: $::env(CBS_ECO_SDC)"
-
-  set added {}
-  foreach name [split [string trim [read [open $::env(CBS_ECO_NEW)]]] "\n"] {
-    dict set added $name 1
-  }
-  set changed_nets {}
-  foreach name [split [string trim [read [open $::env(CBS_ECO_NETS)]]] "\n"] {
-    dict set changed_nets $name 1
-  }
-
-  # Setup is held to 5 ps at SS and hold to 5 ps at FF, as in the stage
-  # that closed the start block
-  set setup_margin 5.0
-  set hold_margin  5.0
-  proc report_state {label} {
-    set state [list [worst_slack -max] [worst_slack -min] \
-      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $label {*}$state]
-    return $state
-  }
-  lassign [report_state before] setup hold slew cap
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
-    > $::env(REPORTS_DIR)/rank_eco_[file rootname [file tail $::env(CBS_ECO_SDC)]]_setup.rpt
-  report_checks -path_delay max -fields {slew cap fanout} -digits 1 \
-    >> $::env(REPORTS_DIR)/rank_eco_[file rootname [file tail $::env(CBS_ECO_SDC)]]_setup.rpt
-
-  # Start cells and the nets between them are held, so that the repair sizes
-  # only new cells and buffers only changed nets
-  set held_cells {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $added [$inst getName]] && ![is_fill $inst]} {
-      lappend held_cells [sta::find_instance [$inst getName]]
-    }
-  }
-  set_dont_touch $held_cells
-  set held_nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
-      set sta_net [sta::find_net [$net getName]]
-      if {$sta_net ne "NULL"} { lappend held_nets $sta_net }
-    }
-  }
-  set_dont_touch $held_nets
-  set held_cells [llength $held_cells]
-  set held_nets [llength $held_nets]
-  puts "ECO held: $held_cells start cells, $held_nets unchanged nets"
-
-  set before {}
-  foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-  if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0} {
-    puts "ECO edits: 0 (every margin met)"
-    orfs_write_db $::env(RESULTS_DIR)/$::env(CBS_ECO_OUTPUT)
-    exit
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  repair_design
-  if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
-  if {$hold < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
-
-  # A start cell may only change its threshold voltage, to the same footprint
-  set moved {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[is_fill $inst]} continue
-    if {![dict exists $before $name]} {
-      puts "ECO change: added [$inst getName] ([[$inst getMaster] getName])"
-      lappend moved $inst
-    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-      if {![dict exists $added $name]} {
-        utl::error FLW 951 "start cell $name was resized from [dict get $before $name]"
-      }
-      puts "ECO change: resized $name to [[$inst getMaster] getName]"
-      lappend moved $inst
-    }
-  }
-  puts "ECO edits: [llength $moved] cells added or resized"
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-
-  foreach inst $moved {
-    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-  }
-  foreach name [dict keys $::dirty] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "ECO nets routed again: [dict size $::dirty]"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_rank_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  report_state after
-  orfs_write_db $::env(RESULTS_DIR)/$::env(CBS_ECO_OUTPUT)
-  exit
-}
+source [file join [file dirname [info script]] rank_eco_procs.tcl]
 
 # ----------------------------------------------------------------------------
 # Patch step: read the patch
@@ -243,11 +81,6 @@ proc net_of {reference} {
   }
 }
 
-proc master_of {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} { utl::error FLW 955 "no cell $name in the libraries" }
-  return $master
-}
 
 # ----------------------------------------------------------------------------
 # New registers, as scan flip-flops of the same threshold voltage

@@ -253,6 +253,24 @@ $(CBS_PICTURE): $(CBS_STAMPS)/picture.sha
 	@grep -h '^Picture cells' $(CBS_BUILD)/picture.log
 
 # ----------------------------------------------------------------------------
+# ECO cells picture
+# ----------------------------------------------------------------------------
+# Cells that an ECO level added and removed, drawn over its start level's
+# placement. Neither DEF is built here, because each one is a full run.
+CBS_ECO_PICTURE := doc/$(CBS_LEVEL)_eco_cells.png
+
+.PHONY: eco-picture
+eco-picture:
+	@[ -n "$(CBS_ECO_BASE)" ] || { echo "eco-picture: level $(CBS_LEVEL) is not made as an ECO"; exit 1; }
+	@for def in $(CBS_ECO_START_DEF) $(CBS_FINAL)/$(CBS_TOP).def; do \
+	  test -s $$def || { echo "eco-picture: no $$def"; exit 1; }; \
+	done
+	@rm -f $(CBS_ECO_PICTURE)
+	@$(PYTHON_EXE) scripts/eco_picture.py $(CBS_ECO_START_DEF) $(CBS_FINAL)/$(CBS_TOP).def $(CBS_ECO_PICTURE) \
+	  $(CBS_LEVEL) $(CBS_ECO_BASE) $(CBS_LEFS)
+	@test -s $(CBS_ECO_PICTURE) || { echo "eco-picture: no picture written"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Pin table
 # ----------------------------------------------------------------------------
 # Generated from the final DEF for the integration notes. The three-lane

@@ -170,3 +170,303 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Frozen start
+# ----------------------------------------------------------------------------
+# The revision is an ECO on the final layout of cbs4, which make rebuilds byte
+# for byte from the released sources (its DEF is release 1.1's).
+[frozen]
+start  = "build/cbs4/final/cbs4_top.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "functional ECO of the rank restriction on the routed four-lane block: the patch removes gates left without a load and adds registers to the clock tree"
+# except list: written by scripts/eco_frozen.py (make eco-frozen)
+# 88 new registers, each a new sink of the clock tree, and
+# 169 start gates that the patch left without a load
+except = [
+  "u_cbs.gen_lane[0].u_lane.u_matrix.gen_slot[0].exclusion_q[0]$_DFF_P_",
+  "u_cbs.gen_lane[0].u_lane.u_matrix.gen_slot[0].exclusion_q[1]$_DFF_P_",
+  "u_cbs.gen_lane[0].u_lane.u_matrix.gen_slot[0].exclusion_q[2]$_DFF_P_",
+  "u_cbs.gen_lane[0].u_lane.u_matrix.gen_slot[0].exclusion_q[3]$_DFF_P_",
+  "u_cbs.gen_lane[0].u_lane.u_matrix.gen_slot[1].exclusion_q[0]$_DFF_P_",
+  "u_cbs.gen_lane[0].u_lane.u_matrix.gen_slot[1].exclusion_q[1]$_DFF_P_",
+  "u_cbs.gen_lane[0].u_lane.u_matrix.gen_slot[1].exclusion_q[2]$_DFF_P_",
+  "u_cbs.gen_lane[0].u_lane.u_matrix.gen_slot[1].exclusion_q[3]$_DFF_P_",
+  "u_cbs.gen_lane[1].u_lane.u_matrix.gen_slot[0].exclusion_q[0]$_DFF_P_",
+  "u_cbs.gen_lane[1].u_lane.u_matrix.gen_slot[0].exclusion_q[1]$_DFF_P_",
+  "u_cbs.gen_lane[1].u_lane.u_matrix.gen_slot[0].exclusion_q[2]$_DFF_P_",
+  "u_cbs.gen_lane[1].u_lane.u_matrix.gen_slot[0].exclusion_q[3]$_DFF_P_",
+  "u_cbs.gen_lane[1].u_lane.u_matrix.gen_slot[1].exclusion_q[0]$_DFF_P_",
+  "u_cbs.gen_lane[1].u_lane.u_matrix.gen_slot[1].exclusion_q[1]$_DFF_P_",
+  "u_cbs.gen_lane[1].u_lane.u_matrix.gen_slot[1].exclusion_q[2]$_DFF_P_",
+  "u_cbs.gen_lane[1].u_lane.u_matrix.gen_slot[1].exclusion_q[3]$_DFF_P_",
+  "u_cbs.gen_lane[2].u_lane.u_matrix.gen_slot[0].exclusion_q[0]$_DFF_P_",
+  "u_cbs.gen_lane[2].u_lane.u_matrix.gen_slot[0].exclusion_q[1]$_DFF_P_",
+  "u_cbs.gen_lane[2].u_lane.u_matrix.gen_slot[0].exclusion_q[2]$_DFF_P_",
+  "u_cbs.gen_lane[2].u_lane.u_matrix.gen_slot[0].exclusion_q[3]$_DFF_P_",
+  "u_cbs.gen_lane[2].u_lane.u_matrix.gen_slot[1].exclusion_q[0]$_DFF_P_",
+  "u_cbs.gen_lane[2].u_lane.u_matrix.gen_slot[1].exclusion_q[1]$_DFF_P_",
+  "u_cbs.gen_lane[2].u_lane.u_matrix.gen_slot[1].exclusion_q[2]$_DFF_P_",
+  "u_cbs.gen_lane[2].u_lane.u_matrix.gen_slot[1].exclusion_q[3]$_DFF_P_",
+  "u_cbs.gen_lane[3].u_lane.u_matrix.gen_slot[0].exclusion_q[0]$_DFF_P_",
+  "u_cbs.gen_lane[3].u_lane.u_matrix.gen_slot[0].exclusion_q[1]$_DFF_P_",
+  "u_cbs.gen_lane[3].u_lane.u_matrix.gen_slot[0].exclusion_q[2]$_DFF_P_",
+  "u_cbs.gen_lane[3].u_lane.u_matrix.gen_slot[0].exclusion_q[3]$_DFF_P_",
+  "u_cbs.gen_lane[3].u_lane.u_matrix.gen_slot[1].exclusion_q[0]$_DFF_P_",
+  "u_cbs.gen_lane[3].u_lane.u_matrix.gen_slot[1].exclusion_q[1]$_DFF_P_",
+  "u_cbs.gen_lane[3].u_lane.u_matrix.gen_slot[1].exclusion_q[2]$_DFF_P_",
+  "u_cbs.gen_lane[3].u_lane.u_matrix.gen_slot[1].exclusion_q[3]$_DFF_P_",
+  "u_cbs.u_gram_store.job_exclusion_q[0]$_DFFE_PP_",
+  "u_cbs.u_gram_store.job_exclusion_q[1]$_DFFE_PP_",
+  "u_cbs.u_gram_store.job_exclusion_q[2]$_DFFE_PP_",
+  "u_cbs.u_gram_store.job_exclusion_q[3]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[0][0]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[0][1]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[0][2]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[0][3]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[1][0]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[1][1]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[1][2]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[1][3]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[2][0]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[2][1]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[2][2]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[2][3]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[3][0]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[3][1]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[3][2]$_DFFE_PP_",
+  "u_cbs.u_ingress.exclusion_q[3][3]$_DFFE_PP_",
+  "u_cbs.u_ingress.job_exclusion_q[0]$_DFFE_PP_",
+  "u_cbs.u_ingress.job_exclusion_q[1]$_DFFE_PP_",
+  "u_cbs.u_ingress.job_exclusion_q[2]$_DFFE_PP_",
+  "u_cbs.u_ingress.job_exclusion_q[3]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[0][28]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[0][29]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[0][30]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[0][31]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[1][28]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[1][29]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[1][30]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[1][31]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[2][28]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[2][29]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[2][30]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[2][31]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[3][28]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[3][29]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[3][30]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[3][31]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[4][28]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[4][29]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[4][30]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[4][31]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[5][28]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[5][29]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[5][30]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[5][31]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[6][28]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[6][29]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[6][30]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[6][31]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[7][28]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[7][29]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[7][30]$_DFFE_PP_",
+  "u_cbs.u_ingress.u_job_queue.entry_q[7][31]$_DFFE_PP_",
+  "_058118_",
+  "_058119_",
+  "_058120_",
+  "_058121_",
+  "_058123_",
+  "_058125_",
+  "_058126_",
+  "_058128_",
+  "_058129_",
+  "_058133_",
+  "_058168_",
+  "_058169_",
+  "_058170_",
+  "_058171_",
+  "_058172_",
+  "_058173_",
+  "_058174_",
+  "_058175_",
+  "_058176_",
+  "_058177_",
+  "_058178_",
+  "_058179_",
+  "_058181_",
+  "_058182_",
+  "_060007_",
+  "_060008_",
+  "_060009_",
+  "_060010_",
+  "_060011_",
+  "_060012_",
+  "_060013_",
+  "_060014_",
+  "_060015_",
+  "_060016_",
+  "_060017_",
+  "_060018_",
+  "_060019_",
+  "_060020_",
+  "_060021_",
+  "_060022_",
+  "_060023_",
+  "_060024_",
+  "_060025_",
+  "_060026_",
+  "_060027_",
+  "_060028_",
+  "_060029_",
+  "_060030_",
+  "_060031_",
+  "_060032_",
+  "_073826_",
+  "_073827_",
+  "_073828_",
+  "_073829_",
+  "_073830_",
+  "_073831_",
+  "_073832_",
+  "_073833_",
+  "_073834_",
+  "_073835_",
+  "_073836_",
+  "_073837_",
+  "_073838_",
+  "_073839_",
+  "_073840_",
+  "_073841_",
+  "_073842_",
+  "_073843_",
+  "_073844_",
+  "_073845_",
+  "_073846_",
+  "_073847_",
+  "_073848_",
+  "_073849_",
+  "_073850_",
+  "_073851_",
+  "_073852_",
+  "_073853_",
+  "_073854_",
+  "_073855_",
+  "_073856_",
+  "_073857_",
+  "_073858_",
+  "_073859_",
+  "_073860_",
+  "_073861_",
+  "_073862_",
+  "_073863_",
+  "_073864_",
+  "_073865_",
+  "_073866_",
+  "_073867_",
+  "_073868_",
+  "_073869_",
+  "_073870_",
+  "_073871_",
+  "_073872_",
+  "_073891_",
+  "_073892_",
+  "_073893_",
+  "_073894_",
+  "_073895_",
+  "_073896_",
+  "_073897_",
+  "_073898_",
+  "_073899_",
+  "_073900_",
+  "_073901_",
+  "_073902_",
+  "_073903_",
+  "_073904_",
+  "_073905_",
+  "_073906_",
+  "_073907_",
+  "_073908_",
+  "_073909_",
+  "_073910_",
+  "_073911_",
+  "_073912_",
+  "_073913_",
+  "_073914_",
+  "_073915_",
+  "_073916_",
+  "_073917_",
+  "_073918_",
+  "_073919_",
+  "_073920_",
+  "_073921_",
+  "_073922_",
+  "_073923_",
+  "_073924_",
+  "_073925_",
+  "_073926_",
+  "_073927_",
+  "_073928_",
+  "_073929_",
+  "_073930_",
+  "_073931_",
+  "_073932_",
+  "_073933_",
+  "_073934_",
+  "_074034_",
+  "_074049_",
+  "_083949_",
+  "_083950_",
+  "_083951_",
+  "_083952_",
+  "_083953_",
+  "_083954_",
+  "_083955_",
+  "_083956_",
+  "_083957_",
+  "_083958_",
+  "_083988_",
+  "_083989_",
+  "_083990_",
+  "_083991_",
+  "_083992_",
+  "_083993_",
+  "_083998_",
+  "_083999_",
+  "_084000_",
+  "_084001_",
+  "_084006_",
+  "_084007_",
+  "_088942_",
+  "_092190_",
+  "_092319_",
+  "_095430_",
+]
+# end of the except list
+
+# ----------------------------------------------------------------------------
+# ECO goals
+# ----------------------------------------------------------------------------
+# Bounds from the specification's estimate of the patch (Section 15.5): no
+# start cell moves; 88 registers, about 380 gates and up to 130 repair
+# buffers are added; about 170 dead gates are removed; only threshold swaps
+# resize start cells; about 1,100 nets are routed again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
