@@ -80,15 +80,15 @@ CBS_ECO_RUN = $(ORFS) CBS_ECO_PATCH=$(abspath $(CBS_ECO_WORK))/patch.tcl \
 # the two synthesized netlists (tools/tools.mk)
 CBS_ECO_POINTS := $(CBS_BUILD)/eco_diff/points.txt
 
-$(CBS_STAMPS)/patch.sha: $(CBS_ECO_POINTS) eco-start FORCE
-	$(call content_stamp,$(CBS_ECO_POINTS) $(CBS_NETLIST) $(CBS_ECO_START_SYNTH) $(CBS_ECO_START_ODB) scripts/eco_patch.py scripts/eco_screen.py flow/rank_eco.tcl flow/rank_eco_procs.tcl flow/config.mk tools/tools.mk,$(CBS_THREADS))
+# The patch (tools/tools.mk) proves each net it takes from the start block
+CBS_ECO_PATCH_FILE := $(CBS_BUILD)/eco_patch.tcl
+
+$(CBS_STAMPS)/patch.sha: $(CBS_ECO_PATCH_FILE) eco-start FORCE
+	$(call content_stamp,$(CBS_ECO_PATCH_FILE) $(CBS_NETLIST) $(CBS_ECO_START_ODB) scripts/eco_screen.py flow/rank_eco.tcl flow/rank_eco_procs.tcl flow/config.mk tools/tools.mk,$(CBS_THREADS))
 
 $(ORFS_RESULTS)/5_3_patch.odb: $(CBS_STAMPS)/patch.sha
 	@rm -rf $(CBS_ECO_WORK) $(ORFS_RESULTS) && mkdir -p $(CBS_ECO_WORK) $(ORFS_RESULTS)
-	@python3 scripts/eco_patch.py $(CBS_ECO_START_SYNTH) $(CBS_NETLIST) $(CBS_ECO_START)/final/$(CBS_TOP).v \
-	  --points $(CBS_ECO_POINTS) --lef $(CBS_LEFS) --lib $(filter-out %margin_monitor_ss.lib,$(CBS_LIBS)) --out $(CBS_ECO_WORK)/patch.tcl \
-	  > $(CBS_ECO_WORK)/patch.log || { tail -5 $(CBS_ECO_WORK)/patch.log; exit 1; }
-	@grep -v '^eco_patch:   ' $(CBS_ECO_WORK)/patch.log
+	@cp $(CBS_ECO_PATCH_FILE) $(CBS_ECO_WORK)/patch.tcl
 	@cp $(CBS_ECO_START_ODB) $(ORFS_RESULTS)/5_0_start.odb
 	@cp $(dir $(CBS_ECO_START_ODB))/*.sdc $(ORFS_RESULTS)/
 	@echo "eco patch: $(CBS_ECO_WORK)/patch_step.log"

@@ -305,6 +305,68 @@ def tcl_word(value):
     return "{" + text + "}"
 
 
+def cone_netlist(path, design, outputs, inputs=()):
+    """Writes the fan-in cones of outputs {port: net} of a design as a module
+    'cones' whose inputs are its sequential cells' outputs and ports, and
+    the names given in inputs; returns the input names it needs."""
+    instances, leaves = set(), {}
+    stack = list(outputs.values())
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = design.driver.get(net)
+        if driver is None or re.fullmatch(r"\d+'b[01]", net):
+            continue
+        if driver[0] == "port" or design.sequential(driver[0]):
+            leaves[net] = "leaf_" + re.sub(r"\W", "_", f"{driver[0]}__{driver[1]}")
+            continue
+        instances.add(driver[0])
+        stack += [n for _, n in design.inputs(driver[0])]
+
+    def name(net):
+        if net in leaves:
+            return leaves[net]
+        if re.fullmatch(r"\d+'b[01]", net):
+            return net
+        return "\\" + net + " "
+
+    names = sorted(set(leaves.values()) | set(inputs))
+    if path is None:
+        return names
+    lines = ["module cones(" + ", ".join(names + sorted(outputs)) + ");"]
+    lines += [f"  input {leaf};" for leaf in names]
+    lines += [f"  output {port};" for port in sorted(outputs)]
+    wires = {n for inst in instances for n in design.instances[inst][1].values()} - set(leaves)
+    lines += [f"  wire {name(n)};" for n in sorted(wires) if not re.fullmatch(r"\d+'b[01]", n)]
+    for inst in sorted(instances):
+        master, pins = design.instances[inst]
+        lines.append(f"  {master} \\{inst} (" + ", ".join(f".{pin}({name(n)})" for pin, n in sorted(pins.items())) + ");")
+    lines += [f"  assign {port} = {name(net)};" for port, net in sorted(outputs.items())]
+    lines.append("endmodule")
+    open(path, "w").write("\n".join(lines) + "\n")
+    return names
+
+
+def write_cones(folder, new, start, matched, net_ref):
+    """Both sides of every functional match, for the equivalence checker."""
+    import os
+    os.makedirs(folder, exist_ok=True)
+    golden, candidate, index = {}, {}, []
+    for number, net in enumerate(matched):
+        ref = net_ref[net]
+        port = f"match_{number}"
+        golden[port] = net
+        candidate[port] = start.instances[ref["inst"]][1][ref["pin"]]
+        index.append(f"{port} {net}")
+    inputs = set(cone_netlist(None, new, golden)) | set(cone_netlist(None, start, candidate))
+    cone_netlist(os.path.join(folder, "golden.v"), new, golden, inputs)
+    cone_netlist(os.path.join(folder, "candidate.v"), start, candidate, inputs)
+    open(os.path.join(folder, "matches.txt"), "w").write("\n".join(index) + "\n")
+
+
 def read_points(path):
     """Changed endpoints, one a line: 'pin INSTANCE PIN' or 'port NAME'."""
     points = []
@@ -331,7 +393,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files, for the cells' functions")
     parser.add_argument("--out", required=True, help="patch, as a Tcl dict")
+    parser.add_argument("--banned", help="nets of the new netlist whose functional match failed its proof")
+    parser.add_argument("--cones", help="folder for the two netlists that prove each functional match")
     args = parser.parse_args()
+    banned = set()
+    if args.banned:
+        banned = {line.strip() for line in open(args.banned) if line.strip()}
 
     directions = read_directions(args.lef)
     old = Design(args.old, directions)
@@ -423,7 +490,8 @@ def main():
                 if kind == "pin" and driver[0] not in block:
                     raise SystemExit(f"eco_patch: {driver[0]} is read by new logic but is not in the block")
                 net_ref[current] = {"kind": kind, "inst": driver[0], "pin": driver[1]}
-            elif new_value[current] in by_value and rare <= bin(new_value[current]).count("1") <= width - rare:
+            elif (new_value[current] in by_value and current not in banned
+                  and rare <= bin(new_value[current]).count("1") <= width - rare):
                 net_ref[current] = by_value[new_value[current]]
                 matched.add(current)
             elif new.instances[driver[0]][0].startswith("BUF"):
@@ -465,6 +533,8 @@ def main():
 
     patch = {"registers_added": registers, "registers_kept": kept,
              "gates_added": gates, "reconnect": reconnect}
+    if args.cones:
+        write_cones(args.cones, new, start, sorted(matched), net_ref)
     with open(args.out, "w") as out:
         out.write(tcl_word(patch)[1:-1] + "\n")
 
