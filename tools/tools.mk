@@ -94,4 +94,33 @@ $(CBS_ECO_POINTS): $(CBS_NETLIST) eco-start tools/eco_points.py tools/eco_diff_j
 	  [ $$status -le 1 ] || { tail -20 diff.out; exit 1; }; }
 	@python3 tools/eco_points.py $(CBS_ECO_DIFF)/report.json $@ > $(CBS_ECO_DIFF)/points.log || { tail -5 $(CBS_ECO_DIFF)/points.log; exit 1; }
 	@tail -1 $(CBS_ECO_DIFF)/points.log
+
+# The patch takes nets of the start block by their simulated function. Each
+# such match is proved by the equivalence checker on the two nets' fan-in
+# cones; a match that fails is banned and the patch is computed again, until
+# every match it takes is proved.
+CBS_ECO_MATCH := $(abspath $(CBS_BUILD))/eco_match
+
+$(CBS_ECO_PATCH_FILE): $(CBS_ECO_POINTS) $(CBS_NETLIST) eco-start scripts/eco_patch.py tools/eco_points.py tools/eco_match_job.py
+	@rm -rf $(CBS_ECO_MATCH) && mkdir -p $(CBS_ECO_MATCH) && touch $(CBS_ECO_MATCH)/banned.txt
+	@python3 tools/eco_match_job.py $(CBS_THREADS) $(CBS_LIBS) > $(CBS_ECO_MATCH)/job.yaml
+	@for round in 1 2 3 4 5 6 7 8; do \
+	  rm -rf $(CBS_ECO_MATCH)/in $(CBS_ECO_MATCH)/report.json; \
+	  python3 scripts/eco_patch.py $(CBS_ECO_START_SYNTH) $(CBS_NETLIST) $(CBS_ECO_START)/final/$(CBS_TOP).v \
+	    --points $(CBS_ECO_POINTS) --lef $(CBS_LEFS) --lib $(filter-out %margin_monitor_ss.lib,$(CBS_LIBS)) \
+	    --banned $(CBS_ECO_MATCH)/banned.txt --cones $(CBS_ECO_MATCH)/in --out $(CBS_ECO_MATCH)/patch.tcl \
+	    > $(CBS_ECO_MATCH)/patch.log || { tail -5 $(CBS_ECO_MATCH)/patch.log; exit 1; }; \
+	  if [ ! -s $(CBS_ECO_MATCH)/in/matches.txt ]; then echo "eco match: round $$round, no match to prove"; break; fi; \
+	  (cd $$(realpath $(CBS_ECO_MATCH)) && $(EQUIVALENCE) --config job.yaml > match_$$round.out 2>&1); status=$$?; \
+	  [ $$status -le 1 ] || { tail -20 $(CBS_ECO_MATCH)/match_$$round.out; exit 1; }; \
+	  python3 tools/eco_points.py $(CBS_ECO_MATCH)/report.json $(CBS_ECO_MATCH)/failing.txt > /dev/null || exit 1; \
+	  matches=$$(wc -l < $(CBS_ECO_MATCH)/in/matches.txt); failing=$$(wc -l < $(CBS_ECO_MATCH)/failing.txt); \
+	  echo "eco match: round $$round, $$matches matches, $$failing disproved"; \
+	  if [ $$failing -eq 0 ]; then break; fi; \
+	  [ $$round -lt 8 ] || { echo "eco match: matches still disproved after 8 rounds"; exit 1; }; \
+	  awk 'NR == FNR { net[$$1] = $$2; next } $$1 == "port" { print net[$$2] }' \
+	    $(CBS_ECO_MATCH)/in/matches.txt $(CBS_ECO_MATCH)/failing.txt >> $(CBS_ECO_MATCH)/banned.txt; \
+	done
+	@cp $(CBS_ECO_MATCH)/patch.tcl $@
+	@grep -v '^eco_patch:   ' $(CBS_ECO_MATCH)/patch.log
 endif
