@@ -1622,10 +1622,14 @@ The ECO is a scripted stage on the final database of ``cbs4``, as ``make``
 rebuilds it. The steps are listed below.
 
 1. The changed registers' fan-in cones and the new registers are copied from
-   the patched netlist into the start database. Registers are found by name,
-   which synthesis keeps; gates and nets are matched by function, not by
-   name. New registers are scan flip-flops. Gates that no longer drive
-   anything are removed.
+   the patched netlist into the start database. The changed endpoints come
+   from the equivalence check of the two synthesized netlists. Registers are
+   found by name, which synthesis keeps. Gates and nets are never found by
+   name, because the layout's repairs reuse names for other functions. A net
+   of the start database stands in for a net of a cone only where both give
+   the same value under 16,384 random states and the equivalence checker
+   proves the two fan-in cones equal. New registers are scan flip-flops.
+   Gates that no longer drive anything are removed.
 2. New cells are placed in free sites beside their fan-in and fan-out. Every
    start cell is locked during legalization, so no start cell moves.
 3. Each new register takes the clock net that the patched netlist gives it,
@@ -1671,6 +1675,28 @@ and the count-0 path through the sorter, scorer and report, about 150 in all
 about 0.2% from 53.3%, inside the same outline and the die-area goal of at
 most 48,085 um2. The new registers are spread over the chains of their units,
 so the longest chain grows by a few tens of flip-flops above 782 at most.
+
+Synthesis of the patched RTL with the settings of ``cbs4`` gives 51,933
+cells with 12,581 registers, 88 more than ``cbs4`` (Section 15.7). It maps
+the whole block afresh, so the patch is not the difference of the two
+netlists. The equivalence check of the two netlists, register by register,
+finds 107 endpoints whose function changed: the result queue's 96 winner
+bits, the ingress error code and valid (5), the scorer state (2) and each
+lane's issue marker (4). Only their fan-in cones and the 88 new registers
+are copied into the start database. The ECO's own goals on the frozen
+figures are set from this estimate, as listed below.
+
+=============================  ==========  ==============================================
+Figure                         Bound       Estimate
+=============================  ==========  ==============================================
+``cells_moved``                0           no start cell moves
+``cells_added``                600         88 registers, about 380 gates, up to 130
+                                           repair buffers
+``cells_removed``              200         about 170 gates left without a load
+``cells_resized``              100         threshold swaps of start cells only
+``nets_rerouted``              1,500       about 1,000 nets of the patch and 150 of
+                                           the repair
+=============================  ==========  ==============================================
 
 Two new paths pass near known risks. The exclusion leaves the Gram store for
 the four lanes beside the scales, on the wide fan-out that holds the worst
