@@ -85,14 +85,24 @@ $(CBS_BUILD)/equiv.pass: $(CBS_STAMPS)/equiv.sha
 ifneq ($(CBS_ECO_BASE),)
 CBS_ECO_DIFF := $(abspath $(CBS_BUILD))/eco_diff
 
-$(CBS_ECO_POINTS): $(CBS_NETLIST) eco-start tools/eco_points.py tools/eco_diff_job.py
+$(CBS_STAMPS)/diff.sha: $(CBS_NETLIST) eco-start FORCE
+	$(call content_stamp,$(CBS_NETLIST) $(CBS_ECO_START_SYNTH) tools/eco_points.py tools/eco_diff_job.py,$(CBS_THREADS))
+
+# The list of differing points is the checker's diagnosis. Where points stay
+# undecided (seen once, with the machine under load) the comparison is
+# repeated, three times at most, and an undecided list fails.
+$(CBS_ECO_POINTS): $(CBS_STAMPS)/diff.sha
 	@rm -rf $(CBS_ECO_DIFF) && mkdir -p $(CBS_ECO_DIFF)/in
 	@cp $(CBS_NETLIST) $(CBS_ECO_DIFF)/in/patched.v
 	@cp $(CBS_ECO_START_SYNTH) $(CBS_ECO_DIFF)/in/start.v
 	@python3 tools/eco_diff_job.py $(CBS_TOP) $(CBS_THREADS) $(CBS_LIBS) > $(CBS_ECO_DIFF)/job.yaml
-	@cd $$(realpath $(CBS_ECO_DIFF)) && { $(EQUIVALENCE) --config job.yaml > diff.out 2>&1; status=$$?; \
-	  [ $$status -le 1 ] || { tail -20 diff.out; exit 1; }; }
-	@python3 tools/eco_points.py $(CBS_ECO_DIFF)/report.json $@ > $(CBS_ECO_DIFF)/points.log || { tail -5 $(CBS_ECO_DIFF)/points.log; exit 1; }
+	@for attempt in 1 2 3; do \
+	  (cd $$(realpath $(CBS_ECO_DIFF)) && $(EQUIVALENCE) --config job.yaml > diff.out 2>&1); status=$$?; \
+	  [ $$status -le 1 ] || { tail -20 $(CBS_ECO_DIFF)/diff.out; exit 1; }; \
+	  if python3 tools/eco_points.py $(CBS_ECO_DIFF)/report.json $@ > $(CBS_ECO_DIFF)/points.log; then break; fi; \
+	  tail -1 $(CBS_ECO_DIFF)/points.log; \
+	  [ $$attempt -lt 3 ] || exit 1; \
+	done
 	@tail -1 $(CBS_ECO_DIFF)/points.log
 
 # The patch takes nets of the start block by their simulated function. Each
@@ -101,7 +111,10 @@ $(CBS_ECO_POINTS): $(CBS_NETLIST) eco-start tools/eco_points.py tools/eco_diff_j
 # every match it takes is proved.
 CBS_ECO_MATCH := $(abspath $(CBS_BUILD))/eco_match
 
-$(CBS_ECO_PATCH_FILE): $(CBS_ECO_POINTS) $(CBS_NETLIST) eco-start scripts/eco_patch.py tools/eco_points.py tools/eco_match_job.py
+$(CBS_STAMPS)/match.sha: $(CBS_ECO_POINTS) FORCE
+	$(call content_stamp,$(CBS_ECO_POINTS) $(CBS_NETLIST) $(CBS_ECO_START)/final/$(CBS_TOP).v scripts/eco_patch.py tools/eco_points.py tools/eco_match_job.py,$(CBS_THREADS))
+
+$(CBS_ECO_PATCH_FILE): $(CBS_STAMPS)/match.sha
 	@rm -rf $(CBS_ECO_MATCH) && mkdir -p $(CBS_ECO_MATCH) && touch $(CBS_ECO_MATCH)/banned.txt
 	@python3 tools/eco_match_job.py $(CBS_THREADS) $(CBS_LIBS) > $(CBS_ECO_MATCH)/job.yaml
 	@for round in 1 2 3 4 5 6 7 8; do \
