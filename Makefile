@@ -9,9 +9,11 @@ SHELL         := /bin/bash
 # Level setting
 # ----------------------------------------------------------------------------
 # Each level is one design taken to sign-off: cbs, the three-lane block of
-# release 1.0, cbs4, the four-lane derivative of release 1.1, and cbs4_fast,
-# its 1.25 GHz grade. A target that works on one level takes it from LEVEL
-# (make LEVEL=cbs4 route); signoff, ci and record run every level in turn.
+# release 1.0, cbs4, the four-lane derivative of release 1.1, cbs4_fast, its
+# 1.25 GHz grade, and cbs4_rank_eco, the rank restriction revision of cbs4,
+# made as an ECO on cbs4's database. A target that works on one level takes
+# it from LEVEL (make LEVEL=cbs4 route); signoff, ci and record run every
+# level in turn.
 LEVELS        := cbs cbs4 cbs4_fast cbs4_rank_eco
 LEVEL         ?= cbs
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
@@ -108,6 +110,10 @@ signoff:
 signoff-level-%:
 	$(MAKE) --no-print-directory -j1 LEVEL=$* signoff-level
 
+# An ECO level starts from its base level's database, which that level's own
+# run builds
+signoff-level-cbs4_rank_eco: signoff-level-cbs4
+
 # Figures for the run records: hold buffers by class, worst paths by class,
 # endpoints by class of the closure plan and the clock insertion by level
 .PHONY: reports
@@ -123,7 +129,10 @@ reports: views
 # mutants and the own checks' bad inputs; the grade adds its lock check and
 # its own flow through placement. The grade's netlist is compared with its
 # base level's once every level's run has ended, because it reads that
-# level's netlist.
+# level's netlist. An ECO level (CBS_ECO_BASE set) applies its patches to a
+# copy, checks its lock, design and bench, proves its synthesized netlist
+# equal to its RTL and runs the early sign-off on it; its layout steps need
+# the base level's routed database and run outside CI.
 CI_JOBS       ?= 3
 ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=recurse $(addprefix ci-level-,$(LEVELS))

@@ -87,7 +87,7 @@ $(CBS_STAMPS)/patch.sha: $(CBS_ECO_PATCH_FILE) eco-start FORCE
 	$(call content_stamp,$(CBS_ECO_PATCH_FILE) $(CBS_NETLIST) $(CBS_ECO_START_ODB) scripts/eco_screen.py flow/rank_eco.tcl flow/rank_eco_procs.tcl flow/config.mk tools/tools.mk,$(CBS_THREADS))
 
 $(ORFS_RESULTS)/5_3_patch.odb: $(CBS_STAMPS)/patch.sha
-	@rm -rf $(CBS_ECO_WORK) $(ORFS_RESULTS) && mkdir -p $(CBS_ECO_WORK) $(ORFS_RESULTS)
+	@rm -rf $(CBS_ECO_WORK) && mkdir -p $(CBS_ECO_WORK) $(ORFS_RESULTS)
 	@cp $(CBS_ECO_PATCH_FILE) $(CBS_ECO_WORK)/patch.tcl
 	@cp $(CBS_ECO_START_ODB) $(ORFS_RESULTS)/5_0_start.odb
 	@cp $(dir $(CBS_ECO_START_ODB))/*.sdc $(ORFS_RESULTS)/

@@ -49,3 +49,21 @@ cbs4_fast,setup_slack_ns,0.019232
 cbs4_fast,synth_cells,52536
 cbs4_fast,timed_endpoints,55252
 cbs4_fast,wire_length_um,658859
+cbs4_rank_eco,bench_column_rate_pct,100.12
+cbs4_rank_eco,bench_excluded_column_rate_pct,100.43
+cbs4_rank_eco,bench_one_carrier_rate_pct,100.05
+cbs4_rank_eco,bench_short_table_rate_pct,85.33
+cbs4_rank_eco,bench_spread_cycles,5758
+cbs4_rank_eco,cell_area_um2,9458.76
+cbs4_rank_eco,core_area_um2,48084.6
+cbs4_rank_eco,die_area_um2,48084.6
+cbs4_rank_eco,excepted_endpoints,1072
+cbs4_rank_eco,exceptions,14
+cbs4_rank_eco,hold_slack_ns,0.010466
+cbs4_rank_eco,max_delays_ns,3.044
+cbs4_rank_eco,period_ns,0.889
+cbs4_rank_eco,power_mw,96.4312
+cbs4_rank_eco,setup_slack_ns,0.011343
+cbs4_rank_eco,synth_cells,51916
+cbs4_rank_eco,timed_endpoints,55604
+cbs4_rank_eco,wire_length_um,657485
