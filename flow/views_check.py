@@ -180,7 +180,9 @@ def check_files(handoff, final, report_path, extraction, signoff):
     report(f"sign-off run {report_path}: verdict {signoff.get('verdict')}")
     for name, view in ((f"{TOP}.def", None), (f"{TOP}.gds", f"{TOP}.gds"), (f"{TOP}.v", f"{TOP}.v")):
         source = final / name
-        keys = [key for key in inputs if key.endswith(f"final/{name}")]
+        # An ECO's run also reads its start layout, whose DEF has the same name
+        keys = ([key for key in inputs if key == str(source)]
+                or [key for key in inputs if key.endswith(f"final/{name}")])
         if keys:
             if not source.exists() or sha256(source) != inputs[keys[0]]:
                 miss(f"{source} is not the layout that sign-off read ({keys[0]})")
