@@ -14,6 +14,7 @@ CBS_ECO_COPIED       := rtl model tb tests/cases
 CBS_ECO_CASES        := tests/cases/$(CBS_LEVEL)
 CBS_EARLY            := $(CBS_NETLIST)
 CBS_EQUIV_NETLIST    := $(CBS_NETLIST)
+CHECK_RTL_DIR        := $(CBS_ECO_SOURCE)/rtl
 
 .PHONY: eco-source eco-start eco-patch
 
@@ -156,8 +157,9 @@ eco-front: eco-source
 
 eco-ci: eco-source eco-front equiv signoff-early
 
-# The sign-off reads the revision's bench and cases from the patched copy
-signoff-full record-level front: eco-source
+# The sign-off reads the revision's bench and cases from the patched copy,
+# and the own checks its RTL
+signoff-full record-level front $(CBS_BUILD)/checks/rtl.f: eco-source
 
 # The frozen table's exceptions follow the patch step's lists
 .PHONY: eco-frozen

@@ -159,8 +159,11 @@ define patched_rtl
 	@patch -s -p1 -d $(2) < $(1)
 endef
 
-$(CHECK_BUILD)/rtl.f: $(wildcard rtl/*.sv) scripts/checks_tb.sv
-	$(call rtl_list,rtl,$@)
+# An ECO level's RTL is its patched copy
+CHECK_RTL_DIR ?= rtl
+
+$(CHECK_BUILD)/rtl.f: $(wildcard $(CHECK_RTL_DIR)/*.sv) scripts/checks_tb.sv
+	$(call rtl_list,$(CHECK_RTL_DIR),$@)
 
 $(CHECK_BUILD)/netlist.f: $(CHECK_SYNTH) scripts/checks_tb.sv
 	@mkdir -p $(CHECK_BUILD)/netlist_models

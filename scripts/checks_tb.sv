@@ -5,8 +5,8 @@
 
 // Level's top, period and monitor strobe
 // make passes the level's top (CHECKS_TOP) and functional period in ps
-// (CHECKS_PERIOD_PS). The level's design description defines CBS_LEVEL_CBS
-// or CBS_LEVEL_CBS4, which places the monitor. A flat netlist
+// (CHECKS_PERIOD_PS). The level's design description defines CBS_LEVEL_CBS,
+// CBS_LEVEL_CBS4 or CBS_LEVEL_CBS4_RANK_ECO, which places the monitor. A flat netlist
 // (CHECKS_NETLIST) names the four-lane monitor by an escaped name, which the
 // trailing space ends.
 `ifndef CHECKS_TOP
@@ -15,7 +15,12 @@
 `ifndef CHECKS_PERIOD_PS
   `checks_tb_needs_CHECKS_PERIOD_PS
 `endif
-`ifdef CBS_LEVEL_CBS4
+`ifdef CBS_LEVEL_CBS4_RANK_ECO
+  `define CHECKS_FOUR_LANES
+`elsif CBS_LEVEL_CBS4
+  `define CHECKS_FOUR_LANES
+`endif
+`ifdef CHECKS_FOUR_LANES
   `ifdef CHECKS_NETLIST
     `define CHECKS_STROBE dut.\u_cbs.u_margin_monitor .strobe
   `else
