@@ -496,7 +496,10 @@ revision's sign-off.
        in ``cells_resized``. No new flop ends a chain.
      - the frozen figures of run r15 and the ``scan_out`` slack in
        ``func`` before and after the ECO
-     - FILLED-E3
+     - in run r15 no start cell moved or changed size, the repair buffered
+       changed nets and sized new cells only, and ``scan_out[11]`` keeps
+       +33.7 ps in ``func``, as at ``cbs4``. An earlier form of the repair
+       needed 24 SLVT swaps of start cells, counted as such. Closed
    * - E4
      - Cells of the routed start block are found by the names of its
        synthesis, but the layout's repairs reuse names for other
@@ -513,7 +516,9 @@ revision's sign-off.
      - ``scripts/eco_screen.py`` after every patch step (it fails the
        first ECO netlist at 7 endpoints), and the sign-off's ``equiv`` and
        ``gatesim``
-     - FILLED-E4
+     - in run r15 the proof loop banned 3 matches and proved the 196 left, the screen found
+       no differing endpoint of 15,290, and the sign-off's ``equiv`` (6 of
+       6) and ``gatesim`` (24 of 24) passed. Closed
 
 The review's lesser notes are covered as follows. CI proves the patched
 synthesized netlist equal to the patched RTL (``make

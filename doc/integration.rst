@@ -823,3 +823,65 @@ for ``cbs4_top``. The chip balances the grade with the grade's insertion
 delays, as in Section 7. Power rises with the clock, and the chip's supply
 plan must use the grade's figure. The chip's bump map must confirm the bump
 array of Section 6.2 laid over this outline.
+
+15 Rank restriction revision
+----------------------------
+
+15.1 Taking the revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision ``cbs4_rank_eco`` is a revision of ``cbs4_top`` for the same
+slot. It keeps the cell name ``cbs4_top``, every port and pin position, the
+outline, macros, monitor, power grid and bump array, the modes and the
+clock. A chip that holds ``cbs4_top`` takes the revision by replacing the
+views, with no change to its floorplan or its top-level wiring. The
+revision's views are written into ``build/cbs4_rank_eco/handoff`` by ``make
+LEVEL=cbs4_rank_eco views``, apart from those of ``cbs4`` in
+``build/cbs4/handoff``, and carry the same file names. The two sets must
+not be mixed: the revision's netlist, abstract, timing models and
+parasitics describe its own layout.
+
+The revision differs from ``cbs4_top`` at the ports in one way only: packet
+type 6, which ``cbs4_top`` rejects as malformed (ERR_TYPE), is the rank
+restriction packet (interface specification, Section 13). A sender that is
+legal for ``cbs4_top`` gets the same words from the revision. A sender that
+uses the restriction must send it for a carrier before that carrier's
+commit, and reads a result word with "exact scores run" = 0 as a subband
+without any allowed hypothesis. The items are compared below.
+
+==============================  ==============================  ==============================
+Item                            ``cbs4``                        ``cbs4_rank_eco``
+==============================  ==============================  ==============================
+Cell name                       ``cbs4_top``                    ``cbs4_top``
+Packet type 6                   malformed (ERR_TYPE)            rank restriction
+Result word, no survivor        never sent                      "exact scores run" = 0
+Clock period, ``func``          889 ps or more                  889 ps or more
+Outline and pins                Section 13.2                    as ``cbs4``
+Hand-off folder                 ``build/cbs4/handoff``          ``build/cbs4_rank_eco/handoff``
+Sign-off                        SIGNOFF PASS, run r12           SIGNOFF PASS, run r15
+==============================  ==============================  ==============================
+
+15.2 Layout figures
+~~~~~~~~~~~~~~~~~~~
+
+The revision is an ECO on the layout of ``cbs4``: no cell of ``cbs4``
+moved, and the clock tree was not rebuilt. Its figures that the chip needs
+are listed below beside those of ``cbs4``. The IR drop and the power rest
+on the fake RAM abstracts and are estimates.
+
+=============================================  ====================  ====================  ============
+Figure                                         ``cbs4_rank_eco``,    ``cbs4``,             Limit
+                                               run r15               run r12
+=============================================  ====================  ====================  ============
+Insertion delay, SS                            353.9 ps              353.7 ps              none
+Insertion delay, TT                            249.4 ps              249.3 ps              none
+Insertion delay, FF                            190.5 ps              190.4 ps              none
+Port skew, ``func``, SS                        14.0 ps               14.3 ps               44.45 ps
+Clock slew, TT                                 51.4 ps               38.8 ps               60 ps
+IR drop, VDD and VSS                           1.17%, 2.20%          1.17% and 2.20%       3%
+Power, test=workload                           96.4 mW               96.3 mW               none
+=============================================  ====================  ====================  ============
+
+The insertion delays are those of ``cbs4`` within 0.2 ps, so a chip that
+balanced ``cbs4_top`` needs no change to its tree. The scan chains hold the
+new registers, so the test tool must trace them from the revision's netlist.

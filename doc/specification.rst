@@ -1729,6 +1729,47 @@ the ``frozen`` check applied, the equivalence of the ECO netlist to the
 patched synthesized netlist, the own checks of Section 12.2 and the hand-off
 views read back.
 
+15.7 Sign-off results
+~~~~~~~~~~~~~~~~~~~~~
+
+Every target of Sections 1 to 13 applies to the revision with the limits of
+``cbs4``. The sign-off figures of run r15 are listed below beside those of
+``cbs4``. Figures on RAM paths, the IR drop and the power rest on the fake
+RAM abstracts and are estimates.
+
+=====================================  ==================  ============================  ==================
+Figure                                 cbs4_rank_eco, run  cbs4, run r12                 Limit
+                                       r15
+=====================================  ==================  ============================  ==================
+Sign-off result                        PASS, 29 checks,    SIGNOFF PASS, 29 checks       SIGNOFF PASS
+                                       ``frozen`` applied
+Setup slack, SS, ``func``              +11.3 ps            +33.7 ps                      0
+Setup slack, SS, ``shift``             +64.2 ps            +64.1 ps                      0
+Hold slack, FF                         +10.5 ps            +10.5 ps                      0
+Port skew, ``func``, SS                14.0 ps             14.3 ps                       44.45 ps
+Clock slew, TT                         51.4 ps             38.8 ps                       60 ps
+IR drop, VDD and VSS                   1.17%, 2.20%        1.17% and 2.20%               3%
+Cell area, standard cells              9,458.8 um2         9,401 um2                     none
+Die area                               48,084.6 um2        48,084.6 um2                  48,085 um2
+Column rate, sustained workload        100.12%             100.12%                       99%
+Column rate, workload with exclusions  100.43%             n/a                           99%
+Power, test=workload                   96.4 mW             96.3 mW                       none
+Frozen: cells moved, added, removed    0, 521, 169         n/a                           0, 600, 200
+Frozen: cells resized, nets rerouted   0, 1,282            n/a                           100, 1,500
+Hold buffers                           989                 939                           none
+SLVT share                             7.31%               7.35%                         35%
+Scan chains                            16, at most 814     16, at most 782               1,300 each
+Monitor arrival spread                 4.23 ps             4.24 ps                       30 ps
+Monitor pin IR drop, SS                0.48%               0.48%                         2%
+Strobe to port                         4 edges, 5 with     4 edges, 5 with a late        5 edges
+                                       a late first stage  first stage
+=====================================  ==================  ============================  ==================
+
+Setup in ``func`` fell from +33.7 to +11.3 ps. The worst path is the
+ingress partial sum from ``job_snr_q``, whose cells the ECO did not touch
+but whose unit's clock leaves carry the 52 new ingress registers. The
+``scan_out`` paths keep their +33.7 ps.
+
 16 References
 -------------
 

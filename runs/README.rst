@@ -35,6 +35,7 @@ r11    ddd2c8d, 4 lanes, 52,553   PASS       +17.9     0         +10.3     0 (h)
 r12    ddd2c8d, 4 lanes, 52,553   PASS       +33.7     0         +10.5     0 (h)           939        0       9,401.4
 r13    9092607, 4 lanes, 52,553   placement  +13.6     0         n/a       n/a             n/a        n/a     n/a
 r14    afc0974, 4 lanes, 52,553   PASS       +19.2     0         +9.8      0 (h)           867        0       9,168.2
+r15    4d00cbb, ECO of r12        PASS       +11.3     0         +10.5     n/a (e)         989        0       9,458.8
 =====  =========================  =========  ========  ========  ========  ==============  =========  ======  =========
 
 Run r08 passed sign-off but was not kept (runs/r09_closure.rst, Section
@@ -48,7 +49,9 @@ stops after the SLVT setup repair at placement (-134.7 ps and a total of
 -24.0 ns before it, with ideal clocks), and r14 takes it to sign-off. The
 (h) marks one gcell edge a track over its derated capacity, with physical
 tracks free, after the repairs at global route (runs/r11_cbs4_closure.rst,
-Section 3).
+Section 3). Run r15 is the rank restriction revision ``cbs4_rank_eco``, an
+ECO on the database of run r12: (e) marks that only the 1,282 changed nets
+were routed again, incrementally, with no router violation.
 
 The records are:
 
@@ -94,6 +97,9 @@ The records are:
 * ``r14_grade_closure.rst``: ``cbs4_fast`` from placement to sign-off, the
   port buffer sizing, hold buffers by class against ``cbs4``, and the worst
   paths by class at sign-off.
+* ``r15_rank_eco.rst``: the rank restriction ECO on ``cbs4``, the changed
+  endpoints, the three ways of taking start cells, the frozen figures, and
+  setup, hold buffers and own checks before and after.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 
@@ -144,6 +150,10 @@ v1.2   Rebuilt from a clean clone of commit 2e1593d by ``make signoff``:
        and cbs4_fast (29, 19 of 19), every own check passed, views read
        back; cbs4's sign-off and both four-lane scan checks run again in
        the same clone (runs/release_1.2.rst)
+r15    FAIL twice, equivalence and gate-level simulation at 23 registers
+       (start gates taken by name, then by unproved random-state value);
+       with proved matches SIGNOFF PASS (29 checks, frozen applied, record
+       written)
 =====  ======================================================================
 
 3 IR feed points
