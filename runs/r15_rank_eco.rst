@@ -41,6 +41,14 @@ Lane issue marker, one a lane                    4          exclusion at issue
 New registers                                    88         exclusion in every stage
 ===============================================  =========  =============================
 
+The plan estimated about 90 flip-flops and 150 gates. The patch has 88 new
+flip-flops. Synthesized alone, the changed modules gain 267 combinational
+cells, of which 88 are the output inverters that the flop mapping adds to
+each new register, so about 179 gates against the plan's 150; the job
+queue's write enables and read multiplexer and the 48-bit result mask
+account for the excess. In the layout the patch added 381 gates (86
+inverters) and removed 169, a net gain of 212.
+
 The four unread ``snr_m`` bits of lanes 2 and 3 are in the start block but
 not in the patched netlist. They stay in the layout and in their chains,
 and the sign-off's equivalence check lists them as registers of the final
