@@ -154,6 +154,11 @@ r15    FAIL twice, equivalence and gate-level simulation at 23 registers
        (start gates taken by name, then by unproved random-state value);
        with proved matches SIGNOFF PASS (29 checks, frozen applied, record
        written)
+v1.3   Clean clone by ``make signoff``: SIGNOFF PASS at cbs (29, record 18
+       of 18), cbs4 (29, 19 of 19) and cbs4_fast (29, 19 of 19); the
+       revision stopped on an undecided endpoint list, and after commit
+       eb9c048 ran in the same clone: SIGNOFF PASS (30, record 20 of 20);
+       every own check passed, views read back (runs/release_1.3.rst)
 =====  ======================================================================
 
 3 IR feed points
