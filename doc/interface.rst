@@ -689,3 +689,81 @@ A core reset clears every carrier's exclusion to 0 and discards the
 exclusions of queued and running jobs together with the jobs. The first
 commit after a reset therefore searches every rank unless a restriction
 packet for its carrier came before it.
+
+14 Revision cbs4_scale_eco
+--------------------------
+
+The revision ``cbs4_scale_eco`` of ``cbs4_top`` is the rank restriction
+revision of Section 13 with one more commit check (specification,
+Section 16). A carrier's four rank scales are s_r = (snr x N_r) >> 16 with
+N = 16384, 8192, 5461 and 4096, so every scale is 0 exactly when the stored
+``snr`` is below 4. A search at a zero scale scores every hypothesis 0 and
+reports a capacity of 0 for every subband, so the revision refuses such a
+commit. Every port, every other packet and every other code are as in
+Section 13.
+
+14.1 Error code ERR_SCALE
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row below is added to the error table of Section 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 5 33 25 25
+
+   * - Code
+     - Value
+     - Condition
+     - Applied
+     - Not applied
+   * - ERR_SCALE
+     - 9
+     - A commit passes the ERR_COUNT and ERR_EMPTY checks while its
+       carrier's stored ``snr`` is below 4 (``snr[15:2]`` = 0).
+     - The count is cleared to 0.
+     - No job is queued. The fill bank and the bank's in-use bit are kept.
+
+The error word has the layout of Section 9.2 with code 9, the commit's
+carrier and type, and the header beat. ERR_SCALE is decided last: a commit
+is checked for ERR_COUNT, then ERR_EMPTY, then ERR_SCALE, and a commit that
+fails either of the first two is reported with that code.
+
+14.2 Ordering and stalls
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ERR_COUNT and ERR_EMPTY are decided on the header beat and never wait, as in
+Section 5. ERR_SCALE is decided where a good commit is queued, under the
+same condition of a free job queue entry, and the commit is then reported
+instead of queued. Because the job queue cannot be full when a commit is
+decoded (Section 7), a commit never waits at the ports, and an ERR_SCALE
+word comes in the cycle in which a good commit would have been queued. The
+testbench holds the queue full from inside the block to show that a commit
+that fails the check waits as a good one does.
+
+14.3 Register state
+~~~~~~~~~~~~~~~~~~~
+
+The carrier state of Section 6.1 is unchanged. An SNR packet of any value,
+0 included, is still accepted and stored, so a carrier can be given a valid
+``snr`` after an ERR_SCALE and then committed again. After a reset every
+``snr`` is 0, so the first commit of a carrier with no SNR packet since the
+reset is ERR_SCALE once a table write has set an active count (without one,
+ERR_EMPTY comes first). The lanes' bounds are not 0 below ``snr`` = 4,
+because the column log term rounds up, and only the exact scores are.
+
+14.4 Packet types and codes by level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below lists which packet types are accepted and which error codes
+can be given at each level.
+
+===================  ============  ===========
+Level                Packet types  Error codes
+===================  ============  ===========
+``cbs``              1 to 5        1 to 8
+``cbs4``             1 to 5        1 to 8
+``cbs4_fast``        1 to 5        1 to 8
+``cbs4_rank_eco``    1 to 6        1 to 8
+``cbs4_rank_spare``  1 to 6        1 to 8
+``cbs4_scale_eco``   1 to 6        1 to 9
+===================  ============  ===========

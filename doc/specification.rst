@@ -1779,3 +1779,171 @@ The monitor interface cites the two documents below by title and section.
   Sections 3.2 and 4.1.
 * STR-based two-stage differential high-precision and low-power TDC.
   Section 2.3.
+
+16 Spare-cell base and metal-only revision
+------------------------------------------
+
+16.1 Purpose and names
+~~~~~~~~~~~~~~~~~~~~~~
+
+No level up to release 1.3 carries spare cells, so a fix after a base-layer
+release needs an all-layer change, as the rank restriction did. The base
+``cbs4_rank_spare`` is the rank restriction revision of Section 15 built in
+full from its patched sources through every stage, with spare cells placed
+from global placement on. Its next fix can then be made in the metal and
+via layers alone. The first such fix is ``cbs4_scale_eco``, which adds the
+zero-scale commit check of Section 16.3. Both levels keep the rank
+restriction and take the slot of ``cbs4_top``, so a sender that relies on
+the type-6 packet of release 1.3 sees no change. Their names are listed
+below.
+
+================================  ================================================
+Item                              Name
+================================  ================================================
+Base level                        ``cbs4_rank_spare``, setting
+                                  ``levels/cbs4_rank_spare.mk``
+Revision                          ``cbs4_scale_eco``, setting
+                                  ``levels/cbs4_scale_eco.mk``
+Top module and cell               ``cbs4_top`` at both levels
+Sign-off configurations           ``signoff/cbs4_rank_spare.toml`` and
+                                  ``signoff/cbs4_scale_eco.toml``, each with the
+                                  limits of ``cbs4`` unchanged
+Patches of the base               ``eco/rank_restriction/``
+Patches of the revision           ``eco/scale_check/``, applied after those of
+                                  the base
+Spare instances                   ``spare_<cluster>_<kind>_<n>``, with the
+                                  cluster's tie cell ``spare_<cluster>_tielo``
+Start database of the revision    the final database of ``cbs4_rank_spare``
+Hand-off views                    ``build/<level>/handoff/``
+================================  ================================================
+
+The released levels ``cbs``, ``cbs4``, ``cbs4_fast`` and ``cbs4_rank_eco``
+are not changed by the spare step, which is off unless a level's setting
+turns it on.
+
+16.2 Spare cells
+~~~~~~~~~~~~~~~~
+
+Spare cells are placed in clusters on a square grid over the standard-cell
+rows. Macros, their halos and the monitor's keep-out are skipped. The step
+runs after global placement and before detailed placement, so that
+legalization places the spares among the logic and the tree builder sees the
+spare flip-flops. Each cluster holds the cells listed below, at RVT, the
+threshold voltage of most of the block's cells (44,583 of 58,039 cells of
+``cbs4_rank_eco``'s final netlist).
+
+=====================  =======  ==============================================
+Kind                   Count    Use
+=====================  =======  ==============================================
+INV                    2        inversion, and a buffer pair
+NAND2, NOR2            2 each   the gates of a zero flag and an enable
+NAND3, NOR3            1 each   wider terms of a flag
+AOI21, OAI21, AOI22    1 each   a gated select or a two-term mux
+XOR2                   1        a parity or an inverted term
+BUF, drive 4           1        a repair buffer for a long or loaded net
+Scan flip-flop         1        a new register
+TIELO                  1        holds every spare input of the cluster low
+=====================  =======  ==============================================
+
+The clusters of the ingress, report and scorer control regions add an INV, a
+NAND2 and a NOR2 of drive 2 or more, so that a repair has a stronger gate at
+hand. The kinds that the trial of the fix maps to (Section 16.4) are all in
+this list.
+
+Every standard cell must have a full cluster within about 15 um. On a square
+grid of pitch p the farthest point from a cluster lies at the middle of a
+grid square, p / sqrt(2) away, so p = 21 um. The block's rows hold
+27,744 um2, which gives about 63 clusters at that pitch. The three control
+regions get a second cluster at the middle of each of their grid squares,
+twice the density. Around the ingress, a circle of 20 um then holds about
+5.7 clusters, which is more than twice the trial patch's count of each kind
+(Section 16.4). The plan is about 80 clusters of 15 to 18 cells, about
+1,300 cells, under 3% of the block's cells. Gates are ``dont_touch`` from
+insertion, with their inputs on the cluster's TIELO and their outputs open,
+so that no repair removes, sizes or buffers them.
+
+Spare flip-flops are sinks of the ungated ``clk`` tree and are balanced with
+the rest. Their D, SI and SE inputs are tied low. They are outside the scan
+chains, which the stitcher builds before the spares are placed, and the scan
+check lists them as spares. They are not ``dont_touch``, because the tree
+builder must be able to connect them.
+
+The outline of ``cbs4`` is kept, because the slot is the same. The floorplan
+rule is not run again, so utilization at the floorplan is that of the
+synthesized netlist. The spares raise the cells of the final layout by about
+0.5% of the core, inside the die-area goal of at most 48,085 um2.
+
+16.3 Zero-scale commit check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A carrier's rank scales are s_r = (snr x N_r) >> 16 with
+N = [16384, 8192, 5461, 4096], so s_1 = snr >> 2 is the largest and every
+scale is 0 exactly when ``snr`` < 4. ``snr`` resets to 0. A good commit of a
+carrier whose stored ``snr`` is below 4 would queue a job whose every exact
+score is 0, and the report would send a capacity of 0 for every subband.
+The revision ``cbs4_scale_eco`` reports such a commit as malformed with the
+new code ERR_SCALE = 9 instead (interface specification, Section 14).
+
+The check is decided where a good commit is queued. A commit that passes
+ERR_COUNT and ERR_EMPTY waits for the job queue exactly as a good one does,
+and is then reported instead of queued, so that only the queue push and the
+error valid and code change. One zero flag is formed over ``snr[15:2]`` of
+the carrier select whose output already feeds the job queue, which keeps the
+patch and its path short. The count is cleared, no job is queued, and the
+fill bank and the bank's in-use bit are kept. The lanes' bounds are not 0
+below ``snr`` = 4, because the column log term rounds up, and only the exact
+scores are.
+
+16.4 ECO method
+~~~~~~~~~~~~~~~
+
+``make`` applies the rank and scale patches to a copy of the sources and
+synthesizes it with the settings of ``cbs4``. That netlist is the reference
+of the equivalence check and the ``files.synth`` of the sign-off. A commit
+decision reaches every job queue entry bit, the pointers, the fill select,
+in-use and outstanding bits and the error registers, so copying each changed
+register's fan-in cone, as Section 15.4 did, would take hundreds of gates.
+The patch is instead made at a cut of the start netlist. The steps are
+listed below.
+
+1. The nets that carry the queue push, the error valid's next state and the
+   error code's next state, and the 14 nets of the carrier select's
+   ``snr[15:2]``, are found by query. The zero flag is formed over the 14
+   nets, the push is gated with it, and the error valid and code take the
+   new case. The loads of each cut net move to the new driver. A
+   random-state screen runs first, and the equivalence checker proves the
+   result equal to the patched synthesized netlist. The same trial is made
+   on the rank revision's synthesized netlist before the base is built, and
+   it sets the spare mix, the ingress density and the ``nets_rerouted``
+   estimate.
+2. No cell is added, so the patch is written in the spare kinds alone. Each
+   patch gate takes a free spare of its kind, chosen by distance to its
+   fan-in and fan-out, with the gates of the longest path placed first.
+   ``dont_touch`` is cleared on each spare taken, and its inputs leave the
+   tie. Gates that the patch leaves without a load stay in place, since no
+   cell may be removed.
+3. Fill is never removed. Only the nets whose pins changed are routed, in a
+   session read from the base DEF in which every other net, the clock
+   included, is held as fixed special wiring, on M2 to M5 with V1 to V4.
+   Their wiring is then joined to the patched database, so that the fix
+   changes the masks of V1 to V4 and M2 to M5 at most.
+4. Timing is repaired only with spares, a spare buffer or a stronger spare
+   of the kind, and with routing. No cell is sized, added, removed or
+   moved.
+
+The sign-off compares the revision's layout with the base's final DEF. The
+``[frozen]`` table keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+``base_layers`` and ``clock_tree``, and holds the layers M1, V5 to V8 and
+M6 to M9.
+
+16.5 Budgets
+~~~~~~~~~~~~
+
+The fix is about 10 to 20 spare gates: a zero flag over 14 existing nets
+(about two NOR3, five NOR2 and two NAND3), the gate on the queue push, and
+the error valid and code. The new path runs from the ``snr_q`` registers
+through the carrier select to the commit decision and on to the job queue
+and the error word. It is registered at both ends and must meet 889 ps at SS
+with spare gates and their wires, on a block whose ingress partial sums hold
+the least slack of ``cbs4_rank_eco``. Every target of Sections 1 to 13
+applies to both levels with the limits of ``cbs4``.
