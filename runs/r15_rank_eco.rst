@@ -233,3 +233,16 @@ read back, with setup at SS in ``func`` equal to sign-off's (11.34 ps).
   sum lost 29.9 ps. No leaf was split, and the cause of the partial sum's
   loss was not traced past the new sinks on its leaves.
 * Figures through the fake RAMs and the IR drop are estimates.
+
+10 Count of added cells in the picture
+======================================
+
+The picture doc/cbs4_rank_eco_eco_cells.png first said 523 cells added,
+against 521 in the ``frozen`` figure and in this record. Both count the
+cells of the revision's final DEF whose names are not in the final DEF of
+``cbs4``, with fillers and decaps left out. The picture had been drawn at
+commit 70a1928 from the database of an earlier ECO round, which still held
+two repair buffers that the last round did without. Drawn again with
+``make LEVEL=cbs4_rank_eco eco-picture`` from the final DEF of run r15
+(sha256 211db6b3), it gives 521 cells added and 169 removed, the figures of
+the ``frozen`` check.
