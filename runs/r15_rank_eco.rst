@@ -241,8 +241,9 @@ The picture doc/cbs4_rank_eco_eco_cells.png first said 523 cells added,
 against 521 in the ``frozen`` figure and in this record. Both count the
 cells of the revision's final DEF whose names are not in the final DEF of
 ``cbs4``, with fillers and decaps left out. The picture had been drawn at
-commit 70a1928 from the database of an earlier ECO round, which still held
-two repair buffers that the last round did without. Drawn again with
+commit 70a1928, before the ECO's last repair changes of this run, and was not
+drawn again from the final database. That earlier database is no longer at
+hand, so which two cells made the difference was not traced. Drawn again with
 ``make LEVEL=cbs4_rank_eco eco-picture`` from the final DEF of run r15
 (sha256 211db6b3), it gives 521 cells added and 169 removed, the figures of
 the ``frozen`` check.
