@@ -211,7 +211,8 @@ class-paths: $(CBS_HANDOFF)/$(CBS_TOP).lef
 
 # Clock insertion by level at each corner, in mode func
 .PHONY: clock-levels
-clock-levels: $(CBS_HANDOFF)/$(CBS_TOP).lef
+clock-levels: $(CBS_HANDOFF)/$(CBS_TOP).lef \
+              $(foreach corner,$(CBS_CORNER_NAMES),$(foreach vt,RVT LVT SLVT,$(CBS_VIEWS_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 	@mkdir -p $(CBS_PATHS)
 	@for corner in SS TT FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
