@@ -246,7 +246,12 @@ if {[llength $pending] > 0} {
 # ----------------------------------------------------------------------------
 # A new register takes the nearest leaf net of the tree below the clock
 # source that the patched netlist gives it: the clock gate's output, or the
-# clock port.
+# clock port. A leaf takes new registers only while its slew stays within
+# the largest of its tree's leaves in the start database, and its sink count
+# within the largest of the tree's leaves with the same driver, so that no
+# leaf is loaded beyond what the tree builder left; otherwise the next
+# nearest leaf takes the register. Slews are placement estimates, for the
+# start leaves and the loaded ones alike.
 proc leaf_nets {root} {
   set leaves {}
   set nets [list $root]
@@ -267,38 +272,160 @@ proc leaf_nets {root} {
         incr sinks
       }
     }
-    if {$sinks > 0} { lappend leaves $net }
+    if {$sinks > 0 && [driver_of $net] ne "NULL"} { lappend leaves $net }
   }
   return $leaves
 }
 
-set clock_count {}
-foreach register [dict get $patch registers_added] {
-  set inst  [find_inst [dict get $register name]]
-  set clock [dict get $register clock]
-  if {[dict get $clock kind] eq "port"} {
-    set root [[$block findBTerm [dict get $clock name]] getNet]
-    set source [dict get $clock name]
-  } else {
-    set root [[[find_inst [dict get $clock inst]] findITerm [dict get $clock pin]] getNet]
-    set source [dict get $clock inst]
+proc sinks_of {leaf} {
+  set count 0
+  foreach iterm [$leaf getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} { incr count }
   }
+  return $count
+}
+
+proc driver_master {leaf} {
+  [[[driver_of $leaf] getInst] getMaster] getName
+}
+
+proc leaf_slew {leaf} {
+  set driver [driver_of $leaf]
+  get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slew_max
+}
+
+# Nearest leaf of the register's tree that is open and has a sink to spare
+proc nearest_leaf {inst} {
+  set source [dict get $::source_of [$inst getName]]
+  set leaves [lindex [dict get $::trees $source] 0]
   set best NULL
   set best_distance 0
-  foreach leaf [leaf_nets $root] {
-    set driver [driver_of $leaf]
-    if {$driver eq "NULL"} continue
-    set gap [distance [center [$driver getInst]] [center $inst]]
+  foreach leaf $leaves {
+    if {[dict exists $::closed [$leaf getName]]} continue
+    if {[sinks_of $leaf] >= [dict get $::most_sinks $source [driver_master $leaf]]} continue
+    set gap [distance [center [[driver_of $leaf] getInst]] [center $inst]]
     if {$best eq "NULL" || $gap < $best_distance} {
       set best $leaf
       set best_distance $gap
     }
   }
-  if {$best eq "NULL"} { utl::error FLW 959 "no clock leaf below $source for [$inst getName]" }
-  [$inst findITerm CLK] connect $best
-  touch $best
-  dict incr clock_count $source
+  if {$best eq "NULL"} { set best [least_slew_leaf $inst $leaves] }
+  return $best
 }
+
+# Where every leaf of the tree is closed or full, the register lies far
+# from all of them. It then takes the leaf that its load leaves with the
+# least slew, whatever its sink count, and stays there.
+proc least_slew_leaf {inst leaves} {
+  set clock_pin [$inst findITerm CLK]
+  set best NULL
+  set best_slew 0.0
+  foreach leaf $leaves {
+    $clock_pin connect $leaf
+    estimate_parasitics -placement
+    set slew [leaf_slew $leaf]
+    $clock_pin disconnect
+    if {$best eq "NULL" || $slew < $best_slew} {
+      set best $leaf
+      set best_slew $slew
+    }
+  }
+  dict set ::settled [$inst getName] 1
+  return $best
+}
+
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Trees of the new registers, with their limits in the start database
+set ::trees {}
+set ::source_of {}
+set ::most_sinks {}
+set ::closed {}
+set ::settled {}
+set clock_count {}
+foreach register [dict get $patch registers_added] {
+  set inst  [find_inst [dict get $register name]]
+  set clock [dict get $register clock]
+  if {[dict get $clock kind] eq "port"} {
+    set source [dict get $clock name]
+    set root [[$block findBTerm $source] getNet]
+  } else {
+    set source [dict get $clock inst]
+    set root [[[find_inst $source] findITerm [dict get $clock pin]] getNet]
+  }
+  dict set ::source_of [$inst getName] $source
+  dict incr clock_count $source
+  if {[dict exists $::trees $source]} continue
+  set leaves [leaf_nets $root]
+  if {[llength $leaves] == 0} { utl::error FLW 959 "no clock leaf below $source for [$inst getName]" }
+  set most_slew 0.0
+  foreach leaf $leaves {
+    set most_slew [expr {max($most_slew, [leaf_slew $leaf])}]
+    set master [driver_master $leaf]
+    if {![dict exists $::most_sinks $source $master] || [sinks_of $leaf] > [dict get $::most_sinks $source $master]} {
+      dict set ::most_sinks $source $master [sinks_of $leaf]
+    }
+  }
+  dict set ::trees $source [list $leaves $most_slew]
+}
+
+set on_leaf {}
+foreach register [dict get $patch registers_added] {
+  set inst [find_inst [dict get $register name]]
+  set leaf [nearest_leaf $inst]
+  [$inst findITerm CLK] connect $leaf
+  dict lappend on_leaf [$leaf getName] [$inst getName]
+}
+
+# A loaded leaf over its tree's slew is closed and hands the new register
+# farthest from its driver to the next nearest leaf, until none is over
+proc movable {registers} {
+  lmap register $registers { if {[dict exists $::settled $register]} continue; set register }
+}
+for {set round 1} {1} {incr round} {
+  estimate_parasitics -placement
+  set over {}
+  dict for {name registers} $on_leaf {
+    if {[llength [movable $registers]] == 0} continue
+    set limit [lindex [dict get $::trees [dict get $::source_of [lindex $registers 0]]] 1]
+    if {[leaf_slew [$block findNet $name]] > $limit} { lappend over $name }
+  }
+  if {[llength $over] == 0} break
+  if {$round > 200} { utl::error FLW 961 "[llength $over] clock leaves still over their tree's slew, such as [lindex $over 0]" }
+  foreach name $over { dict set ::closed $name 1 }
+  foreach name $over {
+    set here [center [[driver_of [$block findNet $name]] getInst]]
+    set farthest ""
+    set far_gap -1
+    foreach register [movable [dict get $on_leaf $name]] {
+      set gap [distance [center [$block findInst $register]] $here]
+      if {$gap > $far_gap} {
+        set farthest $register
+        set far_gap $gap
+      }
+    }
+    set inst [$block findInst $farthest]
+    [$inst findITerm CLK] disconnect
+    dict set on_leaf $name [lsearch -all -inline -not -exact [dict get $on_leaf $name] $farthest]
+    set leaf [nearest_leaf $inst]
+    [$inst findITerm CLK] connect $leaf
+    dict lappend on_leaf [$leaf getName] $farthest
+  }
+}
+
+dict for {name registers} $on_leaf {
+  if {[llength $registers] == 0} continue
+  set leaf [$block findNet $name]
+  touch $leaf
+  set source [dict get $::source_of [lindex $registers 0]]
+  set master [driver_master $leaf]
+  puts [format "ECO clock: %s (%s) takes %d new registers, %d sinks and %.1f ps (tree at most %d and %.1f ps)" \
+    $name $master [llength $registers] [sinks_of $leaf] [leaf_slew $leaf] \
+    [dict get $::most_sinks $source $master] [lindex [dict get $::trees $source] 1]]
+}
+puts "ECO clock: leaf slews settled in $round rounds"
 dict for {source count} $clock_count {
   puts "ECO clock: $count new registers on the tree of $source"
 }
