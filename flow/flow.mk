@@ -20,6 +20,14 @@ CBS_STAMPS   := $(CBS_BUILD)/stamps
 CBS_NETLIST  := $(CBS_BUILD)/synth/$(CBS_TOP).v
 CBS_SDC      := $(sort $(wildcard constraints/*.sdc))
 
+# Spare cells, placed after global placement where the level asks for them
+# (CBS_SPARES). Off, the step adds no file to any stamp and no setting to
+# the layout flow.
+ifeq ($(CBS_SPARES),1)
+CBS_SPARE_FILES := flow/spares.tcl flow/spare_mix.tcl flow/spares_cts.tcl
+CBS_SPARE_HOOKS := POST_GLOBAL_PLACE_TCL=$(abspath flow/spares.tcl) POST_CTS_TCL=$(abspath flow/spares_cts.tcl)
+endif
+
 .PHONY: FORCE
 FORCE:
 
@@ -40,12 +48,17 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CBS_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
                 OPENROAD_EXE=$(PNR) NUM_CORES=$(CBS_THREADS) CBS_ROOT=$(CBS_ROOT) \
                 CBS_NETLIST=$(abspath $(CBS_NETLIST)) CBS_VIEWS=$(CBS_VIEWS) CBS_OUTLINE='$(CBS_OUTLINE)' \
-                $(CBS_PNR_SETTINGS)
+                $(CBS_PNR_SETTINGS) $(CBS_SPARE_HOOKS)
 
 CBS_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(foreach ram,fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef) \
                 $(CBS_VIEWS)/margin_monitor.lef
+
+# A level built from patched sources makes its copy first
+ifneq ($(CBS_ECO_PATCHES),)
+include flow/eco_source.mk
+endif
 
 # A level made as an ECO on another level's database has its own steps up to
 # the routed database (flow/rank_eco.mk)
@@ -75,12 +88,13 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(CBS_STAMPS)/floorplan.sha
 CBS_PLACE_FILES := $(if $(filter 1,$(CBS_PLACE_REPAIR)),flow/place_repair.tcl flow/path_dump.tcl flow/level.tcl)
 
 $(CBS_STAMPS)/place.sha: $(ORFS_RESULTS)/2_floorplan.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/scan_procs.tcl $(CBS_PLACE_FILES),$(CBS_THREADS) $(CBS_PLACE_REPAIR))
+	$(call content_stamp,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/scan_procs.tcl $(CBS_PLACE_FILES) $(CBS_SPARE_FILES),$(CBS_THREADS) $(CBS_PLACE_REPAIR))
 
 $(ORFS_RESULTS)/3_place.odb: $(CBS_STAMPS)/place.sha
 	@echo "placement: $(CBS_BUILD)/place.log"
 	@$(ORFS) do-place > $(CBS_BUILD)/place.log 2>&1 || { tail -30 $(CBS_BUILD)/place.log; exit 1; }
 	@grep -h '^Scan stitch\|^Scan chain' $(ORFS_LOGS)/3_1_place_gp_skip_io.log
+	$(if $(CBS_SPARE_FILES),@grep -h '^Spares' $(ORFS_LOGS)/3_3_place_gp.log)
 	@grep -h -A2 '^Placement repair' $(ORFS_LOGS)/3_5_place_dp.log | grep -v '^--' || true
 
 # Placed layout as DEF and netlist, held to the flow's own checks in each
@@ -105,7 +119,7 @@ $(CBS_BUILD)/placed.def $(CBS_BUILD)/placed.v &: $(CBS_STAMPS)/placed.sha
 # Clock tree and repair (outside CI)
 # ----------------------------------------------------------------------------
 $(CBS_STAMPS)/cts.sha: $(ORFS_RESULTS)/3_place.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl flow/path_dump.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CBS_SDC) tools/tools.mk,$(CBS_THREADS) $(CBS_RAM_LEAD) $(CBS_PERIOD) $(CBS_SCAN_OUT_BOUND) $(CBS_PORT_SIZING))
+	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl flow/path_dump.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CBS_SDC) tools/tools.mk $(CBS_SPARE_FILES),$(CBS_THREADS) $(CBS_RAM_LEAD) $(CBS_PERIOD) $(CBS_SCAN_OUT_BOUND) $(CBS_PORT_SIZING))
 
 $(ORFS_RESULTS)/4_cts.odb: $(CBS_STAMPS)/cts.sha
 	@echo "clock tree: $(CBS_BUILD)/cts.log"
@@ -303,6 +317,53 @@ grade-netlist-bad: $(CBS_NETLIST)
 	@grep -q "differs from .* beyond the top module's name" $(CBS_GRADE_FOLDER)/bad.log \
 	  || { echo "grade-netlist-bad: the check failed without comparing"; cat $(CBS_GRADE_FOLDER)/bad.log; exit 1; }
 	@echo "grade-netlist-bad: a netlist with one gate changed is rejected"
+
+# ----------------------------------------------------------------------------
+# Netlist shared with another level
+# ----------------------------------------------------------------------------
+# A level built in full from another level's patched sources
+# (CBS_NETLIST_SAME_AS) must synthesize to that level's netlist byte for
+# byte, top module included. CBS_SAME_CHECKED names the netlist held to it,
+# so that the check can be shown to fail on another.
+CBS_SAME_NETLIST  = $(shell $(MAKE) --no-print-directory -s LEVEL=$(CBS_NETLIST_SAME_AS) print-netlist)
+CBS_SAME_CHECKED ?= $(CBS_NETLIST)
+CBS_SAME_FOLDER  := $(CBS_BUILD)/same_netlist
+
+.PHONY: same-netlist same-netlist-bad
+same-netlist: $(CBS_SAME_CHECKED)
+	@test -n "$(CBS_NETLIST_SAME_AS)" || { echo "same-netlist: level $(CBS_LEVEL) shares no other level's netlist"; exit 1; }
+	@$(MAKE) --no-print-directory LEVEL=$(CBS_NETLIST_SAME_AS) synth
+	@test -s $(CBS_SAME_NETLIST) || { echo "same-netlist: no netlist of $(CBS_NETLIST_SAME_AS)"; exit 1; }
+	@sha256sum $(CBS_SAME_CHECKED) $(CBS_SAME_NETLIST)
+	@if cmp -s $(CBS_SAME_CHECKED) $(CBS_SAME_NETLIST); then \
+	  echo "same-netlist: $(CBS_SAME_CHECKED) equals $(CBS_SAME_NETLIST) byte for byte"; \
+	else \
+	  echo "same-netlist: $(CBS_SAME_CHECKED) differs from $(CBS_SAME_NETLIST)"; \
+	  diff $(CBS_SAME_CHECKED) $(CBS_SAME_NETLIST) | head -10; exit 1; \
+	fi
+
+# The check must fail on a netlist with one gate changed
+same-netlist-bad: $(CBS_NETLIST)
+	@mkdir -p $(CBS_SAME_FOLDER)
+	@sed '0,/BUFx2_ASAP7_75t_R /s//BUFx3_ASAP7_75t_R /' $(CBS_NETLIST) > $(CBS_SAME_FOLDER)/changed.v
+	@! cmp -s $(CBS_NETLIST) $(CBS_SAME_FOLDER)/changed.v || { echo "same-netlist-bad: no gate was changed"; exit 1; }
+	@if $(MAKE) --no-print-directory same-netlist CBS_SAME_CHECKED=$(CBS_SAME_FOLDER)/changed.v \
+	     > $(CBS_SAME_FOLDER)/bad.log 2>&1; then echo "same-netlist-bad: the check passed a changed netlist"; exit 1; fi
+	@grep -q "changed.v differs from " $(CBS_SAME_FOLDER)/bad.log \
+	  || { echo "same-netlist-bad: the check failed without comparing"; cat $(CBS_SAME_FOLDER)/bad.log; exit 1; }
+	@echo "same-netlist-bad: a netlist with one gate changed is rejected"
+
+# ----------------------------------------------------------------------------
+# Spare cell picture
+# ----------------------------------------------------------------------------
+# The final placement with the spare clusters marked, for a level with
+# spare cells (CBS_SPARE_PICTURE)
+.PHONY: spare-picture
+spare-picture: $(CBS_FINAL)/$(CBS_TOP).def
+	@[ -n "$(CBS_SPARE_PICTURE)" ] || { echo "spare-picture: level $(CBS_LEVEL) names no spare picture"; exit 1; }
+	@rm -f $(CBS_SPARE_PICTURE)
+	@$(PYTHON_EXE) scripts/spare_picture.py $< $(CBS_SPARE_PICTURE) $(CBS_LEVEL) '$(CBS_PREFIX)' $(CBS_LEFS)
+	@test -s $(CBS_SPARE_PICTURE) || { echo "spare-picture: no picture written"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Flow in CI

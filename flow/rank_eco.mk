@@ -1,8 +1,9 @@
 # ============================================================================
-# rank_eco.mk : patched sources, patch and ECO stages of an ECO level
+# rank_eco.mk : patch and ECO stages of an ECO level
 # ============================================================================
 # Included by flow/flow.mk in place of the floorplan to ECO stages when the
-# level setting names a start level (CBS_ECO_BASE). The start level's final
+# level setting names a start level (CBS_ECO_BASE), after flow/eco_source.mk,
+# which makes the patched copy of the sources. The start level's final
 # database is rebuilt by its own make call, with its released settings.
 
 CBS_ECO_START        := build/$(CBS_ECO_BASE)
@@ -10,54 +11,10 @@ CBS_ECO_START_ODB    := $(CBS_ECO_START)/orfs/results/asap7/$(CBS_ECO_BASE)/base
 CBS_ECO_START_DEF    := $(CBS_ECO_START)/final/$(CBS_TOP).def
 CBS_ECO_START_SYNTH  := $(CBS_ECO_START)/synth/$(CBS_TOP).v
 CBS_ECO_WORK         := $(CBS_BUILD)/eco
-CBS_ECO_COPIED       := rtl model tb tests/cases
-CBS_ECO_CASES        := tests/cases/$(CBS_LEVEL)
 CBS_EARLY            := $(CBS_NETLIST)
 CBS_EQUIV_NETLIST    := $(CBS_NETLIST)
-CHECK_RTL_DIR        := $(CBS_ECO_SOURCE)/rtl
 
-.PHONY: eco-source eco-start eco-patch
-
-# ----------------------------------------------------------------------------
-# Patched copy of the sources
-# ----------------------------------------------------------------------------
-# The released sources are copied and patched, and the revision's cases are
-# written by the patched generator.
-$(CBS_STAMPS)/source.sha: FORCE
-	$(call content_stamp,$(CBS_ECO_PATCHES) $(shell find $(CBS_ECO_COPIED) -type f | sort),$(CBS_ECO_PATCHES))
-
-$(CBS_ECO_SOURCE)/patched: $(CBS_STAMPS)/source.sha
-	@rm -rf $(CBS_ECO_SOURCE) && mkdir -p $(CBS_ECO_SOURCE)
-	@cp -r --parents $(CBS_ECO_COPIED) $(CBS_ECO_SOURCE)
-	@for patch in $(CBS_ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(CBS_ECO_SOURCE) < $$patch > $(CBS_ECO_SOURCE)/$$(basename $$patch).log 2>&1 \
-	    || { cat $(CBS_ECO_SOURCE)/$$(basename $$patch).log; echo "eco-source: $$patch does not apply"; exit 1; }; \
-	  echo "eco-source: $$patch applied"; \
-	done
-	@touch $@
-
-# The patched generator writes the revision's cases, and checks that the
-# released cases differ only where their malformed type-6 packets moved to
-# other types. The committed cases in tests/cases/cbs4_rank_eco must be
-# exactly what it writes (make eco-cases renews them).
-$(CBS_ECO_SOURCE)/cases: $(CBS_ECO_SOURCE)/patched
-	@rm -rf $(CBS_ECO_SOURCE)/$(CBS_ECO_CASES)
-	@cd $(CBS_ECO_SOURCE) && python3 tb/gen_cases.py --level $(CBS_LEVEL) --out $(CBS_ECO_CASES) > gen_cases.log 2>&1 \
-	  || { tail -20 gen_cases.log; exit 1; }
-	@echo "eco-source: $$(ls $(CBS_ECO_SOURCE)/$(CBS_ECO_CASES) | wc -l) case files written"
-	@touch $@
-
-.PHONY: eco-cases eco-cases-check
-eco-cases: $(CBS_ECO_SOURCE)/cases
-	@rm -rf $(CBS_ECO_CASES) && cp -r $(CBS_ECO_SOURCE)/$(CBS_ECO_CASES) $(CBS_ECO_CASES)
-
-eco-cases-check: $(CBS_ECO_SOURCE)/cases
-	diff -rq $(CBS_ECO_SOURCE)/$(CBS_ECO_CASES) $(CBS_ECO_CASES)
-
-eco-source: eco-cases-check
-
-# Synthesis reads the patched RTL
-$(CBS_STAMPS)/synth.sha: $(CBS_ECO_SOURCE)/patched
+.PHONY: eco-start eco-patch
 
 # ----------------------------------------------------------------------------
 # Start database
@@ -156,10 +113,6 @@ eco-front: eco-source
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(CBS_LEVEL)_front
 
 eco-ci: eco-source eco-front equiv signoff-early
-
-# The sign-off reads the revision's bench and cases from the patched copy,
-# and the own checks its RTL
-signoff-full record-level front $(CBS_BUILD)/checks/rtl.f: eco-source
 
 # The frozen table's exceptions follow the patch step's lists
 .PHONY: eco-frozen
