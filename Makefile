@@ -10,11 +10,12 @@ SHELL         := /bin/bash
 # ----------------------------------------------------------------------------
 # Each level is one design taken to sign-off: cbs, the three-lane block of
 # release 1.0, cbs4, the four-lane derivative of release 1.1, cbs4_fast, its
-# 1.25 GHz grade, and cbs4_rank_eco, the rank restriction revision of cbs4,
-# made as an ECO on cbs4's database. A target that works on one level takes
-# it from LEVEL (make LEVEL=cbs4 route); signoff, ci and record run every
-# level in turn.
-LEVELS        := cbs cbs4 cbs4_fast cbs4_rank_eco
+# 1.25 GHz grade, cbs4_rank_eco, the rank restriction revision of cbs4,
+# made as an ECO on cbs4's database, and cbs4_rank_spare, the same revision
+# built in full with spare cells as the base of metal-only ECOs. A target
+# that works on one level takes it from LEVEL (make LEVEL=cbs4 route);
+# signoff, ci and record run every level in turn.
+LEVELS        := cbs cbs4 cbs4_fast cbs4_rank_eco cbs4_rank_spare
 LEVEL         ?= cbs
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL '$(LEVEL)' is none of $(LEVELS))
@@ -132,7 +133,12 @@ reports: views
 # level's netlist. An ECO level (CBS_ECO_BASE set) applies its patches to a
 # copy, checks its lock, design and bench, proves its synthesized netlist
 # equal to its RTL and runs the early sign-off on it; its layout steps need
-# the base level's routed database and run outside CI.
+# the base level's routed database and run outside CI. A level built in full
+# from another level's patched sources (CBS_NETLIST_SAME_AS set) shares that
+# level's bench, so it adds its lock check and its own flow through
+# placement, and its netlist is compared with the other level's at the end.
+# A level with spare cells also checks them on its placement, with their
+# planted faults.
 CI_JOBS       ?= 3
 ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=recurse $(addprefix ci-level-,$(LEVELS))
@@ -141,9 +147,10 @@ ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad
 ci-level-%:
 	$(MAKE) --no-print-directory -j1 LEVEL=$* ci-level
 
-ci-level: $(if $(CBS_ECO_BASE),eco-ci,$(if $(CBS_NETLIST_OF),lock ci-flow,front ci-flow flow-faults check-cases))
+ci-level: $(if $(CBS_ECO_BASE),eco-ci,$(if $(CBS_NETLIST_OF)$(CBS_NETLIST_SAME_AS),lock ci-flow,front ci-flow flow-faults check-cases)) \
+          $(if $(filter 1,$(CBS_SPARES)),check-spares check-spares-bad check-scan-spares-bad)
 
-ci-after: $(if $(CBS_NETLIST_OF),grade-netlist grade-netlist-bad)
+ci-after: $(if $(CBS_NETLIST_OF),grade-netlist grade-netlist-bad) $(if $(CBS_NETLIST_SAME_AS),same-netlist same-netlist-bad)
 	@echo "ci-after: $(CBS_LEVEL) done"
 
 lock:

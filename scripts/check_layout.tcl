@@ -512,15 +512,34 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend lengths $length
 }
 
+# Spare flip-flops (spare_NNN_sdf_N) stand outside the chains, with SI and
+# SE on their cluster's tie net
 set unchained 0
+set spare_flops 0
+set spare_faults {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![dict exists $in_chain [$inst getName]]} { incr unchained }
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  if {[regexp {^spare_(\d{3})_sdf_\d+$} [$inst getName] -> cluster]} {
+    incr spare_flops
+    if {[dict exists $in_chain [$inst getName]]} { lappend spare_faults "[$inst getName] in chain [dict get $in_chain [$inst getName]]" }
+    foreach pin {SI SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_low"} { lappend spare_faults "[$inst getName]/$pin not tied" }
+    }
+  } elseif {![dict exists $in_chain [$inst getName]]} {
+    incr unchained
+  }
 }
 if {$unchained > 0} { lappend chain_faults "$unchained flip-flops in no chain" }
 
 rule scan_first_stages [expr {[dict size $first_stages] == 14}] "[dict size $first_stages] synchronizer first stages (13 monitor bits and the reset)"
 rule scan_chains [expr {[llength $chain_faults] == 0}] \
   "16 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops [lrange $chain_faults 0 2]"
+set spares_expected [expr {[info exists ::env(CBS_SPARES)] && $::env(CBS_SPARES) eq "1"}]
+if {$spares_expected || $spare_flops > 0} {
+  rule scan_spares [expr {$spare_flops > 0 && $spares_expected && [llength $spare_faults] == 0}] \
+    "$spare_flops spare flip-flops outside the chains, SI and SE tied low [lrange $spare_faults 0 2]"
+}
 
 # scan_en reaches every SE pin over a buffer tree, in which no net drives
 # more than 64 pins
@@ -547,10 +566,11 @@ while {[llength $nets] > 0} {
 }
 set scan_cells 0
 foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d{3}_sdf_\d+$} [$inst getName]]} continue
   if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} { incr scan_cells }
 }
 rule scan_enable_tree [expr {$widest <= 64 && $enables == $scan_cells}] \
-  "$enables of $scan_cells SE pins reached, at most $widest loads on one net"
+  "$enables of $scan_cells SE pins reached, spare flip-flops aside, at most $widest loads on one net"
 
 # ----------------------------------------------------------------------------
 # Routing layers

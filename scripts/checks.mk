@@ -25,7 +25,8 @@ CHECK_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 .PHONY: check-own check-spread check-ir check-slvt check-outline check-scan
 .PHONY: check-cases check-spread-bad check-ir-bad check-slvt-bad check-outline-bad check-scan-bad
 
-check-own: check-spread check-ir check-slvt check-outline check-scan check-fourstate check-latency
+check-own: check-spread check-ir check-slvt check-outline check-scan check-fourstate check-latency \
+           $(if $(filter 1,$(CBS_SPARES)),check-spares)
 
 # ----------------------------------------------------------------------------
 # Bad-input runs
@@ -179,3 +180,14 @@ $(CHECK_CASES)/fourstate_unreset/rtl.f: tests/cases/checks_fourstate_unreset.pat
 $(CHECK_CASES)/latency_extra_stage/rtl.f: tests/cases/checks_latency_extra_stage.patch $(wildcard rtl/*.sv)
 	$(call patched_rtl,$<,$(CHECK_CASES)/latency_extra_stage)
 	$(call rtl_list,$(CHECK_CASES)/latency_extra_stage/rtl,$@)
+
+# A spare flip-flop in a chain must fail the check, which lists the spare
+# flip-flops outside the chains
+.PHONY: check-scan-spares-bad
+check-scan-spares-bad:
+	@mkdir -p $(CHECK_CASES)
+	@python3 tests/cases/checks_scan_netlist.py --top $(CBS_TOP) --fault spare_chained $(CHECK_CASES)/scan_spare_chained.v
+	$(call expect_fail,python3 scripts/scan_chains.py $(CHECK_CASES)/scan_spare_chained.v \
+	  --work $(CHECK_CASES)/scan_spare_chained,scan_spare_chained)
+	@grep -q '^FAIL .*spare flops are in a chain' $(CHECK_CASES)/scan_spare_chained.log \
+	  || { echo "check-scan-spares-bad: the check failed for another reason"; exit 1; }

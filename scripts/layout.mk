@@ -5,7 +5,7 @@
 .PHONY: check-layout flow-faults flow-fault-outline
 
 # $(1) is the DEF, $(2) the log and $(3) more settings
-layout_check = CBS_PLACED_DEF=$(1) CBS_SYNTH_NETLIST=$(CBS_NETLIST) CBS_VIEWS=$(CBS_VIEWS) $(3) \
+layout_check = CBS_PLACED_DEF=$(1) CBS_SYNTH_NETLIST=$(CBS_NETLIST) CBS_VIEWS=$(CBS_VIEWS) CBS_SPARES=$(CBS_SPARES) $(3) \
                openroad -no_splash -exit scripts/check_layout.tcl > $(2) 2>&1
 
 check-layout: $(CBS_BUILD)/placed.def
@@ -70,3 +70,36 @@ flow-fault-outline: $(CBS_NETLIST)
 	  grep -q "^FAIL $$rule " $(CBS_FAULT_BUILD)/check_layout.log || { echo "layout check missed: $$rule on $(CBS_FAULT_OUTLINE)"; exit 1; }; \
 	done
 	@grep -h '^FAIL outline \|^FAIL utilization ' $(CBS_FAULT_BUILD)/check_layout.log
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The spare check reads the final layout once there is one, else the placed
+# one. Each planted fault must fail its own rule.
+CBS_SPARE_CHECKED = $(firstword $(wildcard $(CHECK_DEF)) $(CBS_BUILD)/placed.def)
+CBS_SPARE_FAULTS  := count_missing:spare_count ties_used:spare_ties reach_moved:spare_reach \
+                     ingress_moved:spare_ingress
+spare_check = CBS_SPARE_DEF=$(1) CBS_VIEWS=$(CBS_VIEWS) CBS_SPARE_FAULT=$(2) \
+              openroad -no_splash -exit scripts/check_spares.tcl > $(3) 2>&1
+
+.PHONY: check-spares check-spares-bad
+check-spares: $(CBS_SPARE_CHECKED)
+	@[ "$(CBS_SPARES)" = 1 ] || { echo "check-spares: level $(CBS_LEVEL) has no spare cells"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)
+	@echo "spare cells of $(CBS_SPARE_CHECKED)"
+	@$(call spare_check,$(CBS_SPARE_CHECKED),,$(CHECK_BUILD)/spares.log); status=$$?; \
+	grep -h '^spares:\|^PASS\|^FAIL\|^check_spares\|^Error' $(CHECK_BUILD)/spares.log; \
+	[ $$status -eq 0 ] && grep -q '^check_spares: all rules passed' $(CHECK_BUILD)/spares.log
+
+check-spares-bad: $(CBS_BUILD)/placed.def
+	@mkdir -p $(CHECK_CASES)
+	@for entry in $(CBS_SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; rule=$${entry##*:}; log=$(CHECK_CASES)/spares_$$fault.log; \
+	  if $(call spare_check,$(CBS_BUILD)/placed.def,tests/cases/spares/$$fault.tcl,$$log); then \
+	    echo "check-spares-bad: the check passed with fault $$fault"; exit 1; fi; \
+	  grep -h "^FAIL $$rule " $$log || { echo "check-spares-bad: fault $$fault did not fail $$rule"; tail -5 $$log; exit 1; }; \
+	done
+	@! $(call layout_check,$(CBS_BUILD)/placed.def,$(CHECK_CASES)/spares_scan_enable.log,CBS_LAYOUT_FAULTS=tests/cases/spares/scan_spare_enable.tcl)
+	@grep -h "^FAIL scan_spares " $(CHECK_CASES)/spares_scan_enable.log \
+	  || { echo "check-spares-bad: the layout check missed a spare flip-flop on scan_en"; exit 1; }
+	@echo "check-spares-bad: every planted fault was caught"

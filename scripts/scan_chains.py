@@ -21,6 +21,8 @@ FLOP = re.compile(r"^(SDF|DFF|ASYNC)")
 BUFFER = re.compile(r"^(BUFx|HB\d)")
 INVERTER = re.compile(r"^INVx")
 MONITOR_OUTPUTS = ("code", "strobe")
+# Spare flip-flops of the spare cell clusters, which no chain holds
+SPARE_FLOP = re.compile(r"^spare_\d{3}_sdf_\d+$")
 CLOCK_TO_OUTPUT_NS = 0.005
 
 # On the release 1.2 netlist of cbs4 the build took 171 s alone and 337 s with
@@ -379,9 +381,12 @@ def main():
 
     first_stages = synchronizer_first_stages(netlist)
     scan_flops = [n for n, i in netlist.instances.items() if SCAN_FLOP.match(i["master"])]
+    spare_flops = [n for n in scan_flops if SPARE_FLOP.match(n)]
+    chained = {name for flops, _ in chains.values() for name in flops}
     in_chains = sum(len(flops) for flops, _ in chains.values())
     print(f"synchronizer first stages found: {len(first_stages)}")
-    print(f"scan flops {len(scan_flops)}, in chains {in_chains}")
+    print(f"scan flops {len(scan_flops)}, in chains {in_chains}, spare flops outside the chains "
+          f"{len(set(spare_flops) - chained)}")
     for index, (flops, parity) in chains.items():
         print(f"chain {index:2d}: {len(flops):5d} flops, {'inverting' if parity else 'non-inverting'}, "
               f"last {flops[-1] if flops else '-'}")
@@ -436,12 +441,16 @@ def main():
             misses.append(f"chain {index} has {len(flops)} flops, above {MAX_CHAIN}")
         if flops and flops[-1] in first_stages:
             misses.append(f"chain {index} ends on synchronizer first stage {flops[-1]}")
-    unchained = len(scan_flops) - in_chains
+    unchained = len(scan_flops) - len(spare_flops) - len(chained - set(spare_flops))
+    spares_chained = sorted(chained & set(spare_flops))
     figure("scan_chains", sum(1 for i in chains if delays[i] == [(len(chains[i][0]), chains[i][1])]))
     figure("scan_longest_chain", longest)
     figure("scan_flops_unchained", unchained)
+    figure("scan_spare_flops", len(spare_flops) - len(spares_chained))
     if unchained:
         misses.append(f"{unchained} scan flops are in no chain")
+    if spares_chained:
+        misses.append(f"{len(spares_chained)} spare flops are in a chain, first {spares_chained[0]}")
     if misses:
         failed("; ".join(misses[:4]) + (f"; and {len(misses) - 4} more" if len(misses) > 4 else ""))
     passed(f"all {CHAINS} chains shift through exactly their traced length, longest {longest} flops")

@@ -7,11 +7,13 @@ import argparse
 parser = argparse.ArgumentParser()
 parser.add_argument("output")
 parser.add_argument("--top", required=True, help="module name, the level's top")
-parser.add_argument("--fault", choices=["none", "open_enable", "sync_end", "falling_edge"],
+parser.add_argument("--fault", choices=["none", "open_enable", "sync_end", "falling_edge", "spare_chained"],
                     default="open_enable",
                     help="open_enable ties one flop's SE low; sync_end ends chain 15 on a "
                          "reset synchronizer's first stage; falling_edge makes one flop of "
-                         "chain 12 a falling-edge flop, so the chain shifts one cycle short")
+                         "chain 12 a falling-edge flop, so the chain shifts one cycle short; "
+                         "spare_chained names a flop of chain 3 as a spare cell's and adds a "
+                         "tied spare flop outside the chains")
 args = parser.parse_args()
 
 flavours = ["R", "L", "SL"]
@@ -58,6 +60,8 @@ for chain in range(16):
         is_sync = chain == 15 and position == (length - 1 if args.fault == "sync_end" else 4)
         data = "rst_n" if is_sync else "data_in"
         name = "\\u_reset_sync.stage1_q " if is_sync else f"u_flop_{chain}_{position}"
+        if args.fault == "spare_chained" and chain == 3 and position == 1:
+            name = "spare_000_sdf_0"
         output = f"scan_out[{chain}]" if position == length - 1 else new_net()
         clock = gated_clocks[chain % 2] if chain >= 10 and position % 3 == 1 else "clk"
         edge = "L" if args.fault == "falling_edge" and chain == 12 and position == 6 else "H"
@@ -70,6 +74,10 @@ for gate, gated in enumerate(gated_clocks):
     body.append(f"  ICGx1_ASAP7_75t_R u_clock_gate_{gate} (.ENA({enables[gate]}), .SE(scan_en), .CLK(clk), "
                 f".GCLK({gated}));")
 body.append("  BUFx2_ASAP7_75t_R u_data_buf (.A(data_in), .Y(data_out));")
+if args.fault == "spare_chained":
+    low = new_net()
+    body.append(f"  TIELOx1_ASAP7_75t_R spare_001_tielo (.L({low}));")
+    body.append(f"  SDFHx1_ASAP7_75t_R spare_001_sdf_0 (.D({low}), .SE({low}), .SI({low}), .CLK(clk), .QN());")
 
 with open(args.output, "w") as stream:
     stream.write("\n".join(lines + body + ["endmodule"]) + "\n")
