@@ -12,16 +12,19 @@ SHELL         := /bin/bash
 # release 1.0, cbs4, the four-lane derivative of release 1.1, cbs4_fast, its
 # 1.25 GHz grade, cbs4_rank_eco, the rank restriction revision of cbs4,
 # made as an ECO on cbs4's database, and cbs4_rank_spare, the same revision
-# built in full with spare cells as the base of metal-only ECOs. A target
+# built in full with spare cells as the base of metal-only ECOs, and
+# cbs4_scale_eco, the zero-scale check made in the metal of that base. A target
 # that works on one level takes it from LEVEL (make LEVEL=cbs4 route);
 # signoff, ci and record run every level in turn.
-LEVELS        := cbs cbs4 cbs4_fast cbs4_rank_eco cbs4_rank_spare
+LEVELS        := cbs cbs4 cbs4_fast cbs4_rank_eco cbs4_rank_spare cbs4_scale_eco
 LEVEL         ?= cbs
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL '$(LEVEL)' is none of $(LEVELS))
 endif
-# Set only by a level made as an ECO on another level's database
+# Set only by a level made as an ECO on another level's database, with the
+# method's stages (rank_eco by default, or scale_eco)
 CBS_ECO_BASE  :=
+CBS_ECO_FLOW  :=
 include levels/$(LEVEL).mk
 export CBS_LEVEL CBS_TOP CBS_PREFIX CBS_LANES CBS_OUTLINE CBS_BUILD CBS_CONFIG CBS_DESIGN CBS_RAM_LEAD
 export CBS_PERIOD CBS_SYNTH_PERIOD CBS_SCAN_OUT_BOUND CBS_PLACE_REPAIR CBS_PORT_SIZING CBS_ECO_BASE
@@ -38,6 +41,8 @@ each_level     = for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$
 include flow/flow.mk
 include flow/views.mk
 include tools/tools.mk
+include tools/scale_eco.mk
+include tools/metal_route.mk
 
 CHECK_BUILD   := $(CBS_BUILD)/checks
 CHECK_SYNTH   := $(CBS_NETLIST)
@@ -114,6 +119,7 @@ signoff-level-%:
 # An ECO level starts from its base level's database, which that level's own
 # run builds
 signoff-level-cbs4_rank_eco: signoff-level-cbs4
+signoff-level-cbs4_scale_eco: signoff-level-cbs4_rank_spare
 
 # Figures for the run records: hold buffers by class, worst paths by class,
 # endpoints by class of the closure plan and the clock insertion by level

@@ -187,7 +187,7 @@ $(ORFS_RESULTS)/5_route.odb: $(CBS_STAMPS)/eco.sha
 	@cp $(ORFS_RESULTS)/5_1_grt.sdc $(ORFS_RESULTS)/5_route.sdc
 
 else
-include flow/rank_eco.mk
+include flow/$(or $(CBS_ECO_FLOW),rank_eco).mk
 endif
 
 # ----------------------------------------------------------------------------
@@ -197,6 +197,9 @@ endif
 # no layout and stay cell references in the GDS.
 CBS_FINAL := $(CBS_BUILD)/final
 
+# A metal-only ECO writes its final layout from the spliced DEF
+# (flow/scale_eco.mk)
+ifneq ($(CBS_ECO_FLOW),scale_eco)
 $(CBS_STAMPS)/final.sha: $(ORFS_RESULTS)/5_route.odb FORCE
 	$(call content_stamp,$(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/final_before.tcl flow/final_after.tcl,)
 
@@ -210,6 +213,7 @@ $(CBS_FINAL)/$(CBS_TOP).def $(CBS_FINAL)/$(CBS_TOP).gds $(CBS_FINAL)/$(CBS_TOP).
 	@cp $(ORFS_RESULTS)/6_final.v $(CBS_FINAL)/$(CBS_TOP).v
 	@cp $(ORFS_RESULTS)/6_final.gds $(CBS_FINAL)/$(CBS_TOP).gds
 	@grep -h '^worst slack\|^tns' $(ORFS_LOGS)/6_report.log | head -4
+endif
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -6,7 +6,7 @@
 // Level's top, period and monitor strobe
 // make passes the level's top (CHECKS_TOP) and functional period in ps
 // (CHECKS_PERIOD_PS). The level's design description defines CBS_LEVEL_CBS,
-// CBS_LEVEL_CBS4 or CBS_LEVEL_CBS4_RANK_ECO, which places the monitor. A flat netlist
+// CBS_LEVEL_CBS4, CBS_LEVEL_CBS4_RANK_ECO or CBS_LEVEL_CBS4_SCALE_ECO, which places the monitor. A flat netlist
 // (CHECKS_NETLIST) names the four-lane monitor by an escaped name, which the
 // trailing space ends.
 `ifndef CHECKS_TOP
@@ -16,6 +16,8 @@
   `checks_tb_needs_CHECKS_PERIOD_PS
 `endif
 `ifdef CBS_LEVEL_CBS4_RANK_ECO
+  `define CHECKS_FOUR_LANES
+`elsif CBS_LEVEL_CBS4_SCALE_ECO
   `define CHECKS_FOUR_LANES
 `elsif CBS_LEVEL_CBS4
   `define CHECKS_FOUR_LANES

@@ -1,0 +1,106 @@
+# ============================================================================
+# scale_eco.mk : start database and metal-only ECO stages
+# ============================================================================
+# Included by flow/flow.mk in place of the floorplan to final stages when the
+# level setting names a start level and the metal-only method
+# (CBS_ECO_FLOW = scale_eco). The start level's final database is rebuilt by
+# its own make call, with its own settings.
+
+CBS_ECO_START        := build/$(CBS_ECO_BASE)
+CBS_ECO_START_DEF    := $(CBS_ECO_START)/final/$(CBS_TOP).def
+CBS_ECO_START_SYNTH  := $(CBS_ECO_START)/synth/$(CBS_TOP).v
+CBS_ECO_WORK         := $(CBS_BUILD)/eco
+CBS_EARLY            := $(CBS_NETLIST)
+CBS_EQUIV_NETLIST    := $(CBS_NETLIST)
+
+.PHONY: eco-start eco-front eco-ci
+
+# ----------------------------------------------------------------------------
+# Start database
+# ----------------------------------------------------------------------------
+eco-start:
+	@env -u MAKEFLAGS $(MAKE) --no-print-directory LEVEL=$(CBS_ECO_BASE) final
+
+$(CBS_ECO_START_DEF): eco-start
+
+# ----------------------------------------------------------------------------
+# Cut patch on spares, routing of the changed nets, final layout
+# ----------------------------------------------------------------------------
+# The cut patch takes spares of the start DEF and is screened against the
+# revision's synthesized netlist. Only the nets whose pins changed are routed,
+# on M2 to M5, and spliced into the patched DEF. The netlist is the patch
+# step's.
+SCALE_BASE         := $(CBS_ECO_START_DEF)
+SCALE_TARGET       := $(CBS_NETLIST)
+SCALE_ECO          := $(CBS_ECO_WORK)
+CBS_METAL_PATCHED  := $(CBS_ECO_WORK)/patched.def
+CBS_METAL_NETS     := $(CBS_ECO_WORK)/changed_nets.txt
+CBS_METAL_BASE     := $(CBS_ECO_START_DEF)
+
+$(CBS_ECO_WORK)/patched.def: $(CBS_ECO_START_DEF) $(CBS_NETLIST)
+
+$(CBS_FINAL)/$(CBS_TOP).def: $(CBS_ECO_WORK)/patched.def
+	@$(MAKE) --no-print-directory metal-final
+	@cp $(CBS_ECO_WORK)/patched.v $(CBS_FINAL)/$(CBS_TOP).v
+
+# The layout check and the own checks read the final DEF of the ECO
+$(CBS_BUILD)/placed.def: $(CBS_BUILD)/final/$(CBS_TOP).def
+	@cp $< $@
+
+# ----------------------------------------------------------------------------
+# Queue stall, white box
+# ----------------------------------------------------------------------------
+# The job queue cannot be full at a commit through the ports, and the
+# sign-off's bench may not reach inside the block. This run holds the
+# queue's ready low from the bench (tb/cbs_job_stall.sv) and checks that a
+# commit refused with ERR_SCALE waits as a good one does. The simulator of
+# the team fails the released bench at this level (an unknown monitor word
+# after reset), so Verilator runs it, as in the sign-off's own bench check.
+CBS_STALL       := $(CBS_BUILD)/stall
+CBS_STALL_MODELS = views/margin_monitor_stim_pkg.sv views/margin_monitor.v views/fakeram7_64x256.v \
+                   $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
+                   $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v \
+                   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+CBS_STALL_BENCH  = tb/cbs_port_check.sv tb/cbs_job_stall.sv tb/cbs_tb.sv
+
+# $(1): folder of the patched copy, $(2): work folder
+define stall_run
+	@rm -rf $(2) && mkdir -p $(2)
+	@printf '%s\n' $(CBS_STALL_MODELS) $(patsubst $(CBS_ECO_SOURCE)/%,$(1)/%,$(CBS_RTL)) \
+	  $(addprefix $(1)/,$(CBS_STALL_BENCH)) > $(2)/files.f
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -DFUNCTIONAL -DUNIT_DELAY= -j $(CBS_THREADS) --x-initial unique --x-assign unique --top-module cbs_tb \
+	  -DCBS_LEVEL_CBS4_SCALE_ECO -DCBS_TB_JOB_STALL --Mdir $(2)/obj -o stall_bench -f $(2)/files.f \
+	  > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+	@cd $(1) && timeout 300 $(abspath $(2))/obj/stall_bench +test=scale_stall +period_ns=$$(python3 -c "print($(CBS_PERIOD) / 1000)") \
+	  > $(abspath $(2))/run.log 2>&1 || true
+endef
+
+.PHONY: check-stall check-stall-bad
+check-stall: eco-source
+	$(call stall_run,$(CBS_ECO_SOURCE),$(CBS_STALL)/good)
+	@grep -qx 'BENCH PASS' $(CBS_STALL)/good/run.log && ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $(CBS_STALL)/good/run.log \
+	  || { tail -5 $(CBS_STALL)/good/run.log; echo "check-stall: FAIL"; exit 1; }
+	@echo "check-stall: PASS, a refused commit waits for the full job queue"
+
+# A copy whose refused commit skips the wait must fail the run
+check-stall-bad: eco-source
+	@rm -rf $(CBS_STALL)/bad_src && mkdir -p $(CBS_STALL) && cp -r $(CBS_ECO_SOURCE) $(CBS_STALL)/bad_src
+	@patch -p1 -s -d $(CBS_STALL)/bad_src < tests/cases/scale_stall_no_wait.patch
+	$(call stall_run,$(CBS_STALL)/bad_src,$(CBS_STALL)/bad)
+	@! grep -qx 'BENCH PASS' $(CBS_STALL)/bad/run.log || { echo "check-stall-bad: the run passed a commit that skips the wait"; exit 1; }
+	@grep -q 'BENCH FAIL' $(CBS_STALL)/bad/run.log || { echo "check-stall-bad: the run failed without a verdict"; tail -5 $(CBS_STALL)/bad/run.log; exit 1; }
+	@echo "check-stall-bad: a commit that skips the wait is caught"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The patch application on a clean copy, the lock, design and bench checks of
+# the revision, the white-box stall run, the equivalence proof of its
+# synthesized netlist to its RTL and the early sign-off on that netlist. The
+# layout steps need the start level's database and run outside CI.
+eco-front: eco-source
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(CBS_LEVEL)_front
+
+eco-ci: eco-source eco-front check-stall check-stall-bad equiv signoff-early
