@@ -1824,43 +1824,47 @@ turns it on.
 16.2 Spare cells
 ~~~~~~~~~~~~~~~~
 
-Spare cells are placed in clusters on a square grid over the standard-cell
-rows. Macros, their halos and the monitor's keep-out are skipped. The step
-runs after global placement and before detailed placement, so that
-legalization places the spares among the logic and the tree builder sees the
-spare flip-flops. Each cluster holds the cells listed below, at RVT, the
-threshold voltage of most of the block's cells (44,583 of 58,039 cells of
-``cbs4_rank_eco``'s final netlist).
+Spare cells are placed in clusters on a triangular grid over the
+standard-cell rows. Macros, their halos and the monitor's keep-out are
+skipped. The step runs after global placement and before detailed
+placement, so that legalization places the spares among the logic and the
+tree builder sees the spare flip-flops. Each cluster holds the cells listed
+below, at RVT, the threshold voltage of most of the block's cells (44,583
+of 58,039 cells of ``cbs4_rank_eco``'s final netlist). The clusters of the
+ingress, report and scorer control regions hold more of the kinds that the
+trial of the fix uses (Section 16.4), and add an INV, a NAND2 and a NOR2 of
+drive 2, so that a repair has a stronger gate at hand.
 
-=====================  =======  ==============================================
-Kind                   Count    Use
-=====================  =======  ==============================================
-INV                    2        inversion, and a buffer pair
-NAND2, NOR2            2 each   the gates of a zero flag and an enable
-NAND3, NOR3            1 each   wider terms of a flag
-AOI21, OAI21, AOI22    1 each   a gated select or a two-term mux
-XOR2                   1        a parity or an inverted term
-BUF, drive 4           1        a repair buffer for a long or loaded net
-Scan flip-flop         1        a new register
-TIELO                  1        holds every spare input of the cluster low
-=====================  =======  ==============================================
+=====================  =======  =======  ============================================
+Kind                   Base     Control  Use
+=====================  =======  =======  ============================================
+INV                    2        2        inversion, and a buffer pair
+NAND2, NOR2            2 each   2 each   the gates of a flag and an enable
+NAND3                  1        3        the first level of a zero flag over QN nets
+NOR3                   1        2        the second level of a flag
+AOI21, OAI21           1 each   1 each   a gated term
+AOI22                  1        2        a two-term select
+XOR2                   1        1        a parity or an inverted term
+BUF, drive 4           1        1        a repair buffer for a long or loaded net
+INV, NAND2, NOR2,      none     1 each   a stronger gate for a repair
+drive 2
+Scan flip-flop         1        1        a new register
+TIELO                  1        1        holds every spare input of the cluster low
+=====================  =======  =======  ============================================
 
-The clusters of the ingress, report and scorer control regions add an INV, a
-NAND2 and a NOR2 of drive 2 or more, so that a repair has a stronger gate at
-hand. The kinds that the trial of the fix maps to (Section 16.4) are all in
-this list.
-
-Every standard cell must have a full cluster within about 15 um. On a square
-grid of pitch p the farthest point from a cluster lies at the middle of a
-grid square, p / sqrt(2) away, so p = 21 um. The block's rows hold
-27,744 um2, which gives about 63 clusters at that pitch. The three control
-regions get a second cluster at the middle of each of their grid squares,
-twice the density. Around the ingress, a circle of 20 um then holds about
-5.7 clusters, which is more than twice the trial patch's count of each kind
-(Section 16.4). The plan is about 80 clusters of 15 to 18 cells, about
-1,300 cells, under 3% of the block's cells. Gates are ``dont_touch`` from
-insertion, with their inputs on the cluster's TIELO and their outputs open,
-so that no repair removes, sizes or buffers them.
+Every standard cell must have a full cluster within about 15 um. On a
+triangular grid of pitch p the farthest point from a cluster lies p /
+sqrt(3) away, so a pitch of 24 um leaves every point within 13.9 um and
+keeps 1.1 um for legalization. A square grid of 21 um pitch meets the same
+distance with about twice as many clusters. The block's rows hold
+27,744 um2, which gives 61 grid clusters. The points of the grid nearest
+which 90% of a control region's registers lie get a second cluster at
+their middle, twice the density. Around the registers that the fix joins,
+control clusters are added until a circle of 20 um holds twice the trial
+patch's count of every kind. The sizes of run r16 are given in Section
+16.6. Gates are ``dont_touch`` from insertion, with their inputs on the
+cluster's TIELO and their outputs open, so that no repair removes, sizes
+or buffers them.
 
 Spare flip-flops are sinks of the ungated ``clk`` tree and are balanced with
 the rest. Their D, SI and SE inputs are tied low. They are outside the scan
@@ -1871,7 +1875,7 @@ builder must be able to connect them.
 The outline of ``cbs4`` is kept, because the slot is the same. The floorplan
 rule is not run again, so utilization at the floorplan is that of the
 synthesized netlist. The spares raise the cells of the final layout by about
-0.5% of the core, inside the die-area goal of at most 48,085 um2.
+2% of the cell area, inside the die-area goal of at most 48,085 um2.
 
 16.3 Zero-scale commit check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1906,11 +1910,13 @@ register's fan-in cone, as Section 15.4 did, would take hundreds of gates.
 The patch is instead made at a cut of the start netlist. The steps are
 listed below.
 
-1. The nets that carry the queue push, the error valid's next state and the
-   error code's next state, and the 14 nets of the carrier select's
-   ``snr[15:2]``, are found by query. The zero flag is formed over the 14
-   nets, the push is gated with it, and the error valid and code take the
-   new case. The loads of each cut net move to the new driver. A
+1. The net that carries the queue push, the error registers' next-state
+   inputs, the QN nets of every carrier's ``snr_q[15:2]`` and the carrier
+   decode nets are found by query, the push by its function under random
+   values. A zero flag is formed for each carrier and selected by the
+   decode (Section 16.5), the push is gated with it, and the error valid
+   and code take the new case. The loads of each cut net move to the new
+   driver. A
    random-state screen runs first, and the equivalence checker proves the
    result equal to the patched synthesized netlist. The same trial is made
    on the rank revision's synthesized netlist before the base is built, and
@@ -1939,11 +1945,40 @@ M6 to M9.
 16.5 Budgets
 ~~~~~~~~~~~~
 
-The fix is about 10 to 20 spare gates: a zero flag over 14 existing nets
-(about two NOR3, five NOR2 and two NAND3), the gate on the queue push, and
-the error valid and code. The new path runs from the ``snr_q`` registers
-through the carrier select to the commit decision and on to the job queue
-and the error word. It is registered at both ends and must meet 889 ps at SS
-with spare gates and their wires, on a block whose ingress partial sums hold
-the least slack of ``cbs4_rank_eco``. Every target of Sections 1 to 13
-applies to both levels with the limits of ``cbs4``.
+The plan was a patch of 10 to 20 spare gates: one zero flag over the 14
+nets of the carrier select's ``snr[15:2]``, the gate on the queue push, and
+the error valid and code. The trial on the rank revision's synthesized
+netlist made that patch in 20 gates and proved it equal to the patched
+netlist, but it misses 889 ps at SS. The carrier select's output arrives
+about 494 ps after the clock edge on the base, behind the ``header_q[5:4]``
+decode, the flag and the push gate add five levels, and the push tree then
+needs about 290 ps to the 248 queue entries. The estimate on the base was
+-124 ps at the error registers, -281 ps at the queue entries and -220 ps at
+the commit registers.
+
+The patch is therefore made with one zero flag for each carrier, from the
+QN outputs of its own ``snr_q`` flip-flops, selected by the existing
+carrier decode nets. The function is the same, so the RTL patch, the
+patched netlist and the ports are unchanged. The error registers take the
+new case at the input of their next-state gate that holds their own value,
+which keeps the patch off their late path. The mapped patch is listed
+below. In the trial on the synthesized netlist, with 3.5 fF on each
+changed net, its worst setup slack at SS is +100.8 ps at the error
+registers, +72.8 ps at the queue entries and +99.1 ps at the commit
+registers.
+
+=====  =====  =====  =====  =====  =====  =====
+NAND3  NAND2  NOR3   NOR2   AOI22  INV    Total
+=====  =====  =====  =====  =====  =====  =====
+18     8      8      2      2      2      40
+=====  =====  =====  =====  =====  =====  =====
+
+The ingress must hold twice each count within 20 um of the registers that
+the patch joins. On a base with one NAND3 and one NOR3 a cluster, the
+patch took spares 100 to 220 um from their neighbours and missed by up to
+102 ps, so the control clusters hold three NAND3, two NOR3 and two AOI22.
+The trial changes the pins of 112 nets, and of 130 on the base with the
+spare tie nets. The ECO's goals are ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` at 0 and ``nets_rerouted`` at most
+150, which leaves 20 nets for a repair with spares. Every target of
+Sections 1 to 13 applies to both levels with the limits of ``cbs4``.
