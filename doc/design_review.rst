@@ -529,3 +529,81 @@ exclusion bits of the lanes' slots sit on their slots' clock gates, and the
 stitched after the nearest flip-flop of their own unit. The scan shift
 check, which stopped at its 600 s limit in the release 1.2 run, now builds
 in 171 s and shifts in 8 s at ``cbs4`` (commit 9583be0).
+
+6 Spare-cell base and metal-only revision review
+------------------------------------------------
+
+The plan of the spare-cell base ``cbs4_rank_spare`` and the metal-only
+revision ``cbs4_scale_eco`` (specification Section 16) was reviewed by a
+reader who had only the requirements, the plan, the sign-off command's notes
+and the released project. The findings are listed below with their fixes
+and the tests or runs that cover them. Neither level is signed off with the
+committed flow yet, so the status column gives what has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - The check stops a commit's push, which reaches about 283 registers.
+       Copying every changed register's fan-in cone, as the rank ECO did,
+       would take about 450 spare gates.
+     - serious
+     - The patch is made at a cut: the push term, found by its function,
+       the error registers' next-state inputs and the ``snr_q`` QN nets
+       are found by query and gated with spares. The trial sets the mix.
+     - ``make -f Makefile -f tools/scale_eco.mk scale-trial scale-screen
+       scale-equiv``: gates by kind, changed nets, screen and proof
+     - the single flag took 20 gates and missed 889 ps by up to 281 ps;
+       per-carrier flags take 40 gates, proved equal, +72.8 ps in the
+       trial (specification Section 16.5). Open until the ECO runs on the
+       base
+   * - K2
+     - The released ECO removes fill and routes with M2 to M7 open, so the
+       router moves neighbours and clock trunks on held layers, and fill
+       placed again can differ.
+     - serious
+     - Fill is never removed. Only the changed nets are routed, on M2 to
+       M5, in a session from the DEF with every other net held as special
+       wiring, and spliced into the patched DEF.
+     - ``flow/metal_route.tcl``, ``scripts/def_splice.py``,
+       ``scripts/held_layers.py`` with planted faults, and the sign-off's
+       ``frozen`` with ``base_layers`` and the held layers
+     - on a scratch case the GDS differs only on M2 to M5 and V2 to V4,
+       and a scratch sign-off passed ``frozen``. A new V1 via is counted
+       as an M1 change by ``frozen``. Open
+   * - K3
+     - A base built from the released RTL would drop the rank restriction
+       that release 1.3 gives the same cell.
+     - serious
+     - The base is the rank revision built in full from its patched
+       sources, and the scale patches apply on top of the rank patches.
+     - ``make LEVEL=cbs4_rank_spare same-netlist`` (in CI, with a bad
+       input) and the rank revision's bench on the base
+     - the netlists are equal byte for byte, and run 2 of the base passed
+       the bench in its sign-off. Closed
+   * - K4
+     - Zero flags for four carriers were thought not to fit the planned
+       ingress spares.
+     - serious
+     - The ingress holds twice the mapped patch's count of each kind
+       within 20 um of the registers that the patch joins, checked on the
+       layout. The trial showed that one flag over the carrier select
+       misses timing, so the patch uses one flag per carrier and the
+       control clusters hold more NAND3, NOR3 and AOI22.
+     - ``check-spares`` (``spare_ingress``, with a planted fault) against
+       ``spare_patch_counts`` in ``flow/spare_mix.tcl``
+     - run 2 met the first trial's counts. The base with the committed
+       mix was built but its sign-off had not ended. Open
+
+The review's lesser notes are covered as follows. The control clusters
+hold drive-2 INV, NAND2 and NOR2 and every cluster a drive-4 BUF. The ECO
+clears ``dont_touch`` on each spare that it takes. The scale bench writes a
+table before the commit with no SNR packet after a reset, and checks
+ERR_EMPTY without it (``test=scale_reset``).
