@@ -67,3 +67,21 @@ cbs4_rank_eco,setup_slack_ns,0.011343
 cbs4_rank_eco,synth_cells,51916
 cbs4_rank_eco,timed_endpoints,55604
 cbs4_rank_eco,wire_length_um,657485
+cbs4_rank_spare,bench_column_rate_pct,100.12
+cbs4_rank_spare,bench_excluded_column_rate_pct,100.43
+cbs4_rank_spare,bench_one_carrier_rate_pct,100.05
+cbs4_rank_spare,bench_short_table_rate_pct,85.33
+cbs4_rank_spare,bench_spread_cycles,5758
+cbs4_rank_spare,cell_area_um2,9616.37
+cbs4_rank_spare,core_area_um2,48084.6
+cbs4_rank_spare,die_area_um2,48084.6
+cbs4_rank_spare,excepted_endpoints,1072
+cbs4_rank_spare,exceptions,14
+cbs4_rank_spare,hold_slack_ns,0.011219
+cbs4_rank_spare,max_delays_ns,3.044
+cbs4_rank_spare,period_ns,0.889
+cbs4_rank_spare,power_mw,96.159
+cbs4_rank_spare,setup_slack_ns,0.012523
+cbs4_rank_spare,synth_cells,51916
+cbs4_rank_spare,timed_endpoints,55588
+cbs4_rank_spare,wire_length_um,656481
