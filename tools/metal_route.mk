@@ -2,13 +2,15 @@
 # metal_route.mk : metal-only routing of the changed nets
 # ============================================================================
 # Included after tools/tools.mk. The patch step sets CBS_METAL_PATCHED (its
-# DEF: same cells and places, new pins) and CBS_METAL_NETS (every net whose
-# pins changed); CBS_METAL_BASE is the base level's final DEF.
+# DEF: same cells and places, new pins), CBS_METAL_NETS (the nets to route)
+# and CBS_METAL_CHANGED (every net whose wiring may change); CBS_METAL_BASE
+# is the base level's final DEF.
 
 CBS_METAL_WORK   := $(CBS_BUILD)/metal_route
 CBS_METAL_ROUTED := $(CBS_METAL_WORK)/routed.def
 CBS_METAL_DEF    := $(CBS_METAL_WORK)/$(CBS_TOP).def
 CBS_METAL_TECH   := $(firstword $(CBS_LEFS))
+CBS_METAL_CHANGED ?= $(CBS_METAL_NETS)
 
 # ----------------------------------------------------------------------------
 # Scratch session from the patched DEF
@@ -33,7 +35,7 @@ $(CBS_METAL_DEF): $(CBS_METAL_ROUTED) scripts/def_splice.py scripts/held_layers.
 	  --lef $(CBS_METAL_TECH) -o $@ > $(CBS_METAL_WORK)/splice.log || { rm -f $@; exit 1; }
 	@tail -1 $(CBS_METAL_WORK)/splice.log
 	@python3 scripts/held_layers.py $(CBS_METAL_BASE) $@ $(addprefix --lef ,$(CBS_LEFS)) \
-	  --changed $(CBS_METAL_NETS) > $(CBS_METAL_WORK)/held_layers.log || { cat $(CBS_METAL_WORK)/held_layers.log; rm -f $@; exit 1; }
+	  --changed $(CBS_METAL_CHANGED) > $(CBS_METAL_WORK)/held_layers.log || { cat $(CBS_METAL_WORK)/held_layers.log; rm -f $@; exit 1; }
 	@tail -1 $(CBS_METAL_WORK)/held_layers.log
 
 # ----------------------------------------------------------------------------
