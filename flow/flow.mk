@@ -62,6 +62,9 @@ endif
 
 # A level made as an ECO on another level's database has its own steps up to
 # the routed database (flow/rank_eco.mk)
+# Final layout folder, named by the stages below and by the ECO methods
+CBS_FINAL := $(CBS_BUILD)/final
+
 ifeq ($(CBS_ECO_BASE),)
 
 # ----------------------------------------------------------------------------
@@ -194,8 +197,8 @@ endif
 # Final layout: DEF, netlist and GDS (outside CI)
 # ----------------------------------------------------------------------------
 # The DEF is written ahead of extraction. The monitor and the fake RAMs have
-# no layout and stay cell references in the GDS.
-CBS_FINAL := $(CBS_BUILD)/final
+# no layout and stay cell references in the GDS. CBS_FINAL is set near the
+# top, since the ECO method files name it in their rules.
 
 # A metal-only ECO writes its final layout from the spliced DEF
 # (flow/scale_eco.mk)

@@ -33,13 +33,23 @@ $(CBS_ECO_START_DEF): eco-start
 SCALE_BASE         := $(CBS_ECO_START_DEF)
 SCALE_TARGET       := $(CBS_NETLIST)
 SCALE_ECO          := $(CBS_ECO_WORK)
-CBS_METAL_PATCHED  := $(CBS_ECO_WORK)/patched.def
-CBS_METAL_NETS     := $(CBS_ECO_WORK)/changed_nets.txt
+CBS_METAL_PATCHED  := $(CBS_ECO_WORK)/trimmed.def
+CBS_METAL_NETS     := $(CBS_ECO_WORK)/routed_nets.txt
+CBS_METAL_CHANGED  := $(CBS_ECO_WORK)/changed_nets.txt
 CBS_METAL_BASE     := $(CBS_ECO_START_DEF)
 
 $(CBS_ECO_WORK)/patched.def: $(CBS_ECO_START_DEF) $(CBS_NETLIST)
 
-$(CBS_FINAL)/$(CBS_TOP).def: $(CBS_ECO_WORK)/patched.def
+# Nets that only lost pins keep their wiring, cut back where it served the
+# lost pins, and their pin vias pass to the pins' new nets. Such a net may
+# run on held layers, which a new route would change.
+$(CBS_ECO_WORK)/trimmed.def $(CBS_ECO_WORK)/routed_nets.txt &: $(CBS_ECO_WORK)/patched.def scripts/def_trim.py
+	@python3 scripts/def_trim.py $(CBS_ECO_START_DEF) $< $(CBS_ECO_WORK)/changed_nets.txt $(addprefix --lef ,$(CBS_LEFS)) \
+	  -o $(CBS_ECO_WORK)/trimmed.def --route $(CBS_ECO_WORK)/routed_nets.txt > $(CBS_ECO_WORK)/trim.log \
+	  || { rm -f $(CBS_ECO_WORK)/trimmed.def; exit 1; }
+	@tail -1 $(CBS_ECO_WORK)/trim.log
+
+$(CBS_FINAL)/$(CBS_TOP).def: $(CBS_ECO_WORK)/trimmed.def
 	@$(MAKE) --no-print-directory metal-final
 	@cp $(CBS_ECO_WORK)/patched.v $(CBS_FINAL)/$(CBS_TOP).v
 
@@ -94,6 +104,42 @@ check-stall-bad: eco-source
 	@echo "check-stall-bad: a commit that skips the wait is caught"
 
 # ----------------------------------------------------------------------------
+# Metal-only steps on small cases
+# ----------------------------------------------------------------------------
+# Each step of the metal-only flow runs on a small case that it must pass,
+# and on bad inputs that it must refuse.
+CBS_METAL_CASES = tests/cases/metal_route
+CBS_TRIM_CASES  = tests/cases/def_trim
+CBS_CASE_LEFS   = --lef $(firstword $(CBS_LEFS)) --lef $(word 2,$(CBS_LEFS))
+CBS_CASE_WORK   = $(CBS_BUILD)/metal_cases
+
+define refused
+	@! $(1) > $(CBS_CASE_WORK)/refused.log 2>&1 || { cat $(CBS_CASE_WORK)/refused.log; echo "metal-cases: $(2) passed"; exit 1; }
+	@grep -q '$(3)' $(CBS_CASE_WORK)/refused.log || { cat $(CBS_CASE_WORK)/refused.log; echo "metal-cases: $(2) failed for another reason"; exit 1; }
+	@echo "metal-cases: $(2) refused"
+endef
+
+.PHONY: metal-cases
+metal-cases:
+	@rm -rf $(CBS_CASE_WORK) && mkdir -p $(CBS_CASE_WORK)
+	@python3 scripts/held_layers.py $(CBS_METAL_CASES)/base.def $(CBS_METAL_CASES)/routed.def $(CBS_CASE_LEFS) \
+	  --changed $(CBS_METAL_CASES)/changed_nets.txt | grep -q '^PASS' || { echo "metal-cases: held layers of a good route"; exit 1; }
+	$(call refused,python3 scripts/held_layers.py $(CBS_METAL_CASES)/base.def $(CBS_METAL_CASES)/result_fill_moved.def $(CBS_CASE_LEFS),a moved fill cell,FILLER_0_4: x 216 became 270)
+	$(call refused,python3 scripts/held_layers.py $(CBS_METAL_CASES)/base.def $(CBS_METAL_CASES)/result_other_net.def $(CBS_CASE_LEFS) --changed $(CBS_METAL_CASES)/changed_nets.txt,a net outside the list,n2: wiring changed)
+	$(call refused,python3 scripts/held_layers.py $(CBS_METAL_CASES)/base.def $(CBS_METAL_CASES)/result_v1_off_pin.def $(CBS_CASE_LEFS) --changed $(CBS_METAL_CASES)/changed_nets.txt,a V1 via off the pin,M1 +via VIA12)
+	@python3 scripts/def_splice.py $(CBS_METAL_CASES)/base.def $(CBS_METAL_CASES)/routed.def $(CBS_METAL_CASES)/changed_nets.txt \
+	  --lef $(firstword $(CBS_LEFS)) -o $(CBS_CASE_WORK)/spliced.def > /dev/null
+	$(call refused,python3 scripts/def_splice.py $(CBS_METAL_CASES)/base.def $(CBS_METAL_CASES)/routed_m6.def $(CBS_METAL_CASES)/changed_nets.txt --lef $(firstword $(CBS_LEFS)) -o $(CBS_CASE_WORK)/m6.def,a route on M6,M6)
+	$(call refused,python3 scripts/def_splice.py $(CBS_METAL_CASES)/base.def $(CBS_METAL_CASES)/routed.def $(CBS_METAL_CASES)/changed_missing.txt --lef $(firstword $(CBS_LEFS)) -o $(CBS_CASE_WORK)/missing.def,a listed net that is missing,n9)
+	@python3 scripts/def_trim.py $(CBS_TRIM_CASES)/base.def $(CBS_TRIM_CASES)/patched.def $(CBS_TRIM_CASES)/changed_nets.txt $(CBS_CASE_LEFS) \
+	  -o $(CBS_CASE_WORK)/trimmed.def --route $(CBS_CASE_WORK)/routed_nets.txt > /dev/null
+	@grep -q 'n3 ( u4 Y ) ( u3 A ) + USE SIGNAL' $(CBS_CASE_WORK)/trimmed.def && grep -q '+ ROUTED M1 ( 1107 135 ) VIA12 ;' $(CBS_CASE_WORK)/trimmed.def \
+	  && ! grep -q '( 567 135 ) ( 1107 \* )' $(CBS_CASE_WORK)/trimmed.def && grep -q 'NEW M6 ( 135 135 ) ( 400 \* ) ;' $(CBS_CASE_WORK)/trimmed.def \
+	  && [ "$$(cat $(CBS_CASE_WORK)/routed_nets.txt)" = n3 ] || { echo "metal-cases: the trimmed case is wrong"; exit 1; }
+	$(call refused,python3 scripts/def_trim.py $(CBS_TRIM_CASES)/base.def $(CBS_TRIM_CASES)/patched_no_pin_via.def $(CBS_TRIM_CASES)/changed_nets.txt $(CBS_CASE_LEFS) -o $(CBS_CASE_WORK)/bad.def --route $(CBS_CASE_WORK)/bad.txt,a trim that leaves a pin unwired,misses u2/A)
+	@echo "metal-cases: PASS"
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The patch application on a clean copy, the lock, design and bench checks of
@@ -103,4 +149,4 @@ check-stall-bad: eco-source
 eco-front: eco-source
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(CBS_LEVEL)_front
 
-eco-ci: eco-source eco-front check-stall check-stall-bad equiv signoff-early
+eco-ci: eco-source eco-front check-stall check-stall-bad metal-cases equiv signoff-early
