@@ -364,13 +364,27 @@ same-netlist-bad: $(CBS_NETLIST)
 # Spare cell picture
 # ----------------------------------------------------------------------------
 # The final placement with the spare clusters marked, for a level with
-# spare cells (CBS_SPARE_PICTURE)
+# spare cells (CBS_SPARE_PICTURE). At a metal-only ECO level it shows the
+# spares taken and the changed nets' wiring instead, and builds neither its
+# final DEF nor the net list, because each one is a full run.
 .PHONY: spare-picture
+ifeq ($(CBS_ECO_FLOW),scale_eco)
+spare-picture:
+	@[ -n "$(CBS_SPARE_PICTURE)" ] || { echo "spare-picture: level $(CBS_LEVEL) names no spare picture"; exit 1; }
+	@for input in $(CBS_FINAL)/$(CBS_TOP).def $(CBS_METAL_CHANGED); do \
+	  test -s $$input || { echo "spare-picture: no $$input"; exit 1; }; \
+	done
+	@rm -f $(CBS_SPARE_PICTURE)
+	@$(PYTHON_EXE) scripts/eco_spare_picture.py $(CBS_FINAL)/$(CBS_TOP).def $(CBS_METAL_CHANGED) $(CBS_SPARE_PICTURE) \
+	  $(CBS_LEVEL) $(CBS_LEFS)
+	@test -s $(CBS_SPARE_PICTURE) || { echo "spare-picture: no picture written"; exit 1; }
+else
 spare-picture: $(CBS_FINAL)/$(CBS_TOP).def
 	@[ -n "$(CBS_SPARE_PICTURE)" ] || { echo "spare-picture: level $(CBS_LEVEL) names no spare picture"; exit 1; }
 	@rm -f $(CBS_SPARE_PICTURE)
 	@$(PYTHON_EXE) scripts/spare_picture.py $< $(CBS_SPARE_PICTURE) $(CBS_LEVEL) '$(CBS_PREFIX)' $(CBS_LEFS)
 	@test -s $(CBS_SPARE_PICTURE) || { echo "spare-picture: no picture written"; exit 1; }
+endif
 
 # ----------------------------------------------------------------------------
 # Flow in CI

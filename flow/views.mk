@@ -147,6 +147,25 @@ $(CBS_BUILD)/views.pass: $(CBS_HANDOFF)/$(CBS_TOP).lef $(CBS_SIGNOFF_REPORT) flo
 
 views: $(CBS_BUILD)/views.pass
 
+# Spare cell list, for a level that carries spare cells (CBS_SPARE_LIST). It
+# is written after the abstract, whose rule empties the hand-off folder.
+ifeq ($(CBS_SPARE_LIST),1)
+views: $(CBS_HANDOFF)/$(CBS_TOP)_spares.csv
+
+$(CBS_HANDOFF)/$(CBS_TOP)_spares.csv: $(CBS_HANDOFF)/$(CBS_TOP).lef scripts/spare_list.py
+	@python3 scripts/spare_list.py $(CBS_FINAL)/$(CBS_TOP).def $@ $(addprefix --lef ,$(CBS_LEFS)) | tail -1
+endif
+
+# A spare whose state cannot be decided must stop the list
+.PHONY: spare-list-bad
+spare-list-bad:
+	@mkdir -p $(CBS_BUILD)
+	@python3 scripts/spare_list.py tests/cases/spare_list/good.def $(CBS_BUILD)/spare_list_good.csv $(addprefix --lef ,$(CBS_LEFS)) > /dev/null
+	@! python3 scripts/spare_list.py tests/cases/spare_list/mixed_inputs.def $(CBS_BUILD)/spare_list_bad.csv \
+	  $(addprefix --lef ,$(CBS_LEFS)) > $(CBS_BUILD)/spare_list_bad.log 2>&1 || { echo "spare-list-bad: an undecided spare passed"; exit 1; }
+	@grep -q 'undecided spare_000_nand2_0' $(CBS_BUILD)/spare_list_bad.log || { cat $(CBS_BUILD)/spare_list_bad.log; exit 1; }
+	@echo "spare-list-bad: an undecided spare stops the list"
+
 # The check must fail on each planted fault and name it: a truncated model,
 # the flow's own extraction in place of sign-off's, a sourced file in an SDC,
 # and an abstract with its width and height swapped

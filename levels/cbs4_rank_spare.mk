@@ -36,3 +36,4 @@ CBS_RAM_LEAD       := 55
 # Spare cells after global placement (flow/spares.tcl)
 CBS_SPARES         := 1
 CBS_SPARE_PICTURE  := doc/cbs4_rank_spare_spares.png
+CBS_SPARE_LIST     := 1

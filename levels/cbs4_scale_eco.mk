@@ -31,3 +31,7 @@ CBS_PLACE_REPAIR   := 0
 CBS_PORT_SIZING    := none
 CBS_PICTURE        := doc/cbs4_scale_eco_layout.png
 CBS_RAM_LEAD       := 55
+
+# Spares of the start database: hand-off list, and the used ones drawn
+CBS_SPARE_LIST     := 1
+CBS_SPARE_PICTURE  := doc/cbs4_scale_eco_spares.png
