@@ -58,6 +58,35 @@ $(CBS_BUILD)/placed.def: $(CBS_BUILD)/final/$(CBS_TOP).def
 	@cp $< $@
 
 # ----------------------------------------------------------------------------
+# Frozen exceptions
+# ----------------------------------------------------------------------------
+# The sign-off counts each V1 via by its M1 enclosure. The held-layer
+# comparison lists the nets whose V1 vias changed with every enclosure
+# inside its pin's M1, and that list goes to the configuration's except list.
+.PHONY: eco-frozen
+eco-frozen:
+	@test -s $(CBS_FINAL)/$(CBS_TOP).def || { echo "eco-frozen: no final DEF; run 'make final' first"; exit 1; }
+	@python3 scripts/held_layers.py $(CBS_ECO_START_DEF) $(CBS_FINAL)/$(CBS_TOP).def $(addprefix --lef ,$(CBS_LEFS)) \
+	  --changed $(CBS_METAL_CHANGED) --v1-nets $(CBS_ECO_WORK)/v1_nets.txt | tail -1
+	python3 scripts/eco_frozen.py $(CBS_CONFIG) --v1-nets $(CBS_ECO_WORK)/v1_nets.txt
+
+# Held masks in the GDS: every held layer of the final GDS, merged, must
+# equal the base's, and a square planted on M1 must be seen
+CBS_HELD_GDS = M1=19/0 V5=55/0 M6=60/0 V6=65/0 M7=70/0 V7=75/0 M8=80/0 V8=85/0 M9=90/0
+
+.PHONY: gds-xor gds-xor-bad
+gds-xor:
+	@$(PYTHON_EXE) scripts/gds_xor.py $(CBS_ECO_START)/final/$(CBS_TOP).gds $(CBS_FINAL)/$(CBS_TOP).gds $(CBS_TOP) \
+	  $(CBS_HELD_GDS) > $(CBS_BUILD)/gds_xor.log 2>&1 || { cat $(CBS_BUILD)/gds_xor.log; exit 1; }
+	@tail -1 $(CBS_BUILD)/gds_xor.log
+
+gds-xor-bad:
+	@! $(PYTHON_EXE) scripts/gds_xor.py $(CBS_ECO_START)/final/$(CBS_TOP).gds $(CBS_FINAL)/$(CBS_TOP).gds $(CBS_TOP) \
+	  M1=19/0 --plant=M1 > $(CBS_BUILD)/gds_xor_bad.log 2>&1 || { cat $(CBS_BUILD)/gds_xor_bad.log; echo "gds-xor-bad: a planted M1 square passed"; exit 1; }
+	@grep -q '^FAIL 1 held layers differ' $(CBS_BUILD)/gds_xor_bad.log || { cat $(CBS_BUILD)/gds_xor_bad.log; echo "gds-xor-bad: failed for another reason"; exit 1; }
+	@echo "gds-xor-bad: a planted M1 square is seen"
+
+# ----------------------------------------------------------------------------
 # Queue stall, white box
 # ----------------------------------------------------------------------------
 # The job queue cannot be full at a commit through the ports, and the

@@ -26,7 +26,8 @@ CHECK_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 .PHONY: check-cases check-spread-bad check-ir-bad check-slvt-bad check-outline-bad check-scan-bad
 
 check-own: check-spread check-ir check-slvt check-outline check-scan check-fourstate check-latency \
-           $(if $(filter 1,$(CBS_SPARES)),check-spares)
+           $(if $(filter 1,$(CBS_SPARES)),check-spares) $(if $(filter 1,$(CBS_SPARE_LIST)),spare-list-bad) \
+           $(if $(filter scale_eco,$(CBS_ECO_FLOW)),gds-xor gds-xor-bad metal-cases)
 
 # ----------------------------------------------------------------------------
 # Bad-input runs

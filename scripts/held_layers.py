@@ -234,6 +234,7 @@ def main():
     parser.add_argument("result", help="DEF after the change")
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEF files")
     parser.add_argument("--changed", help="nets that may be routed again, one a line")
+    parser.add_argument("--v1-nets", help="write the nets whose V1 vias changed inside their pins' M1")
     args = parser.parse_args()
 
     base = read_def(args.base)
@@ -306,6 +307,7 @@ def main():
         return False
 
     enclosures = 0
+    v1_vias = collections.defaultdict(lambda: {"+": [], "-": []})
     for (sign, layer, drawn, name), number in sorted(held.items(), key=str):
         if drawn[0] == "via" and layer == "M1" and drawn[1] in vias and drawn[2] is not None \
                 and "V1" in vias[drawn[1]]:
@@ -313,6 +315,7 @@ def main():
             boxes = [(x + a, y + b, x + c, y + d) for a, b, c, d in vias[drawn[1]].get("M1", [])]
             if boxes and all(covered(box) for box in boxes):
                 enclosures += number
+                v1_vias[(drawn[1], x, y)][sign].extend([name] * number)
                 continue
         where = " ".join(str(part) for part in drawn[1:] if part not in ((), None))
         faults.append(f"{layer} {sign}{drawn[0]} {where} of {name}")
@@ -325,6 +328,15 @@ def main():
         print(f"  ... and {len(faults) - SHOWN} more")
     if faults:
         failed(f"{len(faults)} differences from {args.base} on held layers, cells or other nets")
+    if args.v1_nets:
+        # A via that only passes to another net at the same place is no
+        # change of the layout
+        v1_nets = set()
+        for signs in v1_vias.values():
+            surplus = len(signs["+"]) - len(signs["-"])
+            v1_nets.update(signs["+"] if surplus > 0 else signs["-"] if surplus < 0 else [])
+        with open(args.v1_nets, "w", encoding="utf-8") as stream:
+            stream.write("".join(f"{name}\n" for name in sorted(v1_nets)))
     passed(f"{len(before)} cells and every held layer as in {args.base}; "
            f"{len(rerouted)} changed nets routed again")
 

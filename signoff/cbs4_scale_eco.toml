@@ -182,6 +182,56 @@ start  = "build/cbs4_rank_spare/final/cbs4_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M1", "V5", "V6", "V7", "V8", "M6", "M7", "M8", "M9"]
 reason = "metal-only ECO of the zero-scale check on the spare-cell base: spares are reconnected and the changed nets routed on M2 to M5"
+# except list: written by scripts/eco_frozen.py (make eco-frozen)
+# 43 nets whose V1 vias are new, gone or moved on their pins. Each
+# via's M1 enclosure lies inside the pin's own M1, so the M1 mask is
+# unchanged (scripts/held_layers.py); the sign-off counts such a via as M1.
+except = [
+  "_015297_",
+  "_048941_",
+  "scale_any_0_0",
+  "scale_any_0_1",
+  "scale_any_0_2",
+  "scale_any_0_3",
+  "scale_any_0_4",
+  "scale_any_1_0",
+  "scale_any_1_1",
+  "scale_any_1_2",
+  "scale_any_1_3",
+  "scale_any_1_4",
+  "scale_any_2_0",
+  "scale_any_2_1",
+  "scale_any_2_2",
+  "scale_any_2_3",
+  "scale_any_2_4",
+  "scale_any_3_0",
+  "scale_any_3_1",
+  "scale_any_3_2",
+  "scale_any_3_3",
+  "scale_any_3_4",
+  "scale_code_0_hold",
+  "scale_code_1_hold",
+  "scale_code_2_hold",
+  "scale_code_3_hold",
+  "scale_commit_zero",
+  "scale_commit_zero_n",
+  "scale_pair_01",
+  "scale_pair_23",
+  "scale_ready",
+  "scale_ready_n",
+  "scale_valid_hold",
+  "scale_zero",
+  "scale_zero_0_0",
+  "scale_zero_0_1",
+  "scale_zero_1_0",
+  "scale_zero_1_1",
+  "scale_zero_2_0",
+  "scale_zero_2_1",
+  "scale_zero_3_0",
+  "scale_zero_3_1",
+  "spare_035_low",
+]
+# end of the except list
 
 # ----------------------------------------------------------------------------
 # ECO goals
