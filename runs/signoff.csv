@@ -85,3 +85,22 @@ cbs4_rank_spare,setup_slack_ns,0.012523
 cbs4_rank_spare,synth_cells,51916
 cbs4_rank_spare,timed_endpoints,55588
 cbs4_rank_spare,wire_length_um,656481
+cbs4_scale_eco,bench_column_rate_pct,100.12
+cbs4_scale_eco,bench_excluded_column_rate_pct,100.43
+cbs4_scale_eco,bench_one_carrier_rate_pct,100.05
+cbs4_scale_eco,bench_scale_check_column_rate_pct,100.12
+cbs4_scale_eco,bench_short_table_rate_pct,85.33
+cbs4_scale_eco,bench_spread_cycles,5758
+cbs4_scale_eco,cell_area_um2,9616.37
+cbs4_scale_eco,core_area_um2,48084.6
+cbs4_scale_eco,die_area_um2,48084.6
+cbs4_scale_eco,excepted_endpoints,1072
+cbs4_scale_eco,exceptions,14
+cbs4_scale_eco,hold_slack_ns,0.011217
+cbs4_scale_eco,max_delays_ns,3.044
+cbs4_scale_eco,period_ns,0.889
+cbs4_scale_eco,power_mw,96.1608
+cbs4_scale_eco,setup_slack_ns,0.012523
+cbs4_scale_eco,synth_cells,53204
+cbs4_scale_eco,timed_endpoints,55588
+cbs4_scale_eco,wire_length_um,658073
