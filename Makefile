@@ -125,7 +125,7 @@ signoff-level-cbs4_scale_eco: signoff-level-cbs4_rank_spare
 # endpoints by class of the closure plan and the clock insertion by level
 .PHONY: reports
 reports: views
-	$(MAKE) --no-print-directory hold-classes worst-paths class-paths clock-levels
+	$(MAKE) --no-print-directory hold-classes worst-paths class-paths clock-levels $(if $(filter scale_eco,$(CBS_ECO_FLOW)),scale-slack)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

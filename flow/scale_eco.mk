@@ -87,6 +87,26 @@ gds-xor-bad:
 	@echo "gds-xor-bad: a planted M1 square is seen"
 
 # ----------------------------------------------------------------------------
+# Slack into the patched registers, base and revision
+# ----------------------------------------------------------------------------
+# From each level's hand-off netlist, SDC and sign-off extraction: setup at
+# SS and hold at FF.
+.PHONY: scale-slack
+scale-slack: $(CBS_BUILD)/handoff/$(CBS_TOP).lef \
+             $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,$(abspath $(CBS_BUILD))/views/libraries/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+	@for level in $(CBS_ECO_START) $(CBS_BUILD); do \
+	  for corner in ss_max ff_min; do \
+	    set -- $$(echo $$corner | tr _ ' '); \
+	    CBS_NETLIST=$$level/handoff/$(CBS_TOP).v CBS_SDC=$$level/handoff/$(CBS_TOP)_func.sdc \
+	      CBS_SPEF=$$level/handoff/$(CBS_TOP)_$$1.spef CBS_TOP=$(CBS_TOP) CBS_PREFIX=$(CBS_PREFIX) CBS_PATH_DELAY=$$2 \
+	      CBS_LIBS="$$(case $$1 in ss) echo '$(call cbs_corner_libs,SS,$(CBS_VIEWS_LIBS))';; ff) echo '$(call cbs_corner_libs,FF,$(CBS_VIEWS_LIBS))';; esac)" \
+	      sta -no_splash -threads 1 -exit flow/scale_slack.tcl > $(CBS_BUILD)/scale_slack.log 2>&1 \
+	      || { tail -5 $(CBS_BUILD)/scale_slack.log; exit 1; }; \
+	    grep -h '^Scale slack' $(CBS_BUILD)/scale_slack.log | sed "s|^|$$(basename $$level) |"; \
+	  done; \
+	done
+
+# ----------------------------------------------------------------------------
 # Queue stall, white box
 # ----------------------------------------------------------------------------
 # The job queue cannot be full at a commit through the ports, and the
