@@ -124,8 +124,11 @@ signoff-level-cbs4_scale_eco: signoff-level-cbs4_rank_spare
 # Figures for the run records: hold buffers by class, worst paths by class,
 # endpoints by class of the closure plan and the clock insertion by level
 .PHONY: reports
+# A metal-only revision has its base's cells, so its hold buffers are the
+# base's, and it has no database of its own to count them in.
 reports: views
-	$(MAKE) --no-print-directory hold-classes worst-paths class-paths clock-levels $(if $(filter scale_eco,$(CBS_ECO_FLOW)),scale-slack)
+	$(MAKE) --no-print-directory $(if $(filter scale_eco,$(CBS_ECO_FLOW)),scale-slack,hold-classes) \
+	  worst-paths class-paths clock-levels
 
 # ----------------------------------------------------------------------------
 # Continuous integration
