@@ -57,6 +57,11 @@ $(CBS_FINAL)/$(CBS_TOP).def: $(CBS_ECO_WORK)/trimmed.def
 $(CBS_BUILD)/placed.def: $(CBS_BUILD)/final/$(CBS_TOP).def
 	@cp $< $@
 
+# Starting utilization is measured on the placed block. A metal-only
+# revision keeps its base's placement cell for cell (frozen: none added,
+# removed or moved), so the outline check reads the base's placed DEF.
+CHECK_OUTLINE_DEF := $(CBS_ECO_START)/placed.def
+
 # ----------------------------------------------------------------------------
 # Frozen exceptions
 # ----------------------------------------------------------------------------

@@ -115,9 +115,10 @@ check-slvt-bad:
 # Outline and utilization
 # ----------------------------------------------------------------------------
 CHECK_OUTLINE_RUN = python3 scripts/outline.py --lef views/margin_monitor.lef
+CHECK_OUTLINE_DEF ?= $(CHECK_PLACED)
 
 check-outline:
-	$(CHECK_OUTLINE_RUN) $(CHECK_PLACED)
+	$(CHECK_OUTLINE_RUN) $(CHECK_OUTLINE_DEF)
 
 check-outline-bad:
 	@mkdir -p $(CHECK_CASES)
