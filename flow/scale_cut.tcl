@@ -780,7 +780,8 @@ if {$mode eq "trial"} {
 } else {
   write_db $output/patched.odb
   write_def $output/patched.def
-  write_verilog $output/patched.v
+  # Without taps, fill and decap, as the base's final netlist
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $output/patched.v
 }
 
 # ----------------------------------------------------------------------------
