@@ -533,12 +533,10 @@ in 171 s and shifts in 8 s at ``cbs4`` (commit 9583be0).
 6 Spare-cell base and metal-only revision review
 ------------------------------------------------
 
-The plan of the spare-cell base ``cbs4_rank_spare`` and the metal-only
-revision ``cbs4_scale_eco`` (specification Section 16) was reviewed by a
-reader who had only the requirements, the plan, the sign-off command's notes
-and the released project. The findings are listed below with their fixes
-and the tests or runs that cover them. Neither level is signed off with the
-committed flow yet, so the status column gives what has been run.
+The findings on the plan of the spare-cell base ``cbs4_rank_spare`` and
+the metal-only revision ``cbs4_scale_eco`` (specification Section 16) are
+listed below with their fixes and the tests or runs that cover them. The
+base was signed off in run r16 and the revision in run r17.
 
 .. list-table::
    :header-rows: 1
@@ -562,8 +560,9 @@ committed flow yet, so the status column gives what has been run.
        scale-equiv``: gates by kind, changed nets, screen and proof
      - the single flag took 20 gates and missed 889 ps by up to 281 ps;
        per-carrier flags take 40 gates, proved equal, +72.8 ps in the
-       trial (specification Section 16.5). Open until the ECO runs on the
-       base
+       trial (specification Section 16.5). On the base (run r17) the 40
+       gates took spares, and the patched registers' worst setup slack
+       at SS is +131.4, +109.9 and +100.8 ps. Closed
    * - K2
      - The released ECO removes fill and routes with M2 to M7 open, so the
        router moves neighbours and clock trunks on held layers, and fill
@@ -575,9 +574,12 @@ committed flow yet, so the status column gives what has been run.
      - ``flow/metal_route.tcl``, ``scripts/def_splice.py``,
        ``scripts/held_layers.py`` with planted faults, and the sign-off's
        ``frozen`` with ``base_layers`` and the held layers
-     - on a scratch case the GDS differs only on M2 to M5 and V2 to V4,
-       and a scratch sign-off passed ``frozen``. A new V1 via is counted
-       as an M1 change by ``frozen``. Open
+     - run r17: 0 cells added, removed, moved or resized, 119 nets
+       rerouted (goal 150); three nets with M6 and M7 wiring that only
+       lost pins are trimmed, not routed again; the GDS XOR is empty on
+       M1, V5 to V8 and M6 to M9. ``frozen`` counts 43 V1 vias as M1
+       changes, each enclosure inside its pin's M1, listed as exceptions
+       with that reason. Closed
    * - K3
      - A base built from the released RTL would drop the rank restriction
        that release 1.3 gives the same cell.
@@ -599,8 +601,9 @@ committed flow yet, so the status column gives what has been run.
        control clusters hold more NAND3, NOR3 and AOI22.
      - ``check-spares`` (``spare_ingress``, with a planted fault) against
        ``spare_patch_counts`` in ``flow/spare_mix.tcl``
-     - run 2 met the first trial's counts. The base with the committed
-       mix was built but its sign-off had not ended. Open
+     - run 2 met the first trial's counts, and run r16 with the committed
+       mix passed ``check-spares``; in run r17 the patch found every
+       spare within reach and met timing without repair. Closed
 
 The review's lesser notes are covered as follows. The control clusters
 hold drive-2 INV, NAND2 and NOR2 and every cluster a drive-4 BUF. The ECO

@@ -885,3 +885,139 @@ Power, test=workload                           96.4 mW               96.3 mW    
 The insertion delays are those of ``cbs4`` within 0.2 ps, so a chip that
 balanced ``cbs4_top`` needs no change to its tree. The scan chains hold the
 new registers, so the test tool must trace them from the revision's netlist.
+
+16 Spare-cell base and scale-check revision
+-------------------------------------------
+
+16.1 Taking the levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+``cbs4_rank_spare`` is the rank restriction revision of Section 15 built
+again with spare cells, and ``cbs4_scale_eco`` is that layout with the
+zero-scale commit check added in the metal and via layers alone. Both keep
+the cell name ``cbs4_top``, every port and pin position, the outline,
+macros, monitor, power grid and bump array, the modes and the clock, so a
+chip takes either in the slot of ``cbs4_top`` by replacing the views. At the
+ports, ``cbs4_rank_spare`` behaves as ``cbs4_rank_eco``. ``cbs4_scale_eco``
+is the rank revision with the scale check: a commit of a carrier whose SNR
+is below 4, or that has no SNR packet since reset, is refused with
+ERR_SCALE = 9 (interface specification, Section 14). The views are written
+into ``build/cbs4_rank_spare/handoff`` and ``build/cbs4_scale_eco/handoff``
+with the file names of Section 13.1, and must not be mixed with another
+level's.
+
+==============================  ==============================  ==============================
+Item                            ``cbs4_rank_spare``             ``cbs4_scale_eco``
+==============================  ==============================  ==============================
+Cell name                       ``cbs4_top``                    ``cbs4_top``
+Packet type 6                   rank restriction                rank restriction
+Commit with SNR below 4         accepted                        refused, ERR_SCALE
+Layout                          full build, run r16             metal ECO of r16, run r17
+Base layers and M1, M6 to M9    own                             those of ``cbs4_rank_spare``
+Sign-off                        SIGNOFF PASS, run r16           SIGNOFF PASS, run r17
+==============================  ==============================  ==============================
+
+The base was built from synthesis on, so its clock tree is not that of
+``cbs4``: its mean register insertion delay is 404.6 ps at SS, 286.3 ps at
+TT and 219.6 ps at FF, with a register skew of 24.5 ps at SS. A chip that
+balanced ``cbs4_top`` must balance again from these views. The metal
+revision keeps the base's tree and every cell, so its insertion delays are
+the base's.
+
+16.2 Spare cells
+~~~~~~~~~~~~~~~~
+
+The base holds 94 spare clusters on a triangular grid of 24 um, each with
+its own tie cell. The 33 control clusters, near the ingress, the report and
+the scorer's control, hold more gates and the drive-2 kinds. The cells are
+counted below by kind and region.
+
+====================  ========================  ========  ========  ======
+Kind                  Cell                      Control   Other     Total
+====================  ========================  ========  ========  ======
+NAND3                 NAND3x1_ASAP7_75t_R       99        61        160
+NAND2                 NAND2x1_ASAP7_75t_R       66        122       188
+NAND2, drive 2        NAND2x2_ASAP7_75t_R       33        0         33
+NOR3                  NOR3x1_ASAP7_75t_R        66        61        127
+NOR2                  NOR2x1_ASAP7_75t_R        66        122       188
+NOR2, drive 2         NOR2x2_ASAP7_75t_R        33        0         33
+AOI22                 AOI22x1_ASAP7_75t_R       66        61        127
+AOI21                 AOI21x1_ASAP7_75t_R       33        61        94
+OAI21                 OAI21x1_ASAP7_75t_R       33        61        94
+XOR2                  XOR2x2_ASAP7_75t_R        33        61        94
+INV                   INVx1_ASAP7_75t_R         66        122       188
+INV, drive 2          INVx2_ASAP7_75t_R         33        0         33
+BUF                   BUFx4_ASAP7_75t_R         33        61        94
+Scan flip-flop        SDFHx1_ASAP7_75t_R        33        61        94
+Tie low               TIELOx1_ASAP7_75t_R       33        61        94
+Total                                           726       915       1,641
+====================  ========================  ========  ========  ======
+
+Every spare input is on its cluster's tie net (``spare_NNN_low``) and every
+spare output is open. The spare flip-flops are clocked by the ungated
+``clk`` tree, with D, SI and SE tied low, and are in no scan chain. Spare
+gates carry ``dont_touch``. The cells of the layout lie within 14.44 um of
+a full cluster (run r16).
+
+16.3 Spare list
+~~~~~~~~~~~~~~~
+
+``make views`` writes ``cbs4_top_spares.csv`` into the hand-off folder of
+both levels. It has one row a spare or tie cell, with the columns below.
+
+==================  ============================================================
+Column              Content
+==================  ============================================================
+``name``            instance name, ``spare_NNN_KIND`` or ``spare_NNN_KIND_I``
+``cluster``         cluster number NNN
+``kind``            kind, as in the table of Section 16.2 (``tielo`` for a tie cell)
+``master``          cell
+``x_um``, ``y_um``  lower-left corner of the placed cell
+``centre_x_um``,    centre of the placed cell
+``centre_y_um``
+``orientation``     DEF orientation
+``state``           ``free``, ``used`` (an output drives a net) or ``tie``
+==================  ============================================================
+
+In ``cbs4_rank_spare`` every spare is free. In ``cbs4_scale_eco`` 40 are
+used (NAND3 18, NAND2 8, NOR3 8, NOR2 2, AOI22 2, INV 2) and 1,507 are free.
+
+16.4 Metal fixes at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix in the metal layers takes free spares from the list of the
+level in the chip, nearest the logic that it changes. For each spare taken,
+its inputs are moved from the tie net to the new nets and its output drives
+the new net. The spare's ``dont_touch`` is cleared, and no cell is added,
+removed, moved or resized. Only the nets whose pins changed are routed,
+on M2 to M5 with V1 to V4, with every other net held. A net that only loses
+pins and runs on a held layer keeps its wiring and is cut back from the
+lost pin. The project's flow does this for ``cbs4_scale_eco``
+(``flow/scale_cut.tcl``, ``scripts/def_trim.py``, ``flow/metal_route.tcl``),
+and its checks show the held layers unchanged (Section 16.5). A fix needs
+a new sign-off of the block and new views. The spare flip-flops can take a
+new register only on the ungated clock, and need a scan chain edit if the
+register must be tested.
+
+16.5 Layout figures
+~~~~~~~~~~~~~~~~~~~
+
+The figures that the chip needs are listed below. The IR drop and the power
+rest on the fake RAM abstracts and are estimates.
+
+=============================================  ====================  ====================  ============
+Figure                                         ``cbs4_rank_spare``,  ``cbs4_scale_eco``,   Limit
+                                               run r16               run r17
+=============================================  ====================  ====================  ============
+Setup, ``func`` and ``shift``, SS              +12.5 ps, +67.5 ps    +12.5 ps, +67.5 ps    0
+Hold, FF                                       +11.2 ps              +11.2 ps              0
+Port skew, ``func``, SS                        12.4 ps               12.3 ps               44.45 ps
+Clock slew, TT                                 43.3 ps               43.3 ps               60 ps
+IR drop, worst rail                            2.19%                 2.19%                 3%
+Power, test=workload                           96.2 mW               96.2 mW               none
+Cells added, removed, moved, resized           n/a                   0                     0
+Nets routed again                              n/a                   119                   150
+=============================================  ====================  ====================  ============
+
+The revision's GDS equals the base's on M1, V5 to V8 and M6 to M9, as an
+XOR of the merged layers shows, and differs only on V1 to V4 and M2 to M5.

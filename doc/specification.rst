@@ -1770,16 +1770,6 @@ ingress partial sum from ``job_snr_q``, whose cells the ECO did not touch
 but whose unit's clock leaves carry the 52 new ingress registers. The
 ``scan_out`` paths keep their +33.7 ps.
 
-16 References
--------------
-
-The monitor interface cites the two documents below by title and section.
-
-* Research on Low Bit Error Rate Encoding Method for Data Latch Processing.
-  Sections 3.2 and 4.1.
-* STR-based two-stage differential high-precision and low-power TDC.
-  Section 2.3.
-
 16 Spare-cell base and metal-only revision
 ------------------------------------------
 
@@ -1932,7 +1922,12 @@ listed below.
    session read from the base DEF in which every other net, the clock
    included, is held as fixed special wiring, on M2 to M5 with V1 to V4.
    Their wiring is then joined to the patched database, so that the fix
-   changes the masks of V1 to V4 and M2 to M5 at most.
+   changes the masks of V1 to V4 and M2 to M5 at most. A net that only
+   loses pins and has wiring on a held layer is not routed again: its
+   wiring stays, the V1 via of each lost pin passes to the pin's new net,
+   and the branch that served the pin is cut back on M2 to M5. Every
+   other changed net is routed whole, from the V1 vias that the base left
+   on its pins.
 4. Timing is repaired only with spares, a spare buffer or a stronger spare
    of the kind, and with routing. No cell is sized, added, removed or
    moved.
@@ -1940,7 +1935,15 @@ listed below.
 The sign-off compares the revision's layout with the base's final DEF. The
 ``[frozen]`` table keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
 ``base_layers`` and ``clock_tree``, and holds the layers M1, V5 to V8 and
-M6 to M9.
+M6 to M9. The sign-off counts each V1 via by its M1 enclosure, so a via
+added on a spare's output pin, or placed again on a pin, counts as a change
+of M1 although the enclosure lies inside the pin's own M1 and the mask does
+not change. Those nets are listed as exceptions of the ``frozen`` check,
+each held to two project checks: the DEF comparison finds every such
+enclosure inside the M1 of the cell under it, and an XOR of the merged
+layers of both GDS files is empty on M1, V5 to V8 and M6 to M9. The
+revision keeps its base's placement cell for cell, so its starting
+utilization is measured on the base's placed DEF.
 
 16.5 Budgets
 ~~~~~~~~~~~~
@@ -1982,3 +1985,13 @@ spare tie nets. The ECO's goals are ``cells_added``, ``cells_removed``,
 ``cells_moved`` and ``cells_resized`` at 0 and ``nets_rerouted`` at most
 150, which leaves 20 nets for a repair with spares. Every target of
 Sections 1 to 13 applies to both levels with the limits of ``cbs4``.
+
+17 References
+-------------
+
+The monitor interface cites the two documents below by title and section.
+
+* Research on Low Bit Error Rate Encoding Method for Data Latch Processing.
+  Sections 3.2 and 4.1.
+* STR-based two-stage differential high-precision and low-power TDC.
+  Section 2.3.

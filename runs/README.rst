@@ -36,6 +36,8 @@ r12    ddd2c8d, 4 lanes, 52,553   PASS       +33.7     0         +10.5     0 (h)
 r13    9092607, 4 lanes, 52,553   placement  +13.6     0         n/a       n/a             n/a        n/a     n/a
 r14    afc0974, 4 lanes, 52,553   PASS       +19.2     0         +9.8      0 (h)           867        0       9,168.2
 r15    4d00cbb, ECO of r12        PASS       +11.3     0         +10.5     n/a (e)         989        0       9,458.8
+r16    950661d, spares, 51,916    PASS       +12.5     0         +11.2     0               1,121      0       9,616.4
+r17    e204ce4, metal ECO of r16  PASS       +12.5     0         +11.2     n/a (m)         1,121      0       9,616.4
 =====  =========================  =========  ========  ========  ========  ==============  =========  ======  =========
 
 Run r08 passed sign-off but was not kept (runs/r09_closure.rst, Section
@@ -51,7 +53,11 @@ stops after the SLVT setup repair at placement (-134.7 ps and a total of
 tracks free, after the repairs at global route (runs/r11_cbs4_closure.rst,
 Section 3). Run r15 is the rank restriction revision ``cbs4_rank_eco``, an
 ECO on the database of run r12: (e) marks that only the 1,282 changed nets
-were routed again, incrementally, with no router violation.
+were routed again, incrementally, with no router violation. Run r16 is the
+spare-cell base ``cbs4_rank_spare`` and run r17 the metal-only revision
+``cbs4_scale_eco`` on it: (m) marks that only 116 changed nets were routed,
+on M2 to M5, with every cell of r16 in place, so its hold buffers and cell
+area are those of r16.
 
 The records are:
 
@@ -100,6 +106,11 @@ The records are:
 * ``r15_rank_eco.rst``: the rank restriction ECO on ``cbs4``, the changed
   endpoints, the three ways of taking start cells, the frozen figures, and
   setup, hold buffers and own checks before and after.
+* ``r16_rank_spare.rst``: the spare-cell base, its clusters, spare checks
+  and sign-off figures.
+* ``r17_scale_eco.rst``: the metal-only scale check on the base, the spares
+  taken, the trimmed nets, the frozen figures, the layer XOR and the
+  patched registers' slack before and after.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 
@@ -159,6 +170,11 @@ v1.3   Clean clone by ``make signoff``: SIGNOFF PASS at cbs (29, record 18
        revision stopped on an undecided endpoint list, and after commit
        eb9c048 ran in the same clone: SIGNOFF PASS (30, record 20 of 20);
        every own check passed, views read back (runs/release_1.3.rst)
+r16    SIGNOFF PASS (28 checks, record written); the same layout in the
+       release 1.4 run, every own check passed, views read back
+r17    SIGNOFF FAIL on ``frozen`` alone (43 V1 vias counted as M1 changes)
+       and on the record without rows; with the vias excepted by net,
+       SIGNOFF PASS (29 checks, frozen applied, record written)
 =====  ======================================================================
 
 3 IR feed points
