@@ -38,6 +38,7 @@ r14    afc0974, 4 lanes, 52,553   PASS       +19.2     0         +9.8      0 (h)
 r15    4d00cbb, ECO of r12        PASS       +11.3     0         +10.5     n/a (e)         989        0       9,458.8
 r16    950661d, spares, 51,916    PASS       +12.5     0         +11.2     0               1,121      0       9,616.4
 r17    e204ce4, metal ECO of r16  PASS       +12.5     0         +11.2     n/a (m)         1,121      0       9,616.4
+r18    ba6231e, ECO of r12        PASS       +9.6      0         +10.5     n/a (e)         1,000      0       n/a
 =====  =========================  =========  ========  ========  ========  ==============  =========  ======  =========
 
 Run r08 passed sign-off but was not kept (runs/r09_closure.rst, Section
@@ -57,7 +58,8 @@ were routed again, incrementally, with no router violation. Run r16 is the
 spare-cell base ``cbs4_rank_spare`` and run r17 the metal-only revision
 ``cbs4_scale_eco`` on it: (m) marks that only 116 changed nets were routed,
 on M2 to M5, with every cell of r16 in place, so its hold buffers and cell
-area are those of r16.
+area are those of r16. Run r18 is ``cbs4_rank_eco`` made again with the
+load-aware clock-leaf choice.
 
 The records are:
 
@@ -111,6 +113,8 @@ The records are:
 * ``r17_scale_eco.rst``: the metal-only scale check on the base, the spares
   taken, the trimmed nets, the frozen figures, the layer XOR and the
   patched registers' slack before and after.
+* ``r18_rank_rebuild.rst``: the rank revision rebuilt after the clock-leaf
+  fix, the traced partial-sum path and the figures before and after.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 
