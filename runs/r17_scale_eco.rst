@@ -25,7 +25,12 @@ level's rows (commit 9540f11)::
    PASS  goals        7 of 7 items passed
    SIGNOFF PASS cbs4_scale_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The final DEF is 60ebb829 and the final netlist 47e77778.
+The final DEF is 60ebb829. The netlist of that run (47e77778) held the
+taps, fill and decap cells, on which the project's scan check stopped, so
+the patch step now writes it without them, as the base's final netlist
+(dbbb76ec, commit 7e88a8a). The release 1.4 run made the same final DEF with
+that netlist and gave SIGNOFF PASS with 29 checks, record included, and
+every own check passing.
 
 2 Patch on spares
 =================
