@@ -105,4 +105,5 @@ of every level (``PASS lock 3 of 3`` twelve times), ran the spare base's
 flow through placement with its spare checks and netlist comparison, and
 the scale revision's patches, stall run, metal-only cases, equivalence
 proof and early sign-off. The commits after e8c6ada change documents and
-records only.
+records only. A clean clone of the release commit ce5578b then ran
+``.ci/run`` alone on the machine in 17.1 minutes (1,024 s) and passed.
