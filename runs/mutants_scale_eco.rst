@@ -177,8 +177,8 @@ seeds 15 to 40, among them the first on the type-6 decode
 * No draw placed a mutant on the ERR_SCALE code (``cbs_pkg.sv:49``), the
   error valid and code of the refused commit (``cbs_ingress.sv:274-275``),
   the ``commit_good`` arm (277) or a bit of ``queue_snr`` in the zero flag
-  (625-626). The bench's handling of those rests on the scale cases alone,
-  with no mutant evidence.
+  (625-626). No mutant evidence covers them, and Section 5 plants faults
+  in that logic by hand instead.
 * The white-box case ``scale_stall`` runs from make and not in the
   sign-off bench, so it caught none of these mutants.
 * The mapping is by line and by new signal. Released logic whose effect the
@@ -198,3 +198,88 @@ seeds 15 to 40, among them the first on the type-6 decode
   ``cbs_ingress.sv``, at lines 431, 520, 554, 570 and 703, none of them
   patched. They are listed in each run's ``mutants/mutants.csv`` and are
   not answered here.
+
+5 Planted faults in the scale check
+===================================
+
+Because the draws left the check's code, priority and error registers
+untouched, six faults were planted in that logic and added to
+``signoff/cbs4_scale_eco.toml`` as ``[[fault]]`` entries, each of which must
+fail the bench. Each is a patch in ``tests/cases/scale_faults/`` that edits
+the patched copy under ``build/cbs4_scale_eco/src/rtl``, which is the RTL
+that the sign-off bench simulates. The faults check copies the project and
+its build folder, so the patch lands in that copy and no build command is
+needed. A fault in ``eco/scale_check/rtl.patch`` would instead need
+``make LEVEL=cbs4_scale_eco eco-source`` in the copy, which copies and
+patches the sources again and runs the case generator, for the same RTL.
+The patches hold context lines of the copy, so a later change of
+``cbs_ingress.sv`` moves their hunks (``patch`` applies them at an offset).
+A hunk whose context changes no longer applies, and that fault fails.
+
+The faults check was run alone, with the sources of commit 5b76829 and the
+copy checked to be exactly those sources with the four patches applied::
+
+   signoff run signoff/cbs4_scale_eco.toml --only faults -j 4 --out build/signoff/cbs4_scale_eco_faults
+
+   PASS  faults       6 of 6 items passed, 244 s
+   SIGNOFF PARTIAL cbs4_scale_eco (not signed off): 1 passed; ...
+
+The faults and their results are listed below. The run named in the fifth
+column is the one that the report names, and the last column gives every
+run of the twelve that failed, from each fault's bench logs. The clean copy
+passed all 12 runs (15 of 15 bench items, 69 s).
+
+========================  ================================  ==============================  ======  ==========================  ===========================
+Fault                     Patch                             Change in the copy              Result  Caught by                   Runs failed
+========================  ================================  ==============================  ======  ==========================  ===========================
+scale_threshold_three     ``threshold_three.patch``         ``scale_zero`` is               caught  scale run                   scale run
+                                                            ``queue_snr < 3``
+scale_threshold_five      ``threshold_five.patch``          ``scale_zero`` is               caught  scale run                   scale run
+                                                            ``queue_snr < 5``
+scale_code_ten            ``code_ten.patch``                ERR_SCALE = 10 in               caught  ``reset``                   ``random`` seeds 1 and 2,
+                                                            ``cbs_pkg.sv``                                                      ``rank_*``, ``reset``,
+                                                                                                                                scale run
+scale_before_empty        ``scale_before_empty.patch``      ERR_SCALE decided before        caught  ``framing``                 ``framing``, ``reset``,
+                                                            ERR_EMPTY                                                           ``tables``, scale run
+scale_carrier2_flag_low   ``carrier2_flag_low.patch``       ``scale_zero`` held at 0 for    caught  ``random`` seed 2           ``random`` seed 2, scale run
+                                                            carrier 2
+scale_refused_queued      ``refused_commit_queued.patch``   ``commit_good`` also set with   caught  ``random`` seed 1           ``random`` seeds 1 and 2,
+                                                            ERR_SCALE                                                           ``rank_*``, scale run
+========================  ================================  ==============================  ======  ==========================  ===========================
+
+The scale run is ``test=scale_commits,scale_reset,scale_carriers,scale_sustained``
+and ``rank_*`` the run of the five rank cases. The items of
+``build/signoff/cbs4_scale_eco_faults/report.json`` read as follows, with
+each log path cut::
+
+   scale_threshold_five     caught by bench:run/test=scale_commits,scale_reset,scale_carriers,scale_sustained: BENCH FAIL cycle 92 (82.233 ns): error word 1 of segment 0: expected error b2a06da7a48d0215 (carrier 1 code 9 type 5 sequence 1), seen error 92a04b6d086f02c5 (carrier 0 code 9 type 5 sequence 1)
+   scale_before_empty       caught by bench:run/test=framing: BENCH FAIL cycle 19 (17.336 ns): error word 0 of segment 0: expected error 90a0000000000105 (carrier 0 code 8 type 5 sequence 0), seen error 92a0000000000105 (carrier 0 code 9 type 5 sequence 0)
+   scale_threshold_three    caught by bench:run/test=scale_commits,scale_reset,scale_carriers,scale_sustained: BENCH FAIL cycle 1336 (1188.149 ns): result word 6 of segment 0: expected result 607fe20277b00006 (carrier 3 subband 0 rank 4 precoder 65296 C 5053 runs 4 lane 0 index 0 sequence 6), seen result 607fe20000100006 (carrier 3 subband 0 rank 4
+   scale_code_ten           caught by bench:run/test=reset: BENCH FAIL cycle 929 (826.326 ns): error word 1 of segment 1: expected error d2a0400000000225 (carrier 2 code 9 type 5 sequence 1), seen error d4a0400000000225 (carrier 2 code 10 type 5 sequence 1), after: note: segment 0 cut by a reset wit
+   scale_refused_queued     caught by bench:run/test=random,seed=1: BENCH FAIL cycle 2063 (1834.452 ns): result word 0 of segment 0: expected result 606e44e739f00680 (carrier 3 subband 0 rank 4 precoder 29223 C 14799 runs 4 lane 0 index 13 sequence 0), seen result 0078670000100180 (carrier 0 subband 0 rank
+   scale_carrier2_flag_low  caught by bench:run/test=random,seed=2: BENCH FAIL cycle 1324 (1177.481 ns): error word 4 of segment 0: expected error d2a126efaaa20125 (carrier 2 code 9 type 5 sequence 4), seen error b2a122301cb40315 (carrier 1 code 9 type 5 sequence 4)
+
+Every fault was caught, so ``eco/scale_check/test.patch`` needs no new
+case. Both threshold faults fail the scale run alone, which holds the
+commits at ``snr`` 3 and 4 (``scale_commits``), so the threshold rests on
+that one run. The carried cases hold refused commits of their own, as the
+case generator's comparison with the rank revision lists them (``reset`` 1,
+``random_seed1`` 1, ``random_seed2`` 4, ``rank_packets`` 2), so the code and
+queue faults also fail those runs. ``framing``, ``tables`` and ``reset``
+hold ERR_EMPTY commits at ``snr`` below 4, which the priority fault turns
+into ERR_SCALE. The check noted that its copies lack 973 built files of over
+1 MB, and the clean copy's bench passed without them.
+
+The following was not checked:
+
+* Only carrier 2's flag was held at 0. The scale cases refuse commits on
+  every carrier, but the other three carriers were not faulted.
+* The priority fault keeps the queue wait of the refused commit. No case
+  at the ports finds the queue full at a commit, so a fault that refuses
+  without that wait is left to the white-box case ``scale_stall`` of
+  ``make check-stall``, which ``make check-stall-bad`` sees fail with
+  ``tests/cases/scale_stall_no_wait.patch``. The sign-off bench does not
+  run it.
+* The faults are in the RTL alone. The metal-only netlist's separate flags
+  for each carrier are held to the RTL by the equivalence check, not by
+  these faults.

@@ -259,3 +259,46 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 150
+
+# ----------------------------------------------------------------------------
+# Faults of the zero-scale check
+# ----------------------------------------------------------------------------
+# The mutant draws seldom land in the scale patch, so its logic is faulted
+# by hand. Each patch edits the patched copy under build/cbs4_scale_eco/src,
+# which the bench simulates, so no build step is needed.
+
+# snr 3 must be refused
+[[fault]]
+name  = "scale_threshold_three"
+patch = "tests/cases/scale_faults/threshold_three.patch"
+fails = "bench"
+
+# snr 4 must be taken
+[[fault]]
+name  = "scale_threshold_five"
+patch = "tests/cases/scale_faults/threshold_five.patch"
+fails = "bench"
+
+# The error word must carry code 9
+[[fault]]
+name  = "scale_code_ten"
+patch = "tests/cases/scale_faults/code_ten.patch"
+fails = "bench"
+
+# ERR_EMPTY must win over ERR_SCALE
+[[fault]]
+name  = "scale_before_empty"
+patch = "tests/cases/scale_faults/scale_before_empty.patch"
+fails = "bench"
+
+# Every carrier's refused commit must be seen
+[[fault]]
+name  = "scale_carrier2_flag_low"
+patch = "tests/cases/scale_faults/carrier2_flag_low.patch"
+fails = "bench"
+
+# A refused commit must queue no job
+[[fault]]
+name  = "scale_refused_queued"
+patch = "tests/cases/scale_faults/refused_commit_queued.patch"
+fails = "bench"
