@@ -53,6 +53,7 @@ CHECK_SIGNOFF := $(SIGNOFF_OUT)/$(CBS_LEVEL)
 include scripts/checks.mk
 include scripts/layout.mk
 include scripts/mutants.mk
+include scripts/power.mk
 include tools/checks.mk
 
 .PHONY: ci ci-level ci-after model-check cases cases-check docs-check front lock signoff-full record signoff reports
@@ -122,13 +123,14 @@ signoff-level-cbs4_rank_eco: signoff-level-cbs4
 signoff-level-cbs4_scale_eco: signoff-level-cbs4_rank_spare
 
 # Figures for the run records: hold buffers by class, worst paths by class,
-# endpoints by class of the closure plan and the clock insertion by level
+# endpoints by class of the closure plan, the clock insertion by level and
+# the power split of the sign-off's workload
 .PHONY: reports
 # A metal-only revision has its base's cells, so its hold buffers are the
 # base's, and it has no database of its own to count them in.
 reports: views
 	$(MAKE) --no-print-directory $(if $(filter scale_eco,$(CBS_ECO_FLOW)),scale-slack,hold-classes) \
-	  worst-paths class-paths clock-levels
+	  worst-paths class-paths clock-levels power-split power-split-bad
 
 # ----------------------------------------------------------------------------
 # Continuous integration
