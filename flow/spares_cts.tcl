@@ -4,10 +4,14 @@
 # Runs flow/cts_after.tcl once the tree is built, with the spare flip-flops
 # among its sinks. The chain restitch in it takes every SDFH cell for a
 # chain member and stops (FLW-935) on one that no chain holds. The spare
-# flip-flops stand outside the chains, so they are held as SDFL, whose
-# footprint, pins and size are SDFH's, while the hook runs, and return to
-# SDFH after it. Their inputs are tied, so no timing path starts or ends at
-# them in either form.
+# flip-flops stand outside the chains, so they are held as SDFL, of SDFH's
+# size, while the hook runs, and return to SDFH after it. Their inputs are
+# tied, so no timing path starts or ends at them in either form.
+# SDFL differs from SDFH in its pin shapes, its clock pin load and its clock
+# edge, so the tree, the repair and the final DEF of the released spare base
+# depend on this swap. A restitch that skips spares by name, with the swap
+# removed, gave another final DEF, so the swap stays until that base is
+# built again.
 
 set spare_flops {}
 foreach inst [[ord::get_db_block] getInsts] {
