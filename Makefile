@@ -54,6 +54,7 @@ include scripts/checks.mk
 include scripts/layout.mk
 include scripts/mutants.mk
 include scripts/power.mk
+include scripts/macro_duty.mk
 include tools/checks.mk
 
 .PHONY: ci ci-level ci-after model-check cases cases-check docs-check front lock signoff-full record signoff reports

@@ -16,7 +16,7 @@ CBS_OUTLINE        := 238.896 183.600
 CBS_BUILD          := build/cbs
 CBS_CONFIG         := signoff/cbs.toml
 CBS_DESIGN         := design.json
-CBS_RTL            := rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv rtl/cbs4_top.sv rtl/cbs4_fast_top.sv,$(sort $(wildcard rtl/*.sv)))
+CBS_RTL            := rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv rtl/cbs4_top.sv rtl/cbs4_fast_top.sv rtl/cbs4_lp_top.sv,$(sort $(wildcard rtl/*.sv)))
 # Functional period and the period that synthesis maps for, in ps
 CBS_PERIOD         := 889
 CBS_SYNTH_PERIOD   := 889

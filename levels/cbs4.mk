@@ -13,7 +13,7 @@ CBS_OUTLINE        := 250.128 192.240
 CBS_BUILD          := build/cbs4
 CBS_CONFIG         := signoff/cbs4.toml
 CBS_DESIGN         := designs/cbs4.json
-CBS_RTL            := rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv rtl/cbs4_fast_top.sv,$(sort $(wildcard rtl/*.sv)))
+CBS_RTL            := rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv rtl/cbs4_fast_top.sv rtl/cbs4_lp_top.sv,$(sort $(wildcard rtl/*.sv)))
 # Functional period and the period that synthesis maps for, in ps
 CBS_PERIOD         := 889
 CBS_SYNTH_PERIOD   := 889

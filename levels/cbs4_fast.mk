@@ -13,7 +13,7 @@ CBS_OUTLINE        := 250.128 192.240
 CBS_BUILD          := build/cbs4_fast
 CBS_CONFIG         := signoff/cbs4_fast.toml
 CBS_DESIGN         := designs/cbs4_fast.json
-CBS_RTL            := rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv rtl/cbs4_top.sv,$(sort $(wildcard rtl/*.sv)))
+CBS_RTL            := rtl/cbs_pkg.sv $(filter-out rtl/cbs_pkg.sv rtl/cbs4_top.sv rtl/cbs4_lp_top.sv,$(sort $(wildcard rtl/*.sv)))
 # Functional period and the period that synthesis maps for, in ps. Synthesis
 # stays at 889 ps: mapped at 800 ps, the netlist would grow past the
 # outline's next height step, about 98 um2 of scan-swapped cell area above

@@ -18,7 +18,7 @@ CBS_ECO_BASE       := cbs4
 CBS_ECO_PATCHES    := eco/rank_restriction/rtl.patch eco/rank_restriction/test.patch
 CBS_ECO_SOURCE     := $(CBS_BUILD)/src
 CBS_RTL            := $(patsubst rtl/%,$(CBS_ECO_SOURCE)/rtl/%,rtl/cbs_pkg.sv \
-                        $(filter-out rtl/cbs_pkg.sv rtl/cbs4_fast_top.sv,$(sort $(wildcard rtl/*.sv))))
+                        $(filter-out rtl/cbs_pkg.sv rtl/cbs4_fast_top.sv rtl/cbs4_lp_top.sv,$(sort $(wildcard rtl/*.sv))))
 
 # Settings of cbs4, which the start database was built with
 CBS_PERIOD         := 889

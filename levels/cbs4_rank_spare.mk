@@ -20,7 +20,7 @@ CBS_ECO_PATCHES     := eco/rank_restriction/rtl.patch eco/rank_restriction/test.
 CBS_ECO_SOURCE      := $(CBS_BUILD)/src
 CBS_ECO_CASES_LEVEL := cbs4_rank_eco
 CBS_RTL             := $(patsubst rtl/%,$(CBS_ECO_SOURCE)/rtl/%,rtl/cbs_pkg.sv \
-                         $(filter-out rtl/cbs_pkg.sv rtl/cbs4_fast_top.sv,$(sort $(wildcard rtl/*.sv))))
+                         $(filter-out rtl/cbs_pkg.sv rtl/cbs4_fast_top.sv rtl/cbs4_lp_top.sv,$(sort $(wildcard rtl/*.sv))))
 # The level whose synthesized netlist this one must equal byte for byte
 CBS_NETLIST_SAME_AS := cbs4_rank_eco
 

@@ -4,7 +4,8 @@
 module cbs_gram_store
   import cbs_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES       = 4,
+  parameter bit MACRO_GATES = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -178,8 +179,13 @@ module cbs_gram_store
       end
     end
 
-    cbs_gram_bank u_bank (
+    // The bank's ce is a register, so it also serves as the clock enable.
+    cbs_gram_bank #(
+      .CLOCK_GATE (MACRO_GATES)
+    ) u_bank (
       .clk        (clk),
+      .scan_en    (scan_en),
+      .clock_en   (bank_ce_q[i]),
       .ce         (bank_ce_q[i]),
       .we         (bank_we_q[i]),
       .addr       (bank_addr_q[i]),

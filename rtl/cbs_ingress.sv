@@ -4,7 +4,8 @@
 module cbs_ingress
   import cbs_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES       = 4,
+  parameter bit MACRO_GATES = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -31,6 +32,7 @@ module cbs_ingress
   input  logic [2:0]           job_retire_bank,
 
   output logic [LANES-1:0]     tbl_wr_en,
+  output logic [LANES-1:0]     tbl_wr_en_next,
   output logic [7:0]           tbl_wr_addr,
   output logic [ENTRY_W-1:0]   tbl_wr_data,
   output logic [LANES-1:0]     tbl_flush,
@@ -564,6 +566,13 @@ module cbs_ingress
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_active
     assign tbl_active[lane*9 +: 9] = active_q[lane];
+  end
+
+  // Next cycle's table write, for the table clock gates
+  if (MACRO_GATES) begin : gen_write_next
+    assign tbl_wr_en_next = (table_write_low | table_write_high) ? lane_select : '0;
+  end else begin : gen_write_none
+    assign tbl_wr_en_next = '0;
   end
 
   // --------------------------------------------------------------------------

@@ -4,7 +4,8 @@
 module cbs_lane
   import cbs_pkg::*;
 #(
-  parameter int LANE_ID = 0
+  parameter int LANE_ID     = 0,
+  parameter bit MACRO_GATES = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -17,17 +18,20 @@ module cbs_lane
 
   input  logic [8:0]           active,
   input  logic                 tbl_wr_en,
+  input  logic                 tbl_wr_en_next,
   input  logic [7:0]           tbl_wr_addr,
   input  logic [ENTRY_W-1:0]   tbl_wr_data,
   input  logic                 tbl_flush,
 
   input  logic                 sc_tbl_rd_en,
+  input  logic                 sc_tbl_rd_en_next,
   input  logic [7:0]           sc_tbl_rd_addr,
   output logic [ENTRY_W-1:0]   sc_tbl_rd_data,
 
   output logic [8:0]           surv_wr_ptr,
   input  logic [8:0]           surv_rd_ptr,
   input  logic                 surv_rd_en,
+  input  logic                 surv_rd_open_next,
   output logic                 surv_rd_grant,
   output logic [SURV_W-1:0]    surv_rd_data,
 
@@ -63,37 +67,58 @@ module cbs_lane
   logic               head_valid;
   logic [21:0]        head_entry;
   logic               pop;
+  logic               table_clock_en;
+  logic               table_empty_next;
+  logic [1:0]         rank_next;
+  logic               pop_next;
+  logic [1:0]         walk_valid;
+  logic               walk_slot;
+  logic               walk_go;
+  logic               walk_done;
+  logic [1:0]         walk_column;
 
-  cbs_hyp_table u_table (
-    .clk   (clk),
-    .ce    (table_ce),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (table_wdata),
-    .rdata (table_rdata)
+  cbs_hyp_table #(
+    .CLOCK_GATE (MACRO_GATES)
+  ) u_table (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .clock_en (table_clock_en),
+    .ce       (table_ce),
+    .we       (table_we),
+    .addr     (table_addr),
+    .wdata    (table_wdata),
+    .rdata    (table_rdata)
   );
 
   assign sc_tbl_rd_data = table_rdata;
 
-  cbs_lane_fetch u_fetch (
-    .clk            (clk),
-    .rst            (rst),
-    .tbl_wr_en      (tbl_wr_en),
-    .tbl_wr_addr    (tbl_wr_addr),
-    .tbl_wr_data    (tbl_wr_data),
-    .tbl_flush      (tbl_flush),
-    .sc_tbl_rd_en   (sc_tbl_rd_en),
-    .sc_tbl_rd_addr (sc_tbl_rd_addr),
-    .last_index     (last_index),
-    .table_empty    (table_empty),
-    .ram_ce         (table_ce),
-    .ram_we         (table_we),
-    .ram_addr       (table_addr),
-    .ram_wdata      (table_wdata),
-    .ram_rdata      (table_rdata),
-    .head_valid     (head_valid),
-    .head_entry     (head_entry),
-    .pop            (pop)
+  cbs_lane_fetch #(
+    .MACRO_GATES (MACRO_GATES)
+  ) u_fetch (
+    .clk               (clk),
+    .rst               (rst),
+    .tbl_wr_en         (tbl_wr_en),
+    .tbl_wr_en_next    (tbl_wr_en_next),
+    .tbl_wr_addr       (tbl_wr_addr),
+    .tbl_wr_data       (tbl_wr_data),
+    .tbl_flush         (tbl_flush),
+    .sc_tbl_rd_en      (sc_tbl_rd_en),
+    .sc_tbl_rd_en_next (sc_tbl_rd_en_next),
+    .sc_tbl_rd_addr    (sc_tbl_rd_addr),
+    .last_index        (last_index),
+    .table_empty       (table_empty),
+    .table_empty_next  (table_empty_next),
+    .ram_ce            (table_ce),
+    .ram_we            (table_we),
+    .ram_addr          (table_addr),
+    .ram_wdata         (table_wdata),
+    .ram_rdata         (table_rdata),
+    .ram_clock_en      (table_clock_en),
+    .head_valid        (head_valid),
+    .head_entry        (head_entry),
+    .pop               (pop),
+    .rank_next         (rank_next),
+    .pop_next          (pop_next)
   );
 
   // --------------------------------------------------------------------------
@@ -136,6 +161,11 @@ module cbs_lane
     .head_valid  (head_valid),
     .head_entry  (head_entry),
     .pop         (pop),
+    .walk_valid  (walk_valid),
+    .walk_slot   (walk_slot),
+    .walk_go     (walk_go),
+    .walk_done   (walk_done),
+    .walk_column (walk_column),
     .list_ok     (list_ok),
     .claim       (claim),
     .col_valid   (col_valid),
@@ -219,50 +249,91 @@ module cbs_lane
   logic              list_we;
   logic [7:0]        list_addr;
   logic [SURV_W-1:0] list_wdata;
+  logic              list_clock_en;
+  logic              list_ok_next;
+  logic              write_valid_next;
 
   cbs_lane_rank #(
-    .LANE_ID (LANE_ID)
+    .LANE_ID     (LANE_ID),
+    .MACRO_GATES (MACRO_GATES)
   ) u_rank (
-    .clk          (clk),
-    .rst          (rst),
-    .log_valid    (log_valid),
-    .log_tag      (log_tag),
-    .log_exponent (log_exponent),
-    .log_base     (log_base),
-    .log_round    (log_round),
-    .thr_valid    (thr_valid),
-    .thr_key      (thr_key),
-    .thr_seq      (thr_seq),
-    .write_valid  (write_valid),
-    .write_word   (write_word),
-    .release_slot (release_slot)
+    .clk              (clk),
+    .rst              (rst),
+    .log_valid        (log_valid),
+    .log_tag          (log_tag),
+    .log_exponent     (log_exponent),
+    .log_base         (log_base),
+    .log_round        (log_round),
+    .thr_valid        (thr_valid),
+    .thr_key          (thr_key),
+    .thr_seq          (thr_seq),
+    .write_valid      (write_valid),
+    .write_valid_next (write_valid_next),
+    .write_word       (write_word),
+    .release_slot     (release_slot)
   );
 
-  cbs_lane_survivor u_survivor (
-    .clk           (clk),
-    .rst           (rst),
-    .write_valid   (write_valid),
-    .write_word    (write_word),
-    .claim         (claim),
-    .release_slot  (release_slot),
-    .list_ok       (list_ok),
-    .surv_wr_ptr   (surv_wr_ptr),
-    .surv_rd_ptr   (surv_rd_ptr),
-    .surv_rd_en    (surv_rd_en),
-    .surv_rd_grant (surv_rd_grant),
-    .ram_ce        (list_ce),
-    .ram_we        (list_we),
-    .ram_addr      (list_addr),
-    .ram_wdata     (list_wdata)
+  cbs_lane_survivor #(
+    .MACRO_GATES (MACRO_GATES)
+  ) u_survivor (
+    .clk               (clk),
+    .rst               (rst),
+    .write_valid       (write_valid),
+    .write_valid_next  (write_valid_next),
+    .write_word        (write_word),
+    .claim             (claim),
+    .release_slot      (release_slot),
+    .list_ok           (list_ok),
+    .list_ok_next      (list_ok_next),
+    .surv_wr_ptr       (surv_wr_ptr),
+    .surv_rd_ptr       (surv_rd_ptr),
+    .surv_rd_en        (surv_rd_en),
+    .surv_rd_open_next (surv_rd_open_next),
+    .surv_rd_grant     (surv_rd_grant),
+    .ram_ce            (list_ce),
+    .ram_we            (list_we),
+    .ram_addr          (list_addr),
+    .ram_wdata         (list_wdata),
+    .ram_clock_en      (list_clock_en)
   );
 
-  cbs_surv_list u_list (
-    .clk   (clk),
-    .ce    (list_ce),
-    .we    (list_we),
-    .addr  (list_addr),
-    .wdata (list_wdata),
-    .rdata (surv_rd_data)
+  cbs_surv_list #(
+    .CLOCK_GATE (MACRO_GATES)
+  ) u_list (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .clock_en (list_clock_en),
+    .ce       (list_ce),
+    .we       (list_we),
+    .addr     (list_addr),
+    .wdata    (list_wdata),
+    .rdata    (surv_rd_data)
   );
+
+  // --------------------------------------------------------------------------
+  // Next cycle's table state
+  // --------------------------------------------------------------------------
+  // The fetch asks only whether the issue unit pops next cycle when it has
+  // no credit, and the head entry after this cycle's pop is then valid, with
+  // its rank in rank_next. Slot state, column and list space follow the
+  // issue unit's and the survivor unit's register updates.
+  if (MACRO_GATES) begin : gen_table_next
+    logic       last_column;
+    logic       slot_next;
+    logic       ready_next;
+    logic [1:0] column_next;
+
+    assign table_empty_next = (active == 9'd0);
+    assign last_column      = (walk_column == head_entry[1:0]);
+    assign slot_next        = walk_slot ^ walk_done;
+    assign ready_next       = slot_load[slot_next] | walk_valid[slot_next];
+    assign column_next      = (~walk_go | table_empty) ? walk_column
+                            : last_column              ? 2'd0
+                            :                            walk_column + 2'd1;
+    assign pop_next         = ready_next & list_ok_next & (column_next == rank_next);
+  end else begin : gen_table_none
+    assign table_empty_next = 1'b1;
+    assign pop_next         = 1'b0;
+  end
 
 endmodule

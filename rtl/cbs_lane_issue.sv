@@ -16,6 +16,11 @@ module cbs_lane_issue
   input  logic        head_valid,
   input  logic [21:0] head_entry,
   output logic        pop,
+  output logic [1:0]  walk_valid,
+  output logic        walk_slot,
+  output logic        walk_go,
+  output logic        walk_done,
+  output logic [1:0]  walk_column,
 
   input  logic        list_ok,
   output logic        claim,
@@ -124,5 +129,12 @@ module cbs_lane_issue
     col_marker  <= table_empty;
     col_index   <= index;
   end
+
+  // Walk state, for the lane's table clock enable
+  assign walk_valid = slot_valid;
+  assign walk_slot    = current;
+  assign walk_go         = go;
+  assign walk_done       = done;
+  assign walk_column     = column;
 
 endmodule

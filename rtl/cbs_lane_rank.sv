@@ -4,7 +4,8 @@
 module cbs_lane_rank
   import cbs_pkg::*;
 #(
-  parameter int LANE_ID = 0
+  parameter int LANE_ID     = 0,
+  parameter bit MACRO_GATES = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -20,6 +21,7 @@ module cbs_lane_rank
   input  logic [SEQ_W-1:0]  thr_seq,
 
   output logic              write_valid,
+  output logic              write_valid_next,
   output logic [SURV_W-1:0] write_word,
   output logic              release_slot
 );
@@ -161,6 +163,13 @@ module cbs_lane_rank
     end else begin
       write_word <= {6'd0, 1'b1, 1'b1, 8'd0, 16'd0};
     end
+  end
+
+  // Next cycle's list write, for the list clock gate
+  if (MACRO_GATES) begin : gen_write_next
+    assign write_valid_next = decide & write;
+  end else begin : gen_write_none
+    assign write_valid_next = 1'b0;
   end
 
 endmodule

@@ -4,7 +4,8 @@
 module cbs_scorer
   import cbs_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES       = 4,
+  parameter bit MACRO_GATES = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -28,6 +29,7 @@ module cbs_scorer
   input  logic [GRAM_W-1:0]        gram_rd_data,
 
   output logic [LANES-1:0]         tbl_rd_en,
+  output logic [LANES-1:0]         tbl_rd_en_next,
   output logic [7:0]               tbl_rd_addr,
   input  logic [LANES*ENTRY_W-1:0] tbl_rd_data,
 
@@ -208,6 +210,21 @@ module cbs_scorer
       tbl_rd_addr <= position_index;
       read_lane <= position_lane;
     end
+  end
+
+  // Next cycle's table read, for the table clock gates. The bound compare
+  // of the prune decision is left out, so that its one-cycle path gains no
+  // load and no wire to the lanes. A pruned set adds one enabled cycle.
+  if (MACRO_GATES) begin : gen_read_next
+    logic read_due;
+
+    assign read_due = (state == PREPARE && prepared) || (state == SCORE && score_done && following < set_count);
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+      assign tbl_rd_en_next[lane] = read_due && position_lane == 3'(lane);
+    end
+  end else begin : gen_read_none
+    assign tbl_rd_en_next = '0;
   end
 
   always_comb begin

@@ -4,7 +4,8 @@
 module cbs_sorter
   import cbs_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES       = 4,
+  parameter bit MACRO_GATES = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -20,6 +21,7 @@ module cbs_sorter
   input  logic [LANES*9-1:0]      surv_wr_ptr,
   output logic [LANES*9-1:0]      surv_rd_ptr,
   output logic [LANES-1:0]        surv_rd_en,
+  output logic [LANES-1:0]        surv_rd_open_next,
   input  logic [LANES-1:0]        surv_rd_grant,
   input  logic [LANES*SURV_W-1:0] surv_rd_data,
 
@@ -95,24 +97,35 @@ module cbs_sorter
   // --------------------------------------------------------------------------
   logic [LANES-1:0]              item_valid;
   logic [LANES-1:0][KEY_W-1:0]   item_key;
+  logic                          busy_next;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_read
     cbs_sorter_read #(
-      .LANE_ID (lane)
+      .LANE_ID     (lane),
+      .MACRO_GATES (MACRO_GATES)
     ) u_read (
-      .clk           (clk),
-      .rst           (rst),
-      .busy          (busy),
-      .clear         (handoff),
-      .surv_wr_ptr   (surv_wr_ptr[lane*9 +: 9]),
-      .surv_rd_ptr   (surv_rd_ptr[lane*9 +: 9]),
-      .surv_rd_en    (surv_rd_en[lane]),
-      .surv_rd_grant (surv_rd_grant[lane]),
-      .surv_rd_data  (surv_rd_data[lane*SURV_W +: SURV_W]),
-      .done          (done[lane]),
-      .item_valid    (item_valid[lane]),
-      .item_key      (item_key[lane])
+      .clk               (clk),
+      .rst               (rst),
+      .busy              (busy),
+      .busy_next         (busy_next),
+      .clear             (handoff),
+      .surv_wr_ptr       (surv_wr_ptr[lane*9 +: 9]),
+      .surv_rd_ptr       (surv_rd_ptr[lane*9 +: 9]),
+      .surv_rd_en        (surv_rd_en[lane]),
+      .surv_rd_open_next (surv_rd_open_next[lane]),
+      .surv_rd_grant     (surv_rd_grant[lane]),
+      .surv_rd_data      (surv_rd_data[lane*SURV_W +: SURV_W]),
+      .done              (done[lane]),
+      .item_valid        (item_valid[lane]),
+      .item_key          (item_key[lane])
     );
+  end
+
+  // Next cycle's busy flag, for the list clock gates
+  if (MACRO_GATES) begin : gen_busy_next
+    assign busy_next = (sbi_valid & ~busy) | (busy & ~handoff);
+  end else begin : gen_busy_none
+    assign busy_next = 1'b0;
   end
 
   // --------------------------------------------------------------------------

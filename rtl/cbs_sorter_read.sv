@@ -4,17 +4,20 @@
 module cbs_sorter_read
   import cbs_pkg::*;
 #(
-  parameter int LANE_ID = 0
+  parameter int LANE_ID     = 0,
+  parameter bit MACRO_GATES = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst,
 
   input  logic              busy,
+  input  logic              busy_next,
   input  logic              clear,
 
   input  logic [8:0]        surv_wr_ptr,
   output logic [8:0]        surv_rd_ptr,
   output logic              surv_rd_en,
+  output logic              surv_rd_open_next,
   input  logic              surv_rd_grant,
   input  logic [SURV_W-1:0] surv_rd_data,
 
@@ -76,6 +79,25 @@ module cbs_sorter_read
     if (pending) begin
       word <= surv_rd_data[25:0];
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Next cycle's read request
+  // --------------------------------------------------------------------------
+  // The request of the next cycle without its pointer compare, which the
+  // lane makes next to its own write pointer, so that no path runs from the
+  // lane through the sorter and back. A word that arrives from the list this
+  // cycle is taken to carry no end flag, so the request is a superset, and
+  // the list's read data stays off this path.
+  if (MACRO_GATES) begin : gen_read_next
+    logic done_next;
+    logic end_held_next;
+
+    assign done_next         = ~clear & (done | (consume & word[24]));
+    assign end_held_next     = ~pending & word_valid & ~consume & word[24];
+    assign surv_rd_open_next = busy_next & ~done_next & ~end_held_next;
+  end else begin : gen_read_none
+    assign surv_rd_open_next = 1'b0;
   end
 
   // --------------------------------------------------------------------------

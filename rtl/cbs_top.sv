@@ -4,7 +4,8 @@
 module cbs_top
   import cbs_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES       = 3,
+  parameter bit MACRO_GATES = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -135,10 +136,18 @@ module cbs_top
   logic [7:0]                        mon_trim;
 
   // --------------------------------------------------------------------------
+  // Next cycle's macro requests, for the macro clock gates
+  // --------------------------------------------------------------------------
+  logic [LANES-1:0]                  tbl_wr_en_next;
+  logic [LANES-1:0]                  sc_tbl_rd_en_next;
+  logic [LANES-1:0]                  surv_rd_open_next;
+
+  // --------------------------------------------------------------------------
   // Units
   // --------------------------------------------------------------------------
   cbs_ingress #(
-    .LANES            (LANES)
+    .LANES            (LANES),
+    .MACRO_GATES      (MACRO_GATES)
   ) u_ingress (
     .clk              (clk),
     .rst              (rst),
@@ -161,6 +170,7 @@ module cbs_top
     .job_retire       (job_retire),
     .job_retire_bank  (job_retire_bank),
     .tbl_wr_en        (tbl_wr_en),
+    .tbl_wr_en_next   (tbl_wr_en_next),
     .tbl_wr_addr      (tbl_wr_addr),
     .tbl_wr_data      (tbl_wr_data),
     .tbl_flush        (tbl_flush),
@@ -174,7 +184,8 @@ module cbs_top
   );
 
   cbs_gram_store #(
-    .LANES            (LANES)
+    .LANES            (LANES),
+    .MACRO_GATES      (MACRO_GATES)
   ) u_gram_store (
     .clk              (clk),
     .rst              (rst),
@@ -209,7 +220,8 @@ module cbs_top
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     cbs_lane #(
-      .LANE_ID          (lane)
+      .LANE_ID          (lane),
+      .MACRO_GATES      (MACRO_GATES)
     ) u_lane (
       .clk              (clk),
       .rst              (rst),
@@ -220,15 +232,18 @@ module cbs_top
       .next_free        (lane_next_free[lane]),
       .active           (tbl_active[lane*9 +: 9]),
       .tbl_wr_en        (tbl_wr_en[lane]),
+      .tbl_wr_en_next   (tbl_wr_en_next[lane]),
       .tbl_wr_addr      (tbl_wr_addr),
       .tbl_wr_data      (tbl_wr_data),
       .tbl_flush        (tbl_flush[lane]),
       .sc_tbl_rd_en     (sc_tbl_rd_en[lane]),
+      .sc_tbl_rd_en_next (sc_tbl_rd_en_next[lane]),
       .sc_tbl_rd_addr   (sc_tbl_rd_addr),
       .sc_tbl_rd_data   (sc_tbl_rd_data[lane*ENTRY_W +: ENTRY_W]),
       .surv_wr_ptr      (surv_wr_ptr[lane*9 +: 9]),
       .surv_rd_ptr      (surv_rd_ptr[lane*9 +: 9]),
       .surv_rd_en       (surv_rd_en[lane]),
+      .surv_rd_open_next (surv_rd_open_next[lane]),
       .surv_rd_grant    (surv_rd_grant[lane]),
       .surv_rd_data     (surv_rd_data[lane*SURV_W +: SURV_W]),
       .thr_valid        (thr_valid),
@@ -238,7 +253,8 @@ module cbs_top
   end
 
   cbs_sorter #(
-    .LANES            (LANES)
+    .LANES            (LANES),
+    .MACRO_GATES      (MACRO_GATES)
   ) u_sorter (
     .clk              (clk),
     .rst              (rst),
@@ -252,6 +268,7 @@ module cbs_top
     .surv_wr_ptr      (surv_wr_ptr),
     .surv_rd_ptr      (surv_rd_ptr),
     .surv_rd_en       (surv_rd_en),
+    .surv_rd_open_next (surv_rd_open_next),
     .surv_rd_grant    (surv_rd_grant),
     .surv_rd_data     (surv_rd_data),
     .thr_valid        (thr_valid),
@@ -269,7 +286,8 @@ module cbs_top
   );
 
   cbs_scorer #(
-    .LANES            (LANES)
+    .LANES            (LANES),
+    .MACRO_GATES      (MACRO_GATES)
   ) u_scorer (
     .clk              (clk),
     .rst              (rst),
@@ -290,6 +308,7 @@ module cbs_top
     .gram_valid       (sc_gram_valid),
     .gram_rd_data     (gram_rd_data),
     .tbl_rd_en        (sc_tbl_rd_en),
+    .tbl_rd_en_next   (sc_tbl_rd_en_next),
     .tbl_rd_addr      (sc_tbl_rd_addr),
     .tbl_rd_data      (sc_tbl_rd_data),
     .res_valid        (res_valid),
