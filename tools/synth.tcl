@@ -58,6 +58,19 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff constraints/cbs_flow.sdc
 
 # ----------------------------------------------------------------------------
+# Register clock gates
+# ----------------------------------------------------------------------------
+# Only a level that names a gate cell (CBS_CLOCK_GATE) gets inferred gates.
+# CBS_CLOCK_GATE_BITS gives the least and most register bits behind one gate,
+# CBS_CLOCK_GATE_EXCEPT the registers that keep their enable multiplexers.
+set gating [expr {[info exists ::env(CBS_CLOCK_GATE)] && $::env(CBS_CLOCK_GATE) ni {"" none}}]
+if {$gating} {
+  lassign [split $::env(CBS_CLOCK_GATE_BITS) :] least most
+  set_clock_gating -cells $::env(CBS_CLOCK_GATE) -min_bits $least -max_bits $most \
+    -except $::env(CBS_CLOCK_GATE_EXCEPT)
+}
+
+# ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
 if {$units} {
@@ -69,4 +82,7 @@ if {$units} {
   report_cell_usage -flat > $out_dir/synth_cells.rpt
   report_estimate > $out_dir/synth_estimate.rpt
   write_netlist $out_dir/$top.v
+  if {$gating} {
+    write_hints $out_dir/hints
+  }
 }

@@ -31,13 +31,19 @@ CBS_LIBS     = $(foreach vt,R L SL,$(foreach part,SEQ_$(vt)VT_SS_nldm_220123.lib
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# A level with register clock gates adds their settings to the stamp
+CBS_SYNTH_GATING = $(if $(CBS_CLOCK_GATE), $(CBS_CLOCK_GATE) $(CBS_CLOCK_GATE_BITS) $(CBS_CLOCK_GATE_EXCEPT))
+
 $(CBS_STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$(CBS_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) $(CBS_VIEWS)/margin_monitor_ss.lib,$(CBS_TOP) $(CBS_RTL) $(CBS_SYNTH_PERIOD))
+	$(call content_stamp,$(CBS_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) $(CBS_VIEWS)/margin_monitor_ss.lib,$(CBS_TOP) $(CBS_RTL) $(CBS_SYNTH_PERIOD)$(CBS_SYNTH_GATING))
 
 $(CBS_NETLIST): $(CBS_STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	@echo "synthesis: $(@D)/synth.log"
-	@CBS_PERIOD=$(CBS_SYNTH_PERIOD) $(SYNTHESIS) tools/synth.tcl $(@D) $(CBS_VIEWS) $(CBS_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@CBS_PERIOD=$(CBS_SYNTH_PERIOD) CBS_CLOCK_GATE='$(CBS_CLOCK_GATE)' CBS_CLOCK_GATE_BITS='$(CBS_CLOCK_GATE_BITS)' \
+	  CBS_CLOCK_GATE_EXCEPT='$(CBS_CLOCK_GATE_EXCEPT)' \
+	  $(SYNTHESIS) tools/synth.tcl $(@D) $(CBS_VIEWS) $(CBS_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'SEQ-011' $(@D)/synth.log || true
 	@grep -E 'FLOW-040|^cells|^area' $(@D)/synth.log
 
 # Cell count of each unit, from a build that keeps the units as modules
@@ -68,7 +74,7 @@ $(CBS_BUILD)/equiv.pass: $(CBS_STAMPS)/equiv.sha
 	  --findings $(CBS_EQUIV)/in/ref.findings -o $(CBS_EQUIV)/in/ref.v $(CBS_RTL) > $(CBS_EQUIV)/ref.log 2>&1 \
 	  || { tail -20 $(CBS_EQUIV)/ref.log; exit 1; }
 	@python3 tools/drop_scan_out.py $(CBS_EQUIV_NETLIST) $(CBS_EQUIV)/in/placed.v $(CBS_TOP)
-	@cp -r $(CBS_BUILD)/synth/stages $(CBS_EQUIV)/in/stages
+	@cp -r $(CBS_BUILD)/synth/$(if $(CBS_CLOCK_GATE),hints,stages) $(CBS_EQUIV)/in/stages
 	@python3 tools/equiv_job.py $(CBS_EQUIV) $(CBS_TOP) $(CBS_THREADS) $(CBS_LIBS) > $(CBS_EQUIV)/job.yaml
 	@cd $$(realpath $(CBS_EQUIV)) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1 \
 	  || { tail -30 equiv.log; exit 1; }
