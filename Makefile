@@ -13,10 +13,11 @@ SHELL         := /bin/bash
 # 1.25 GHz grade, cbs4_rank_eco, the rank restriction revision of cbs4,
 # made as an ECO on cbs4's database, and cbs4_rank_spare, the same revision
 # built in full with spare cells as the base of metal-only ECOs, and
-# cbs4_scale_eco, the zero-scale check made in the metal of that base. A target
+# cbs4_scale_eco, the zero-scale check made in the metal of that base, and
+# cbs4_lp, the low-power grade of cbs4 with clock gates. A target
 # that works on one level takes it from LEVEL (make LEVEL=cbs4 route);
 # signoff, ci and record run every level in turn.
-LEVELS        := cbs cbs4 cbs4_fast cbs4_rank_eco cbs4_rank_spare cbs4_scale_eco
+LEVELS        := cbs cbs4 cbs4_fast cbs4_rank_eco cbs4_rank_spare cbs4_scale_eco cbs4_lp
 LEVEL         ?= cbs
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL '$(LEVEL)' is none of $(LEVELS))
@@ -25,9 +26,15 @@ endif
 # method's stages (rank_eco by default, or scale_eco)
 CBS_ECO_BASE  :=
 CBS_ECO_FLOW  :=
+# Set only by a level with clock gates (levels/cbs4_lp.mk), or one with CI
+# targets of its own
+CBS_CLOCK_GATE :=
+CBS_RAM_GATE   :=
+CBS_CI_TARGETS :=
 include levels/$(LEVEL).mk
 export CBS_LEVEL CBS_TOP CBS_PREFIX CBS_LANES CBS_OUTLINE CBS_BUILD CBS_CONFIG CBS_DESIGN CBS_RAM_LEAD
 export CBS_PERIOD CBS_SYNTH_PERIOD CBS_SCAN_OUT_BOUND CBS_PLACE_REPAIR CBS_PORT_SIZING CBS_ECO_BASE
+export CBS_RAM_GATE
 
 CONFIG        := $(CBS_CONFIG)
 SIGNOFF_OUT   := build/signoff
@@ -55,9 +62,10 @@ include scripts/layout.mk
 include scripts/mutants.mk
 include scripts/power.mk
 include scripts/macro_duty.mk
+include scripts/lockstep.mk
 include tools/checks.mk
 
-.PHONY: ci ci-level ci-after model-check cases cases-check docs-check front lock signoff-full record signoff reports
+.PHONY: ci ci-level ci-after model-check cases cases-check docs-check front front-bench lock signoff-full record signoff reports
 
 # ----------------------------------------------------------------------------
 # Reference model and test cases
@@ -90,6 +98,11 @@ docs-check:
 # ----------------------------------------------------------------------------
 front:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(CBS_LEVEL)_front
+
+# Lock, design and bench alone, for a level whose mutants and coverage run in
+# its whole sign-off
+front-bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(CBS_LEVEL)_front
 
 signoff-full: final
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/$(CBS_LEVEL)
@@ -131,7 +144,7 @@ signoff-level-cbs4_scale_eco: signoff-level-cbs4_rank_spare
 # base's, and it has no database of its own to count them in.
 reports: views
 	$(MAKE) --no-print-directory $(if $(filter scale_eco,$(CBS_ECO_FLOW)),scale-slack,hold-classes) \
-	  worst-paths class-paths clock-levels power-split power-split-bad
+	  worst-paths class-paths clock-levels power-split power-split-bad clock-gates clock-gates-bad
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -150,7 +163,10 @@ reports: views
 # level's bench, so it adds its lock check and its own flow through
 # placement, and its netlist is compared with the other level's at the end.
 # A level with spare cells also checks them on its placement, with their
-# planted faults.
+# planted faults. A level may name its own CI targets (CBS_CI_TARGETS): the
+# low-power grade runs its lock, design and bench checks, its flow through
+# placement with the proof, and the lock-step and macro duty runs with their
+# bad inputs, and leaves its mutants and coverage to its whole sign-off.
 CI_JOBS       ?= 3
 ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=recurse $(addprefix ci-level-,$(LEVELS))
@@ -159,7 +175,7 @@ ci: model-check cases-check docs-check mutant-proofs mutant-proofs-bad
 ci-level-%:
 	$(MAKE) --no-print-directory -j1 LEVEL=$* ci-level
 
-ci-level: $(if $(CBS_ECO_BASE),eco-ci,$(if $(CBS_NETLIST_OF)$(CBS_NETLIST_SAME_AS),lock ci-flow,front ci-flow flow-faults check-cases)) \
+ci-level: $(or $(CBS_CI_TARGETS),$(if $(CBS_ECO_BASE),eco-ci,$(if $(CBS_NETLIST_OF)$(CBS_NETLIST_SAME_AS),lock ci-flow,front ci-flow flow-faults check-cases))) \
           $(if $(filter 1,$(CBS_SPARES)),check-spares check-spares-bad check-scan-spares-bad)
 
 ci-after: $(if $(CBS_NETLIST_OF),grade-netlist grade-netlist-bad) $(if $(CBS_NETLIST_SAME_AS),same-netlist same-netlist-bad)

@@ -132,16 +132,29 @@ foreach name $::sram_clocks {
   set drivers [driver_arrival $ram slow]
   lassign [nearest_tap $taps $x $pin_y [expr {$drivers - $lead - 50.0}]] tap distance
 
-  set buffer [odb::dbInst_create $block $buffer_master ram_clock_buffer_$index]
-  set driver [odb::dbInst_create $block $driver_master ram_clock_driver_$index]
-  set feed   [odb::dbNet_create $block ram_clock_feed_$index]
-  set net    [odb::dbNet_create $block ram_clock_$index]
-  $feed setSigType CLOCK
-  $net setSigType CLOCK
-  [$driver findITerm Y] connect $feed
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  [$ram findITerm clk] connect $net
+  if {[dict exists $::sram_gates $name]} {
+    # The macro's clock gate takes the place of the pin buffer, sized to
+    # drive the pin within its slew limit
+    set buffer [$block findInst [dict get $::sram_gates $name]]
+    set driver [odb::dbInst_create $block $driver_master ram_clock_driver_$index]
+    set feed   [odb::dbNet_create $block ram_clock_feed_$index]
+    $feed setSigType CLOCK
+    $buffer swapMaster [[ord::get_db] findMaster [level ram_gate]]
+    [$driver findITerm Y] connect $feed
+    [$buffer findITerm CLK] connect $feed
+    [[$buffer findITerm GCLK] getNet] setSigType CLOCK
+  } else {
+    set buffer [odb::dbInst_create $block $buffer_master ram_clock_buffer_$index]
+    set driver [odb::dbInst_create $block $driver_master ram_clock_driver_$index]
+    set feed   [odb::dbNet_create $block ram_clock_feed_$index]
+    set net    [odb::dbNet_create $block ram_clock_$index]
+    $feed setSigType CLOCK
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $feed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    [$ram findITerm clk] connect $net
+  }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   move_driver $driver $tap

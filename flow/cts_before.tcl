@@ -7,13 +7,28 @@
 
 set block [ord::get_db_block]
 set ::sram_clocks {}
+set ::sram_gates [dict create]
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm clk]
   lappend ::sram_clocks [$inst getName]
-  $pin disconnect
+
+  # A macro behind its own clock gate keeps the gate, and the gate's clock
+  # pin leaves the clock net instead
+  set gate NULL
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne "NULL"} {
+    dict set ::sram_gates [$inst getName] [$gate getName]
+    [$gate findITerm CLK] disconnect
+  } else {
+    $pin disconnect
+  }
 }
-puts "Clock tree: [llength $::sram_clocks] RAM clock pins held back"
+puts "Clock tree: [llength $::sram_clocks] RAM clock pins held back, [dict size $::sram_gates] of them behind a clock gate"
 
 # ----------------------------------------------------------------------------
 # Libraries and wires of the tree

@@ -35,6 +35,34 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of the gates that it infers low. Every gate
+# gets scan_en there, as the instantiated ones have it, so that the shift
+# clock reaches every chain member. A tie cell left without loads goes.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm SE]
+  set tie [$enable getNet]
+  if {$tie eq $scan_en} continue
+  $enable disconnect
+  $enable connect $scan_en
+  incr gates
+  if {$tie eq "NULL" || [llength [$tie getITerms]] > 1} continue
+  foreach iterm [$tie getITerms] {
+    if {[string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+      odb::dbNet_destroy $tie
+      break
+    }
+  }
+}
+if {$gates > 0} {
+  puts "Scan swap: $gates clock gates take scan_en as test enable"
+}
+
 set left 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -64,3 +64,20 @@ power-split-bad:
 	$(call power_expect,--table $(POWER_CASES)/bad_number.tsv,bad_number,unparsed line 1000 of)
 	$(call power_expect,--activity $(POWER_CASES)/bad_activity.tcl,bad_activity,unparsed line 10 of)
 	$(call power_expect,--report $(POWER_CASES)/high_total.json,high_total,totals: split)
+
+# ----------------------------------------------------------------------------
+# Clock gates of the synthesized netlist
+# ----------------------------------------------------------------------------
+# Gated flip-flops by unit and inferred gates by group size
+.PHONY: clock-gates clock-gates-bad
+clock-gates: $(CBS_NETLIST)
+	@mkdir -p $(POWER_REPORTS)
+	@python3 scripts/clock_gates.py $(CBS_NETLIST) --prefix '$(CBS_PREFIX)' | tee $(POWER_REPORTS)/clock_gates.txt
+
+clock-gates-bad:
+	@mkdir -p $(POWER_CASES)
+	@if python3 scripts/clock_gates.py tests/cases/clock_gates_open_clock.v > $(POWER_CASES)/open_clock.log 2>&1; then \
+	  echo "clock-gates-bad: a flip-flop without a clock was counted"; exit 1; fi
+	@grep -q '^FAIL cannot run: flip-flop .* has no CLK pin' $(POWER_CASES)/open_clock.log \
+	  || { echo "clock-gates-bad: the count failed for another reason"; cat $(POWER_CASES)/open_clock.log; exit 1; }
+	@echo "clock-gates-bad: a flip-flop without a clock is rejected"
