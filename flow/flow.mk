@@ -72,7 +72,7 @@ ifeq ($(CBS_ECO_BASE),)
 # ----------------------------------------------------------------------------
 CBS_FLOORPLAN_INPUTS = $(CBS_NETLIST) $(CBS_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
                        flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
-                       $(CBS_VIEWS)/margin_monitor.lef $(CBS_VIEWS)/margin_monitor_ss.lib
+                       $(CBS_VIEWS)/margin_monitor.lef $(CBS_VIEWS)/margin_monitor_ss.lib $(CBS_PINS_OF)
 
 $(CBS_STAMPS)/floorplan.sha: $(CBS_NETLIST) FORCE
 	$(call content_stamp,$(CBS_FLOORPLAN_INPUTS),$(CBS_OUTLINE) $(CBS_THREADS) $(CBS_PERIOD) $(CBS_SCAN_OUT_BOUND))

@@ -35,6 +35,9 @@ CBS_PLACE_REPAIR   := 0
 # Ports whose kept buffer is sized for its fan-out in the tree step, or none
 CBS_PORT_SIZING    := none
 CBS_PICTURE        := doc/cbs4_lp_layout.png
+# Every pin at the layer and centre that it has in cbs4's final DEF, from
+# the committed pin table of that layout
+CBS_PINS_OF        := doc/pins_cbs4.rst
 # RAM clock lead at SS, in ps: that of cbs4, kept at the macro pin behind
 # the macro's clock gate
 CBS_RAM_LEAD       := 55
