@@ -60,6 +60,7 @@ CHECK_NETLIST := $(CBS_BUILD)/final/$(CBS_TOP).v
 CHECK_SIGNOFF := $(SIGNOFF_OUT)/$(CBS_LEVEL)
 include scripts/checks.mk
 include scripts/layout.mk
+include scripts/picture.mk
 include scripts/mutants.mk
 include scripts/power.mk
 include scripts/macro_duty.mk

@@ -134,9 +134,12 @@ foreach name $::sram_clocks {
 
   if {[dict exists $::sram_gates $name]} {
     # The macro's clock gate takes the place of the pin buffer, sized to
-    # drive the pin within its slew limit
+    # drive the pin within its slew limit. The gate is slower than the pin
+    # buffer, so the branch starts at an earlier tap, further away: BUFx16f
+    # drives that feed wire. With BUFx8 the rounds found no tap near enough
+    # for five macros, which led by 17 to 29 ps at SS.
     set buffer [$block findInst [dict get $::sram_gates $name]]
-    set driver [odb::dbInst_create $block $driver_master ram_clock_driver_$index]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] ram_clock_driver_$index]
     set feed   [odb::dbNet_create $block ram_clock_feed_$index]
     $feed setSigType CLOCK
     $buffer swapMaster [[ord::get_db] findMaster [level ram_gate]]

@@ -34,7 +34,9 @@ CBS_SCAN_OUT_BOUND := share
 CBS_PLACE_REPAIR   := 0
 # Ports whose kept buffer is sized for its fan-out in the tree step, or none
 CBS_PORT_SIZING    := none
-CBS_PICTURE        := doc/cbs4_lp_layout.png
+CBS_PICTURE        := doc/cbs4_lp_units.png
+# The final layout with the macro gates and the register gates marked
+CBS_GATE_PICTURE   := doc/cbs4_lp_layout.png
 # Every pin at the layer and centre that it has in cbs4's final DEF, from
 # the committed pin table of that layout
 CBS_PINS_OF        := doc/pins_cbs4.rst
