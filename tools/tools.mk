@@ -19,7 +19,7 @@ EQUIVALENCE := eqcheck
 # the builder underrates: with BUFx8 there, the port registers of the routed
 # block spread over 88 ps.
 CBS_CTS_BUFFERS  := BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
-CBS_PNR_SETTINGS  = CTS_ARGS='-buf_list {$(CBS_CTS_BUFFERS)} -max_skew 30 -max_slew 60'
+CBS_PNR_SETTINGS  = CTS_ARGS='-buf_list {$(CBS_CTS_BUFFERS)} -max_skew $(or $(CBS_CTS_MAX_SKEW),30) -max_slew 60'
 
 CBS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CBS_LIBS     = $(foreach vt,R L SL,$(foreach part,SEQ_$(vt)VT_SS_nldm_220123.lib \
