@@ -32,6 +32,7 @@ CBS_CLOCK_GATE :=
 CBS_RAM_GATE   :=
 CBS_CI_TARGETS :=
 CBS_PINS_OF    :=
+CBS_CTS_MAX_SKEW :=
 include levels/$(LEVEL).mk
 export CBS_LEVEL CBS_TOP CBS_PREFIX CBS_LANES CBS_OUTLINE CBS_BUILD CBS_CONFIG CBS_DESIGN CBS_RAM_LEAD
 export CBS_PERIOD CBS_SYNTH_PERIOD CBS_SCAN_OUT_BOUND CBS_PLACE_REPAIR CBS_PORT_SIZING CBS_ECO_BASE
@@ -66,6 +67,7 @@ include scripts/power.mk
 include scripts/macro_duty.mk
 include scripts/lockstep.mk
 include tools/checks.mk
+include scripts/power_estimate.mk
 
 .PHONY: ci ci-level ci-after model-check cases cases-check docs-check front front-bench lock signoff-full record signoff reports
 

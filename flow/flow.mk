@@ -122,7 +122,7 @@ $(CBS_BUILD)/placed.def $(CBS_BUILD)/placed.v &: $(CBS_STAMPS)/placed.sha
 # Clock tree and repair (outside CI)
 # ----------------------------------------------------------------------------
 $(CBS_STAMPS)/cts.sha: $(ORFS_RESULTS)/3_place.odb FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl flow/path_dump.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CBS_SDC) tools/tools.mk $(CBS_SPARE_FILES),$(CBS_THREADS) $(CBS_RAM_LEAD) $(CBS_PERIOD) $(CBS_SCAN_OUT_BOUND) $(CBS_PORT_SIZING)$(if $(CBS_RAM_GATE), $(CBS_RAM_GATE)))
+	$(call content_stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_before.tcl flow/cts_after.tcl flow/path_dump.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(CBS_SDC) tools/tools.mk $(CBS_SPARE_FILES),$(CBS_THREADS) $(CBS_RAM_LEAD) $(CBS_PERIOD) $(CBS_SCAN_OUT_BOUND) $(CBS_PORT_SIZING)$(if $(CBS_RAM_GATE), $(CBS_RAM_GATE))$(if $(CBS_CTS_MAX_SKEW), $(CBS_CTS_MAX_SKEW)))
 
 $(ORFS_RESULTS)/4_cts.odb: $(CBS_STAMPS)/cts.sha
 	@echo "clock tree: $(CBS_BUILD)/cts.log"

@@ -47,6 +47,11 @@ CBS_RAM_LEAD       := 55
 # 53 ps of slew at TT and 84 ps at SS on the 25 fF clock pin and its short
 # wire, where ICGx1 gives 385 ps at SS
 CBS_RAM_GATE       := ICGx5_ASAP7_75t_R
+# Skew limit of the tree builder, in ps. At the 30 ps of the other levels
+# the builder balanced the inferred gates' groups with 1,227 buffers and
+# 5.94 mW of clock tree power, which missed the cells' power goal; at 40 ps
+# it builds 769, with 38.7 ps of skew (run r19)
+CBS_CTS_MAX_SKEW   := 40
 # CI: lock, design and bench, the flow through placement with the proof and
 # the early sign-off, and the lock-step and macro duty runs with their bad
 # inputs. Mutants and coverage of the grade's RTL run in make signoff.
