@@ -49,6 +49,24 @@ cbs4_fast,setup_slack_ns,0.019232
 cbs4_fast,synth_cells,52536
 cbs4_fast,timed_endpoints,55252
 cbs4_fast,wire_length_um,658859
+cbs4_lp,bench_column_rate_pct,100.12
+cbs4_lp,bench_one_carrier_rate_pct,100.05
+cbs4_lp,bench_short_table_rate_pct,85.33
+cbs4_lp,bench_spread_cycles,5758
+cbs4_lp,cell_area_um2,9120.4
+cbs4_lp,cell_power_mw,17.6336
+cbs4_lp,core_area_um2,48084.6
+cbs4_lp,die_area_um2,48084.6
+cbs4_lp,excepted_endpoints,1072
+cbs4_lp,exceptions,14
+cbs4_lp,hold_slack_ns,0.01093
+cbs4_lp,max_delays_ns,3.044
+cbs4_lp,period_ns,0.889
+cbs4_lp,power_mw,49.5381
+cbs4_lp,setup_slack_ns,0.019669
+cbs4_lp,synth_cells,48356
+cbs4_lp,timed_endpoints,56192
+cbs4_lp,wire_length_um,658999
 cbs4_rank_eco,bench_column_rate_pct,100.12
 cbs4_rank_eco,bench_excluded_column_rate_pct,100.43
 cbs4_rank_eco,bench_one_carrier_rate_pct,100.05
