@@ -84,7 +84,7 @@ $(POWER_DIR)/power_bench.sv: tools/power_estimate.mk
 # period, through a wrapper that keeps the cell's pin names for the trace.
 POWER_FLOP := SDFHx[0-9]+_ASAP7_75t_(R|L|SL)
 
-$(POWER_DIR)/netlist.v: $(POWER_NETLIST)
+$(POWER_DIR)/netlist.v: $(POWER_ESTIMATE_NETLIST)
 	@mkdir -p $(@D)
 	@if grep -qE '^\s*(DFF|ASYNC|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_' $<; then \
 	  echo "power estimate: FAIL, $< holds registers other than SDFH, which have no delayed model here"; exit 1; fi
