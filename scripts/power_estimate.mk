@@ -11,7 +11,7 @@
 # Inputs
 # ----------------------------------------------------------------------------
 POWER_DIR       := $(CBS_BUILD)/power_estimate
-POWER_NETLIST   := $(CBS_BUILD)/placed.v
+POWER_ESTIMATE_NETLIST   := $(CBS_BUILD)/placed.v
 # The placed database, or the placed DEF where the database is gone
 POWER_LAYOUT     = $(or $(wildcard $(ORFS_RESULTS)/3_place.odb),$(CBS_BUILD)/placed.def)
 POWER_ACTIVITY  ?= $(POWER_DIR)/activity.saif
@@ -52,7 +52,7 @@ include tools/power_estimate.mk
 $(POWER_DIR)/files.f: $(POWER_DIR)/netlist.v $(POWER_BENCH) $(POWER_MODELS)
 	@test -n "$(POWER_BENCH)" || { echo "power estimate: FAIL, $(CBS_DESIGN) lists no bench files"; exit 1; }
 	@mkdir -p $(POWER_DIR)/cells
-	@python3 scripts/cell_models.py $(POWER_NETLIST) --top $(CBS_TOP) --work $(POWER_DIR)/cells \
+	@python3 scripts/cell_models.py $(POWER_ESTIMATE_NETLIST) --top $(CBS_TOP) --work $(POWER_DIR)/cells \
 	  --output $(POWER_DIR)/cells/cells.f
 	@{ echo $(POWER_BENCH) $(POWER_DIR)/power_bench.sv $(POWER_MODELS) $(POWER_DIR)/netlist.v $(POWER_DIR)/delayed_flops.v; \
 	   cat $(POWER_DIR)/cells/cells.f; } | tr ' ' '\n' | grep -v '^$$' > $@
