@@ -610,3 +610,124 @@ hold drive-2 INV, NAND2 and NOR2 and every cluster a drive-4 BUF. The ECO
 clears ``dont_touch`` on each spare that it takes. The scale bench writes a
 table before the commit with no SNR packet after a reset, and checks
 ERR_EMPTY without it (``test=scale_reset``).
+
+7 Low-power grade review
+------------------------
+
+The plan of the low-power grade ``cbs4_lp`` (specification Section 17) was
+reviewed by a reader who had only the requirements, the plan, the sign-off
+command's notes, the released project and the sign-off run of the released
+``cbs4`` layout with its power table and activity. The reader recomputed
+the plan's power figures and worked the clock gates' timing through the
+released paths. The findings are listed below with their fixes and the
+tests or runs that cover them. The status column gives the state from run
+r19, the grade's fourth layout, made with the flow of commit d8ec424, which
+passed the sign-off with every check and was recorded
+(runs/r19_low_power.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 18 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - A macro clock gate enabled by the same cycle's ``ce`` ends the
+       enable path at the gate instead of the macro pin. The capture edge
+       moves earlier by the gate's delay and the gate's setup is added,
+       while a table's ``ce`` reaches the macro pin of ``cbs4`` with only
+       +132 ps of slack at SS, so the table enables miss. The smallest gate
+       (ICGx1) drives the 25 fF clock pin with 385 ps of slew at SS against
+       the macro's limit of 227 ps, and the RAM lead of 55 ps is lost on the
+       longest branches.
+     - serious
+     - Each gate is enabled by a register that holds the next cycle's
+       ``ce``. The banks use ``bank_ce_q``, which is exact. The tables use a
+       register in the fetch unit loaded with the next table write (D input
+       of ``tbl_wr_en_q``), the next scorer read and the next fetch, a
+       superset because the scorer read leaves out its bound compare. The
+       lists use the next survivor write (D input of ``write_valid``) or the
+       sorter's next read opening, a superset because the end flag of the
+       list's read word is left out. The assertions
+       ``a_table_clock_enabled`` and ``a_list_clock_enabled`` check that
+       ``ce`` implies the enable. In the tree step each gate takes the place
+       of its macro's pin buffer and is resized to ICGx5, which gives about
+       53 ps of slew at TT and 84 ps at SS on the 25 fF pin, fed by a
+       BUFx16f branch driver.
+     - ``make macro-duty`` (clock duty against ``ce`` duty in
+       test=workload, with ``macro-duty-bad``), the two assertions in the
+       bench, the lead of each macro clock pin in the tree step, and the
+       sign-off's slack and clock slew
+     - in the workload (``make macro-duty``) the banks' clock duty equals
+       their ``ce`` duty at 0.07%, the tables' at 40.16%, and the lists'
+       gates are open in 4.42% of the cycles against 4.33%, the 128 extra
+       cycles all from the end-flag superset. In run r19 setup is +19.7 ps
+       at SS, the gate enables have more than 50 ps to spare, hold is
+       +10.9 ps at FF and clock slew 41.5 ps at TT against 60 ps, and all
+       36 slack items pass. Open: Gram banks 0, 1, 4 and 5 lead their
+       drivers by only 12.9 to 22.6 ps at SS (-2.0 to 5.7 ps at FF),
+       because the grade's shorter tree has no tap early enough near them;
+       the other macros lead by 37.6 to 68.8 ps. The hold of those banks'
+       inputs is met by hold buffers
+   * - L2
+     - The first estimate of the cells' power counted flip-flops that have
+       no enable, among them the lanes' column, SNR and log2 stages, which
+       load in every cycle in which the lanes run, and flip-flops already
+       behind the 13 instantiated gates. Its cell goal was not derived from
+       the design and could not be reached.
+     - serious
+     - The estimate counts only the flip-flops with an enable outside the
+       port registers, about 3,067 (about 2.8 mW at ``cbs4``), and adds
+       about 0.3 mW for the gates. The locked limits hold ``power_mw`` to at
+       most 55 mW and ``cell_power_mw`` (``power_mw`` less
+       ``macro_power_mw``) to at most 19.5 mW.
+     - ``make power-split`` (``scripts/power_split.py``, in ``make
+       reports``, with ``power-split-bad``), which gives the sign-off power
+       by class for ``cbs4`` and the grade with the gated share of the
+       flip-flops and the clock tree's power, and the sign-off's goals check
+     - estimates, resting on the fake RAM abstracts. ``cbs4`` (release 1.4
+       sign-off) draws 96.35 mW, cells 21.32 mW. Run r19 draws 49.54 mW
+       against 55 mW, ``cell_power_mw`` 17.63 mW against 19.5 mW. Of it,
+       macro clock pins 5.41 mW, macros fixed, other pins and leakage
+       26.19 mW, monitor 0.30 mW, 12,506 flip-flops (6,684 gated) 8.24 mW,
+       473 clock gates 0.21 mW, 785 clock buffers and branch drivers
+       3.90 mW and other logic 5.28 mW, with 1,030 hold buffers at
+       0.05 mW. The third layout of run r19 missed the cell goal with
+       19.76 mW, from a tree of 1,243 buffers at a skew limit of 30 ps; the
+       grade's limit is 40 ps. Closed
+   * - L3
+     - An inferred gate hung as a plain sink of the ungated tree delays its
+       group's clock. The 16 ``job_snr_q`` registers start the ingress
+       partial-sum path, which has +41.2 ps at SS at ``cbs4`` (run r12),
+       and would fail behind such a gate, whose output would also exceed the
+       clock slew limit at TT. The port skid registers have enables, and
+       behind gates their clock would arrive late against the port skew
+       limit of 44.45 ps and ``in_data`` hold at FF.
+     - serious
+     - The input and output skids and the monitor interface get no gate
+       (``CBS_CLOCK_GATE_EXCEPT`` in the level setting). Synthesis infers
+       ICGx1 gates for groups of 4 to 8 flip-flops, and the tree builder
+       balances through every gate as through the instantiated ones. The
+       least-slack classes (ingress partial sums, scorer core, ``rpt_ready``
+       enable) were gated in the first trial and met, so no class kept its
+       multiplexers.
+     - ``make clock-gates`` (gates and flip-flops by unit, with
+       ``clock-gates-bad``), the sign-off's clock and slack checks
+     - 444 inferred gates over 3,132 flip-flops. In run r19 port skew in
+       ``func`` is 11.6 ps at SS against 44.45 ps (12.6 ps in ``shift``
+       against 250 ps), the ingress partial sums have +25.4 ps, the scorer
+       core +19.7 ps and the ``rpt_ready`` skid +57.0 ps at SS, clock slew
+       is 41.5 ps at TT and no hold buffer sits at a port. Closed
+
+The review's lesser notes are covered as follows. CI runs the grade by its
+own targets (``CBS_CI_TARGETS`` in the level setting): its lock, design and
+bench checks, its flow through placement with the proof, the early
+sign-off and the layout check, and the lock-step and macro duty runs with
+their bad inputs. The grade's mutants and coverage run in ``make signoff``.
+The floorplan rule gives the outline of ``cbs4``, 250.128 x 192.240 um, for
+the grade's netlist of 48,356 cells, whose synthesized area with the macros
+is 23,994 um2 against 24,345 um2 at ``cbs4``.

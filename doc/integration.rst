@@ -895,9 +895,15 @@ new registers, so the test tool must trace them from the revision's netlist.
 ``cbs4_rank_spare`` is the rank restriction revision of Section 15 built
 again with spare cells, and ``cbs4_scale_eco`` is that layout with the
 zero-scale commit check added in the metal and via layers alone. Both keep
-the cell name ``cbs4_top``, every port and pin position, the outline,
-macros, monitor, power grid and bump array, the modes and the clock, so a
-chip takes either in the slot of ``cbs4_top`` by replacing the views. At the
+the cell name ``cbs4_top``, every port with its edge and layer, the
+outline, macros, monitor, power grid and bump array, the modes and the
+clock. The order of the pins along the west, east and south edges is not
+that of ``cbs4``: the pin placer ordered them for the base's own placement,
+and 227 of the 251 pins of the base's final DEF lie at other positions than
+in ``cbs4``'s. A chip that takes either level in the slot of ``cbs4_top``
+must therefore route to the level's own pin table (``make
+LEVEL=cbs4_rank_spare pin-table``) as well as replace the views. The
+metal-only revision keeps the pins of its base. At the
 ports, ``cbs4_rank_spare`` behaves as ``cbs4_rank_eco``. ``cbs4_scale_eco``
 is the rank revision with the scale check: a commit of a carrier whose SNR
 is below 4, or that has no SNR packet since reset, is refused with
@@ -1021,3 +1027,120 @@ Nets routed again                              n/a                   119        
 
 The revision's GDS equals the base's on M1, V5 to V8 and M6 to M9, as an
 XOR of the merged layers shows, and differs only on V1 to V4 and M2 to M5.
+
+17 Low-power grade
+------------------
+
+17.1 Taking the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+``cbs4_lp_top`` (level ``cbs4_lp``, specification Section 17) is the
+four-lane block with a clock gate in front of every SRAM macro and clock
+gates on its register enables, for the slot of ``cbs4_top``. It has the
+ports of ``cbs4_top`` and shows the same values at every port in every
+cycle (interface specification, Section 15). The outline, macros, monitor
+position, power grid, bump array, modes, clock and outside delays are those
+of ``cbs4``. The grade was built from synthesis on, so its netlist, clock
+tree and scan chain order are its own, and a chip that balanced
+``cbs4_top`` must balance again with the insertion delays of Section 17.3.
+
+Every pin lies at the layer and centre that it has in ``cbs4``'s final DEF
+(doc/pins_cbs4.rst): the floorplan places and fixes each pin from that
+table, and the placed and final DEFs of run r19 hold all 251 pins, supply
+pins included, where ``cbs4``'s does. A chip routes to the grade as to
+``cbs4_top``. The two blocks are compared below.
+
+==============================  ==============================  ==============================
+Item                            ``cbs4_top``                    ``cbs4_lp_top``
+==============================  ==============================  ==============================
+Level                           ``cbs4``                        ``cbs4_lp``
+Clock period, ``func``          889 ps or more                  889 ps or more
+Outline                         250.128 x 192.240 um            250.128 x 192.240 um
+Pin edges and layers            Section 13.2                    as ``cbs4``
+Pin order and positions         doc/pins_cbs4.rst               doc/pins_cbs4.rst
+Clock gates                     13                              473
+Hand-off folder                 ``build/cbs4/handoff``          ``build/cbs4_lp/handoff``
+Sign-off                        SIGNOFF PASS, run r12           SIGNOFF PASS, run r19
+==============================  ==============================  ==============================
+
+17.2 Views
+~~~~~~~~~~
+
+``make LEVEL=cbs4_lp views`` writes the grade's views into
+``build/cbs4_lp/handoff``, the set of Section 13.1 under the cell name
+``cbs4_lp_top`` (``cbs4_lp_top.gds``, ``cbs4_lp_top.lef``,
+``cbs4_lp_top.v``, ``cbs4_lp_top_{ss,tt,ff}.lib``,
+``cbs4_lp_top_{ss,tt,ff}.spef``, ``cbs4_lp_top_{func,shift}.sdc`` and the
+monitor views). They must not be mixed with those of ``cbs4_top``. The
+views of run r19 were written and read back. The 16 chains
+hold the 12,506 flip-flops in an order set by the grade's layout, so the
+test tool traces them from the grade's netlist.
+
+17.3 Clock gates
+~~~~~~~~~~~~~~~~
+
+Each of the 16 macros has a clock gate of its own (ICGx5,
+``gen_clock_gate.u_clock_gate.u_icg`` in its SRAM wrapper), which takes
+the place of the pin buffer of Section 7. The gate sits beside the macro's
+clock pin and is fed by a driver at a tap of the ungated tree. Its enable
+is a register that holds the next cycle's ``ce``, or a superset of it, so a
+macro loses a clock edge only in a cycle with ``ce_in`` low. ``scan_en`` is
+the gate's test enable and opens every macro gate in shift. After the tree
+step of run r19 the macro clock pins lead the registers that drive them by
+37.6 to 68.8 ps at SS, except Gram banks 0, 1, 4 and 5, which lead by 12.9
+to 22.6 ps at SS (-2.0 to 5.7 ps at FF). The hold of those banks' inputs is
+met by hold buffers inside the block, and the chip needs no action.
+
+Synthesis also turns register enables into 444 ICGx1 gates of 4 to 8
+flip-flops each, 3,132 flip-flops in all, beside the 13 gates of the RTL.
+The input and output skids and the monitor interface have no gate, so the
+port registers and the monitor's synchronizers hang on the ungated tree as
+at ``cbs4``. The tree drives every gate, and the scan swap connects
+``scan_en`` to every test enable, so every flip-flop is clocked in shift. The clock figures of run
+r19 are listed below beside those of ``cbs4``.
+
+===============================================  ==================  ==================  ==========
+Figure                                           ``cbs4_lp_top``,    ``cbs4_top``,       Limit
+                                                 run r19             run r12
+===============================================  ==================  ==================  ==========
+Insertion delay, SS                              339.6 ps            353.7 ps            none
+Insertion delay, TT                              241.4 ps            249.3 ps            none
+Insertion delay, FF                              186.0 ps            190.4 ps            none
+Port skew, ``func``, SS                          11.6 ps             14.3 ps             44.45 ps
+Clock skew, as sign-off reports it               41.8 ps             33.3 ps             none
+Clock pin slew, TT                               41.5 ps             38.8 ps             60 ps
+===============================================  ==================  ==================  ==========
+
+17.4 Power
+~~~~~~~~~~
+
+The power of the sustained workload (test=workload, mode ``func``, SS) is
+split by class below, for ``cbs4`` from the release 1.4 sign-off and for
+the grade from run r19 (``make power-split``). Every figure rests on the
+fake RAM abstracts, which charge 1.345 pJ on every clock edge of a macro,
+and is an estimate.
+
+============================================  ===================  ===================
+Part                                          ``cbs4_top``         ``cbs4_lp_top``
+============================================  ===================  ===================
+SRAM clock pins                               48.41 mW             5.41 mW
+SRAM fixed, other pins and leakage            26.31 mW             26.19 mW
+Monitor                                       0.30 mW              0.30 mW
+Flip-flops                                    11.18 mW (12,497,    8.24 mW (12,506,
+                                              3,552 gated)         6,684 gated)
+Clock gates                                   0.00 mW (13)         0.21 mW (473)
+Clock buffers of the register tree            4.07 mW (581)        3.90 mW (785)
+Clock buffers of the macro clock pins         0.39 mW (32)         in the tree above
+Other logic                                   5.68 mW              5.28 mW
+Hold buffers, part of other logic             0.02 mW (939)        0.05 mW (1,030)
+Total                                         96.35 mW             49.54 mW
+Cells, total less macros and monitor          21.32 mW             17.63 mW
+============================================  ===================  ===================
+
+The grade's locked goals are at most 55 mW for the total and at most
+19.5 mW for the cells. The 16 drivers of the macro gates are counted with
+the register tree. The IR analysis of run r19 gives 1.02% on VDD and 0.95%
+on VSS against the block's share of 3% (estimates). A chip whose activity
+keeps the tables or lists busier than the workload does will see more
+macro clock power, since each gated macro draws its clock pin power only in
+the cycles in which its gate is open.

@@ -766,4 +766,31 @@ Level                Packet types  Error codes
 ``cbs4_rank_eco``    1 to 6        1 to 8
 ``cbs4_rank_spare``  1 to 6        1 to 8
 ``cbs4_scale_eco``   1 to 6        1 to 9
+``cbs4_lp``          1 to 5        1 to 8
 ===================  ============  ===========
+
+15 Low-power grade cbs4_lp
+--------------------------
+
+The top module ``cbs4_lp_top`` has the ports of ``cbs4_top`` (Section 2),
+and every port, register visible at a port and output behaves exactly as at
+``cbs4_top`` in every cycle, including the cycles of reset and the first
+cycle after it. The clock gates in front of the SRAM macros and on the
+register enables change only which clock edges reach a macro or a register
+group, never a value that a port shows. A macro's clock edge is suppressed
+only in cycles in which its ``ce_in`` is low, and a gated register group
+only in cycles in which it holds its value.
+
+While ``scan_en`` is high every clock gate is open, so the scan chains
+shift as at ``cbs4_top``. The scan chains hold the same
+registers in another order, set by the layout, so the bits seen at
+``scan_out`` during a shift differ from those of ``cbs4_top``.
+
+The lock-step run (``make lockstep``) drives ``cbs4_top`` and
+``cbs4_lp_top`` with the same inputs, with ``scan_en`` low, and compares
+``in_ready``, ``rpt_valid``, ``rpt_data``, ``mon_data`` and ``scan_out`` in
+every cycle: the sustained workload and three random seeds that replay
+every case of ``tests/cases/cbs4`` in a drawn order, with random valid gaps,
+back-pressure on ``rpt_ready`` and resets of the minimum length in
+mid-traffic. ``make lockstep-bad`` shows that a copy whose table gate
+misses a fetch fails it.

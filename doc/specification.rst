@@ -1986,7 +1986,242 @@ spare tie nets. The ECO's goals are ``cells_added``, ``cells_removed``,
 150, which leaves 20 nets for a repair with spares. Every target of
 Sections 1 to 13 applies to both levels with the limits of ``cbs4``.
 
-17 References
+17 Low-power grade
+------------------
+
+17.1 Purpose and names
+~~~~~~~~~~~~~~~~~~~~~~
+
+The level ``cbs4_lp`` is the four-lane block of Section 13 with clock
+gates, for a chip that runs the sustained workload for long stretches. In
+the workload ``cbs4`` draws 96.3 mW at SS (estimate), of which 48.4 mW is
+the 16 SRAM clock pins, because the fake RAM abstracts charge 1.345 pJ on
+every clock edge whatever ``ce_in`` does and every macro clock runs free.
+The grade puts a clock gate in front of every macro and lets synthesis
+turn register enables into clock gates. Function, ports, pin sides and
+order, macros, clock, modes, outline and every target of the requirements
+are those of ``cbs4``, so a chip can take either into the same slot. The
+released levels keep their netlists and final DEFs byte for byte. The names
+are listed below.
+
+==========================  ==========================================================
+Item                        Value
+==========================  ==========================================================
+Level                       ``cbs4_lp`` (``levels/cbs4_lp.mk``)
+Top module                  ``cbs4_lp_top`` (``rtl/cbs4_lp_top.sv``), ports of ``cbs4_top``
+Block instance              ``u_cbs``, ``cbs_top`` with ``LANES`` = 4 and ``MACRO_GATES`` = 1
+Sign-off configuration      ``signoff/cbs4_lp.toml``, limits ``signoff/cbs4_lp.limits.toml``
+Design description          ``designs/cbs4_lp.json``, bench shell ``tb/cbs4_lp_dut.sv``
+Macro gate instances        ``gen_clock_gate.u_clock_gate`` in each SRAM wrapper
+Inferred gate instances     ``clockgate$_N``, from synthesis
+Period, ``func`` and shift  889 ps and 5.0 ns, as ``cbs4``
+Outline                     250.128 x 192.240 um, as ``cbs4``
+Pins                        every pin at its layer and centre in ``cbs4``'s final DEF
+==========================  ==========================================================
+
+17.2 Macro clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``cbs_gram_bank``, ``cbs_hyp_table``,
+``cbs_surv_list``) has a parameter ``CLOCK_GATE``, off by default, which
+puts the clock gate wrapper ``cbs_clock_gate`` in front of the macro's
+``clk`` with ``scan_en`` as test enable. ``cbs_top`` passes its parameter
+``MACRO_GATES`` down to the wrappers and to the units that compute their
+enables. Every added register and gate lies in a named generate block, so
+``cbs`` and ``cbs4`` synthesize to their released netlists.
+
+The gate's enable is a register that holds the next cycle's ``ce``, or a
+superset of it. The same cycle's ``ce`` cannot be used, because the gate
+must capture its enable before the macro's clock edge, which leads the
+registers by 55 ps, and a table's ``ce`` arrives with only +132 ps of slack
+at the macro pin of ``cbs4``. A missing enable would lose a macro access,
+so each enable register is checked by an assertion (``ce`` implies the
+enable) in every cycle after reset. The terms of each enable are listed
+below.
+
+=============  ==========================================================  ===========================================
+Macro          Enable register holds, for the next cycle                   Superset
+=============  ==========================================================  ===========================================
+Gram bank      ``bank_ce_q`` itself, which is already a register           none
+Table          ingress write (D input of ``tbl_wr_en_q``), scorer read,    the scorer read without its bound compare,
+               and a fetch: table not empty, and credit or a pop            and a flush in the next cycle
+List           survivor write (D input of ``write_valid``), or the         the end flag of the word read this cycle
+               sorter's read open and the read pointer behind the write
+=============  ==========================================================  ===========================================
+
+The fetch needs to know whether the issue unit pops in the next cycle only
+when it has no credit. Credit, buffered entries and the read in flight add
+up to four, so the buffer then holds the head entry after this cycle's pop,
+and its rank bits and the issue unit's column give the next pop without a
+path from the RAM's output. The superset terms keep the prune decision's
+one-cycle path and the list's read data out of the enables.
+
+In the sustained workload (``make macro-duty``) every bank and table gate
+is open in exactly the cycles with ``ce`` high: 0.07% for the banks and
+40.16% for the tables (38.85 to 42.16% by lane). The lists' gates are open
+in 4.42% of the cycles against a ``ce`` duty of 4.33%; the 128 extra cycles
+all come from the end-flag superset. No cycle had ``ce`` high with the
+gate closed.
+
+In the tree step the gate takes the place of the macro's pin buffer
+(Section 9): it is placed beside the macro's clock pin, fed by the branch
+driver from a tap of the ungated tree, and resized from ICGx1 to ICGx5,
+which gives about 53 ps of slew at TT and 84 ps at SS on the 25 fF pin, well
+inside the macro's 227 ps limit. The branch rounds aim the pin at the RAM
+lead of 55 ps at SS behind the gate. The gate is slower than the pin buffer,
+so the branch starts at an earlier tap, and its driver is BUFx16f instead of
+BUFx8 to drive the longer feed wire. In run r19 the tables and lists lead
+their drivers by 37.6 to 68.8 ps at SS and Gram banks 2, 3, 6 and 7 by
+53.5 to 58.1 ps, but banks 0, 1, 4 and 5 by only 12.9 to 22.6 ps, because
+the grade's tree (Section 17.3) has no tap early enough near them. Hold at
+those banks' inputs is met by hold buffers.
+
+17.3 Register clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis turns register enables into clock gates at this level only
+(``CBS_CLOCK_GATE`` in the level setting): ICGx1 for groups of 4 to 8
+flip-flops, which keeps each gate's output within 60 ps of slew at TT
+without a tree of its own. The rules are listed below.
+
+==========================================  ==================================================================
+Rule                                        Reason
+==========================================  ==================================================================
+No gate on the input and output skids       a gated port register's clock arrives late, against the port skew
+                                            limit of 44.45 ps and ``in_data`` hold at FF
+No gate in the monitor interface            the code bits' spread and the strobe latency are measured on its
+                                            synchronizers
+Scan_en on every gate's test enable         the scan swap connects it (``flow/scan_swap.tcl``), so every chain
+                                            member is clocked in shift
+Tree balanced through every gate            the tree builder gives each gate's group a branch of its own and
+                                            balances it with the rest, as for the 13 instantiated gates
+Late enables keep their multiplexers        synthesis gates no enable that is late, untimed or under an
+                                            exception
+==========================================  ==================================================================
+
+The tree builder's skew limit is 40 ps at this level (30 ps elsewhere).
+At 30 ps it balanced the gates' groups against the rest with 1,227
+buffers and 5.94 mW of clock tree power, and the cells' power goal was
+missed; at 40 ps it builds 769 with 38.7 ps of skew (run r19). The
+registers on the least-slack classes (ingress partial sums, scorer core,
+``rpt_ready`` enable) were gated in the first trial, which met every class,
+so none was excepted beyond the rules above. The first synthesis
+gave 444 inferred gates over 3,132 flip-flops (``make clock-gates``),
+against the plan's estimate of 3,067 gateable flip-flops. The counts by
+unit are listed below.
+
+================  ==========  ========  ============  =======
+Unit              Flip-flops  Inferred  Instantiated  Ungated
+================  ==========  ========  ============  =======
+Ingress           1,136       547       256           333
+Gram store        686         346       256           84
+Lane fetch        436         384       0             52
+Lane issue        136         32        0             104
+Lane rank         712         376       0             336
+Lane survivor     112         36        0             76
+Lane matrix       2,496       0         2,496         0
+Lane column,      3,793       0         0             3,793
+SNR, log2
+Sorter            530         245       0             285
+Scorer            1,980       909       544           527
+Report            396         257       0             139
+Monitor and top   93          0         0             93
+All               12,506      3,132     3,552         5,822
+================  ==========  ========  ============  =======
+
+By group size, 25 gates drive 4 flip-flops, 27 drive 5, 37 drive 6, 165
+drive 7 and 190 drive 8. The lanes' column, SNR and log2 stages load in
+every cycle in which the lanes run, so they have no enable to gate. The
+synthesized netlist has 48,356 cells against 52,553 at ``cbs4``, since each
+gate replaces up to eight enable multiplexers. The equivalence proof takes
+the synthesis hints, which ask the checker to read the gates as enables.
+
+The floorplan rule of Section 10 gives the outline of ``cbs4`` for this
+netlist (run r19): the standard-cell area of 23,994 um2 lies 351 um2 below
+that of ``cbs4``, less than the next height step.
+
+17.4 Power
+~~~~~~~~~~
+
+The locked limits add two goals on the sign-off's ``power`` check of the
+``+test=workload`` run, at SS in mode ``func``: ``power_mw`` at most 55 mW,
+and ``cell_power_mw`` (``power_mw`` less ``macro_power_mw``) at most
+19.5 mW. The macros' part was estimated at about 32 mW: 24.3 mW fixed as the
+requirements give it, 2.1 mW leakage and 5.4 mW for the clock pins at the
+tables' duty. The cells' part starts from 21.3 mW at ``cbs4``, less about
+2.8 mW for the gateable flip-flops and plus about 0.3 mW for the gates. The
+cell goal does not depend on the macros' power model.
+
+``make power-split`` divides the sign-off's per-instance power into the
+classes below, and every figure rests on the fake RAM abstracts and their
+typical views, so all are estimates (run r19 for the grade, the release 1.4
+sign-off for ``cbs4``).
+
+============================================  ===========  ===========
+Part                                          cbs4         cbs4_lp
+============================================  ===========  ===========
+SRAM clock pins                               48.41 mW     5.41 mW
+SRAM fixed, other pins and leakage            26.31 mW     26.19 mW
+Monitor                                       0.30 mW      0.30 mW
+Flip-flops (gated share)                      11.18 mW     8.24 mW
+                                              (3,552)      (6,684)
+Clock gates                                   0.00 mW      0.21 mW
+Clock buffers and RAM branch drivers          4.46 mW      3.90 mW
+Other logic, hold buffers included            5.68 mW      5.28 mW
+``power_mw``                                  96.35 mW     49.54 mW
+``cell_power_mw``                             21.32 mW     17.63 mW
+============================================  ===========  ===========
+
+The grade has 785 clock buffers and branch drivers against 613 at
+``cbs4``, since the tree builder puts a buffer behind most inferred gates,
+and 1,030 hold buffers against 939 (0.05 mW).
+
+17.5 Verification
+~~~~~~~~~~~~~~~~~
+
+The locked testbench runs on the grade inside a ``cbs4_top`` shell that
+holds ``cbs4_lp_top`` (``tb/cbs4_lp_dut.sv``), as for the speed grade, on
+the RTL and on both netlists. The lock-step run (``make lockstep``,
+interface specification Section 15) compares ``cbs4_top`` and
+``cbs4_lp_top`` at every port in every cycle. ``make macro-duty`` measures
+the macro gates' duty in the workload and fails on a cycle with ``ce`` high
+and the gate closed. Mutants and coverage run on the grade's RTL in its
+sign-off. CI runs the grade's lock, design and bench checks, its flow
+through placement with the proof and the early sign-off, the layout check,
+and the lock-step and duty runs with their bad inputs; the grade's mutants
+and coverage run in ``make signoff``.
+
+Mutants that only widen a superset term of a list enable (the sorter's
+``end_held_next``) change no output and no test sees them: they open the
+list's clock in more cycles. The duty check bounds the enables from below
+only.
+
+17.6 Sign-off results
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off figures of the grade (run r19) are listed below beside those
+of ``cbs4`` (Section 13.5). Figures on RAM paths, the IR drop and the power
+rest on the fake RAM abstracts and are estimates.
+
+=====================================  ==================  ==================  ==================
+Figure                                 cbs4_lp, run r19    cbs4, run r12       Limit
+=====================================  ==================  ==================  ==================
+Sign-off result                        PASS, 28 checks     PASS, 29 checks     SIGNOFF PASS
+Setup slack, SS, ``func``              +19.7 ps            +33.7 ps            0
+Setup slack, SS, ``shift``             +64.9 ps            +64.1 ps            0
+Hold slack, FF                         +10.9 ps            +10.5 ps            0
+Port skew, ``func``, SS                11.6 ps             14.3 ps             44.45 ps
+Clock slew, TT                         41.5 ps             38.8 ps             60 ps
+IR drop, worst rail                    1.02%               2.20%               3%
+Monitor arrival spread                 4.56 ps             4.24 ps             30 ps
+SLVT share                             5.54%               7.35%               35%
+Power, ``test=workload``               49.54 mW            96.3 mW             55 mW
+Power of the cells                     17.63 mW            21.32 mW            19.5 mW
+Die area                               48,084.6 um2        48,084.6 um2        48,085 um2
+Hold buffers                           1,030               939                 none
+=====================================  ==================  ==================  ==================
+
+18 References
 -------------
 
 The monitor interface cites the two documents below by title and section.

@@ -39,6 +39,7 @@ r15    4d00cbb, ECO of r12        PASS       +11.3     0         +10.5     n/a (
 r16    950661d, spares, 51,916    PASS       +12.5     0         +11.2     0               1,121      0       9,616.4
 r17    e204ce4, metal ECO of r16  PASS       +12.5     0         +11.2     n/a (m)         1,121      0       9,616.4
 r18    ba6231e, ECO of r12        PASS       +9.6      0         +10.5     n/a (e)         1,000      0       n/a
+r19    d8ec424, gates, 48,356     PASS       +19.7     0         +10.9     0 (h)           1,030      0       9,120.4
 =====  =========================  =========  ========  ========  ========  ==============  =========  ======  =========
 
 Run r08 passed sign-off but was not kept (runs/r09_closure.rst, Section
@@ -59,7 +60,8 @@ spare-cell base ``cbs4_rank_spare`` and run r17 the metal-only revision
 ``cbs4_scale_eco`` on it: (m) marks that only 116 changed nets were routed,
 on M2 to M5, with every cell of r16 in place, so its hold buffers and cell
 area are those of r16. Run r18 is ``cbs4_rank_eco`` made again with the
-load-aware clock-leaf choice.
+load-aware clock-leaf choice. Run r19 is the low-power grade ``cbs4_lp``
+with macro and register clock gates, its fourth layout.
 
 The records are:
 
@@ -115,6 +117,9 @@ The records are:
   patched registers' slack before and after.
 * ``r18_rank_rebuild.rst``: the rank revision rebuilt after the clock-leaf
   fix, the traced partial-sum path and the figures before and after.
+* ``r19_low_power.rst``: the low-power grade, its four layouts, the cells'
+  power goal missed and met again, the power split against ``cbs4`` and
+  the slack by class.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded.
 
@@ -179,6 +184,10 @@ r16    SIGNOFF PASS (28 checks, record written); the same layout in the
 r17    SIGNOFF FAIL on ``frozen`` alone (43 V1 vias counted as M1 changes)
        and on the record without rows; with the vias excepted by net,
        SIGNOFF PASS (29 checks, frozen applied, record written)
+r19    first layout SIGNOFF FAIL on the record alone (no rows); third
+       layout SIGNOFF FAIL on ``goals`` (``cell_power_mw`` 19.759, at most
+       19.5); fourth layout SIGNOFF PASS (28 checks, record written), every
+       own check passed, views read back
 =====  ======================================================================
 
 3 IR feed points
