@@ -184,6 +184,10 @@ r16    SIGNOFF PASS (28 checks, record written); the same layout in the
 r17    SIGNOFF FAIL on ``frozen`` alone (43 V1 vias counted as M1 changes)
        and on the record without rows; with the vias excepted by net,
        SIGNOFF PASS (29 checks, frozen applied, record written)
+v1.5   One clean clone of 8fc812a by ``make signoff``: SIGNOFF PASS at all
+       seven levels with the lock check applied and the record holding
+       every figure; every own check passed, views read back
+       (runs/release_1.5.rst)
 r19    first layout SIGNOFF FAIL on the record alone (no rows); third
        layout SIGNOFF FAIL on ``goals`` (``cell_power_mw`` 19.759, at most
        19.5); fourth layout SIGNOFF PASS (28 checks, record written), every
