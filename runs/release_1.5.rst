@@ -106,4 +106,6 @@ The goals of ``cbs4_lp`` (at most 55 mW and 19.5 mW) passed.
 The placed power estimate (``make power-estimate``) is not part of
 ``make signoff`` and was not run in the release. CI ran on a clean clone of
 d8ec424, whose sources differ from 8fc812a only in the power estimate's
-variable name; it passed in 22.1 minutes.
+variable name, in 22.1 minutes beside a sign-off, and on a clean clone of
+9e0a86b (the release commit with its documents) alone in 14.5 minutes; both
+passed.
