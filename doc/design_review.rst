@@ -190,8 +190,9 @@ final netlist from four start states (gate-level check).
 2 Further cases
 ---------------
 
-Three further faults were found by reading the plan, not by a run. They are
-listed below with their fixes.
+Three further faults were found by reading the plan, not by a run, and a
+fourth case by working the arithmetic of specification Section 2 through a
+codebook of every rank. They are listed below with their fixes.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +230,21 @@ listed below with their fixes.
        in flight.
      - test=tables
      - passed in the bench check of run r09
+   * - C4
+     - Four lanes hold a codebook of every rank, 128 entries, in which rank r
+       of beam b and co-phasing c takes the first r of the orthogonal columns
+       (b, c), (b, c+2), (b+4, c) and (b+4, c+2). With ``snr`` near 0xF000
+       and rank-one channels, every subband reports a rank-4 hypothesis,
+       while rank-1 entries of the same table have higher exact scores. The
+       bound of a rank-r hypothesis exceeds its capacity by about
+       (r - channel rank) x log2(SNR), so the four best bounds are all rank
+       4 and no rank-1 entry is scored.
+     - serious
+     - No fix: the requirements fix the four-best screening. Specification
+       Sections 1 and 2.9 state that the choice is made among the four best
+       bounds.
+     - the reference model, outside the bench
+     - open, no fix
 
 3 Four-lane derivative review
 -----------------------------

@@ -138,10 +138,12 @@ items below, which the chip must take from the monitor's own deliverables.
   the sign-off limits instead.
 * No antenna values on the LEF pins.
 * The behavioral model samples every 4000 ps plus 50 ps per trim step, with
-  the code settled 500 ps before the strobe toggles. These are model values
-  for simulation, not characterized figures, and the count does not depend
-  on supply or temperature. ``margin_monitor_stim_pkg.sv`` holds the
-  testbench's controls of the model and must be compiled with it.
+  the code settled 500 ps before the strobe toggles. Its first sample, with
+  count 0, comes one period after the enable rises, and each later sample
+  adds one. These are model values for simulation, not characterized
+  figures, and the count does not depend on supply or temperature.
+  ``margin_monitor_stim_pkg.sv`` holds the testbench's controls of the model
+  and must be compiled with it.
 
 2.3 Read-back
 ~~~~~~~~~~~~~
@@ -538,7 +540,8 @@ While the chains shift, every register takes chain data, the monitor's enable
 and trim registers included. The monitor can therefore run, and ``in_ready``,
 ``rpt_valid``, ``rpt_data`` and ``mon_data`` toggle. The chip must ignore
 these ports during test and apply a core reset (Section 10) before
-functional use.
+functional use. A shift also writes the Gram banks, hypothesis tables and
+survivor lists, so every table must be loaded again in full after test.
 
 10 Reset
 --------
@@ -569,8 +572,8 @@ the block drops input beats until one with ``in_first`` = 1, so the sender
 can resume at any packet boundary. The Gram banks, hypothesis tables and
 survivor lists keep their contents, but every lane's active entry count is 0
 and the monitor is disabled. The chip must send a table write to every lane
-it uses, which may have no payload when the tables were loaded before, and a
-monitor control packet that sets the enable.
+it uses, which may have no payload when the tables were loaded before and no
+shift has run since, and a monitor control packet that sets the enable.
 
 The project's four-state check simulated the RTL and the synthesized netlist
 from reset, and ``in_ready``, ``rpt_valid`` and ``mon_data`` were known in all

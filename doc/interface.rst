@@ -81,17 +81,20 @@ stays in the buffer. The decoder takes beats as follows:
   in that cycle. A packet that waits at its header (Section 7) is decoded in
   the cycle in which its wait ends.
 * Gram payload beats are taken one per cycle. Table write payload beats are
-  taken one per two cycles, each in the second cycle in which it is read.
+  taken one per two cycles, each in the second cycle in which it is read. A
+  beat with ``in_first`` = 1 in a payload beat's place is found in the first
+  cycle in which it is read.
 * From the cycle after a packet is found malformed up to the cycle in which the
   error queue accepts its error word, no beat is taken. This is one cycle when
   the error queue has room.
-* A beat with ``in_first`` = 1 that ends a drop is taken one cycle later than a
-  dropped beat would be. One that cuts a packet (ERR_CUT) is taken in the cycle
-  after the error queue accepts the error word.
+* A beat with ``in_first`` = 1 that ends the drop of a malformed packet is
+  taken one cycle later than a dropped beat would be. One that cuts a packet
+  (ERR_CUT) is taken in the cycle after the error queue accepts the error
+  word.
 
 While ``in_valid`` is held high, ``in_ready`` is low in exactly the cycles that
-follow a cycle in which the input skid buffer held a beat that the decoder did
-not take. A good packet that does not wait then occupies the stream for four
+follow a cycle in which the decoder took no beat while the input skid buffer
+held one. A good packet that does not wait then occupies the stream for four
 cycles if it is a Gram packet, 2 + 2n cycles if it is a table write with n
 payload beats, and two cycles if it has no payload.
 
@@ -148,8 +151,8 @@ A good packet has the effect described below.
   sets the active entry count. A lane screens entries 0 to active - 1.
 * SNR. The value is stored for the carrier and used by the carrier's next good
   commit. Jobs already queued keep the scales they were given.
-* Monitor control. The enable and trim registers are loaded when the packet is
-  decoded, without waiting for any job.
+* Monitor control. The enable and trim registers are loaded at the end of the
+  cycle after the packet's decode cycle, without waiting for any job.
 * Commit. The commit ends the carrier's report period. A good commit queues a
   search job over subbands 0 to n - 1 of the fill bank, with the four scales
   computed from the carrier's stored ``snr``, marks that bank in use and makes
@@ -288,17 +291,22 @@ not applied.
 
 A packet that fails several checks is reported with one code. ERR_TYPE,
 ERR_FIELD and ERR_ORDER are decided on the header beat and come first, so a
-packet that fails one of them is not also reported for its framing. A packet
-without payload (SNR, monitor control or commit) whose header beat has no
-``in_last`` is reported as ERR_LONG, and a commit is checked for ERR_COUNT and
-then ERR_EMPTY only when its header beat carries ``in_last``. While a
+packet that fails one of them is not also reported for its framing. A header
+beat with ``in_last`` on a Gram packet or on a table write with n > 0, or
+without ``in_last`` on a table write with n = 0, is also reported at once,
+before any wait. The header checks of a table write are its field checks and
+this one. A packet without payload (SNR, monitor control or commit) whose
+header beat has no ``in_last`` is reported as ERR_LONG, and a commit is
+checked for ERR_COUNT and then ERR_EMPTY only when its header beat carries
+``in_last``. While a
 malformed packet is being dropped, a beat with ``in_first`` = 1 ends the drop
 and starts a new packet, without a second error word.
 
 The order check of a Gram packet is made on its header beat, before any wait
 for its fill bank (Section 7). Only the ingress changes the count, so the
-outcome is the same as after the wait. A table write that passes its header checks invalidates the
-lane's prefetched entries when it ends, whether it ends good or malformed.
+outcome is the same as after the wait. A table write that passes its header
+checks invalidates the lane's prefetched entries when it ends, whether it ends
+good or malformed.
 
 6 Register state
 ----------------
@@ -333,14 +341,16 @@ Each lane l has the state listed below.
 Register            Bits        Reset           Changed by
 ==================  ==========  ==============  ======================================
 active count        9           0               good table write for lane l
-table contents      256 x 64    not reset       payload beats of table writes
+table contents      256 x 64    not reset       payload beats of table writes,
+                                                and a scan shift
 prefetched entries  4 entries   invalid         invalidated when a table write to
                                                 lane l ends
 ==================  ==========  ==============  ======================================
 
 After reset every active count is 0, so a commit is malformed (ERR_EMPTY) until
-a table write has set a count. The table contents survive a reset, and a table
-write with n = 0 can enable them again.
+a table write has set a count. The table contents survive a core reset, and a
+table write with n = 0 can enable them again. A scan shift writes them at
+random.
 
 6.3 Monitor and report state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,12 +377,14 @@ holds back every packet behind it. A packet waits at its header in three cases.
 
 * A table write that passes its header checks waits until every earlier job has
   retired (outstanding jobs = 0).
-* A Gram packet waits while its carrier's fill bank is in use.
+* A Gram packet whose header passes the order check and has no ``in_last``
+  waits while its carrier's fill bank is in use.
 * A malformed packet waits until its error word has room in the error queue.
 
-SNR, monitor control and commit packets never wait. The job queue holds eight
-jobs and cannot overflow, because a carrier has at most two jobs outstanding.
-``in_ready`` falls when the input skid buffer fills behind a waiting packet.
+Good SNR, monitor control and commit packets never wait. The job queue holds
+eight jobs and cannot overflow, because a carrier has at most two jobs
+outstanding. ``in_ready`` falls when the input skid buffer fills behind a
+waiting packet.
 
 Result words leave in commit order, and within a job in subband order, one per
 subband. Error words leave in the order of the malformed packets.
@@ -482,7 +494,10 @@ Bits       Width  Field
 ``mon_data`` is ``{sample_seq[3:0], count[11:0]}``, where ``count`` is the last
 monitor count in binary and ``sample_seq`` is incremented with each new sample.
 It is 0 after a core reset and holds its value while the monitor is disabled.
-The sequence continues from its last value when the monitor is enabled again.
+A toggle that the first synchronizer stage caught at least two edges before
+the enable register clears is still reported, at the latest at the edge after
+it clears. A later toggle is dropped. The sequence continues from its last
+value when the monitor is enabled again.
 
 The enable and trim registers drive the monitor macro directly. While the
 enable is clear the strobe is ignored. After the enable rises, the first
@@ -527,7 +542,8 @@ A core reset has the effects below.
 * The monitor enable is cleared, which also resets the monitor (Section 11.2),
   and ``mon_data`` becomes 0.
 * The sequence fields of both report word kinds start again from 0.
-* The ingress drops beats until one with ``in_first`` = 1, without error words.
+* The ingress drops beats until one with ``in_first`` = 1, without error
+  words, and takes that beat at once, as outside a packet.
 
 11.2 Monitor reset
 ~~~~~~~~~~~~~~~~~~
@@ -537,8 +553,8 @@ enable, either with a monitor control packet whose enable bit is 0 or by a core
 reset. The minimum length is one ``clk`` cycle, which every clear gives,
 because the reference is rebuilt from samples taken with the enable set. While
 the enable is clear the macro stops and drops code and strobe to 0, the strobe
-is ignored and ``mon_data`` holds its value. A monitor reset has no effect on
-the streams, the searches or the other registers.
+is ignored and ``mon_data`` holds its value, as Section 10 states. A monitor
+reset has no effect on the streams, the searches or the other registers.
 
 11.3 Resets together
 ~~~~~~~~~~~~~~~~~~~~
@@ -616,7 +632,7 @@ Type  Packet            Header fields                               Payload     
 The carrier field [5:4] is used, and other header bits are ignored. A good
 packet stores the exclusion for the carrier, and the carrier's next good
 commit gives it to its job. Jobs already queued keep the exclusion they were
-given. The packet never waits.
+given. A good packet never waits.
 
 13.2 Malformed packets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -731,14 +747,15 @@ fails either of the first two is reported with that code.
 14.2 Ordering and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-ERR_COUNT and ERR_EMPTY are decided on the header beat and never wait, as in
-Section 5. ERR_SCALE is decided where a good commit is queued, under the
-same condition of a free job queue entry, and the commit is then reported
-instead of queued. Because the job queue cannot be full when a commit is
-decoded (Section 7), a commit never waits at the ports, and an ERR_SCALE
-word comes in the cycle in which a good commit would have been queued. The
-testbench holds the queue full from inside the block to show that a commit
-that fails the check waits as a good one does.
+ERR_COUNT and ERR_EMPTY are decided on the header beat without waiting for
+the job queue, as in Section 5. ERR_SCALE is decided where a good commit is
+queued, under the same condition of a free job queue entry, and the commit
+is then reported instead of queued. Because the job queue cannot be full
+when a commit is decoded (Section 7), a good commit never waits at the
+ports, and a malformed one waits only for room in the error queue. An
+ERR_SCALE word comes in the cycle in which a good commit would have been
+queued. The testbench holds the queue full from inside the block to show
+that a commit that fails the check waits as a good one does.
 
 14.3 Register state
 ~~~~~~~~~~~~~~~~~~~

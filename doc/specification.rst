@@ -9,16 +9,17 @@ Specification and datasheet
 --------
 
 Ubeda-CBS is the CSI codebook search engine of the handset modem. For every
-subband of up to four component carriers it selects the rank and precoder that
-maximize capacity. Channel Gram matrices and configuration packets arrive on
-one 128-bit valid/ready stream at the west edge. Three screening lanes bound
-every allowed hypothesis with the Hadamard upper bound, a sorter keeps the best
-four bounds of each subband, and one exact scorer computes log-determinant
-capacity for those four, best bound first, until the next bound falls below
-the best exact score. A report unit sends one 64-bit result word per subband
-to the uplink control encoder at the east edge. A timing-margin monitor, placed
-where the chip's sensor grid requires, is read by the chip's voltage controller
-through a 16-bit port at the south edge.
+subband of up to four component carriers it selects, among the four hypotheses
+with the highest bounds, the rank and precoder of highest capacity. Channel
+Gram matrices and configuration packets arrive on one 128-bit valid/ready
+stream at the west edge. Three screening lanes bound every allowed
+hypothesis with the Hadamard upper bound, a sorter keeps the best four bounds
+of each subband, and one exact scorer computes log-determinant capacity for
+those four, best bound first, until the next bound falls below the best exact
+score. A report unit sends one 64-bit result word per subband to the uplink
+control encoder at the east edge. A timing-margin monitor, placed where the
+chip's sensor grid requires, is read by the chip's voltage controller through
+a 16-bit port at the south edge.
 
 The block is implemented flat in ASAP7 at 1.125 GHz (889 ps) at the slow
 corner (SS, 0.63 V, 100 C). It contains 14 SRAM macros and the monitor. Flat
@@ -245,6 +246,10 @@ the scorer skips has C <= B <= B[i+1] < best C, so the pruned search returns
 the same winner as scoring all four. The reference model checks C <= B on
 every vector it produces.
 
+The bound exceeds the capacity most for hypotheses of higher rank than the
+channel, so for a channel of lower rank the table's capacity maximum can lie
+outside the four and is then not found.
+
 3 Units and pipeline
 --------------------
 
@@ -461,6 +466,8 @@ Subband information FIFO        4 subbands                    Gram store to sort
 Next-matrix register            1 Gram word per lane          loaded while the lane screens
 Table prefetch                  4 entries per lane            absorbs scorer reads
 Survivor list                   256 words per lane            stalls its lane when full
+Result queue                    2 words
+Error queue                     2 words                       a malformed packet waits for room
 Output skid                     2 words                       ``rpt_valid`` comes from flip-flops
 ==============================  ============================  ===================================
 
@@ -1562,9 +1569,9 @@ A rank restriction packet (type 6) is one beat long. It carries the carrier
 in bits [5:4] and the exclusion in bits [19:16], in which bit r - 1 set
 excludes rank r. Other header bits are ignored. It is framed and checked like
 an SNR packet, so a header beat without ``in_last`` is ERR_LONG and the
-packet is not applied, and it never waits. The packet formats and the
-register tables of the revision are given in the interface specification,
-Section 13.
+packet is not applied, and a good one never waits. The packet formats and
+the register tables of the revision are given in the interface
+specification, Section 13.
 
 Each carrier has a 4-bit exclusion register, reset to 0 (no rank excluded).
 A good restriction packet loads it, and the carrier's next good commit takes
